@@ -1,0 +1,76 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was later worked through
+the plan and the requirements. Each fault below was shown with a failing case.
+The covering test is a run of the testbench (``+test=NAME``, see
+:doc:`../tb/README`) or a flow run recorded in ``runs/``.
+
+First review
+------------
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix                                            covering test or run
+==== ======== ============================================ ============================================== =====================================
+R1   blocker  Cell FIFO words without the PHY number made  Each cell FIFO word carries SOC, the PHY       ``same_vci``: one VPI/VCI active on
+              two cells with one VPI/VCI on PHY 0 and 1    number and an error flag. utopia_tx takes the  all four PHYs in both directions, and
+              indistinguishable, so both frames failed CRC address from the word.                         ``rx_errors``: parity error on the
+              and transmit used the wrong line.                                                           last word of a cell.
+R2   blocker  Reassembly that waits for a whole cell and   Reassembly takes words as they arrive into a   ``workload``: rx_cycles_per_cell at
+              starts at a fixed cycle misses the cycle-48  one-cell staging buffer. The rows are written  most 48 at the chosen depth. The
+              start, giving 96 cycles a cell at depths 32  in the receive window, which frees the buffer  depths 32 and 56 are run through the
+              to 48.                                       for the next cell while it arrives.            bench with FIFO_DEPTH set at build.
+R3   major    The link word needed 33 bits, and the frame  14-bit length, next slot in byte 0, the rest   ``lengths``: frames and packets of
+              reader needed the length before the trailer  in bytes 1 to 3 with the byte mask. The first  12,232 bytes and of 41 to 47 mod 48.
+              cell when the pad spills into another cell.  slot holds the length; pkt_out_uu comes with
+                                                           last, which waits for the trailer.
+R4   blocker  After a core reset the RAMs kept old chains, A 256-cycle initialization pass clears the     ``reset_core``: core reset in
+              so a slot could have two owners.             contexts and threads the free list; the ports  mid-traffic, then a cell, a packet and
+                                                           stay closed until it ends.                     a register access in the first cycle
+                                                                                                          the ports reopen.
+R5   major    A register write to a context field, done    Every context update is a read-modify-write    ``registers``: queue and enable
+              in two cell times, overwrote an engine's     in one window; the register port owns a read   changed under traffic, free slots
+              update and leaked a slot per queue change.   at phase 41 and a write at 44.                 back to 256 at the end; the pipeline
+                                                                                                          model of :doc:`slot_protocol`.
+R6   major    A core reset in mid-frame left no last beat  The frame is closed by a beat with             ``reset_core``: closing beat during a
+              on pkt_out, and cut a UTOPIA cell short.     pkt_out_last and pkt_out_error; utopia_tx      long frame, whole cells on UTOPIA
+                                                           starts a cell only with all 27 words in the    transmit.
+                                                           FIFO and finishes it from storage.
+R7   blocker  With one shared transmit FIFO, a PHY that    utopia_tx reports each PHY's room; the         ``line_rate``: four PHYs at the
+              drops its clav blocks the others, and the    scheduler skips a slot whose PHY has no room.  STM-1 cell rate, 14 slots each, no
+              line rate of 1.41 M cells/s is never met.                                                   loss.
+R8   major    One scan_in/scan_out pair cannot serve       scan_in[7:0] and scan_out[7:0], one or more    Scan shift simulation through every
+              chains that stay inside four domains.        chains per domain.                             chain; the floorplan and scan check.
+R9   major    About 384 bank-bus wires cross each cut      A central channel of about 400 um for the bus  Global-route congestion of the
+              between bank columns, more than a 250 um     on met2 to met4.                               channel in the first placement run
+              channel holds.                                                                              (``runs/``).
+R10  major    Fixed column widths overflow the outline at  The columns take what the outline leaves       The floorplan script derives the
+              some FIFO depths.                            beside the bank rows.                          regions from the measured cell area;
+                                                                                                          the floorplan check in CI.
+R11  major    Chains stitched by location through          Chains are stitched one clock-gate group at a  Hold-fix account per corner, scan
+              per-entry clock gates cross between gates at time, by location within a group.              segments within 2% of area.
+              almost every hop and cost hold buffers.
+==== ======== ============================================ ============================================== =====================================
+
+Second review
+-------------
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix                                            covering test or run
+==== ======== ============================================ ============================================== =====================================
+S1   major    A room report read before the previous cell  A PHY counts as busy from the choice of a      ``tx_limits``: one PHY stops after
+              for the PHY had left lets a second cell for  cell until utopia_tx has sent it, polled the   taking a cell; the other three keep
+              it into the shared FIFO. If the PHY then     PHY again and flipped its done toggle, so at   their rate.
+              stops, that cell blocks the other PHYs.      most one cell per PHY is in the FIFO.
+S2   major    Packets for a failed line fill the whole     Per-PHY transmit limits (PHY_LIMIT); a packet  ``tx_limits``: packets for the
+              transmit quota, and the other lines stop.    that would exceed its PHY's limit is dropped   stopped PHY are dropped at its limit,
+                                                           whole and counted.                             the others continue.
+S3   major    After a packet-domain reset, the rest of an  pkt_in_first marks a packet's first word.      ``reset_pkt`` and ``tx_limits``: the
+              interrupted packet is taken as a new packet  After a packet or core reset, words are        interrupted packet is discarded and
+              and sent with a good CRC.                    discarded until one with pkt_in_first.         the next one kept.
+S4   major    After a register-domain reset, a new access  The core captures address, data and direction  ``reset_reg``: reg_rst_n while the
+              can take the acknowledge of the old one,     when it accepts a request, and reports a busy  core waits for its window, then a
+              which the core was still waiting to do.      level; the register side starts no request     write in the first cycle after.
+                                                           while it is high.
+==== ======== ============================================ ============================================== =====================================
