@@ -181,13 +181,21 @@ sampled with pkt_in_first and pkt_in_uu with pkt_in_last. A packet must hold
 The segmenter cuts the packet into cells, adds pad and the eight-byte trailer
 (UU, CPI = 0, length, CRC-32) as the AAL5 CPCS-PDU format defines it (AAL5
 SAR thesis, section 2.1.6.2), and sends the cells on the packet's VC. A packet
-is dropped whole, and counted, when its VC is disabled for transmission
-(TX_DROP_OFF), when it would exceed 255 cells (TX_DROP_LONG), or when a slot
-cannot be had within the transmit quota, the PHY limit or the free list
-(TX_DROP_BUF). A word that arrives while no packet is open, without
-pkt_in_first, is discarded and counted in TX_DROP_ORPHAN. A word with
-pkt_in_first while a packet is open closes the open packet as dropped
-(TX_DROP_ORPHAN) and starts the new one.
+is dropped whole, and counted, in these cases:
+
+- its VC's transmit enable is low at the commit of any of its cells
+  (TX_DROP_OFF); a cell is committed up to FIFO_DEPTH / 12 + 2 cell times
+  after the word that completes it arrives
+- it would take a 256th cell (TX_DROP_LONG)
+- a slot cannot be had within TX_QUOTA, the PHY's limit or the free list
+  (TX_DROP_BUF)
+
+Each word that arrives while no packet is open, without pkt_in_first, is
+discarded and counted in TX_DROP_ORPHAN. A
+word with pkt_in_first while a packet is open closes the open packet as
+dropped (TX_DROP_ORPHAN) and starts the new one. After a drop the rest of the
+packet is discarded without a further count. After a packet or core reset,
+words are discarded without a count until one with pkt_in_first.
 
 Packet out
 ~~~~~~~~~~
@@ -246,7 +254,7 @@ address name             bits reset   description
 0x014   PHY_USED[0..3]   8:0  0       read only, transmit slots held by each PHY (0x014 to 0x017)
 0x018   TIMEOUT          2:0  0       age limit in ticks, 0 disables the scanner, at most 6
                          31:16 0      tick period in units of 256 cell times, minus one
-0x020   QUEUE_LEN[0..15] 7:0  0       read only, frames waiting in output queue 0 to 15 (0x020 to 0x02F)
+0x020   QUEUE_LEN[0..15] 8:0  0       read only, frames waiting in output queue 0 to 15 (0x020 to 0x02F)
 ======= ================ ==== ======= ===================================================
 
 Statistics
@@ -263,7 +271,7 @@ address name             counts
 0x043   RX_LEN_ERR       frames freed for a length that does not match the cell count
 0x044   RX_ABORT         frames freed for a zero length
 0x045   RX_TIMEOUT       chains freed by the timeout scanner
-0x046   RX_OVERSIZE      chains freed at 255 cells without a last cell
+0x046   RX_OVERSIZE      chains freed when a cell arrives at 255 cells
 0x047   RX_DROP_ERR      cells dropped for parity or SOC errors
 0x048   RX_DROP_VC       cells dropped for an unknown VC or a non-user PTI
 0x049   RX_DROP_OFF      cells dropped while receive or the VC is disabled
@@ -274,7 +282,7 @@ address name             counts
 0x04E   TX_DROP_OFF      packets dropped for a disabled VC
 0x04F   TX_DROP_LONG     packets dropped at more than 255 cells
 0x050   TX_DROP_BUF      packets dropped for want of a slot
-0x051   TX_DROP_ORPHAN   packets or words dropped for a missing first word
+0x051   TX_DROP_ORPHAN   words dropped for a missing first word, and open packets closed by a new one
 0x052   TX_DROP_RESET    packets lost to a packet-domain reset in flight
 0x053   FR_FRAMES        frames sent on pkt_out
 0x054   FR_DROP_RESET    frames cut short by a packet-domain reset
@@ -297,7 +305,7 @@ RX_CTX[v]: head slot (7:0), tail slot (15:8), cells in the chain (23:16, 0 when
 no frame is open), output queue (27:24), receive enable (28), timestamp in
 ticks (31:29).
 
-TX_CTX[v]: head slot (7:0), tail slot (15:8), queued packets (23:16), transmit
+TX_CTX[v]: head slot (7:0), tail slot (15:8), queued packets (24:16), transmit
 enable (31).
 
 LINK[s]: next slot (7:0), last cell of a frame (8), frame length in bytes
@@ -335,8 +343,8 @@ queue, or freed and counted, in this order of checks:
 2. CRC residue not 0xC704DD7B: RX_CRC_ERR
 3. length L with (L + 8) not in (48 (n - 1), 48 n] for a chain of n cells: RX_LEN_ERR
 
-A cell that arrives when the VC's chain already holds 255 cells, and is not the
-last, frees the chain (RX_OVERSIZE) and is dropped. A cell that cannot get a
+A cell that arrives when the VC's chain already holds 255 cells, last cell or
+not, frees the chain (RX_OVERSIZE) and is dropped, so no frame exceeds 255 cells. A cell that cannot get a
 slot because RX_USED has reached RX_QUOTA or the free list is empty is dropped
 (RX_DROP_BUF), and the chain that it would have joined is freed with it.
 Because that frame is then incomplete, its remaining cells start a new chain

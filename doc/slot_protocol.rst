@@ -2,7 +2,7 @@ Slot protocol model check
 =========================
 
 The buffer manager's slot ownership protocol is checked with two Murphi models
-in ``model/murphi``, before the buffer manager's RTL is written. The first,
+in ``model/murphi``. The first,
 ``slot_messages.m``, treats the protocol as messages between the owners of
 slots and lets them arrive in any order. The second, ``slot_pipeline.m``, steps
 through the cell time cycle by cycle with the RAM schedule, the read latency of

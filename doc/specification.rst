@@ -129,8 +129,12 @@ phase      engine   pin-cycle use
 44         register write of RX_CTX or TX_CTX configuration bits, registers and calendar
 ========== ======== ========================================================================
 
-The banks are used at phases 3, 4, 13, 14, 21, 22, 28 and 29, the link RAM 14
-times, ctx A 3 times, ctx B 6 times and the transmit context 5 times, out of 48.
+The banks are used at phases 3, 4, 13, 14, 21, 22, 28 and 29, the link RAM 15
+times (the buffer manager's own free-list reads at 0 and 10 included), ctx A 3
+times, ctx B 6 times and the transmit context 6 times, out of 48. The rules
+that the slot-ownership model check settled (empty lists, the order of pops and
+pushes in one cell time, when a request counts for the register window) are
+listed in :doc:`slot_protocol`.
 
 After the core reset is released the initialization pass writes, in cycle i of
 256, zero into ctx A, ctx B and the transmit context at address i, and i+1
@@ -299,7 +303,7 @@ rx_used            9      slots held by receive
 tx_used            9      slots held by transmit
 phy_used           4 x 9  transmit slots held per PHY
 queue_head         16 x 8 head slot of each output queue
-queue_count        16 x 8 frames on each output queue
+queue_count        16 x 9 frames on each output queue
 ================== ====== ================================================================
 
 The buffer manager reads LINK[free_head] itself at pin cycles 0 and 10, so
@@ -326,8 +330,10 @@ e_pop                                  pop the free list (receive at phase 2, se
 e_pop_phy[1:0]                         segmenter only, PHY charged for the slot
 e_free, e_free_head[7:0],              push a chain onto the free list at the engine's
 e_free_tail[7:0], e_free_count[8:0],   push pin cycle (receive 6, segmenter 15,
-e_free_tx, e_free_phy[1:0]             scheduler 24, reader 31, scanner 39), releasing
-                                       receive or transmit (and PHY) accounting
+e_free_tx, e_free_phy[1:0]             scheduler 24, reader 31, scanner 39), presented
+                                       in the cycle before it like any RAM request,
+                                       releasing receive or transmit (and PHY)
+                                       accounting
 rx_relink, rx_relink_queue[3:0],       receive only, append a frame to an output queue
 rx_relink_head[7:0], rx_relink_tail[7:0] at pin cycle 6
 fr_queue_pop, fr_queue_pop_queue[3:0], reader only, at phase 31: remove the head frame

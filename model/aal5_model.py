@@ -388,7 +388,7 @@ class Aal5Sar:
         if address == REGISTERS["TIMEOUT"]:
             return self.timeout
         if 0x020 <= address <= 0x02F:
-            return self.queue_count[address - 0x020] & 0xFF
+            return self.queue_count[address - 0x020] & 0x1FF
         if STATISTICS_BASE <= address < STATISTICS_BASE + len(STATISTICS):
             return self.stats[STATISTICS[address - STATISTICS_BASE]] & 0xFFFF
         if address >> 8 == 1:
@@ -524,9 +524,7 @@ class Aal5Sar:
         last = pti & 1
         queue = _field(context, 24, 4)
 
-        # the 256th frame on one queue would overflow its 8-bit count, so its cell is refused like a full pool
-        queue_full = last and self.queue_count[queue] == 255
-        if self.rx_used + 1 > self.rx_quota or self.free_count == 0 or queue_full:
+        if self.rx_used + 1 > self.rx_quota or self.free_count == 0:
             self._close_rx_chain(vc, free=True)
             self._count("RX_DROP_BUF")
             return
@@ -640,12 +638,11 @@ class Aal5Sar:
 
         # drop checks
         context = self.tx_ctx[packet.vc]
-        queued = _field(context, 16, 8)
+        queued = _field(context, 16, 9)
         refused = (
             self.tx_used + 1 > self.tx_quota
             or self.phy_used[phy] + 1 > self.phy_limit[phy]
             or self.free_count == 0
-            or (final and queued == 255)
         )
         if not _field(context, 31, 1):
             self._drop_packet("TX_DROP_OFF")
@@ -681,7 +678,7 @@ class Aal5Sar:
         else:
             self._set_next(_field(context, 8, 8), packet.head)
         context = _with_field(context, 8, 8, packet.tail)
-        context = _with_field(context, 16, 8, queued + 1)
+        context = _with_field(context, 16, 9, queued + 1)
         self.tx_ctx[packet.vc] = context
         self._count("TX_PACKETS")
         self.packet = None
@@ -707,7 +704,7 @@ class Aal5Sar:
         vc = entry & 0xFF
         phy = vc >> 6
         context = self.tx_ctx[vc]
-        queued = _field(context, 16, 8)
+        queued = _field(context, 16, 9)
         if not _field(context, 31, 1) or queued == 0:
             return
         if not self.phy_room[phy] or self.phy_busy[phy]:
@@ -732,7 +729,7 @@ class Aal5Sar:
             context = context & 0xFF000000
         else:
             context = _with_field(context, 0, 8, link & 0xFF)
-            context = _with_field(context, 16, 8, queued)
+            context = _with_field(context, 16, 9, queued)
         self.tx_ctx[vc] = context
         self._free_chain(slot, slot, 1, phy=phy)
 

@@ -384,7 +384,7 @@ module aal5_sar #(
   logic [8:0]        tx_used;
   logic [3:0][8:0]   phy_used;
   logic [15:0][7:0]  queue_head;
-  logic [15:0][7:0]  queue_count;
+  logic [15:0][8:0]  queue_count;
   logic              bank_req;
   logic              bank_we;
   logic [8:0]        bank_addr;

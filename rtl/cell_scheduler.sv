@@ -72,7 +72,7 @@ module cell_scheduler #(
   logic              sending;
   logic [31:0]       context_word;
   logic              context_clk;
-  logic [7:0]        queued;
+  logic [8:0]        queued;
   logic              context_read;
   logic              returning;
   logic              last_cell;
@@ -167,7 +167,7 @@ module cell_scheduler #(
     end
   end
 
-  assign choose = ready && (phase == PHASE_CHOOSE) && ctxt_q[31] && (ctxt_q[23:16] != 8'd0);
+  assign choose = ready && (phase == PHASE_CHOOSE) && ctxt_q[31] && (ctxt_q[24:16] != 9'd0);
 
   clock_gate context_gate (
     .clk(clk),
@@ -180,7 +180,7 @@ module cell_scheduler #(
     context_word <= ctxt_q;
   end
 
-  assign queued = context_word[23:16] - {7'd0, link_q[8]};
+  assign queued = context_word[24:16] - {8'd0, link_q[8]};
   assign returning = sending && (phase == PHASE_RETURN);
   assign context_read = core_ready && tx_enable && entry_enable && (phase == PHASE_CONTEXT_READ);
 
@@ -188,7 +188,7 @@ module cell_scheduler #(
   assign sch_ctxt_req = context_read || returning;
   assign sch_ctxt_we = returning;
   assign sch_ctxt_addr = sch_ctxt_req ? entry_vc : 8'd0;
-  assign sch_ctxt_wdata = !returning ? 32'h0 : (queued == 8'd0) ? {context_word[31:24], 24'd0} : {context_word[31:24], queued, context_word[15:8], link_q[7:0]};
+  assign sch_ctxt_wdata = !returning ? 32'h0 : (queued == 9'd0) ? {context_word[31:25], 25'd0} : {context_word[31:25], queued, context_word[15:8], link_q[7:0]};
 
   assign sch_link_req = choose;
   assign sch_link_we = 1'b0;

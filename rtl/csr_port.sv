@@ -18,7 +18,7 @@ module csr_port (
   input  logic [8:0]        rx_used,
   input  logic [8:0]        tx_used,
   input  logic [3:0][8:0]   phy_used,
-  input  logic [15:0][7:0]  queue_count,
+  input  logic [15:0][8:0]  queue_count,
   input  logic [31:0]       link_q,
   input  logic [31:0]       ctxa_q,
   input  logic [31:0]       ctxb_q,
@@ -352,7 +352,7 @@ module csr_port (
         8'h18: register_value = {timeout_tick, 13'd0, timeout_limit};
         default: begin
           if (access_addr[7:4] == 4'h2) begin
-            register_value = {24'd0, queue_count[access_addr[3:0]]};
+            register_value = {23'd0, queue_count[access_addr[3:0]]};
           end
         end
       endcase

@@ -131,7 +131,7 @@ module segmenter #(
   logic              accepted;
   logic [7:0]        new_slot;
   logic [31:0]       context_word;
-  logic [7:0]        queued;
+  logic [8:0]        queued;
   logic              decision_clk;
   logic              decide;
 
@@ -440,7 +440,7 @@ module segmenter #(
   end
 
   assign decide = commit && (phase == PHASE_DECIDE);
-  assign accept = decide && ctxt_q[31] && !chain_full && room_ok && !(final_cell && (ctxt_q[23:16] == 8'hFF));
+  assign accept = decide && ctxt_q[31] && !chain_full && room_ok;
 
   clock_gate decision_gate (
     .clk(clk),
@@ -455,7 +455,7 @@ module segmenter #(
     context_word <= ctxt_q;
   end
 
-  assign queued = context_word[23:16];
+  assign queued = context_word[24:16];
 
   // requests to the buffer manager
   assign context_read = commit && (phase == PHASE_CONTEXT_READ);
@@ -463,12 +463,12 @@ module segmenter #(
   assign new_link_write = accept;
   assign second_row_write = commit && accepted && (phase == PHASE_SECOND_ROW);
   assign previous_link_write = second_row_write && (cells != 8'd0);
-  assign append_link_write = commit && accepted && final_cell && (queued != 8'd0) && (phase == PHASE_APPEND);
+  assign append_link_write = commit && accepted && final_cell && (queued != 9'd0) && (phase == PHASE_APPEND);
   assign context_write = commit && accepted && final_cell && (phase == PHASE_CONTEXT_WRITE);
   assign drop_free = commit && !accepted && (cells != 8'd0) && (phase == PHASE_APPEND);
 
   assign new_link_word = {1'b0, packet_vc, 14'd0, final_cell, 8'd0};
-  assign new_context = {context_word[31:24], queued + 8'd1, new_slot, (queued == 8'd0) ? packet_head : context_word[7:0]};
+  assign new_context = {context_word[31:25], queued + 9'd1, new_slot, (queued == 9'd0) ? packet_head : context_word[7:0]};
 
   always_comb begin
     seg_link_req = new_link_write || previous_link_write || append_link_write;
