@@ -9,7 +9,7 @@ module frame_reader #(
 
   // buffer manager state
   input  logic [15:0][7:0]                    queue_head,
-  input  logic [15:0][7:0]                    queue_count,
+  input  logic [15:0][8:0]                    queue_count,
   input  logic [31:0]                         link_q,
   input  logic [191:0]                        bank_q,
 
@@ -56,7 +56,7 @@ module frame_reader #(
     next_valid = 1'b0;
     for (int offset = 16; offset >= 1; offset--) begin
       queue = last_queue + 4'(offset);
-      if (queue_count[queue] != 8'd0) begin
+      if (queue_count[queue] != 9'd0) begin
         next_queue = queue;
         next_valid = 1'b1;
       end
@@ -194,12 +194,19 @@ module frame_reader #(
   end
 
   // frame fields from the first slot
-  always_ff @(posedge clk) begin
-    if (window && phase == 6'd30 && first_cell) begin
-      frame_vc <= link_q[30:23];
-      frame_bytes <= link_length[1:0];
-      last_word <= 12'((link_length + 14'd3) >> 2) - 12'd1;
-    end
+  logic fields_clk;
+
+  clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (window && phase == 6'd30 && first_cell),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    frame_vc <= link_q[30:23];
+    frame_bytes <= link_length[1:0];
+    last_word <= 12'((link_length + 14'd3) >> 2) - 12'd1;
   end
 
   logic row0_clk;
@@ -215,9 +222,18 @@ module frame_reader #(
     row0 <= bank_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_last)
-      pending_data <= push_data;
+  // last word held for the trailer cell
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (hold_last),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_data <= push_data;
   end
 
   // pin 28 link and row 0, pin 29 row 1, pin 31 free, phase 31 queue pop

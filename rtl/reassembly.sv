@@ -94,8 +94,8 @@ module reassembly #(
   logic         take;
   logic         restart;
   logic         release_cell;
-  logic [15:0]  header0;
-  logic [15:0]  header1;
+  logic [11:0]  header0;
+  logic [15:1]  header1;
   logic [1:0]   header_phy;
   logic [191:0] row0;
   logic [191:0] row1;
@@ -152,7 +152,7 @@ module reassembly #(
   );
 
   always_ff @(posedge header0_clk) begin
-    header0 <= word_data;
+    header0 <= word_data[11:0];
     header_phy <= word_phy;
   end
 
@@ -164,7 +164,7 @@ module reassembly #(
   );
 
   always_ff @(posedge header1_clk) begin
-    header1 <= word_data;
+    header1 <= word_data[15:1];
   end
 
   // payload rows, first word ends up in the top bits
@@ -216,7 +216,7 @@ module reassembly #(
   logic [7:0]  header_vpi;
   logic [15:0] header_vci;
   logic [2:0]  header_pti;
-  logic [16:0] vci_offset;
+  logic [15:0] vci_offset;
   logic        lookup_ok;
   logic [7:0]  lookup_vc;
   logic        lookup_last;
@@ -224,11 +224,12 @@ module reassembly #(
   assign header_vpi = header0[11:4];
   assign header_vci = {header0[3:0], header1[15:4]};
   assign header_pti = header1[3:1];
-  assign vci_offset = {1'b0, header_vci} - {1'b0, vci_base[header_phy]};
+  // the window of 64 VCIs wraps past 0xFFFF
+  assign vci_offset = header_vci - vci_base[header_phy];
 
   // registered every cycle, so it is valid from the cycle after word 2 is taken
   always_ff @(posedge clk) begin
-    lookup_ok <= (header_vpi == vpi[header_phy]) && (vci_offset[16:6] == 11'd0) && !header_pti[2];
+    lookup_ok <= (header_vpi == vpi[header_phy]) && (vci_offset[15:6] == 10'd0) && !header_pti[2];
     lookup_vc <= {header_phy, vci_offset[5:0]};
     lookup_last <= header_pti[0];
   end
@@ -267,10 +268,12 @@ module reassembly #(
   logic [3:0]  context_queue;
   logic        context_enable;
   logic [2:0]  context_time;
-  logic        classified;
+  logic        known;
+  logic        eligible;
   logic        oversize;
   logic        accept;
   logic        drop_buf;
+  logic        close_chain;
   logic        chain_open;
   logic [31:0] crc_advanced;
   logic [31:0] crc_new;
@@ -285,10 +288,14 @@ module reassembly #(
 
   assign decide = commit && phase == 6'd2;
   assign chain_open = context_count != 8'd0;
-  assign classified = !cell_err && lookup_ok && rx_enable && context_enable;
-  assign oversize = classified && context_count == 8'hFF && !lookup_last;
-  assign accept = classified && !oversize && slot_available;
-  assign drop_buf = classified && !oversize && !slot_available;
+  assign known = !cell_err && lookup_ok;
+  assign eligible = known && rx_enable && context_enable;
+  assign oversize = eligible && context_count == 8'hFF;
+  assign accept = eligible && !oversize && slot_available;
+  assign drop_buf = eligible && !oversize && !slot_available;
+
+  // a cell that is refused for a known vc takes the open chain with it
+  assign close_chain = known && chain_open && !accept;
 
   crc32_advance u_advance (
     .crc_in  (chain_open ? ctxa_q : CRC_PRESET),
@@ -318,7 +325,7 @@ module reassembly #(
       win_last <= 1'b0;
     end else if (decide) begin
       win_accept <= accept;
-      win_free_chain <= (oversize || drop_buf) && chain_open;
+      win_free_chain <= close_chain;
       win_last <= lookup_last;
     end else if (phase == 6'd5) begin
       win_accept <= 1'b0;
@@ -427,17 +434,17 @@ module reassembly #(
           rx_bank_addr = {free_head, 1'b0};
           rx_bank_wdata = row0;
         end
-        if (decide && (accept || ((oversize || drop_buf) && chain_open))) begin
+        // a closed chain leaves head, tail and count at zero
+        if (decide && (accept || close_chain)) begin
           rx_ctxb_req = 1'b1;
           rx_ctxb_we = 1'b1;
           rx_ctxb_addr = lookup_vc;
-          if (accept) begin
+          rx_ctxb_wdata[28:24] = {context_enable, context_queue};
+          rx_ctxb_wdata[31:29] = accept ? tick_count : context_time;
+          if (accept && !lookup_last) begin
             rx_ctxb_wdata[7:0] = chain_open ? context_head : free_head;
             rx_ctxb_wdata[15:8] = free_head;
-            rx_ctxb_wdata[23:16] = lookup_last ? 8'd0 : context_count + 8'd1;
-            rx_ctxb_wdata[31:24] = {tick_count, context_enable, context_queue};
-          end else begin
-            rx_ctxb_wdata = {context_time, context_enable, context_queue, 8'd0, context_tail, context_head};
+            rx_ctxb_wdata[23:16] = context_count + 8'd1;
           end
         end
       end
@@ -498,6 +505,39 @@ module reassembly #(
   assign rx_free_tx = 1'b0;
   assign rx_free_phy = 2'd0;
 
+  // cells lost to a flush, the partial cell and every cell the fifo showed
+  logic [$clog2(FIFO_DEPTH+1)-1:0] fifo_words;
+  logic                            flush_seen;
+  logic [6:0]                      partial_rest;
+  logic [6:0]                      words_behind;
+  logic [2:0]                      cells_behind;
+  logic [2:0]                      flush_losses;
+  logic [2:0]                      reset_losses;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_words <= '0;
+      flush_seen <= 1'b0;
+    end else begin
+      fifo_words <= rd_flushing ? '0 : rd_count - {{($bits(rd_count)-1){1'b0}}, rd_en};
+      flush_seen <= rd_flushing;
+    end
+  end
+
+  assign partial_rest = partial ? 7'(CELL_WORDS - word_count) : 7'd0;
+  assign words_behind = (7'(fifo_words) > partial_rest) ? 7'(fifo_words) - partial_rest : 7'd0;
+  assign cells_behind = 3'((words_behind + 7'd26) / 7'd27);
+
+  assign flush_losses = (rd_flushing && !flush_seen) ? {2'd0, partial} + cells_behind : 3'd0;
+
+  // one event a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_losses <= 3'd0;
+    else
+      reset_losses <= reset_losses - {2'd0, reset_losses != 3'd0} + {2'd0, restart} + flush_losses;
+  end
+
   // statistics
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -515,15 +555,15 @@ module reassembly #(
     end else begin
       rx_cells_event <= decide && accept;
       rx_drop_err_event <= decide && cell_err;
-      rx_drop_vc_event <= decide && !cell_err && !lookup_ok;
-      rx_drop_off_event <= decide && !cell_err && lookup_ok && !(rx_enable && context_enable);
+      rx_drop_vc_event <= decide && !cell_err && rx_enable && !lookup_ok;
+      rx_drop_off_event <= decide && !cell_err && (!rx_enable || (lookup_ok && !context_enable));
       rx_oversize_event <= decide && oversize;
       rx_drop_buf_event <= decide && drop_buf;
       rx_frames_event <= commit && phase == 6'd5 && frame_pass;
       rx_abort_event <= commit && phase == 6'd5 && frame_fail && check_abort;
       rx_crc_err_event <= commit && phase == 6'd5 && frame_fail && !check_abort && !check_crc;
       rx_len_err_event <= commit && phase == 6'd5 && frame_fail && !check_abort && check_crc;
-      rx_drop_reset_event <= (rd_flushing && partial) || restart;
+      rx_drop_reset_event <= reset_losses != 3'd0;
     end
   end
 

@@ -80,7 +80,7 @@ module timeout_scanner (
       to_ctxb_req = 1'b1;
       to_ctxb_we = 1'b1;
       to_ctxb_addr = scan_vc;
-      to_ctxb_wdata = {ctxb_q[31:24], 8'd0, ctxb_q[15:0]};
+      to_ctxb_wdata = {ctxb_q[31:24], 24'd0};
       to_free = 1'b1;
       to_free_head = ctxb_q[7:0];
       to_free_tail = ctxb_q[15:8];
