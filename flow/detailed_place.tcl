@@ -1,0 +1,25 @@
+source flow/common.tcl
+load_stage 6_scan_stitch
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_placement_padding -masters $padded_cells -left 1 -right 1
+estimate_parasitics -placement
+
+# scan_en is held by case analysis in the functional constraints, and would
+# otherwise keep all its loads on one driver
+repair_design -case_ports
+global_connect
+detailed_placement
+improve_placement
+check_placement -verbose
+
+check_macros
+check_supplies
+check_unconstrained
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+report_design_area
+
+save_stage 7_detailed_place
+write_verilog $build/7_detailed_place.v
