@@ -1,5 +1,5 @@
 module aal5_sar #(
-  parameter int FIFO_DEPTH = 48
+  parameter int FIFO_DEPTH = 56
 ) (
   input  logic           core_clk,
   input  logic           cell_clk,

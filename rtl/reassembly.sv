@@ -191,19 +191,48 @@ module reassembly #(
   end
 
   // partial crc of the payload, from zero
-  assign partial_crc_start = (word_count == 5'd3) ? 32'h0 : partial_crc;
+  // The word is registered before the crc step to keep the FIFO's read
+  // multiplexer out of the crc path. The crc ends one cycle after the 27th word,
+  // still two cycles before the receive window uses it.
+  logic        crc_pending;
+  logic        crc_restart;
+  logic [15:0] crc_word;
+  logic        crc_word_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_pending <= 1'b0;
+      crc_restart <= 1'b0;
+    end else begin
+      crc_pending <= crc_load;
+      crc_restart <= crc_load && (word_count == 5'd3);
+    end
+  end
+
+  clock_gate u_crc_word_gate (
+    .clk         (clk),
+    .enable      (crc_load),
+    .test_enable (scan_en),
+    .gated_clk   (crc_word_clk)
+  );
+
+  always_ff @(posedge crc_word_clk) begin
+    crc_word <= word_data;
+  end
+
+  assign partial_crc_start = crc_restart ? 32'h0 : partial_crc;
 
   crc32_step #(
     .WIDTH (16)
   ) u_partial_step (
     .crc_in  (partial_crc_start),
-    .data    (word_data),
+    .data    (crc_word),
     .crc_out (partial_crc_next)
   );
 
   clock_gate u_crc_gate (
     .clk         (clk),
-    .enable      (crc_load),
+    .enable      (crc_pending),
     .test_enable (scan_en),
     .gated_clk   (crc_clk)
   );
