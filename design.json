@@ -79,22 +79,31 @@
   "bench": {
     "top": "aal5_sar_tb",
     "files": [
-      "tb/aal5_sar_tb.sv",
       "tb/aal5_tb_pkg.sv",
-      "tb/packet_sink.sv",
-      "tb/packet_source.sv",
-      "tb/register_host.sv",
       "tb/utopia_rx_phys.sv",
       "tb/utopia_tx_phys.sv",
-      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
-      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+      "tb/packet_source.sv",
+      "tb/packet_sink.sv",
+      "tb/register_host.sv",
+      "tb/aal5_sar_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=line_rate",
+      "+test=reset_core",
+      "+test=reset_cell",
+      "+test=reset_pkt",
+      "+test=reset_reg",
+      "+test=rx_errors",
+      "+test=same_vci",
+      "+test=lengths",
+      "+test=registers",
+      "+test=tx_limits",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

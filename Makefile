@@ -1,0 +1,50 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+-include checks/checks.mk
+
+SIGNOFF_CONFIG := signoff/aal5_sar.toml
+CI_DEF := $(FLOW_BUILD)/7_detailed_place.def
+CI_NETLIST := $(FLOW_BUILD)/7_detailed_place.v
+
+.PHONY: help bench model-test synth eqcheck early function ci signoff
+
+help:
+	@echo "make ci        the checks of every landing (about 20 minutes)"
+	@echo "make bench     all runs of the testbench"
+	@echo "make model     the slot-ownership model check (rumur, outside CI)"
+	@echo "make flow      synthesis to detailed placement"
+	@echo "make signoff   every level from a clean checkout to GDS, then the full sign-off"
+
+bench:
+	tb/run.sh
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+synth: $(SYNTH_NETLIST)
+
+# equivalence of the last netlist of the placement flow against the RTL
+eqcheck: EQUIV_NETLIST = $(CI_NETLIST)
+eqcheck: EQUIV_DIR = build/eqcheck/placed
+eqcheck: $(CI_NETLIST)
+	rm -f $(EQUIV_DIR)/passed
+	$(MAKE) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) $(EQUIV_DIR)/passed
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(CI_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF)
+
+ci: model-test function detailed_place flow-check eqcheck early
+
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG)
