@@ -75,7 +75,6 @@ module cell_scheduler #(
   logic [8:0]        queued;
   logic              context_read;
   logic              returning;
-  logic              last_cell;
 
   logic [191:0]      first_row;
   logic [191:0]      second_row;
@@ -215,9 +214,11 @@ module cell_scheduler #(
     .gated_clk(first_row_clk)
   );
 
+  // the header is built once per cell, to keep the VCI sum out of the word select
   always_ff @(posedge first_row_clk) begin
     first_row <= bank_q;
-    last_cell <= link_q[8];
+    header_first <= {4'h0, vpi[entry_phy], vci[15:12]};
+    header_second <= {vci[11:0], 2'b00, link_q[8], 1'b0};
   end
 
   clock_gate second_row_gate (
@@ -233,8 +234,6 @@ module cell_scheduler #(
 
   // utopia words
   assign vci = vci_base[entry_phy] + {10'd0, entry_vc[5:0]};
-  assign header_first = {4'h0, vpi[entry_phy], vci[15:12]};
-  assign header_second = {vci[11:0], 2'b00, last_cell, 1'b0};
 
   assign cell_words[0] = header_first;
   assign cell_words[1] = header_second;

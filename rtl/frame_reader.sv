@@ -119,7 +119,11 @@ module frame_reader #(
   assign push_phase = window && phase >= 6'd31 && phase <= 6'd42;
   assign push_index = 4'(phase - 6'd31);
   assign cell_words = {row0, bank_q};
-  assign push_data = cell_words[4'd11 - push_index];
+  always_comb begin
+    push_data = 32'd0;
+    if (push_index <= 4'd11)
+      push_data = cell_words[4'd11 - push_index];
+  end
   assign push_pending = push_phase && pending && phase == 6'd31;
   assign push_word = push_phase && !pending && word_index <= last_word;
   assign push_last = push_word && word_index == last_word;
