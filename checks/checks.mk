@@ -1,0 +1,61 @@
+CHECKS_BUILD ?= build/checks
+CHECK_THREADS ?= 3
+FLOW_BUILD ?= build/flow
+PYTHON ?= python3
+
+CELL_MODELS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS ?= tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+CHECK_TARGETS = check-scan-shift check-reset-x check-clock-tree check-hold-account
+.PHONY: checks $(CHECK_TARGETS)
+
+checks: $(CHECK_TARGETS)
+
+# the simulator takes every thread, the timing sessions one each, side by side
+check-scan-shift check-reset-x: TOOL_THREADS = $(CHECK_THREADS)
+check-clock-tree check-hold-account: TOOL_THREADS = 1
+
+# The newest result of the layout flow is the final one, or else that of the
+# highest numbered stage, the newest of a stage that wrote several.
+newest_stage = $(shell cd $(FLOW_BUILD) 2>/dev/null && ls -tr [0-9]*_*.$(1) 2>/dev/null | sort -n -s | tail -1)
+flow_netlist = $(or $(wildcard $(FLOW_BUILD)/final.v),$(addprefix $(FLOW_BUILD)/,$(call newest_stage,v)))
+clocked_layout = $(or $(wildcard $(FLOW_BUILD)/final.def),\
+  $(if $(wildcard $(FLOW_BUILD)/*cts*.def),$(addprefix $(FLOW_BUILD)/,$(call newest_stage,def))))
+
+# scan shift through every chain
+SCAN_NETLIST ?= $(flow_netlist)
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+
+check-scan-shift:
+	$(PYTHON) checks/scan_shift.py --netlist "$(SCAN_NETLIST)" --chains $(SCAN_CHAINS) \
+	  --simulator "$(SIM_RUN)" --cells $(CELL_MODELS) --models $(SRAM_MODELS) \
+	  --log $(CHECKS_BUILD)/scan_shift/simulation.log
+
+# four-state reset, on the RTL or a copy of it, and on a netlist when one is given
+RESET_X_RTL_DIR ?=
+RESET_X_NETLIST ?=
+reset_x_run = $(PYTHON) checks/reset_x.py --simulator "$(SIM_RUN)" --cells $(CELL_MODELS) --models $(SRAM_MODELS)
+
+check-reset-x:
+	$(reset_x_run) $(if $(RESET_X_RTL_DIR),--rtl-dir $(RESET_X_RTL_DIR)) --log $(CHECKS_BUILD)/reset_x/rtl.log
+	$(if $(RESET_X_NETLIST),$(reset_x_run) --netlist $(RESET_X_NETLIST) --log $(CHECKS_BUILD)/reset_x/netlist.log)
+
+# clock trees at every corner, on the newest layout once the trees are built
+CLOCK_DEF ?= $(clocked_layout)
+CLOCK_SPEF_DIR ?=
+EXTRACTION_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+check-clock-tree: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
+	$(PYTHON) checks/clock_tree.py --def "$(CLOCK_DEF)" --pnr "$(STA_RUN)" --jobs $(CHECK_THREADS) \
+	  --lefs $(FLOW_LEFS) --cell-libs $(KIT_LIB_DIR) --macro-libs $(FLOW_MACRO_LIBS) \
+	  --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC) --rc $(FLOW_RC) --rules $(EXTRACTION_RULES) \
+	  $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) --out $(CHECKS_BUILD)/clock_tree
+
+# hold cells by cause and corner, on the same layout
+HOLD_DEF ?= $(clocked_layout)
+
+check-hold-account: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
+	$(PYTHON) checks/hold_account.py --def "$(HOLD_DEF)" --pnr "$(STA_RUN)" --jobs $(CHECK_THREADS) \
+	  --lefs $(FLOW_LEFS) --cell-libs $(KIT_LIB_DIR) --macro-libs $(FLOW_MACRO_LIBS) \
+	  --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC) --rc $(FLOW_RC) --rules $(EXTRACTION_RULES) \
+	  $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/hold_account

@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import statistics
+import sys
+
+from layout_sessions import CORNERS, Failed, add_arguments, run_corners
+
+DOMAINS = {"core_clk": "core", "cell_clk": "cell", "pkt_clk": "pkt", "reg_clk": "reg"}
+SKEW_LIMIT = 0.6
+INSERTION_LIMIT = 3.5
+SHIFT_LIMIT = 0.4
+
+
+def read_report(path):
+    parasitics = ""
+    sources = {}
+    sinks = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if line.startswith("# ") and " parasitics " in line:
+                parasitics = line.split(" parasitics ", 1)[1].strip()
+            elif fields[0] == "source" and len(fields) == 4:
+                sources[fields[1]] = float(fields[3])
+            elif fields[0] == "sink" and len(fields) == 5:
+                arrival = None if fields[4] == "-" else float(fields[4])
+                sinks.append({"clock": fields[1], "pin": fields[2], "master": fields[3], "arrival": arrival})
+            else:
+                raise Failed(f"{path}:{number} cannot be read")
+    if not parasitics or not sinks:
+        raise Failed(f"{path} has no header or no clock pins")
+    return parasitics, sources, sinks
+
+
+def is_macro(sink):
+    return not sink["master"].startswith("sky130_fd_sc_hd__")
+
+
+def functional_trees(corner, report, result):
+    parasitics, sources, sinks = report
+    result["parasitics"] = parasitics
+
+    # port 1 of every macro is held deselected with its clock tied low
+    unclocked = [sink["pin"] for sink in sinks if sink["arrival"] is None and not sink["pin"].endswith("/clk1")]
+    if unclocked:
+        result["faults"].append(f"{corner}: {len(unclocked)} clock pins reached by no clock, first {unclocked[0]}")
+    shared = [sink["pin"] for sink in sinks if "," in sink["clock"]]
+    if shared:
+        result["faults"].append(f"{corner}: {len(shared)} clock pins reached by two clocks, first {shared[0]}")
+
+    domain_of = {}
+    for clock, domain in DOMAINS.items():
+        if clock not in sources:
+            raise Failed(f"{corner}: the functional constraints define no clock {clock}")
+        pins = [sink for sink in sinks if sink["clock"] == clock]
+        if not pins:
+            raise Failed(f"{corner}: no register is clocked by {clock}")
+        for sink in pins:
+            domain_of[sink["pin"]] = domain
+        arrivals = [sink["arrival"] - sources[clock] for sink in pins]
+        macros = [sink["arrival"] - sources[clock] for sink in pins if is_macro(sink)]
+        first, last = min(arrivals), max(arrivals)
+        skew = last - first
+        result["skew"] = max(result["skew"], skew)
+        result["insertion"] = max(result["insertion"], last)
+        if skew > SKEW_LIMIT:
+            result["faults"].append(f"{corner} {domain} skew {skew:.3f} ns")
+        if last > INSERTION_LIMIT:
+            result["faults"].append(f"{corner} {domain} insertion {last:.3f} ns")
+        macro_text = f"{min(macros):7.3f} {max(macros):7.3f}" if macros else f"{'-':>7} {'-':>7}"
+        result["lines"].append(f"{corner:14} {domain:5} {len(pins):6} {first:7.3f} {last:7.3f} {skew:6.3f} {macro_text}")
+    return domain_of
+
+
+def shift_arrivals(corner, report, domain_of, result):
+    _, sources, sinks = report
+    if "scan_clk" not in sources:
+        raise Failed(f"{corner}: the shift constraints define no clock scan_clk")
+
+    # the macros are deselected in shift, so only registers count
+    registers = [sink for sink in sinks if not is_macro(sink)]
+    missing = [sink["pin"] for sink in registers if sink["clock"] != "scan_clk"]
+    if missing:
+        result["faults"].append(f"{corner}: {len(missing)} registers not on scan_clk in shift, first {missing[0]}")
+    arrival = {sink["pin"]: sink["arrival"] - sources["scan_clk"] for sink in registers
+               if sink["clock"] == "scan_clk"}
+    unknown = [pin for pin in arrival if pin not in domain_of]
+    if unknown:
+        result["faults"].append(f"{corner}: {len(unknown)} registers in no functional tree, first {unknown[0]}")
+    core = [arrival[pin] for pin in arrival if domain_of.get(pin) == "core"]
+    if not core:
+        raise Failed(f"{corner}: no core register in shift")
+    mean = statistics.fmean(core)
+
+    for domain in DOMAINS.values():
+        offsets = [arrival[pin] - mean for pin in arrival if domain_of.get(pin) == domain]
+        if not offsets:
+            raise Failed(f"{corner}: no {domain} register in shift")
+        spread = max(-min(offsets), max(offsets))
+        result["shift"] = max(result["shift"], spread)
+        result["shift_lines"].append(f"{corner:14} {domain:5} {len(offsets):6} {min(offsets):+7.3f} {max(offsets):+7.3f}")
+    if result["shift"] > SHIFT_LIMIT:
+        result["faults"].append(f"{corner} shift arrival {result['shift']:.3f} ns from the core mean")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="clock tree skew, insertion and shift arrival at every corner")
+    add_arguments(parser)
+    parser.add_argument("--script", default="checks/clock_tree.tcl")
+    args = parser.parse_args()
+
+    try:
+        reports = run_corners(args, args.script)
+        results = {}
+        for corner in CORNERS:
+            result = {"lines": [], "shift_lines": [], "faults": [], "skew": 0.0, "insertion": 0.0, "shift": 0.0}
+            domain_of = functional_trees(corner, read_report(reports["func", corner]), result)
+            shift_arrivals(corner, read_report(reports["shift", corner]), domain_of, result)
+            results[corner] = result
+
+        lines = [f"layout {args.layout}", "", "functional trees, clock arrival from the clock pin (ns)"]
+        lines.append(f"{'corner':14} {'tree':5} {'sinks':>6} {'first':>7} {'last':>7} {'skew':>6}  macros first, last")
+        for corner in CORNERS:
+            lines += results[corner]["lines"]
+        lines += ["", "shift, scan_clk arrival less the mean of the core tree's registers (ns)"]
+        lines.append(f"{'corner':14} {'tree':5} {'regs':>6} {'least':>7} {'most':>7}")
+        for corner in CORNERS:
+            lines += results[corner]["shift_lines"]
+        lines += ["", "parasitics: " + "; ".join(f"{corner} {results[corner]['parasitics']}" for corner in CORNERS)]
+        faults = [fault for corner in CORNERS for fault in results[corner]["faults"]]
+        with open(os.path.join(args.out, "report.txt"), "w") as handle:
+            handle.write("\n".join(lines + [""] + faults) + "\n")
+        print("\n".join(lines + faults))
+
+        skew = max(result["skew"] for result in results.values())
+        insertion = max(result["insertion"] for result in results.values())
+        shift = max(result["shift"] for result in results.values())
+        figures = f"worst skew {skew:.3f} ns, insertion {insertion:.3f} ns, shift arrival {shift:.3f} ns from the core mean"
+        if faults:
+            raise Failed(f"{figures}; {len(faults)} faults")
+        print(f"CHECK clock_tree PASS {figures} ({os.path.basename(args.layout)})")
+        return 0
+    except Failed as error:
+        print(f"CHECK clock_tree FAIL {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

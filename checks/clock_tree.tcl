@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] load_layout.tcl]
+
+# The tree is measured as built, so the constraints' OCV derates, which the
+# sign-off timing counts on its own, are taken off again.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+
+# clock arrival at each register and macro clock pin, and at the clock ports
+set out [open $::env(CHECK_REPORT) w]
+puts $out "# mode $mode corner $corner parasitics $parasitics"
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    puts $out "source\t[get_name $clock]\t[get_full_name $source]\t[get_property $source arrival_max_rise]"
+  }
+}
+foreach pin [get_pins -hierarchical *] {
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  set master [get_property [get_property $pin instance] ref_name]
+  if {[llength $clocks] == 0} {
+    puts $out "sink\t-\t[get_full_name $pin]\t$master\t-"
+  } else {
+    puts $out "sink\t[join $clocks ,]\t[get_full_name $pin]\t$master\t[get_property $pin arrival_max_rise]"
+  }
+}
+close $out

@@ -1,0 +1,174 @@
+Sign-off checks of the project
+==============================
+
+The sign-off command judges function, timing and layout at every corner, but
+four targets of ``aal5_sar`` lie outside it: the scan chains must shift, no
+control output may be unknown after reset, each clock tree must meet its own
+skew and insertion limits, and the hold cells must stay within their area
+budget. Each of these has a short script in ``checks/`` with a make target in
+``checks/checks.mk``. Every script prints one line, ``CHECK NAME PASS`` or
+``CHECK NAME FAIL`` with its figures, and exits non-zero on a failure. A
+missing file, a missing section or a line that it cannot read is a failure.
+Logs and reports are written to ``build/checks``. Utilization, keep-outs, pin
+sides and chain structure are held by ``checks/floorplan_check.py`` (see
+:doc:`floorplan`).
+
+=================== ============================ ==========================================
+target              script                       limit
+=================== ============================ ==========================================
+check-scan-shift    scan_shift.py                every chain shifts exactly its length
+check-reset-x       reset_x.py                   no control output unknown after reset
+check-clock-tree    clock_tree.py                skew 0.6 ns and insertion 3.5 ns per tree,
+                                                 shift arrival within 0.4 ns of the core mean
+check-hold-account  hold_account.py              hold cells at most 8% of standard-cell area
+checks              all four
+=================== ============================ ==========================================
+
+The simulations and timing sessions use at most ``CHECK_THREADS`` (3)
+threads. The tools are called through the variables of ``tools/tools.mk``.
+
+Scan shift
+----------
+
+``checks/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` high and every
+reset input high, keeps the functional clocks low and toggles ``scan_clk`` at
+50 ns. Each of the eight ``scan_in`` bits is driven from its own 32-bit linear
+feedback shift register. The bench reads ``scan_out`` just before each rising
+edge and compares it with the bit that entered the chain exactly one chain
+length earlier, for at least 256 bits of every chain. A chain that fails is
+searched for the shift that does fit, which is then reported.
+
+The chain lengths are counted from ``build/flow/scan_chains.txt``, which the
+scan stitch writes. The netlist is the newest of the layout flow (``final.v``,
+or else the highest numbered stage), simulated with the kit's cell models and
+the behavioural SRAM models of ``tb/models`` in the four-state simulator.
+Flip-flops are given a clock-to-output of one time unit, so that a register
+whose clock passes more tree buffers than its predecessor's cannot take the new
+value in the same time step. ``SCAN_NETLIST`` and ``SCAN_CHAINS`` select other
+files.
+
+The check was seen to fail on a copy of ``7_detailed_place.v`` in which the
+scan input of position 1001 of chain 3 was connected to the output of
+position 999. The bench reported ``chain 3 length 2166 FAILED: scan_out follows
+scan_in after 2165 edges``. A chain file that is missing also fails.
+
+Four-state reset
+----------------
+
+``checks/reset_x_tb.sv`` holds all four resets asserted for four ``reg_clk``
+cycles, releases them and samples the 27 control outputs for 600 core cycles,
+through the initialization pass and beyond. An unknown value at any sample is
+an error, and so are wrong idle levels after the pass. The run is in the
+four-state simulator, on the RTL as ``design.json`` lists it. Given
+``RESET_X_NETLIST``, it also runs on that netlist with the kit's cell models.
+``RESET_X_RTL_DIR`` replaces the RTL folder, for a changed copy.
+
+The check was seen to fail on a copy of the RTL in which the reset of
+``enable_n`` in ``utopia_rx`` was removed. The first of its 602 errors read
+``unknown control output in reset: control=x100000000000000``, the unknown bit
+being ``utp_rx_enb_n``.
+
+Clock trees
+-----------
+
+``checks/clock_tree.tcl`` loads the layout at one corner and in one mode, and
+writes the clock arrival at every register and macro clock pin. Skew and
+insertion are measured on the tree as built, so the constraints' 5% OCV
+derates are set back to 1.0 for this measurement (the sign-off timing counts
+them). The corners are ss_100C_1v60 with maximum RC, tt_025C_1v80 with
+nominal RC and ff_n40C_1v95 with minimum RC. The SRAM macros have a
+typical view only, so their pins' figures are estimates at the other corners.
+A routed layout is extracted with the kit's RC rules for the corner. A placed
+layout with its trees is timed on wires estimated from the placement, with
+the flow's layer RC at every corner, and the report says which was used.
+``CLOCK_SPEF_DIR`` names a folder of ``CORNER.spef`` files to read instead.
+
+In ``func``, each domain takes the registers and macro clock pins that its
+clock reaches. Insertion is the latest arrival less the arrival at the clock
+pin, and skew is the latest less the earliest arrival over all the domain's
+sinks, which is stricter than the skew between related registers. In
+``shift``, each register's ``scan_clk`` arrival is compared with the mean over
+the core tree's registers. The macros are deselected in shift and are left
+out there. Port 1 of each macro has its clock tied low and is not a sink.
+
+================ =============== ======================================
+figure           limit           measured at
+================ =============== ======================================
+skew             0.6 ns          each functional tree, every corner
+insertion        3.5 ns          each functional tree, every corner
+shift arrival    0.4 ns          every register, from the core mean
+================ =============== ======================================
+
+The layout is ``build/flow/final.def``, or else the newest ``*cts*.def`` in
+``build/flow``. ``CLOCK_DEF`` selects another. Without either, the check
+fails.
+
+The check was seen to fail on a trial tree built from ``7_detailed_place``
+with the tree builder's defaults and a skew bound of 0.4 ns. Its core tree
+reached 5.886 ns at ss_100C_1v60, and the shallow trees arrived up to 0.760 ns
+ahead of the core mean in shift. It also fails on ``8_cts`` (see `Results`_).
+
+Hold-fix account
+----------------
+
+``checks/hold_account.tcl`` loads the layout in each mode at each corner and
+finds the hold cells. These are the cells that the repair names ``hold``, and
+every delay cell (``dlygate``, ``dlymetal``, ``clkdlybuf``), which synthesis
+never uses. A cell that drives a clock net belongs to a tree and is left out.
+For each hold cell it writes its area, its delay and the worst hold path
+through it.
+
+A cell is counted as needed at a corner when a path through it would miss
+hold there without the cell's own delay. Its cause is that of the path that
+needs it most, over both modes and every corner, taken in this order:
+
+=============== =================================================================
+cause           path
+=============== =================================================================
+macro pins      starts or ends at an SRAM pin
+scan segments   ends at a scan input (SCD) or at ``scan_out``
+crossings       ends at a synchronizer's first stage, or joins registers of two
+                clock domains (the domain of each register is that of its chain)
+other           every other path, port paths included
+=============== =================================================================
+
+The table gives each cause's cells, area and share of the standard-cell area
+(without taps, fill and decaps), against the plan of 2% each, and the area
+that each corner needs. The check fails when all hold cells together exceed
+8% of the standard-cell area. A cause over its 2% plan is marked but does not
+fail. The layout is that of the clock tree check (``HOLD_DEF``).
+
+The check was seen to fail on a copy of the trial layout in which every
+buffer that the repair had added was made a ``dlygate4sd3_1``. It counted
+9,816 hold cells, 13.03% of the standard-cell area.
+
+Results
+-------
+
+These are the results on the layout of the clock tree stage (``8_cts``, placed,
+wires estimated from the placement) and on the netlist of detailed placement,
+which is the newest that the flow writes. That stage has no hold repair yet.
+
+================== ======= ===================================================================
+check              result  figures
+================== ======= ===================================================================
+scan shift         pass    8 chains, 13,627 flip-flops: core 2,201, 2,191, 2,187 and 2,197,
+                           pkt 1,737 and 1,716, cell 1,310, reg 88 (``7_detailed_place.v``)
+scan shift         fail    chains 0 to 5 show nothing at ``scan_out``, on a netlist written
+                           from ``8_cts``
+four-state reset   pass    27 control outputs known at 601 samples, on the RTL and on both
+                           netlists
+clock trees        fail    core insertion 5.662 ns at ss_100C_1v60 (3.208 ns at tt), skew at
+                           most 0.466 ns; in shift, 5,522 registers not reached by scan_clk,
+                           the others within 0.407 ns of the core mean
+hold-fix account   pass    no hold cell yet; five delay cells on the scan_clk branches are
+                           tree cells and are left out
+================== ======= ===================================================================
+
+In ``8_cts``, placement repair has copied the root multiplexers of core_clk and
+pkt_clk (``clone_1_u_core_clk_mux_mux_cell`` and
+``clone_1_u_pkt_clk_mux_mux_cell``) and connected only their ``A0`` and ``S``
+inputs. The registers behind the copies get no clock in shift, which both the
+clock tree check and the shift simulation show. Routing, extraction and the
+fast-corner hold repair had not been run, so the clock figures rest on placement
+estimates, and those at the macro pins on the macros' typical view.
