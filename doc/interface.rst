@@ -343,18 +343,36 @@ queue, or freed and counted, in this order of checks:
 2. CRC residue not 0xC704DD7B: RX_CRC_ERR
 3. length L with (L + 8) not in (48 (n - 1), 48 n] for a chain of n cells: RX_LEN_ERR
 
-A cell that arrives when the VC's chain already holds 255 cells, last cell or
-not, frees the chain (RX_OVERSIZE) and is dropped, so no frame exceeds 255 cells. A cell that cannot get a
-slot because RX_USED has reached RX_QUOTA or the free list is empty is dropped
-(RX_DROP_BUF), and the chain that it would have joined is freed with it.
-Because that frame is then incomplete, its remaining cells start a new chain
-that fails its trailer check.
+Cells that are not appended are dropped and counted once, by the first of
+these checks that applies:
+
+========================================================== ============
+check                                                      counter
+========================================================== ============
+parity or SOC error in any word of the cell                RX_DROP_ERR
+CONTROL receive enable low                                 RX_DROP_OFF
+VCI outside the PHY's window, VPI mismatch, or PTI bit 2   RX_DROP_VC
+RX_CTX receive enable of the VC low                        RX_DROP_OFF
+chain already holds 255 cells, last cell or not            RX_OVERSIZE
+RX_USED at RX_QUOTA, or the free list empty                RX_DROP_BUF
+========================================================== ============
+
+A cell dropped by one of the last three checks also frees the chain that it
+would have joined, so no frame exceeds 255 cells and a slot is never held by a
+frame that cannot complete. The remaining cells of that frame start a new
+chain, which fails its trailer check. When a chain is closed or freed, the
+head, tail and count fields of RX_CTX are cleared and the other fields kept.
+RX_CRC[v] keeps the CRC register after the last cell of a frame (0xC704DD7B
+for a good frame), and the next frame's first cell starts from all ones.
 
 Timeout. When TIMEOUT's limit is not zero, one VC is visited every cell time,
-so each VC once every 256 cell times. A VC whose open chain is more than the
-limit ticks older than its last cell is freed and counted in RX_TIMEOUT. The
-tick period must be at least 256 cell times (field value 0 or more), so no
-chain older than the limit plus one tick survives.
+so each VC once every 256 cell times, counted from the end of the
+initialization pass. A tick is (TIMEOUT[31:16] + 1) x 256 cell times, so every
+VC is visited at least once a tick. Each cell writes the current tick count
+(3 bits) into its VC's timestamp, and a VC whose open chain has (tick -
+timestamp) mod 8 above the limit is freed and counted in RX_TIMEOUT. A chain
+is therefore freed within one tick after it has grown older than the limit.
+A limit of 7 is stored but never frees a chain.
 
 Transmit
 ~~~~~~~~
@@ -405,7 +423,9 @@ Resets
 ------
 
 Each domain's reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. No port accepts a transfer while the logic
+synchronizer in its own domain. A reset pulse must be at least two cycles long
+in each clock of the FIFOs that it flushes (two core_clk cycles for cell_rst_n,
+for example). No port accepts a transfer while the logic
 behind it, or the core, is in reset: utp_rx_enb_n stays high, pkt_in_ready and
 csr_ack stay low, utp_tx_enb_n stays high except to finish a cell already
 started, and pkt_out_valid stays low except for the closing beat below.
@@ -428,9 +448,12 @@ core_rst_n       Everything in the core domain is cleared: registers, counters,
                  pkt_in_first. A register access in flight is performed after the
                  initialization pass.
 cell_rst_n       The UTOPIA logic and the cell side of both cell FIFOs are cleared,
-                 and the core side of both is flushed. A cell in flight into the
-                 core is discarded and counted in RX_DROP_RESET. A cell in flight
-                 out of the core is lost. Every chain, queue and context is kept.
+                 and the core side of both is flushed. The partial cell in the core
+                 and every cell that the core already saw in the receive FIFO are
+                 discarded and counted in RX_DROP_RESET. A cell whose last words
+                 had not yet crossed the synchronizers can go uncounted. A cell in
+                 flight out of the core is lost, and every PHY counts as having
+                 room again once polled. Every chain, queue and context is kept.
 pkt_rst_n        The packet-side logic and the packet side of both packet FIFOs are
                  cleared, and the core side of both is flushed. The packet being
                  segmented is freed and counted in TX_DROP_RESET, and words are then
