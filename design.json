@@ -89,7 +89,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 25,
+    "seconds": 27,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
