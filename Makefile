@@ -39,7 +39,7 @@ eqcheck: $(CI_NETLIST)
 	$(MAKE) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) $(EQUIV_DIR)/passed
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(CI_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF)
