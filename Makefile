@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 -include checks/checks.mk
+include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/aal5_sar.toml
 CI_DEF := $(FLOW_BUILD)/7_detailed_place.def
@@ -44,7 +45,7 @@ function:
 early: $(CI_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF)
 
-ci: model-test function detailed_place flow-check eqcheck early
+ci: model-test function rx-depth detailed_place flow-check eqcheck early
 
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG)
