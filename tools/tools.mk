@@ -16,9 +16,11 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_INPUTS := tools/synth.tcl $(wildcard rtl/*.sv) constraints/aal5_sar.func.sdc constraints/aal5_sar.common.sdc
 SYNTH_RUN = $(SYNTH) tools/synth.tcl out=$(SYNTH_DIR) threads=$(TOOL_THREADS) $(if $(FIFO_DEPTH),depth=$(FIFO_DEPTH))
 
-# place and route, and timing, with OpenROAD scripts
+# place and route, and timing, with OpenROAD scripts; the tree builder's own
+# options stand in a hook that the clock tree stage sources
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(TOOL_THREADS)
 STA_RUN = $(PNR_RUN)
+export FLOW_CTS_HOOK = tools/cts_options.tcl
 
 # simulation, with the caller's files, top and seed
 SIM_RUN = $(SIM) sim --threads $(TOOL_THREADS)
