@@ -74,3 +74,22 @@ S4   major    After a register-domain reset, a new access  The core captures add
               which the core was still waiting to do.      level; the register side starts no request     write in the first cycle after.
                                                            while it is high.
 ==== ======== ============================================ ============================================== =====================================
+
+Changes after the first layout
+------------------------------
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix                                            covering test or run
+==== ======== ============================================ ============================================== =====================================
+L1   major    With 60 um between banks, global routing     The gaps between banks are 80 um, with cell    ``runs/first_placement.rst`` (60 and
+              left 471 vertical gcell edges over capacity  padding near the gaps; the columns take the    80 um trials) and the routed run of
+              in the gap between banks 3 and 4, which      40 um from the outline that the cell area      ``runs/first_signoff.rst``, zero
+              carries the bank address to the west-edge    sets.                                          overflow and no router violation.
+              pins and the wires between the channel and
+              the manager band.
+L2   major    The core clock's farthest sink is about 3.6  None yet. Skew meets, but insertion at the     ``make check-clock-tree`` and
+              mm from its pin; with the trunk on wide      slow corner is about 5.3 ns against 3.5 ns.    ``signoff/pending``.
+              met3 and met4 wires the tree's insertion at  The tree needs a trunk of its own (an H-tree
+              ss is 5.1 to 5.5 ns.                         from the south centre, larger drivers), which
+                                                           is open.
+==== ======== ============================================ ============================================== =====================================

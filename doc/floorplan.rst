@@ -5,10 +5,10 @@ Floorplan
 SRAM macros take the middle of the core: the six payload banks in two rows of
 three around a central channel, and the four 256x32 macros in a row on the
 south edge. Logic fills the channel, a column on each side of the macro field
-and a band above each bank row. The figures below come from the placement run
-described in `Placement results`_, whose netlist has 28,517 cells and
-12,402 flip-flops. The floorplan script derives every size from the netlist,
-so the figures move with the netlist.
+and a band above each bank row. The figures below come from the layout run
+described in `Layout results`_, whose netlist has 30,912 cells and 13,627
+flip-flops. The floorplan script derives every size from the netlist, so the
+figures move with the netlist.
 
 Outline
 -------
@@ -20,14 +20,14 @@ outline aims at 45% and a width of 1.5 times the height.
 ======================================== ==================
 quantity                                 value
 ======================================== ==================
-standard cells after scan                455,665 um2
+standard cells after scan                495,612 um2
 macros (six 512x32, four 256x32)         2,470,081 um2
-core area at 45%                         6,501,657 um2
-core width, whole sites of 0.46 um       3,122.94 um
-core height, whole rows of 2.72 um       2,083.52 um (766 rows)
+core area at 45%                         6,590,428 um2
+core width, whole sites of 0.46 um       3,144.56 um
+core height, whole rows of 2.72 um       2,097.12 um (771 rows)
 utilization                              44.97%
 margin from die to core                  10.12 um (x), 10.88 um (y)
-die                                      3,143.18 um by 2,105.28 um
+die                                      3,164.80 um by 2,118.88 um
 ======================================== ==================
 
 The margins are whole sites and whole rows, so that the core's corner lies on
@@ -36,30 +36,45 @@ the placement grid.
 Regions
 -------
 
-The macro field is 2,169.82 um wide: three banks of 683.10 um and two gaps of
-60.26 um, which is 60 um rounded up to whole sites. The width that the field
-leaves, 953.12 um, is shared between the two columns in proportion to the
-register area of the units that each column holds (58,741 um2 west, 154,568
+The macro field is 2,209.38 um wide: three banks of 683.10 um and two gaps of
+80.04 um, which is 80 um rounded up to whole sites. The width that the field
+leaves, 935.18 um, is shared between the two columns in proportion to the
+register area of the units that each column holds (67,246 um2 west, 177,573
 um2 east, the DMA stages counted east).
+
+The gaps are the only way between the manager band and the channel other than
+the columns, and carry the buffer manager's requests and capture registers,
+the bank address to the west-edge pins of banks 1 and 4 and the register
+port's read data. Global routing of the first placement, at 60 um, left 471
+vertical gcell edges over capacity in the gap between banks 3 and 4, and a
+trial at 80 um left one. After the clock trees, about 260 nets cross that gap
+at the middle of the bank row. At 80 um the gap has 174 met2 and 87 met4
+tracks, 248 with the reserve of `Routing`_, so it carries them only with the
+cell padding of that section, which moves part of the load to the gap between
+banks 4 and 5.
 
 ============== ===================== ===================== ============================================
 region         x (um)                y (um)                contents
 ============== ===================== ===================== ============================================
-west column    10.12 to 272.78       whole height          UTOPIA receive and transmit, the two cell
+west column    10.12 to 266.80       whole height          UTOPIA receive and transmit, the two cell
                                                            FIFOs, the front end of reassembly
-east column    2,442.60 to 3,133.06  whole height          packet ports and FIFOs, both DMA stages
-table row      272.78 to 2,441.68    10.88 to 408.38       four 256x32 macros
-manager band   macro field           408.38 to 640.26      buffer manager
-south banks    macro field           640.26 to 1,056.80    banks 3, 4 and 5
-channel        macro field           1,056.80 to 1,454.46  address, write and capture registers of the
-                                                           bank bus, the engines at its two ends
-north banks    macro field           1,454.46 to 1,871.00  banks 0, 1 and 2
-north band     macro field           1,871.00 to 2,094.40  register port and pacing calendar
+east column    2,476.18 to 3,154.68  whole height          packet ports and FIFOs, both DMA stages
+table row      266.80 to 2,476.18    10.88 to 408.38       four 256x32 macros
+manager band   macro field           408.38 to 647.16      buffer manager
+south banks    macro field           647.16 to 1,063.66    banks 3, 4 and 5
+channel        macro field           1,063.66 to 1,613.16  address, write and capture registers of the
+                                                           bank bus, the engines, register file and
+                                                           calendar
+north banks    macro field           1,613.16 to 2,029.66  banks 0, 1 and 2
+north band     macro field           2,029.66 to 2,107.96  register port's own registers, under its pins
 ============== ===================== ===================== ============================================
 
-The height left beside the table row, the two bank rows and the channel is
-split evenly between the manager band and the north band, and then moved by
-the rule on macro top edges below.
+The manager band takes half of the height that the table row, the two bank
+rows and the smallest channel leave (see `Channel`_). The north band keeps
+80 um, since the placer draws the register file and the calendar to the
+engines in the channel and leaves the band with little more than the
+register port's own 88 registers. The channel takes the rest. The rule on
+macro top edges below moves each bank row by up to a gcell.
 
 Macros
 ------
@@ -71,16 +86,16 @@ down to 160-32j of a row.
 ====== ============================================ ====== ========== ==========
 role   instance                                     orient x (um)     y (um)
 ====== ============================================ ====== ========== ==========
-bank 0 ``u_payload_buffer.g_bank[0].u_bank.macro``  R0     272.78     1,454.46
-bank 1 ``u_payload_buffer.g_bank[1].u_bank.macro``  R0     1,016.14   1,454.46
-bank 2 ``u_payload_buffer.g_bank[2].u_bank.macro``  R0     1,759.50   1,454.46
-bank 3 ``u_payload_buffer.g_bank[3].u_bank.macro``  MX     272.78     640.26
-bank 4 ``u_payload_buffer.g_bank[4].u_bank.macro``  MX     1,016.14   640.26
-bank 5 ``u_payload_buffer.g_bank[5].u_bank.macro``  MX     1,759.50   640.26
-ctx A  ``u_buffer_manager.g_ram[1].u_ram.macro``    MX     272.78     10.88
-ctx B  ``u_buffer_manager.g_ram[2].u_ram.macro``    MX     835.82     10.88
-links  ``u_buffer_manager.g_ram[0].u_ram.macro``    MX     1,398.86   10.88
-tx ctx ``u_buffer_manager.g_ram[3].u_ram.macro``    MX     1,961.90   10.88
+bank 0 ``u_payload_buffer.g_bank[0].u_bank.macro``  R0     266.80     1,613.16
+bank 1 ``u_payload_buffer.g_bank[1].u_bank.macro``  R0     1,029.94   1,613.16
+bank 2 ``u_payload_buffer.g_bank[2].u_bank.macro``  R0     1,793.08   1,613.16
+bank 3 ``u_payload_buffer.g_bank[3].u_bank.macro``  MX     266.80     647.16
+bank 4 ``u_payload_buffer.g_bank[4].u_bank.macro``  MX     1,029.94   647.16
+bank 5 ``u_payload_buffer.g_bank[5].u_bank.macro``  MX     1,793.08   647.16
+ctx A  ``u_buffer_manager.g_ram[1].u_ram.macro``    MX     266.80     10.88
+ctx B  ``u_buffer_manager.g_ram[2].u_ram.macro``    MX     843.18     10.88
+links  ``u_buffer_manager.g_ram[0].u_ram.macro``    MX     1,419.56   10.88
+tx ctx ``u_buffer_manager.g_ram[3].u_ram.macro``    MX     1,995.94   10.88
 ====== ============================================ ====== ========== ==========
 
 In both macro LEFs the data pins of port 0 (``din0``, ``dout0``, ``wmask0``
@@ -90,7 +105,7 @@ channel, and MX turns port 0 of the south row up onto it. The orientations of
 the architecture are kept. The rest of port 0 (``addr0[8:2]``, ``csb0``,
 ``web0`` and ``clk0`` of a bank) lies on the west edge, 40 to 185 um from the
 port-0 edge, which the orientations also keep next to the channel. These pins
-face the 60 um gap to the west of the bank, or the west column for banks 0
+face the 80 um gap to the west of the bank, or the west column for banks 0
 and 3. The table macros in MX turn port 0 north, onto the manager band. No
 orientation puts the west-edge pins on the channel, since the edge that holds
 them is perpendicular to it.
@@ -109,9 +124,14 @@ Every cut across the channel between two bank columns is crossed by the
 192-bit write bus, the 192-bit read bus and the 15 address and control pins of
 port 0, 399 wires in all, running west to east on met3. At a met3 pitch of
 0.68 um, and with 70% of the met3 tracks given to the bus, the channel needs
-399 x 0.68 / 0.7 = 387.6 um, which is 393.3 um in whole cells of the routing
-grid. The gcell rule on the north row's top edge makes it 397.66 um. Met1 and
-the rest of met3 are left to the logic in the channel.
+at least 399 x 0.68 / 0.7 = 387.6 um, which is 393.3 um in whole cells of the
+routing grid. Met1 and the rest of met3 are left to the logic in the channel.
+
+At that height the first global routes after the clock trees overflowed along
+the channel's east end, where the engines meet the packet FIFOs of the east
+column, by about 900 tracks. The channel therefore takes all the height that
+the manager band and the north band leave, 549.46 um, and that overflow was
+gone.
 
 Keep-outs and placement regions
 -------------------------------
@@ -127,8 +147,8 @@ their connection to a macro pin.
 ============ ========= ============================================= ===================================================
 region       kind      box (um)                                      registers
 ============ ========= ============================================= ===================================================
-dma_north    exclusive 2,588.88 2,067.20 to 2,986.32 2,094.40        ``u_dma_pipe.north_stage`` (144), under its pins
-dma_south    exclusive 2,588.88 10.88 to 2,986.32 38.08              ``u_dma_pipe.south_stage`` (144), over its pins
+dma_north    exclusive 2,616.48 2,080.80 to 3,013.92 2,108.00        ``u_dma_pipe.north_stage`` (144), under its pins
+dma_south    exclusive 2,616.48 10.88 to 3,013.92 38.08              ``u_dma_pipe.south_stage`` (144), over its pins
 capture_j    inclusive ``dout0`` span of bank j, 21.76 um deep,      the 32 bits of ``u_payload_buffer.bank_q`` whose D
                        5 um off the channel edge of the bank         is on a ``dout0`` pin of bank j
 ============ ========= ============================================= ===================================================
@@ -229,18 +249,99 @@ that ``test_mode`` opens, so the output stays low in functional operation.
 ===== ====== ============== ===============
 chain domain scan_in, out   flip-flops
 ===== ====== ============== ===============
-0     core   bit 0          2,083
-1     core   bit 1          1,979
-2     core   bit 2          2,008
-3     core   bit 3          2,057
-4     pkt    bit 4          1,529
-5     pkt    bit 5          1,508
-6     cell   bit 6          1,150
+0     core   bit 0          2,207
+1     core   bit 1          2,179
+2     core   bit 2          2,261
+3     core   bit 3          2,129
+4     pkt    bit 4          1,737
+5     pkt    bit 5          1,716
+6     cell   bit 6          1,310
 7     reg    bit 7          88
 ===== ====== ============== ===============
 
 The order of every chain is written to ``build/flow/scan_chains.txt`` for the
 shift simulation.
+
+Clock trees
+-----------
+
+Each functional clock has one tree, built from the output of its root
+multiplexer. The multiplexers are placed at their clock pins and fixed there
+before the trees are built: ``u_core_clk_mux`` at the middle of the south
+edge, ``u_cell_clk_mux`` on the west edge, ``u_pkt_clk_mux`` on the east edge
+and ``u_reg_clk_mux`` on the north edge. The tree builder makes no copies of
+them, so every register and macro of a domain hangs on its own root. The
+``pkt_clk`` tree is one tree from the east edge, and it reaches both DMA
+stages, at the north and south ends of the east column.
+
+The trees are balanced to a skew of 0.4 ns, which leaves 0.2 ns of the
+0.6 ns limit for routing. Clock nets that reach no register or macro pin are
+routed on met3 and met4, and every such net of the core tree carries the rule
+``core_trunk``: twice the width and twice the spacing on met3 and met4. The
+farthest core sink lies 3.1 mm from the ``core_clk`` pin, and the core tree is
+the only one whose insertion comes near its limit (see `Layout results`_).
+
+In shift, ``scan_clk`` drives every tree through the A1 input of its root
+multiplexer. Each root has a branch of its own from the ``scan_clk`` pin,
+which runs round the macros on a 20 um grid with a ``clkbuf_8`` every
+200 um. The flow's timer read stages that drive 600 um of wire twice as slow
+as sign-off's, and stages of 200 um still about 0.08 ns slower each. A domain
+whose registers arrive early in shift takes delay cells in front of its A1
+pin, ``clkdlybuf4s50_2`` while a whole one fits and
+``clkbuf_2`` after, until its mean arrival lies within half a ``clkbuf_2`` of
+the latest tree's. The functional paths carry none of this delay. The branches
+are balanced on placement estimates when the trees are built, and again on
+extracted wires in the ECO, and every branch cell is kept out of repair.
+
+``scan_en`` reaches every scan flip-flop and clock gate through the buffer
+tree that design repair builds at detailed placement.
+
+Routing
+-------
+
+Signals and clocks are routed on met1 to met4. Every layer keeps 5% of its
+tracks in reserve for detailed routing. At the kit's usual 20% the channel's
+east end and the gap between banks 3 and 4 overflowed by about 1,750 tracks
+after the clock trees. Global placement runs at a target density of 0.25,
+and every cell keeps one site free on each side at every legalisation, which
+leaves free tracks between the cells. The tie cell ``conb_1`` keeps its own
+site on each side even without that padding, because it breaks rule npc.2
+beside some cells.
+
+Every port that switches has a buffer, placed before the trees. Setup and
+hold are repaired after the trees on placement estimates, hold in shift
+first, then setup and hold in the functional mode, each in a session with all
+three corners loaded. Design repair also takes the nets of ``test_mode`` and
+``scan_en``, which the functional constraints hold. Repair is repeated on
+the global routes, which are routed again from scratch where the mended
+routes overflow, and keeps a fifth of every slew limit in hand. The stage
+fails on any gcell edge over capacity. Antennas are repaired on the global
+routes with a margin of 30% on the antenna ratio, and after detailed routing
+with a diode and a new route until none is left.
+
+Hold keeps 0.05 ns in hand, for the wire that detailed routing adds to the
+shortest paths. In shift the paths between two trees see the difference of
+their ``scan_clk`` branches, whose stages the flow's timer and sign-off's
+read up to 0.25 ns apart. The ECO's shift pass therefore puts a
+``dlygate4sd1_1`` in front of the end of every path between two trees with
+less than 0.3 ns of hold. The same margin on every shift path took 9,075 hold
+cells, 9.6% of the cell area, and before routing it overflowed global
+routing.
+
+Fill cells take every free site after routing. The ECO then reads the routed
+layout with extracted parasitics (the max, nominal and min rules of the kit
+for the ss, tt and ff corners), in shift first and then in the functional
+mode. Where it finds a setup or hold miss, a path between trees with under
+0.3 ns of hold, a slew or load over its limit, or trees whose shift arrivals
+lie more than 0.1 ns apart, it repairs them with only new and resized cells
+free to move, removes the wires of every net whose pins changed, routes those
+nets again and fills the rows again. Where it finds nothing it copies the
+layout through.
+
+The GDS is the final DEF streamed by KLayout with the cells' and macros' own
+layouts from the kit, and with the port shapes of the top cell copied from
+the pin datatype (16) to the drawing datatype (20), which the DRC deck reads
+as metal.
 
 Flow
 ----
@@ -261,19 +362,60 @@ global_place     global_place.tcl               5_global_place               a c
                                                                              illegal macro, an open supply pin
 scan_stitch      scan_stitch.tcl                6_scan_stitch,               a flip-flop outside the four domains,
                                                 scan_chains.txt              an unconstrained endpoint
-detailed_place   detailed_place.tcl,            7_detailed_place,            an illegal placement, an open supply,
-                 report_timing.tcl              reports/                     an unconstrained endpoint
+detailed_place   detailed_place.tcl             7_detailed_place             an illegal placement, an open supply,
+                                                                             an unconstrained endpoint
+cts              cts.tcl, scan_clock.tcl        8_cts_tree, 8_cts,           an illegal placement, an open supply
+                                                reports/cts.txt
+cts_repair       repair_timing.tcl              9_cts_repair_shift,          an illegal placement, an open supply
+                                                9_cts_repair
+global_route     global_route.tcl               10_global_route,             a gcell edge over capacity after
+                                                10_global_route.guide        repair
+detailed_route   detailed_route.tcl             11_detailed_route,           an illegal placement, an open supply
+                                                reports/drc_route.rpt
+fill             fill.tcl                       12_fill                      an illegal placement
+eco              eco.tcl                        13_eco_shift, 13_eco         an illegal placement, an open supply
+final            final.tcl, merge_gds.py        final.odb, final.def,        an illegal placement, an open supply
+                                                final.v, final.gds           or grid, a master without a layout
+layout           all stages to final
+handoff          handoff.tcl                    build/handoff/               a view that cannot be written
 flow-check       checks/floorplan_check.py                                   a check of the table below
 flow-congestion  congestion.tcl                 reports/congestion.txt
 flow-image       placed_image.tcl               doc/images/placed.png
+layout-image     routed_image.tcl               doc/images/routed.png
 ================ ============================== ============================ ======================================
 
 A stage runs again only when the checksum of one of its inputs changes (the
 netlist, the constraints, the views, ``flow/settings.tcl``, its scripts or the
 previous stage's DEF), so a file that is touched but not changed redoes
-nothing. ``FLOW_THREADS`` (6) sets the threads of every stage, and the
-settings of every stage are in ``flow/settings.tcl``. The whole flow takes
-about 45 seconds.
+nothing. ``FLOW_THREADS`` (8) sets the threads of every stage, and the
+settings of every stage are in ``flow/settings.tcl``. The flow to detailed
+placement takes under a minute, and the whole layout to the GDS about five.
+
+Each of the stages ``detailed_place``, ``cts``, ``cts_repair``,
+``global_route`` and ``final`` also writes ``reports/STAGE.txt``: setup and
+hold by clock in each mode and corner, and for every tree the earliest, mean
+and latest arrival at its register and macro clock pins, with the skew and,
+in shift, the farthest arrival from the core tree's mean. Each mode and
+corner is timed in a session of its own with only that corner's views, on
+placement estimates, global routes or the wires extracted with that corner's
+rules. Before the trees only the slow corner is timed, with ideal clocks.
+
+``make handoff`` writes the views for chip integration to ``build/handoff``.
+
+=============================== =================================================================
+file                            contents
+=============================== =================================================================
+aal5_sar.gds                    the final GDS
+aal5_sar.lef                    abstract with every layer in use blocked over the die
+aal5_sar.v                      final netlist, without supply pins
+aal5_sar_ss.lib, _tt, _ff       timing model of one corner each, written in a session with only
+                                that corner's views and from constraints without driving cells
+aal5_sar_ss.spef, _tt, _ff      extracted parasitics of each corner
+aal5_sar.func.sdc, .shift.sdc   the constraints of each mode as the final layout reads them
+constraints/                    the constraint files of the project, with the reason for each
+                                exception
+aal5_sar.pins                   the placed order of every pin
+=============================== =================================================================
 
 The macro views are run-time copies in ``build/flow/views``. The LEF copies
 give every input pin an antenna gate area of 0.06 um2, which the kit's LEF
@@ -299,44 +441,69 @@ chains      eight chains from ``scan_in[i]`` to ``scan_out[i]``, each on one dom
             none ending on a synchronizer's first stage
 =========== =========================================================================
 
-Placement results
------------------
+Layout results
+--------------
 
-These figures come from ``make flow-check flow-congestion`` on the netlist
-of 28,517 cells with the settings as committed.
+These figures come from ``make layout`` on the netlist of 30,912 cells with
+the settings as committed, and from the stage reports of that run.
 
-.. figure:: images/placed.png
+.. figure:: images/routed.png
    :width: 100%
 
-   Placed layout of that run (``make flow-image``): the six banks around the
-   channel, the table row on the south edge, the DMA regions at the north and
-   south ends of the east column, and the soft blockages in the gaps.
+   Routed layout (``make layout-image``), with the cells and the grid hidden:
+   the channel, the two gaps of each bank row and the east column with the DMA
+   bus carry most of the wire.
 
-Global placement is timing driven and routability driven at a target density
-of 0.30, and detailed placement follows design repair. The cells grew from
-455,665 um2 to 603,460 um2 (50,888 cells), and utilization with taps is 48%.
+================= =========== ============= ================================
+stage             cells       area (um2)    note
+================= =========== ============= ================================
+synthesis         30,912      495,612       after the scan swap
+detailed place    56,122      665,647       timing-driven placement, repair
+clock tree        60,387      707,184       port buffers, 3,698 tree buffers,
+                                            scan branches
+global route      59,838      711,048       after repair on the routes
+final             61,337      721,292       after the ECO, without taps and fill
+================= =========== ============= ================================
 
-Timing is at the slow corner (ss, 1.60 V, 100 C) with the constraints' 5%
-derate and uncertainty, ideal clocks and wires estimated from placement.
+Placed with ideal clocks, the core clock meets by 0.024 ns at the slow
+corner. The final utilization with taps is 49%. Global routing ends with no
+gcell edge over capacity and 6.68 m of wire, detailed routing with no
+violation of the router's checker, and no net breaks an antenna rule. Hold
+cells and delay cells take 11,768 um2, 1.6% of the cell area: 1,126 cells of
+hold repair, 224 delay cells on paths between trees in shift, and the delay
+cells of the ``scan_clk`` branches.
 
-======== ====== =========== ========= ========= ==================
-clock    mode   period (ns) WNS (ns)  TNS (ns)  WNS over period
-======== ====== =========== ========= ========= ==================
-core_clk func   12.86       +1.274    0         met
-cell_clk func   20.0        +7.102    0         met
-pkt_clk  func   16.0        +4.594    0         met
-reg_clk  func   40.0        +19.946   0         met
-scan_clk shift  50.0        +21.614   0         met
-======== ====== =========== ========= ========= ==================
+Timing is from the wires extracted with each corner's rules, one corner a
+session, with the constraints' 5% derate and propagated clocks.
 
-Global routing of the placed design, with the kit's usual capacity
-adjustment of 0.2 on met1 to met4, leaves 84 overflowing gcell edges in the
-channel, short by 76 tracks, and 471 vertical ones in the gap between banks 3
-and 4, short by 654 tracks. The gap carries the wires between the engines in the channel
-and the manager band, the bank address to the west-edge pins of banks 1 and 4,
-and the register port's read data. A trial with 80 um between banks and the
-same settings left 1 vertical and 59 horizontal overflowing edges.
+======== ====== =========== ================= ================= =================
+clock    mode   period (ns) setup WNS ss (ns) hold WNS tt (ns)  hold WNS ff (ns)
+======== ====== =========== ================= ================= =================
+core_clk func   12.86       +1.164            +0.263            +0.143
+cell_clk func   20.0        +5.991            +0.279            +0.144
+pkt_clk  func   16.0        +3.403            +0.257            +0.130
+reg_clk  func   40.0        +17.715           +0.331            +0.181
+scan_clk shift  50.0        +21.895           +0.257            +0.130
+======== ====== =========== ================= ================= =================
 
-Not checked here: hold, propagated clocks and the fast corner, which wait for
-the clock tree, and detailed routing. Every figure that rests on the macros'
-typical-only views is an estimate.
+Hold at the slow corner is at least +0.55 ns in both modes. In shift every
+register arrives within 0.28 ns of the core tree's mean. The core tree's
+skew, macro clock pins included, is 0.70 ns at the slow corner, over its
+limit, and 0.35 and 0.21 ns at the typical and fast corners; its registers
+alone lie within 0.54 ns. The other trees meet their skew at every corner.
+Sign-off's own timing of this layout is in the run records. The core tree misses its insertion limit at the slow
+corner, as `Clock trees`_ says.
+
+======== =============== =============== =============== ===================
+domain   skew ss (ns)    insertion ss    insertion tt    shift window, worst
+                                         (ns)            corner (ns)
+======== =============== =============== =============== ===================
+core     0.700           5.140           2.739           0.280
+cell     0.111           2.116           1.151           0.125
+pkt      0.178           2.927           1.577           0.107
+reg      0.072           2.234           1.218           0.127
+======== =============== =============== =============== ===================
+
+The sign-off command's routing and antenna checks pass on this layout. Not
+checked here: the sign-off decks (DRC, LVS), power and IR drop. Every figure
+that rests on the macros' typical-only views is an estimate.

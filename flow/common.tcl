@@ -44,6 +44,12 @@ proc save_stage {stage} {
   write_def $::build/$stage.def
 }
 
+# room around the cells for every legalisation
+proc set_padding {} {
+  set_placement_padding -global -left $::cell_padding -right $::cell_padding
+  set_placement_padding -masters $::padded_cells -left 1 -right 1
+}
+
 proc block {} {
   return [ord::get_db_block]
 }
@@ -144,4 +150,205 @@ proc check_unconstrained {} {
     puts $text
     error "unconstrained endpoints"
   }
+}
+
+# every corner's cell and macro views, for the stages that time hold
+proc read_corner_views {} {
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  define_corners {*}$::env(FLOW_CORNERS)
+  foreach corner $::env(FLOW_CORNERS) {
+    foreach lib $::env(FLOW_LIBS_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# a stage after the clock tree, with every corner and propagated clocks
+proc load_clocked_stage {stage sdc} {
+  read_corner_views
+  read_db $::build/$stage.odb
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  source $::env(FLOW_RC)
+}
+
+proc root_mux {root} {
+  foreach inst [[block] getInsts] {
+    if {[string match "$root.*" [$inst getName]] && [$inst findITerm A1] ne "NULL"} {
+      return $inst
+    }
+  }
+  error "no root multiplexer under $root"
+}
+
+proc is_tree_cell {inst} {
+  return [regexp {__(clk)?(buf|inv|bufinv|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# nets of a clock tree below its root, through buffers and inverters and, if
+# asked, through clock gates and any other cell on the way
+proc tree_nets {root {through_gates 0}} {
+  set nets {}
+  set seen [dict create]
+  set pending [list [output_net $root]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_flop $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_tree_cell $inst] || $through_gates} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# clock pins of the registers and macros that a root multiplexer drives
+proc tree_sinks {root} {
+  set sinks {}
+  foreach net [tree_nets $root 1] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([is_flop $inst] || [[$inst getMaster] isBlock])} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Stages are numbered in flow order: the trees stand from 8, global routes
+# from 10 and wires from 11 on, and the final layout is routed.
+proc stage_number {stage} {
+  if {[regexp {^(\d+)_} $stage -> number]} {
+    return $number
+  }
+  return 99
+}
+
+proc stage_has_tree {stage} {
+  return [expr {[stage_number $stage] >= 8}]
+}
+
+# wires as estimated from placement or global routes, or as extracted with
+# the corner's rules once the stage is routed
+proc load_parasitics {stage corner} {
+  set number [stage_number $stage]
+  if {$number >= 11} {
+    set spef $::build/parasitics/${stage}_$corner.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $::build/$stage.odb]} {
+      file mkdir $::build/parasitics
+      extract_parasitics -ext_model_file $::env(FLOW_RCX_$corner)
+      write_spef $spef
+    }
+    read_spef $spef
+  } elseif {$number == 10} {
+    read_guides $::build/10_global_route.guide
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc add_buffer {master name input location} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# mean shift arrival of each domain's registers, the latest over the corners
+# that are loaded
+proc shift_means {roots} {
+  set result [dict create]
+  dict for {domain mux} $roots {
+    set sum 0.0
+    set count 0
+    foreach iterm [tree_sinks $mux] {
+      if {[is_flop [$iterm getInst]]} {
+        set sum [expr {$sum + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+        incr count
+      }
+    }
+    dict set result $domain [expr {$sum / $count}]
+  }
+  return $result
+}
+
+# Delay cells go in front of the A1 pin of each root whose registers arrive in
+# shift before the latest tree's: coarse ones while they do not pass it, then
+# fine ones until at most half a fine step is left either way. A branch's
+# cells leave the other trees as they are, so each branch is settled on its
+# own. The parasitics are brought up to date by the given command after each
+# cell, and the branches are then left to no repair.
+proc balance_scan_branches {roots update} {
+  set means [shift_means $roots]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set added [dict create]
+  dict for {domain mean} $means {
+    set mux [dict get $roots $domain]
+    set a1 [$mux findITerm A1]
+    [$a1 getNet] setDoNotTouch 0
+    set masters {}
+    foreach master $::scan_branch_delays {
+      set fine [expr {$master eq [lindex $::scan_branch_delays end]}]
+      while {$target - $mean > 0 && [llength $masters] < 40} {
+        set input [$a1 getNet]
+        set index 0
+        while {[[block] findInst "scan_clk_${domain}_delay_$index"] ne "NULL"} {
+          incr index
+        }
+        set name "scan_clk_${domain}_delay_$index"
+        set net [add_buffer $master $name $input [$mux getLocation]]
+        $a1 disconnect
+        $a1 connect $net
+        eval $update
+        set now [dict get [shift_means [dict create $domain $mux]] $domain]
+        if {$now - $target > ($fine ? ($now - $mean) / 2 : 0)} {
+          $a1 disconnect
+          $a1 connect $input
+          odb::dbInst_destroy [[block] findInst $name]
+          odb::dbNet_destroy $net
+          eval $update
+          break
+        }
+        set mean $now
+        lappend masters $master
+      }
+    }
+    dict set added $domain $masters
+  }
+  foreach inst [[block] getInsts] {
+    if {[string match scan_clk_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [output_net $inst] setDoNotTouch 1
+    }
+  }
+  return $added
 }

@@ -2,7 +2,7 @@ source flow/common.tcl
 load_stage 6_scan_stitch
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_placement_padding -masters $padded_cells -left 1 -right 1
+set_padding
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in the functional constraints, and would
@@ -11,6 +11,12 @@ repair_design -case_ports
 global_connect
 detailed_placement
 improve_placement
+
+# Legalising round the padded cells moves some of the new buffers far from
+# their nets, so the nets are repaired once more where they stand.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
 check_placement -verbose
 
 check_macros

@@ -165,8 +165,9 @@ def main():
         sys.exit(f"floorplan: {spare_h:.1f} um of height is too little for the two bands")
     ideal_south = table_y + table["height"] + spare_h / 2
     south_y = fit_row(ideal_south, table_y + table["height"] + clearance, bank["height"], settings, grid)
-    north_y = fit_row(south_y + bank["height"] + channel, south_y + bank["height"] + channel,
-                      bank["height"], settings, grid)
+    lowest_north = south_y + bank["height"] + channel
+    ideal_north = max(core[3] - settings["north_band_height"] - bank["height"], lowest_north)
+    north_y = fit_row(ideal_north, lowest_north, bank["height"], settings, grid)
     if north_y + bank["height"] > core[3] - clearance:
         sys.exit("floorplan: the north bank row leaves no band at the north edge")
     manager_band = round(south_y - table_y - table["height"], 4)

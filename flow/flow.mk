@@ -1,5 +1,5 @@
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/aal5_sar.v)
 FLOW_SDC ?= constraints/aal5_sar.func.sdc
 FLOW_SHIFT_SDC ?= constraints/aal5_sar.shift.sdc
@@ -20,12 +20,29 @@ FLOW_LIBS = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(FLOW_MACRO_LIBS)
 FLOW_RC = $(PLATFORM_DIR)/setRC.tcl
 FLOW_COMMON = flow/common.tcl $(FLOW_SETTINGS) $(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_SDC)
 
-export FLOW_BUILD FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_SETTINGS FLOW_LEFS FLOW_LIBS FLOW_RC
+# corners from the clock tree on, slow first; the RAMs have a typical view only
+RCX_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+FLOW_CORNERS = ss tt ff
+FLOW_LIBS_ss = $(FLOW_LIBS)
+FLOW_LIBS_tt = $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(FLOW_MACRO_LIBS)
+FLOW_LIBS_ff = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FLOW_MACRO_LIBS)
+FLOW_RCX_ss = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+FLOW_RCX_tt = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+FLOW_RCX_ff = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+FLOW_CLOCKED = $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_LIBS_tt) $(FLOW_LIBS_ff)
 
-FLOW_STAGES = floorplan pins scan_swap pdn global_place scan_stitch detailed_place
-.PHONY: flow $(FLOW_STAGES) flow-check flow-image flow-congestion FORCE
+export FLOW_BUILD FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_SETTINGS FLOW_LEFS FLOW_LIBS FLOW_RC
+export FLOW_CORNERS FLOW_LIBS_ss FLOW_LIBS_tt FLOW_LIBS_ff FLOW_RCX_ss FLOW_RCX_tt FLOW_RCX_ff
+
+FLOW_STAGES = floorplan pins scan_swap pdn global_place scan_stitch detailed_place cts cts_repair \
+  global_route detailed_route fill eco final
+.PRECIOUS: $(FLOW_BUILD)/reports/%.sum
+.PHONY: flow layout handoff layout-image $(FLOW_STAGES) flow-check flow-image flow-congestion FORCE
 
 flow: detailed_place
+
+# the whole layout, to the GDS
+layout: final
 
 # run-time views of the SRAMs
 # Their inputs get an antenna gate area, which the kit's LEF lacks, so that
@@ -104,14 +121,131 @@ $(FLOW_BUILD)/detailed_place.sum: $(FLOW_BUILD)/6_scan_stitch.def flow/detailed_
 $(FLOW_BUILD)/7_detailed_place.def: $(FLOW_BUILD)/detailed_place.sum
 	$(call run_stage,detailed_place,flow/detailed_place.tcl)
 
-# placed timing of each mode
-$(FLOW_BUILD)/timing.sum: $(FLOW_BUILD)/7_detailed_place.def flow/report_timing.tcl $(FLOW_SHIFT_SDC) $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/cts.sum: $(FLOW_BUILD)/7_detailed_place.def flow/cts.tcl flow/scan_clock.tcl $(FLOW_CTS_HOOK) $(FLOW_CLOCKED) FORCE
 	$(checksum)
 
-$(FLOW_BUILD)/reports/timing.txt: $(FLOW_BUILD)/timing.sum
-	$(call run_stage,timing_func,flow/report_timing.tcl,FLOW_REPORT_MODE=func FLOW_REPORT_SDC=$(FLOW_SDC))
-	$(call run_stage,timing_shift,flow/report_timing.tcl,FLOW_REPORT_MODE=shift FLOW_REPORT_SDC=$(FLOW_SHIFT_SDC))
-	cat $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUILD)/reports/timing_shift.txt > $@
+$(FLOW_BUILD)/8_cts.def: $(FLOW_BUILD)/cts.sum
+	$(call run_stage,cts,flow/cts.tcl)
+	$(call run_stage,scan_clock,flow/scan_clock.tcl)
+
+# Hold after the trees in shift, then setup and hold in the functional mode,
+# whose repair comes last so that its setup stands.
+$(FLOW_BUILD)/cts_repair.sum: $(FLOW_BUILD)/8_cts.def flow/repair_timing.tcl $(FLOW_CLOCKED) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/9_cts_repair.def: $(FLOW_BUILD)/cts_repair.sum
+	$(call run_stage,cts_repair_shift,flow/repair_timing.tcl,FLOW_REPAIR_MODE=shift FLOW_REPAIR_FROM=8_cts FLOW_REPAIR_TO=9_cts_repair_shift)
+	$(call run_stage,cts_repair_func,flow/repair_timing.tcl,FLOW_REPAIR_MODE=func FLOW_REPAIR_FROM=9_cts_repair_shift FLOW_REPAIR_TO=9_cts_repair)
+
+$(FLOW_BUILD)/global_route.sum: $(FLOW_BUILD)/9_cts_repair.def flow/global_route.tcl $(FLOW_CLOCKED) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/10_global_route.def: $(FLOW_BUILD)/global_route.sum
+	$(call run_stage,global_route,flow/global_route.tcl)
+
+$(FLOW_BUILD)/detailed_route.sum: $(FLOW_BUILD)/10_global_route.def flow/detailed_route.tcl $(FLOW_CLOCKED) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/11_detailed_route.def: $(FLOW_BUILD)/detailed_route.sum
+	$(call run_stage,detailed_route,flow/detailed_route.tcl)
+
+$(FLOW_BUILD)/fill.sum: $(FLOW_BUILD)/11_detailed_route.def flow/fill.tcl $(FLOW_COMMON) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/12_fill.def: $(FLOW_BUILD)/fill.sum
+	$(call run_stage,fill,flow/fill.tcl)
+
+# The ECO repairs what extraction shows on the routed design, in each mode,
+# and copies the layout through when there is nothing to repair.
+$(FLOW_BUILD)/eco.sum: $(FLOW_BUILD)/12_fill.def flow/eco.tcl $(FLOW_RCX_ss) $(FLOW_RCX_tt) $(FLOW_RCX_ff) $(FLOW_CLOCKED) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/13_eco.def: $(FLOW_BUILD)/eco.sum
+	$(call run_stage,eco_shift,flow/eco.tcl,FLOW_ECO_MODE=shift FLOW_ECO_FROM=12_fill FLOW_ECO_TO=13_eco_shift)
+	$(call run_stage,eco_func,flow/eco.tcl,FLOW_ECO_MODE=func FLOW_ECO_FROM=13_eco_shift FLOW_ECO_TO=13_eco)
+
+$(FLOW_BUILD)/final.sum: $(FLOW_BUILD)/13_eco.def flow/final.tcl $(FLOW_COMMON) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sum
+	$(call run_stage,final,flow/final.tcl)
+
+# GDS of the final layout with the cells' and macros' own layouts
+GDS_VIEWER ?= klayout
+FLOW_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+
+$(FLOW_BUILD)/gds.sum: $(FLOW_BUILD)/final.def flow/merge_gds.py $(FLOW_GDS) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.sum
+	$(GDS_VIEWER) -zz -r flow/merge_gds.py -rd design=$(FLOW_BUILD)/final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(FLOW_LEFS)" -rd gds="$(FLOW_GDS)" > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1)
+	@tail -1 $(FLOW_BUILD)/logs/gds.log
+
+# Hand-off views of the final layout. The timing models are written one
+# corner a session, from constraints that drive no port.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SDC = $(FLOW_BUILD)/model_sdc/aal5_sar.func.sdc
+HANDOFF_VIEWS = $(HANDOFF_DIR)/aal5_sar.gds $(HANDOFF_DIR)/aal5_sar.lef $(HANDOFF_DIR)/aal5_sar.v \
+  $(HANDOFF_DIR)/aal5_sar.pins $(FLOW_CORNERS:%=$(HANDOFF_DIR)/aal5_sar_%.lib) \
+  $(FLOW_CORNERS:%=$(HANDOFF_DIR)/aal5_sar_%.spef) $(HANDOFF_DIR)/aal5_sar.func.sdc $(HANDOFF_DIR)/aal5_sar.shift.sdc \
+  $(HANDOFF_DIR)/constraints
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_SDC): $(FLOW_SDC) constraints/aal5_sar.common.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/aal5_sar.common.sdc > $(@D)/aal5_sar.common.sdc
+	cp $(FLOW_SDC) $@
+
+$(HANDOFF_DIR)/aal5_sar.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/aal5_sar.v: $(FLOW_BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.v $@
+
+$(HANDOFF_DIR)/aal5_sar.pins: $(FLOW_BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/aal5_sar.pins $@
+
+$(HANDOFF_DIR)/constraints: $(FLOW_SDC) $(FLOW_SHIFT_SDC) constraints/aal5_sar.common.sdc
+	@mkdir -p $@
+	cp $^ $@/
+	@touch $@
+
+$(HANDOFF_DIR)/aal5_sar.lef: $(FLOW_BUILD)/final.def flow/handoff.tcl
+	$(call run_stage,handoff_lef,flow/handoff.tcl,HANDOFF_VIEW=lef HANDOFF_DIR=$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/aal5_sar_%.spef: $(FLOW_BUILD)/reports/final.txt
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/parasitics/final_$*.spef $@
+
+$(HANDOFF_DIR)/aal5_sar_%.lib: $(FLOW_BUILD)/reports/final.txt $(HANDOFF_SDC) flow/handoff.tcl
+	$(call run_stage,handoff_lib_$*,flow/handoff.tcl,HANDOFF_VIEW=lib HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/aal5_sar.%.sdc: $(FLOW_BUILD)/reports/final.txt flow/handoff.tcl
+	$(call run_stage,handoff_sdc_$*,flow/handoff.tcl,HANDOFF_VIEW=sdc HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR))
+
+# Timing of a stage in each mode, one corner a session. Before the trees
+# only the slow corner means anything.
+report_corners = $(if $(filter 7_%,$(1)),ss,$(FLOW_CORNERS))
+
+$(FLOW_BUILD)/reports/%.sum: $(FLOW_BUILD)/%.def flow/report_timing.tcl $(FLOW_CLOCKED) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/reports/%.txt: $(FLOW_BUILD)/reports/%.sum
+	@mkdir -p $(FLOW_BUILD)/logs
+	@for mode in func shift; do for corner in $(call report_corners,$*); do \
+	  log=$(FLOW_BUILD)/logs/report_$*_$${mode}_$$corner.log; \
+	  FLOW_REPORT_STAGE=$* FLOW_REPORT_MODE=$$mode FLOW_REPORT_CORNER=$$corner \
+	    $(PNR_RUN) flow/report_timing.tcl > $$log 2>&1 || { tail -20 $$log; echo "report $*: failed, see $$log"; exit 1; }; \
+	done; done
+	@awk 'FNR > 1 || NR == 1' $(FLOW_BUILD)/reports/$*/timing_*.txt > $@
+	@if ls $(FLOW_BUILD)/reports/$*/clocks_*.txt > /dev/null 2>&1; then \
+	  echo >> $@; awk 'FNR > 1 || NR == 1' $(FLOW_BUILD)/reports/$*/clocks_*.txt >> $@; fi
 	@cat $@
 
 floorplan: $(FLOW_BUILD)/1_floorplan.def
@@ -120,14 +254,25 @@ scan_swap: $(FLOW_BUILD)/3_scan_swap.def
 pdn: $(FLOW_BUILD)/4_pdn.def
 global_place: $(FLOW_BUILD)/5_global_place.def
 scan_stitch: $(FLOW_BUILD)/6_scan_stitch.def
-detailed_place: $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/reports/timing.txt
+detailed_place: $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/reports/7_detailed_place.txt
+cts: $(FLOW_BUILD)/8_cts.def $(FLOW_BUILD)/reports/8_cts.txt
+cts_repair: $(FLOW_BUILD)/9_cts_repair.def $(FLOW_BUILD)/reports/9_cts_repair.txt
+global_route: $(FLOW_BUILD)/10_global_route.def $(FLOW_BUILD)/reports/10_global_route.txt
+detailed_route: $(FLOW_BUILD)/11_detailed_route.def
+fill: $(FLOW_BUILD)/12_fill.def
+eco: $(FLOW_BUILD)/13_eco.def
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final.txt
 
-flow-check: $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/reports/timing.txt
+flow-check: $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/reports/7_detailed_place.txt
 	$(PYTHON) checks/floorplan_check.py --build $(FLOW_BUILD) --settings $(FLOW_SETTINGS) --lef $(FLOW_LEFS)
 
 flow-image: $(FLOW_BUILD)/7_detailed_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$< FLOW_IMAGE=doc/images/placed.png \
 	  $(LAYOUT_VIEWER) flow/placed_image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+
+layout-image: $(FLOW_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$< FLOW_IMAGE=doc/images/routed.png \
+	  $(LAYOUT_VIEWER) flow/routed_image.tcl > $(FLOW_BUILD)/logs/routed_image.log 2>&1
 
 flow-congestion: $(FLOW_BUILD)/7_detailed_place.def
 	$(call run_stage,congestion,flow/congestion.tcl)

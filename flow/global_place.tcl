@@ -2,9 +2,10 @@ source flow/common.tcl
 load_stage 4_pdn
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_placement_padding -masters $padded_cells -left 1 -right 1
+set_padding
 
-global_placement -timing_driven -routability_driven -density $place_density
+set timing_driven [expr {$place_timing_driven ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 report_design_area

@@ -1,25 +1,79 @@
 source flow/common.tcl
+set stage $::env(FLOW_REPORT_STAGE)
 set mode $::env(FLOW_REPORT_MODE)
-load_stage 7_detailed_place $::env(FLOW_REPORT_SDC)
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-estimate_parasitics -placement
+set corner $::env(FLOW_REPORT_CORNER)
+set clocked [stage_has_tree $stage]
 
-file mkdir $build/reports
-set summary [open $build/reports/timing_$mode.txt w]
-puts $summary [format "%-10s %-6s %10s %10s %10s %8s" clock mode period_ns wns_ns tns_ns missed]
+# one corner alone, so that every figure below is that corner's
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS_$corner) {
+  read_liberty $lib
+}
+read_db $build/$stage.odb
+set ::clock_tree_built $clocked
+read_constraints $::env([expr {$mode eq "func" ? "FLOW_SDC" : "FLOW_SHIFT_SDC"}])
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+source $::env(FLOW_RC)
+load_parasitics $stage $corner
+
+set folder $build/reports/$stage
+file mkdir $folder
+set tag ${mode}_$corner
+
+# setup and hold by clock
+set summary [open $folder/timing_$tag.txt w]
+puts $summary [format "%-10s %-6s %-6s %10s %10s %10s %10s %10s" clock mode corner period_ns wns_ns tns_ns hold_ns ths_ns]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set period [get_property $clock period]
-  set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 10000 -slack_max 0]
-  set worst [get_property [lindex [find_timing_paths -path_group $name -path_delay max] 0] slack]
-  set total 0.0
-  foreach path $paths {
-    set total [expr {$total + [get_property $path slack]}]
+  set figures {}
+  foreach delay {max min} {
+    set worst [lindex [find_timing_paths -path_group $name -path_delay $delay] 0]
+    set total 0.0
+    foreach path [find_timing_paths -path_group $name -path_delay $delay -group_path_count 100000 -slack_max 0] {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    lappend figures [expr {$worst eq "" ? "-" : [format %.3f [get_property $worst slack]]}] [format %.3f $total]
   }
-  set share [expr {$worst < 0 ? -$worst / $period : 0.0}]
-  puts $summary [format "%-10s %-6s %10.3f %10.3f %10.3f %7.1f%%" $name $mode $period $worst $total [expr {100 * $share}]]
+  puts $summary [format "%-10s %-6s %-6s %10.3f %10s %10s %10s %10s" $name $mode $corner \
+    [get_property $clock period] {*}$figures]
   report_checks -path_group $name -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-    -format full_clock_expanded > $build/reports/paths_${mode}_$name.txt
+    -format full_clock_expanded > $folder/setup_${tag}_$name.txt
+  report_checks -path_group $name -path_delay min -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $folder/hold_${tag}_$name.txt
 }
 close $summary
-report_checks -path_delay min -group_path_count 5 > $build/reports/hold_$mode.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits_$tag.txt
+
+# arrival at the register and macro clock pins of each tree; in shift the
+# window is the farthest arrival from the core tree's mean
+if {$clocked} {
+  set report [open $folder/clocks_$tag.txt w]
+  puts $report [format "%-6s %-6s %-6s %7s %9s %9s %9s %9s %9s" domain mode corner sinks min_ns mean_ns max_ns skew_ns window_ns]
+  set centre ""
+  foreach {domain root} $clock_roots {
+    set count 0
+    set sum 0.0
+    set low 1e9
+    set high -1e9
+    foreach iterm [tree_sinks [root_mux $root]] {
+      if {$mode eq "shift" && ![is_flop [$iterm getInst]]} {
+        continue
+      }
+      set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+      incr count
+      set sum [expr {$sum + $arrival}]
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+    set mean [expr {$sum / $count}]
+    if {$domain eq "core"} {
+      set centre $mean
+    }
+    set window [expr {$mode eq "shift" ? [format %.3f [expr {max($high - $centre, $centre - $low)}]] : "-"}]
+    puts $report [format "%-6s %-6s %-6s %7d %9.3f %9.3f %9.3f %9.3f %9s" $domain $mode $corner $count \
+      $low $mean $high [expr {$high - $low}] $window]
+  }
+  close $report
+}

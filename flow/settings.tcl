@@ -22,7 +22,10 @@ set aspect_ratio 1.5
 set core_margin_x 10.12
 set core_margin_y 10.88
 set table_order {ctxa ctxb link ctxt}
-set bank_spacing 60.0
+# The gaps between banks carry the bank address to the west-edge pins and the
+# wires between the channel and the manager band; global routing overflowed
+# there at 60 um.
+set bank_spacing 80.0
 set edge_clearance 14.0
 set macro_halo 5.0
 set column_min_width 150.0
@@ -30,6 +33,11 @@ set channel_track_share 0.7
 set tap_distance 14
 set dma_stage_rows 10
 set capture_depth 21.76
+
+# The manager band takes half the height that the macro rows and the channel
+# leave, and the north band only what the register port's own registers and
+# the calendar need. The channel takes the rest.
+set north_band_height 80.0
 
 # Macro columns of this kit routed with their top edges 0.6 to 1.6 um above a
 # line of the 6.9 um global-routing grid, and overflowed at 2.5 um and more.
@@ -54,14 +62,50 @@ set supply_pin_length 10.0
 # routing
 set signal_layers {met1 met4}
 set power_layers {met4 met5}
-set route_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+# The channel's east end, where it meets the east column, and the mouths of
+# the bank gaps are filled to within a few tracks, so every layer keeps only
+# 5% of its tracks in reserve for detailed routing.
+set route_adjustments {met1 0.05 met2 0.05 met3 0.05 met4 0.05}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # placement
-set place_density 0.30
+set place_density 0.25
+set place_timing_driven 1
 
-# A tie cell beside some cells breaks the npc.2 rule, so it gets one site of
-# room on each side.
+# clock tree
+set clock_trunk_layers {met3 met4}
+set clock_max_skew 0.4
+# The branches are repeated every 200 um, since the flow's timer and
+# sign-off's read stages that drive long wires up to twice apart, and those
+# that drive short ones alike.
+set scan_branch_buffer sky130_fd_sc_hd__clkbuf_8
+set scan_branch_pitch 200.0
+set scan_branch_delays {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
+set shift_mean_tolerance 0.1
+
+# repair after the trees, on global routes and in the ECO; the hold margin
+# stands for the wires that detailed routing adds to the shortest paths
+set setup_margin 0.05
+set hold_margin 0.05
+
+# In shift, paths between the trees see the difference of two long scan_clk
+# branches, which sign-off's timer reads up to 0.25 ns apart from the flow's,
+# so the ECO gives each such path with less hold in hand a delay cell.
+set crossing_hold_margin 0.3
+set crossing_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
+
+# Repair after routing keeps a fifth of every slew limit in hand, because
+# sign-off's timer reads the slew of long routed nets higher than the flow's.
+set slew_margin 20
+
+# Every cell keeps a site of room on each side, which leaves the router free
+# tracks where the channel meets the columns. A tie cell beside some cells
+# breaks the npc.2 rule, so it keeps its site even without the padding.
+set cell_padding 1
 set padded_cells {sky130_fd_sc_hd__conb_1}
+set port_buffer sky130_fd_sc_hd__buf_4
 
 # scan
 set scan_chains {core 4 pkt 2 cell 1 reg 1}

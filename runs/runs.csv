@@ -6,3 +6,16 @@ place-d48-0.55-60,2026-12-20,ea017a7,global route,+1.017,0.00,,907,,,,density 0.
 place-d48-0.30-60,2026-12-20,ea017a7,global route,+1.274,0.00,,555,,599022,50888,overflow in edges; gap 3-4 holds 471; runs/first_placement.rst
 place-d48-0.30-80,2026-12-20,ea017a7,global route,+0.928,0.00,,37,,,,80 um gaps trial; runs/first_placement.rst
 place-d48-nontd,2026-12-20,ea017a7,detailed place,-0.606,,,,,534439,39164,no timing-driven placement; runs/first_placement.rst
+place-d56-80-td,2026-12-20,2f95f73,detailed place,+0.967,0.00,,27,,651913,53176,80 um gaps; timing-driven placement kept; runs/placement_80um.rst
+place-d56-80-notd,2026-12-20,2f95f73,global route,-0.476,-4.771,,2325,,582491,42752,no timing-driven placement: channel east end overflows; runs/placement_80um.rst
+cts-stock,2026-12-20,472c425,clock tree,,,,,,,,core insertion 4.63-4.97 ns ss estimate, skew 0.34; runs/clock_tree.rst
+cts-gate-copies,2026-12-20,472c425,clock tree,,,,,,,,2085 gate copies: core insertion 4.74-5.01 ns, skew 0.27; runs/clock_tree.rst
+cts-own-trunk,2026-12-20,472c425,clock tree,,,,,,,,H-tree trunk: core insertion 3.65-4.57 ns, skew 0.93; runs/clock_tree.rst
+route-after-tree,2026-12-20,472c425,global route,,,,1549,,,,reserve 20% density 0.30: east end and gap 3-4; runs/routing_congestion.rst
+route-fifo-fence,2026-12-20,472c425,global route,,,,15481,,,,FIFO entries held in the columns; runs/routing_congestion.rst
+route-channel-549,2026-12-20,472c425,global route,,,,2220,,,,channel 549 um and 100 um gaps; runs/routing_congestion.rst
+route-pad-d25,2026-12-20,472c425,global route,,,,1,,,,reserve 5% padding one site density 0.25 met1 10%; runs/routing_congestion.rst
+layout-1,2026-12-20,e5de158,final,+1.042,0.00,+0.093,0,0,711532,59849,flow timing; sign-off shift hold -0.142 slew 67 pins ports 57; runs/signoff_timing.rst
+layout-2,2026-12-20,e5de158,final,+2.012,0.00,+0.141,0,0,727727,61056,flow timing; sign-off shift hold -0.239 slew 28 pins ports 8; runs/signoff_timing.rst
+layout-3,2026-12-20,e5de158,final,+0.612,0.00,+0.135,0,0,731171,60916,crossing delay cells; sign-off setup +0.760 shift hold -0.425 slew 29 pins; runs/signoff_timing.rst
+layout-4,2026-12-20,e5de158,final,+1.164,0.00,+0.130,0,0,721292,61337,placement repaired after legalising; core skew 0.70 ss; sign-off setup +1.164 shift hold -0.211 slew 25 pins; runs/signoff_timing.rst

@@ -1,0 +1,84 @@
+Clock trees and core insertion
+==============================
+
+The four functional trees were built from their root multiplexers on the
+placement of `Placement with 80 um bank gaps`. Skew met the 0.6 ns limit in
+every domain at once, and the cell, packet and register trees stayed near
+2 to 3 ns of insertion at the slow corner. The core tree did not meet the
+3.5 ns insertion limit at the slow corner in any of three attempts, and stays
+open with its best figure below. Insertion is the latest arrival at a
+register or macro clock pin, from the clock port, with the 5% late derate.
+
+Stock tree
+----------
+
+The tree builder balanced the core tree to 0.4 ns with every root fixed at its
+pin. Its own report of the first build gave the core tree a latency of 4.42
+to 4.62 ns at the slow corner, a skew of 0.20 ns and 392 mm of wire, and had
+the core clock reach a clock gate 1.05 ns before its last register (the lines
+are in the tools' log excerpts, under Clock tree). The paths to the latest sinks held weak cells of fanout one (``buf_1``,
+``buf_2``), which pad them to the deepest branch. The deepest branches ran
+behind the entry gates of the packet-out FIFO: each entry's 56 registers lie
+along the FIFO's bits, 1.6 mm apart, so each gate needed a tree of three
+levels of its own.
+
+Gates copied by location
+------------------------
+
+Each clock gate was copied once for every cluster of its registers within
+200 um, 2,085 copies of 283 gates, so that every copy drove its registers
+directly. Clock wire fell from 400 mm to 263 mm, but the tree builder padded
+the rest of the tree to the new gates, and the enable of each gate now fanned
+out to up to 16 copies, with slews of 16 ns before repair.
+
+Own trunk
+---------
+
+A trunk of 37 ``clkbuf_16`` was built by script as an H-tree of two levels
+of four from the core's middle, on double-width wires, with 16 taps and a
+tree below each tap, together with the gate copies. Insertion fell, but the
+taps' trees were built one by one and not balanced against each other, and
+each trunk stage that drove a branch of over a millimetre took 0.5 to 0.9 ns
+at the slow corner.
+
+============================ =========================== =========== ============
+attempt                      core arrival, ss, estimate  core skew   clock wire
+============================ =========================== =========== ============
+stock tree                   4.63 to 4.97 ns             0.34 ns     400 mm
+gates copied by location     4.74 to 5.01 ns             0.27 ns     263 mm
+own trunk and gate copies    3.65 to 4.57 ns             0.93 ns     not measured
+============================ =========================== =========== ============
+
+Cause
+-----
+
+The farthest core sink lies 3.1 mm from the ``core_clk`` pin. A ``clkbuf_16``
+that drives a millimetre of met3 takes 0.45 ns at the slow corner, so the
+trunk alone takes about 1.4 ns to the far corners. The port's driver and the
+root multiplexer add 0.5 ns, and four or five levels of fanout to 8,786 sinks
+and a clock gate about 1.6 ns. That is 3.5 ns before any balancing, which a
+tree of equal arrivals always adds. The limit of 3.5 ns can be met at the
+slow corner only with a shorter distance from the root to the farthest sink,
+that is, a smaller die or a root nearer its middle.
+
+The stock tree is kept, with the fewest cells and the best skew. Its figures on
+the routed layout, from the flow's own timing of each corner:
+
+======== ========= ========= ========= ========= =========
+domain   corner    min ns    mean ns   max ns    skew ns
+======== ========= ========= ========= ========= =========
+core     ss        4.439     4.860     5.140     0.700
+core     tt        2.385     2.608     2.739     0.354
+core     ff        1.568     1.714     1.779     0.211
+cell     ss        2.005     2.072     2.116     0.111
+pkt      ss        2.749     2.832     2.927     0.178
+reg      ss        2.162     2.202     2.234     0.072
+======== ========= ========= ========= ========= =========
+
+Core insertion at the slow corner stays open at 5.14 ns against 3.5 ns. It
+meets at the typical and fast corners. In this last layout the core tree's
+skew at the slow corner, with the macro clock pins, also came out at 0.70 ns
+against 0.6 ns. The tree builder reported 0.15 ns on placement estimates,
+and the layout before it, with the same tree settings, had 0.43 ns after
+routing, so the skew is open too, with its cause not yet found. The RAM views are typical only, so the
+arrivals at the macros are estimates.
