@@ -19,3 +19,4 @@ layout-1,2026-12-20,e5de158,final,+1.042,0.00,+0.093,0,0,711532,59849,flow timin
 layout-2,2026-12-20,e5de158,final,+2.012,0.00,+0.141,0,0,727727,61056,flow timing; sign-off shift hold -0.239 slew 28 pins ports 8; runs/signoff_timing.rst
 layout-3,2026-12-20,e5de158,final,+0.612,0.00,+0.135,0,0,731171,60916,crossing delay cells; sign-off setup +0.760 shift hold -0.425 slew 29 pins; runs/signoff_timing.rst
 layout-4,2026-12-20,e5de158,final,+1.164,0.00,+0.130,0,0,721292,61337,placement repaired after legalising; core skew 0.70 ss; sign-off setup +1.164 shift hold -0.211 slew 25 pins; runs/signoff_timing.rst
+signoff-1,2026-12-20,1bc1f3a,signoff,+0.760,0.00,+0.080,0,0,731171,60916,full run and reruns on layout-3; electrical slew 29 pins; runs/first_signoff.rst
