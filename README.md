@@ -46,6 +46,12 @@ a net-name fix, so no single run yet gives every figure. RTL freeze is
 declared at commit 472c425: later RTL changes need a reason from a report, a
 review or a failing test.
 
+The signed-off layout is the third routed run. The committed layout scripts
+are those of the fourth (`runs/signoff_timing.rst`), which repairs the
+placement again after legalizing; `make signoff` therefore rebuilds that
+layout, whose core skew the flow measured at 0.70 ns at ss and which has not
+been through a whole sign-off run.
+
 ## Building
 
 The project needs the installed `signoff` command, the sky130A kit with its
