@@ -109,6 +109,19 @@ def inside(inner, outer, slack=0.01):
             and inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
 
 
+def check_outline(floorplan, settings):
+    die = floorplan["die"]
+    want = [0.0, 0.0] + [float(v) for v in settings["die_size"]]
+    if any(abs(a - b) > 0.001 for a, b in zip(die, want)):
+        raise Failed(f"die {die} is not the fixed outline {want}")
+    core = core_of(floorplan)
+    margins = [settings["core_margin_x"], settings["core_margin_y"]] * 2
+    expected = [want[0] + margins[0], want[1] + margins[1], want[2] - margins[2], want[3] - margins[3]]
+    if any(abs(a - b) > 0.001 for a, b in zip(core, expected)):
+        raise Failed(f"core {core} is not the die less its margins {expected}")
+    return f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um"
+
+
 def check_utilization(floorplan, masters, settings):
     core = core_of(floorplan)
     cells = 0.0
@@ -414,6 +427,7 @@ def main():
     inputs = Inputs(parser.parse_args())
 
     checks = [
+        ("outline", lambda: check_outline(inputs.floorplan, inputs.settings)),
         ("utilization", lambda: check_utilization(inputs.floorplan, inputs.masters, inputs.settings)),
         ("macros", lambda: check_macros(inputs.placed, inputs.macros, inputs.settings)),
         ("keep-outs", lambda: check_keepouts(inputs.placed, inputs.macros, inputs.settings)),

@@ -96,21 +96,25 @@ def main():
         unit = re.split(r"[./]", inst["name"].lstrip("\\"), maxsplit=1)[0]
         unit_area[unit] = unit_area.get(unit, 0.0) + area
 
+    # The die is fixed by the settings; the core is the die less its margins.
     target = settings["target_utilization"]
-    core_area = (cell_area + macro_area) / target
-    core_w = up_to_grid(math.sqrt(core_area * settings["aspect_ratio"]), site_w)
-    core_h = up_to_grid(core_area / core_w, row_h)
+    die_w, die_h = settings["die_size"]
     margin_x = settings["core_margin_x"]
     margin_y = settings["core_margin_y"]
+    core_w = round(die_w - 2 * margin_x, 4)
+    core_h = round(die_h - 2 * margin_y, 4)
+    if abs(core_w / site_w - round(core_w / site_w)) > 1e-6 or abs(core_h / row_h - round(core_h / row_h)) > 1e-6:
+        sys.exit(f"floorplan: core {core_w} x {core_h} um is not a whole number of sites and rows")
+    core_area = core_w * core_h
     core = [margin_x, margin_y, round(margin_x + core_w, 4), round(margin_y + core_h, 4)]
-    die = [0.0, 0.0, round(core_w + 2 * margin_x, 4), round(core_h + 2 * margin_y, 4)]
+    die = [0.0, 0.0, die_w, die_h]
     utilization = (cell_area + macro_area) / (core_w * core_h)
 
     print("outline")
     print(f"  instances            {len(instances)} ({flops} flip-flops take their scan twin)")
     print(f"  standard-cell area   {cell_area:12.1f} um2 after scan")
     print(f"  macro area           {macro_area:12.1f} um2")
-    print(f"  core area            {core_area:12.1f} um2 at {target:.0%}")
+    print(f"  core area            {core_area:12.1f} um2 (target {target:.0%})")
     print(f"  core                 {core_w:.2f} x {core_h:.2f} um (ratio {core_w / core_h:.3f}), "
           f"utilization {utilization:.2%}")
     print(f"  die                  {die[2]:.2f} x {die[3]:.2f} um, core margins {margin_x} / {margin_y} um")

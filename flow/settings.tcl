@@ -16,6 +16,11 @@ set synchronizer_first {\Wfirst_stage\W}
 set clock_roots {core u_core_clk_mux cell u_cell_clk_mux pkt u_pkt_clk_mux reg u_reg_clk_mux}
 
 # floorplan
+# The outline is fixed at RTL freeze: a die of 3,164.80 um by 2,118.88 um
+# (the specification's die_area_um2 of at most 6,706,000 um2). The target
+# utilization and the aspect ratio are what that outline was sized from, and
+# the floorplan check holds the netlist to them.
+set die_size {3164.80 2118.88}
 set target_utilization 0.45
 set utilization_band 0.01
 set aspect_ratio 1.5
