@@ -66,6 +66,7 @@ set_output_delay {*}$register -min 0.0 $register_outputs
 # of the reset synchronizers in their own domain and in the FIFO sides of the
 # peer domain. One core period bounds the wire to the farthest of them.
 set_max_delay -ignore_clock_latency 12.86 -from [get_ports {core_rst_n cell_rst_n pkt_rst_n reg_rst_n}]
+# assertion is asynchronous to every clock and has no hold relation
 set_false_path -hold -from [get_ports {core_rst_n cell_rst_n pkt_rst_n reg_rst_n}]
 
 # each crossing between two asynchronous clocks is bounded by one core period,
@@ -79,29 +80,35 @@ set_false_path -hold -from [get_ports {core_rst_n cell_rst_n pkt_rst_n reg_rst_n
 # UTOPIA to core carries the receive FIFO's write pointer and words, the
 # transmit FIFO's read pointer and flush handshake, and PHY room and done
 set_max_delay -ignore_clock_latency 12.86 -from [get_clocks cell_clk] -to [get_clocks core_clk]
+# hold has no meaning between unrelated clocks
 set_false_path -hold -from [get_clocks cell_clk] -to [get_clocks core_clk]
 
 # core to UTOPIA carries the transmit FIFO's write pointer and words, the
 # receive FIFO's read pointer and flush handshake, and core ready
 set_max_delay -ignore_clock_latency 12.86 -from [get_clocks core_clk] -to [get_clocks cell_clk]
+# hold has no meaning between unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cell_clk]
 
 # packet to core carries the packet-in FIFO's write pointer and words, and the
 # packet-out FIFO's read pointer and flush handshake
 set_max_delay -ignore_clock_latency 12.86 -from [get_clocks pkt_clk] -to [get_clocks core_clk]
+# hold has no meaning between unrelated clocks
 set_false_path -hold -from [get_clocks pkt_clk] -to [get_clocks core_clk]
 
 # core to packet carries the packet-out FIFO's write pointer and words, the
 # packet-in FIFO's read pointer and flush handshake, and core ready
 set_max_delay -ignore_clock_latency 12.86 -from [get_clocks core_clk] -to [get_clocks pkt_clk]
+# hold has no meaning between unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pkt_clk]
 
 # the register port sends its request to the core, with address, direction
 # and write data held while it is high
 set_max_delay -ignore_clock_latency 12.86 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# hold has no meaning between unrelated clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # the core returns the acknowledge, with read data held while it is high, and
 # core busy and core ready
 set_max_delay -ignore_clock_latency 12.86 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# hold has no meaning between unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
