@@ -15,7 +15,7 @@ SIGNOFF_CONFIG := signoff/aal5_sar.toml
 CI_DEF := $(FLOW_BUILD)/7_detailed_place.def
 CI_NETLIST := $(FLOW_BUILD)/7_detailed_place.v
 
-.PHONY: help bench model-test synth eqcheck early function ci signoff
+.PHONY: help bench model-test synth equivalence early function ci signoff
 
 help:
 	@echo "make ci        the checks of every landing (about 20 minutes)"
@@ -33,9 +33,9 @@ model-test:
 synth: $(SYNTH_NETLIST)
 
 # equivalence of the last netlist of the placement flow against the RTL
-eqcheck: EQUIV_NETLIST = $(CI_NETLIST)
-eqcheck: EQUIV_DIR = build/eqcheck/placed
-eqcheck: $(CI_NETLIST)
+equivalence: EQUIV_NETLIST = $(CI_NETLIST)
+equivalence: EQUIV_DIR = build/equivalence/placed
+equivalence: $(CI_NETLIST)
 	rm -f $(EQUIV_DIR)/passed
 	$(MAKE) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) $(EQUIV_DIR)/passed
 
@@ -45,7 +45,7 @@ function:
 early: $(CI_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF)
 
-ci: model-test function rx-depth detailed_place flow-check eqcheck early
+ci: model-test function rx-depth detailed_place flow-check equivalence early
 
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG)

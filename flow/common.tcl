@@ -1,5 +1,10 @@
 source $::env(FLOW_SETTINGS)
 set build $::env(FLOW_BUILD)
+
+set repair_design_options {}
+if {[info exists ::env(FLOW_REPAIR_HOOK)] && $::env(FLOW_REPAIR_HOOK) ne ""} {
+  source $::env(FLOW_REPAIR_HOOK)
+}
 set_thread_count $::env(FLOW_THREADS)
 
 proc read_views {} {
@@ -270,6 +275,25 @@ proc load_parasitics {stage corner} {
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
+  }
+}
+
+# The router's timer gives a net that case analysis holds no slew, where
+# sign-off's timer gives it the slew of its driver and wire, so repair runs
+# with the analysis lifted from the test ports and puts it back after. Options
+# that only the router's repair takes come from its hook.
+proc repair_held_design {args} {
+  set held {}
+  foreach port [get_ports -quiet $::held_ports] {
+    set value [sta::pin_case_logic_value $port]
+    if {$value in {0 1}} {
+      lappend held $port $value
+      unset_case_analysis $port
+    }
+  }
+  repair_design {*}$::repair_design_options {*}$args
+  foreach {port value} $held {
+    set_case_analysis $value $port
   }
 }
 

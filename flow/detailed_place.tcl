@@ -7,7 +7,7 @@ estimate_parasitics -placement
 
 # scan_en is held by case analysis in the functional constraints, and would
 # otherwise keep all its loads on one driver
-repair_design -case_ports
+repair_held_design
 global_connect
 detailed_placement
 improve_placement
@@ -15,7 +15,7 @@ improve_placement
 # Legalising round the padded cells moves some of the new buffers far from
 # their nets, so the nets are repaired once more where they stand.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_held_design
 detailed_placement
 check_placement -verbose
 

@@ -105,7 +105,7 @@ if {$setup < 0 || $hold < 0 || [llength $crossings] > 0 || $slews > 0 || $loads 
   foreach pin $crossings {
     insert_buffer -buffer_cell $crossing_delay_cell -load_pins [list $pin] -buffer_name crossing_hold -net_name crossing_hold_net
   }
-  repair_design -slew_margin $slew_margin -case_ports
+  repair_held_design -slew_margin $slew_margin
   if {$setup < 0 && $mode eq "func"} {
     repair_timing -setup -setup_margin 0
   }

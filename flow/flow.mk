@@ -18,7 +18,7 @@ FLOW_MACRO_LIBS = $(SRAMS:%=$(FLOW_BUILD)/views/%_TT_1p8V_25C.lib)
 FLOW_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_MACRO_LEFS)
 FLOW_LIBS = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(FLOW_MACRO_LIBS)
 FLOW_RC = $(PLATFORM_DIR)/setRC.tcl
-FLOW_COMMON = flow/common.tcl $(FLOW_SETTINGS) $(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_SDC)
+FLOW_COMMON = flow/common.tcl $(FLOW_REPAIR_HOOK) $(FLOW_SETTINGS) $(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_SDC)
 
 # corners from the clock tree on, slow first; the RAMs have a typical view only
 RCX_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane

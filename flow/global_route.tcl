@@ -28,7 +28,7 @@ puts "global route: [overflow $report] gcell edges over capacity before repair"
 # repair on the routes, which are then mended where cells moved
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -case_ports
+repair_held_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # test_mode and scan_en are held in the functional mode, and their nets are
 # repaired too, since they switch in shift.
 if {$mode eq "func"} {
-  repair_design -case_ports
+  repair_held_design
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -111,6 +111,8 @@ set slew_margin 20
 set cell_padding 1
 set padded_cells {sky130_fd_sc_hd__conb_1}
 set port_buffer sky130_fd_sc_hd__buf_4
+# ports that case analysis holds in one mode or the other
+set held_ports {test_mode scan_en scan_in[*]}
 
 # scan
 set scan_chains {core 4 pkt 2 cell 1 reg 1}
