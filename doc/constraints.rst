@@ -133,24 +133,76 @@ shift paths themselves see only the skew of one tree.
 Exceptions
 ----------
 
-===== ============================================ ==========================================================
-mode  exception                                    reason
-===== ============================================ ==========================================================
-func  ``set_case_analysis 0 test_mode``            The root muxes pass the functional clocks, and the reset
-                                                   synchronizers are in the reset paths.
-func  ``set_case_analysis 0 scan_en``              Every clock gate follows its functional enable, and every
-                                                   scan flop loads D.
-func  ``set_case_analysis 0 scan_in[*]``           The chip holds the chain inputs low outside test mode.
-func  ``set_max_delay 12.86`` from the four resets Assertion is asynchronous and is bounded to one core
-                                                   period.
-func  ``set_false_path -hold`` from the resets     Asynchronous assertion has no hold relation.
-func  ``set_max_delay 12.86`` between core_clk and Gray pointers, synchronized levels and qualified words
-      each of cell_clk, pkt_clk and reg_clk, both  are bounded to the shorter period of the pair.
-      ways
-func  ``set_false_path -hold`` for the same six    Unrelated clocks have no hold relation.
-      pairs
-shift ``set_case_analysis 1 test_mode``            scan_clk drives every tree, the synchronizers are
-                                                   bypassed and the macros are deselected.
-===== ============================================ ==========================================================
+The reasons below are also the comments above each line in the constraint
+files. Sign-off counted 18 exceptions in the two modes, none without a reason
+and none that matches no path, and 956 endpoints that they touch (run
+``signoff-1`` in ``runs/runs.csv``).
 
-There are no multicycle paths, clock groups or disabled arcs in either mode.
+``func``:
+
+=================================================== ===================================================== ==================================
+exception                                           reason                                                what it rests on
+=================================================== ===================================================== ==================================
+``set_case_analysis 0`` on ``test_mode``            test_mode is low in functional operation, so the root the chip holds ``test_mode`` low
+                                                    muxes pass the functional clocks and the reset
+                                                    synchronizers are in the reset paths
+``set_case_analysis 0`` on ``scan_en``              scan_en is low in functional operation, so every      the chip holds ``scan_en`` low
+                                                    clock gate follows its functional enable and every
+                                                    scan flop loads D
+``set_case_analysis 0`` on ``scan_in[*]``           the chip holds the chain inputs low outside test      the chip holds ``scan_in`` low
+                                                    mode, which keeps the scan data pins of the chain
+                                                    heads out of functional timing
+``set_max_delay 12.86`` from the four resets        the resets are asserted asynchronously and reach only crossings check, reset scheme
+                                                    the clear pins of the reset synchronizers in their
+                                                    own domain and in the FIFO sides of the peer domain,
+                                                    and one core period bounds the wire to the farthest
+``set_false_path -hold`` from the four resets       assertion is asynchronous to every clock and has no   crossings check, reset scheme
+                                                    hold relation
+``set_max_delay 12.86`` from ``cell_clk`` to        the receive FIFO's write pointer and words, the       crossings check, synchronizer and
+``core_clk``                                        transmit FIFO's read pointer and flush handshake, and qualified schemes
+                                                    PHY room and done, bounded to one core period
+``set_max_delay 12.86`` from ``core_clk`` to        the transmit FIFO's write pointer and words, the      crossings check, synchronizer and
+``cell_clk``                                        receive FIFO's read pointer and flush handshake, and  qualified schemes
+                                                    core ready, bounded to one core period
+``set_max_delay 12.86`` from ``pkt_clk`` to         the packet-in FIFO's write pointer and words, and the crossings check, synchronizer and
+``core_clk``                                        packet-out FIFO's read pointer and flush handshake,    qualified schemes
+                                                    bounded to one core period
+``set_max_delay 12.86`` from ``core_clk`` to        the packet-out FIFO's write pointer and words, the    crossings check, synchronizer and
+``pkt_clk``                                         packet-in FIFO's read pointer and flush handshake,    qualified schemes
+                                                    and core ready, bounded to one core period
+``set_max_delay 12.86`` from ``reg_clk`` to         the register request, with address, direction and     crossings check, synchronizer and
+``core_clk``                                        write data held while it is high, bounded to one core qualified schemes
+                                                    period
+``set_max_delay 12.86`` from ``core_clk`` to        the acknowledge, with read data held while it is      crossings check, synchronizer and
+``reg_clk``                                         high, core busy and core ready, bounded to one core   qualified schemes
+                                                    period
+``set_false_path -hold`` for each of the six pairs  hold has no meaning between unrelated clocks          the clocks come from unrelated
+                                                                                                          sources (Specification, Clocks
+                                                                                                          and resets)
+=================================================== ===================================================== ==================================
+
+``shift``:
+
+=================================================== ===================================================== ==================================
+exception                                           reason                                                what it rests on
+=================================================== ===================================================== ==================================
+``set_case_analysis 1`` on ``test_mode``            test_mode is high for the whole of shift, so scan_clk the tester holds ``test_mode`` high
+                                                    drives all four trees through the root muxes, the
+                                                    reset synchronizers are bypassed and every RAM macro
+                                                    is deselected
+=================================================== ===================================================== ==================================
+
+Neither mode has a multicycle path, a false path between two points of one
+clock, a clock group or a disabled arc, so no exception needs a proof or a
+testbench assertion of its own. The bound of 12.86 ns between clocks holds
+only where a crossing follows one of the schemes of the specification
+(Specification, Crossings). The crossings check of sign-off requires a listed
+scheme for every crossing and asynchronous input of the netlist, and finds
+that scheme's structure there. It passed with 12 of 12 entries in
+``signoff-1``.
+The testbench has no assertion on the crossings themselves (for example,
+that a Gray pointer changes one bit at a time at its synchronizer).
+
+The three cases on ``test_mode``, ``scan_en`` and ``scan_in`` in ``func``
+hold only if the chip ties or drives these pins as stated. The same pins
+are timed in ``shift``, where ``scan_en`` and ``scan_in`` are free inputs.
