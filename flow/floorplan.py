@@ -262,6 +262,30 @@ def main():
             box = [x0, round(top, 4), x1, round(top + depth, 4)]
         regions[f"capture_{j}"] = {"box": box, "macro": m["name"], "pin": "dout0", "type": "INCLUSIVE"}
 
+    # FIFO storage at the outer edge of its column, beside its pins
+    middle = (south_y + bank["height"] + north_y) / 2
+    fifos = dict(zip(settings["fifo_regions"][::2], settings["fifo_regions"][1::2]))
+    columns = {"west": (core[0], field_x), "east": (round(field_x + field_w, 4), core[2])}
+    for unit, place in fifos.items():
+        column, half = place.split()
+        pattern = unit + settings["fifo_storage_pattern"]
+        area = sum(masters[scan_twin(i["master"], masters)]["area"] for i in instances
+                   if re.match(pattern, i["name"].lstrip("\\")))
+        if area == 0:
+            sys.exit(f"floorplan: no storage of {unit} matches {pattern}")
+        room = area / settings["fifo_region_density"]
+        x0, x1 = columns[column]
+        width = on_grid(min(math.sqrt(room), x1 - x0 - clearance), site_w)
+        height = up_to_grid(room / width, row_h)
+        if column == "west":
+            x_box = [x0, round(x0 + width, 4)]
+        else:
+            x_box = [round(x1 - width, 4), x1]
+        y0 = on_grid(middle - core[1], row_h) + core[1]
+        y_box = [round(y0, 4), round(y0 + height, 4)] if half == "north" else [round(y0 - height, 4), round(y0, 4)]
+        regions[f"fifo_{unit.removeprefix('u_').removesuffix('_fifo')}"] = {"box": x_box[:1] + y_box[:1] + x_box[1:] + y_box[1:],
+                                                      "pattern": pattern, "type": "INCLUSIVE"}
+
     print("regions")
     for name, region in regions.items():
         b = region["box"]

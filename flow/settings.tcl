@@ -39,6 +39,13 @@ set tap_distance 14
 set dma_stage_rows 10
 set capture_depth 21.76
 
+# Each FIFO's storage is held at the outer edge of its column, on the side of
+# the channel's middle where its pins lie. Left free, the placer spread each
+# entry's registers along the read bits, up to 1.6 mm from their clock gate.
+set fifo_regions {u_tx_fifo {west south} u_rx_fifo {west north} u_pkt_in_fifo {east south} u_pkt_out_fifo {east north}}
+set fifo_storage_pattern {\W+gen_entry\W}
+set fifo_region_density 0.4
+
 # The manager band takes half the height that the macro rows and the channel
 # leave, and the north band only what the register port's own registers and
 # the calendar need. The channel takes the rest.
