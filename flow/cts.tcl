@@ -47,8 +47,12 @@ set tree_options {}
 if {[info exists ::env(FLOW_CTS_HOOK)]} {
   source $::env(FLOW_CTS_HOOK)
 }
-estimate_parasitics -placement
-clock_tree_synthesis -apply_ndr none {*}$tree_options
+if {$core_tree eq "designed"} {
+  source flow/core_tree.tcl
+} else {
+  estimate_parasitics -placement
+  clock_tree_synthesis -apply_ndr none {*}$tree_options
+}
 file mkdir $build/reports
 report_cts -out_file $build/reports/cts.txt
 

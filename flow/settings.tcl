@@ -89,6 +89,20 @@ set place_timing_driven 1
 # clock tree
 set clock_trunk_layers {met3 met4}
 set clock_max_skew 0.4
+# The core tree is designed (repeated clkbuf_16 paths from the root
+# multiplexer to taps at the centres of its sinks, the tree builder below the
+# taps, padding at every leaf) or stock, built whole by the tree builder.
+set core_tree designed
+set core_root_cell sky130_fd_sc_hd__mux2_8
+set core_trunk_cell sky130_fd_sc_hd__clkbuf_16
+set core_taps 8
+set core_stage_length 1200.0
+set core_trunk_pitch 20.0
+set core_branch_cell sky130_fd_sc_hd__clkbuf_8
+set core_gate_span 600.0
+set core_gate_drive 4
+set core_pad_cell sky130_fd_sc_hd__clkbuf_2
+set core_pad_delay 0.2
 # The branches are repeated every 200 um, since the flow's timer and
 # sign-off's read stages that drive long wires up to twice apart, and those
 # that drive short ones alike.
