@@ -24,9 +24,11 @@ def read_report(path):
                 parasitics = line.split(" parasitics ", 1)[1].strip()
             elif fields[0] == "source" and len(fields) == 4:
                 sources[fields[1]] = float(fields[3])
-            elif fields[0] == "sink" and len(fields) == 5:
+            elif fields[0] == "sink" and len(fields) == 6:
                 arrival = None if fields[4] == "-" else float(fields[4])
-                sinks.append({"clock": fields[1], "pin": fields[2], "master": fields[3], "arrival": arrival})
+                derated = None if fields[5] == "-" else float(fields[5])
+                sinks.append({"clock": fields[1], "pin": fields[2], "master": fields[3], "arrival": arrival,
+                              "derated": derated})
             else:
                 raise Failed(f"{path}:{number} cannot be read")
     if not parasitics or not sinks:
@@ -62,6 +64,8 @@ def functional_trees(corner, report, result):
         arrivals = [sink["arrival"] - sources[clock] for sink in pins]
         macros = [sink["arrival"] - sources[clock] for sink in pins if is_macro(sink)]
         first, last = min(arrivals), max(arrivals)
+        mean = statistics.fmean(arrivals)
+        derated = max(sink["derated"] - sources[clock] for sink in pins)
         skew = last - first
         result["skew"] = max(result["skew"], skew)
         result["insertion"] = max(result["insertion"], last)
@@ -70,7 +74,8 @@ def functional_trees(corner, report, result):
         if last > INSERTION_LIMIT:
             result["faults"].append(f"{corner} {domain} insertion {last:.3f} ns")
         macro_text = f"{min(macros):7.3f} {max(macros):7.3f}" if macros else f"{'-':>7} {'-':>7}"
-        result["lines"].append(f"{corner:14} {domain:5} {len(pins):6} {first:7.3f} {last:7.3f} {skew:6.3f} {macro_text}")
+        result["lines"].append(f"{corner:14} {domain:5} {len(pins):6} {first:7.3f} {mean:7.3f} {last:7.3f} {skew:6.3f} "
+                               f"{derated:7.3f}  {macro_text}")
     return domain_of
 
 
@@ -120,8 +125,10 @@ def main():
             shift_arrivals(corner, read_report(reports["shift", corner]), domain_of, result)
             results[corner] = result
 
-        lines = [f"layout {args.layout}", "", "functional trees, clock arrival from the clock pin (ns)"]
-        lines.append(f"{'corner':14} {'tree':5} {'sinks':>6} {'first':>7} {'last':>7} {'skew':>6}  macros first, last")
+        lines = [f"layout {args.layout}", "",
+                 "functional trees, clock arrival from the clock pin without derates, and the latest with the late derate (ns)"]
+        lines.append(f"{'corner':14} {'tree':5} {'sinks':>6} {'first':>7} {'mean':>7} {'last':>7} {'skew':>6} "
+                     f"{'derated':>7}  macros first, last")
         for corner in CORNERS:
             lines += results[corner]["lines"]
         lines += ["", "shift, scan_clk arrival less the mean of the core tree's registers (ns)"]

@@ -1,7 +1,16 @@
 source [file join [file dirname [info script]] load_layout.tcl]
 
-# The tree is measured as built, so the constraints' OCV derates, which the
-# sign-off timing counts on its own, are taken off again.
+# late arrival with the constraints' OCV derates
+set register_clocks {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_register_clock]} {
+    lappend register_clocks $pin
+    set derated([get_full_name $pin]) [get_property $pin arrival_max_rise]
+  }
+}
+
+# The tree is measured as built and as chip integration balances it, so the
+# derates, which the sign-off timing counts on its own, are taken off again.
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
@@ -15,16 +24,13 @@ foreach clock [all_clocks] {
     puts $out "source\t[get_name $clock]\t[get_full_name $source]\t[get_property $source arrival_max_rise]"
   }
 }
-foreach pin [get_pins -hierarchical *] {
-  if {![get_property $pin is_register_clock]} {
-    continue
-  }
+foreach pin $register_clocks {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   set master [get_property [get_property $pin instance] ref_name]
   if {[llength $clocks] == 0} {
-    puts $out "sink\t-\t[get_full_name $pin]\t$master\t-"
+    puts $out "sink\t-\t[get_full_name $pin]\t$master\t-\t-"
   } else {
-    puts $out "sink\t[join $clocks ,]\t[get_full_name $pin]\t$master\t[get_property $pin arrival_max_rise]"
+    puts $out "sink\t[join $clocks ,]\t[get_full_name $pin]\t$master\t[get_property $pin arrival_max_rise]\t$derated([get_full_name $pin])"
   }
 }
 close $out
