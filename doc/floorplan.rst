@@ -151,10 +151,21 @@ dma_north    exclusive 2,616.48 2,080.80 to 3,013.92 2,108.00        ``u_dma_pip
 dma_south    exclusive 2,616.48 10.88 to 3,013.92 38.08              ``u_dma_pipe.south_stage`` (144), over its pins
 capture_j    inclusive ``dout0`` span of bank j, 21.76 um deep,      the 32 bits of ``u_payload_buffer.bank_q`` whose D
                        5 um off the channel edge of the bank         is on a ``dout0`` pin of bank j
+fifo_tx      inclusive 10.12 1,039.04 to 253.00 1,338.24             storage of ``u_tx_fifo`` (1,064)
+fifo_rx      inclusive 10.12 1,338.24 to 253.00 1,653.76             storage of ``u_rx_fifo`` (1,120)
+fifo_pkt_in  inclusive 2,714.46 897.60 to 3,154.68 1,338.24          storage of ``u_pkt_in_fifo`` (2,912)
+fifo_pkt_out inclusive 2,697.90 1,338.24 to 3,154.68 1,795.20        storage of ``u_pkt_out_fifo`` (3,136)
 ============ ========= ============================================= ===================================================
 
 The DMA regions are 10 rows deep and as wide as the DMA pins, which keeps the
 two stages at opposite edges and the bus in the east column.
+
+The storage of each FIFO (its ``gen_entry`` registers) is held at the outer
+edge of its column, north or south of the channel's middle as its pins lie.
+Each region is sized for the storage's scan-twin area at a density of 0.4 and
+is at most as wide as the column less 14 um. Left free, the placer spread the
+56 registers of a ``u_pkt_out_fifo`` entry along the read bits, up to 1.6 mm
+from their gate. In the region they lie within about 0.85 mm.
 
 Pins
 ----
@@ -295,6 +306,63 @@ extracted wires in the ECO, and every branch cell is kept out of repair.
 
 ``scan_en`` reaches every scan flip-flop and clock gate through the buffer
 tree that design repair builds at detailed placement.
+
+Core clock tree
+---------------
+
+The core tree is built in three parts by ``flow/core_tree.tcl``. The root
+multiplexer is resized to ``mux2_8``. A trunk of ``clkbuf_16`` cells on
+``core_trunk`` wires runs from it to 8 taps, one repeated path a tap, with a
+cell every 1.2 mm along a way round the macros. The taps are the weighted
+centres (k-means) of the root's clock pins, each gate pin weighted by the
+registers behind it. Below the taps the tree builder builds a tree on every
+tap net and on the output net of every leaf cell. The leaf cells are the clock
+gates, sized to their ``_4`` variant, and one ``clkbuf_8`` for each group of
+registers and macros that no gate drives. A gate whose registers span more
+than 600 um (half-perimeter) is first copied, one copy for each 600 um of
+span and at most 8. The tree builder balances each net on its own, so every
+leaf cell then takes ``clkbuf_2`` cells at its clock input until its mean
+arrival lies within half a cell of the latest leaf's. The cell, packet and
+register trees are built afterwards by the tree builder alone, with the core
+tree held. ``set core_tree stock`` in ``flow/settings.tcl`` builds the core
+tree with the tree builder instead.
+
+The floor of the core insertion at the slow corner (ss, 1.60 V, 100 C) is the
+delay of one repeated path from the ``core_clk`` pin to the farthest core
+register, from the kit's Liberty tables and its extraction rules:
+
+=============================================== ===========
+part                                            delay (ns)
+=============================================== ===========
+port transition and ``mux2_8`` into 0.03 pF     0.50
+four trunk stages, see below                    1.62
+tap tree to the leaf cells, two levels          0.60
+gate (``sdlclkp_4``) and one level to 30 regs   0.70
+total, before balancing                         3.42
+=============================================== ===========
+
+A met3 wire of double width (0.6 um) at double spacing has 78 ohm/mm (0.047
+ohm per square) and about 0.135 pF/mm (coupling of 0.040 fF/um to each
+neighbour and 0.048 fF/um of fringe over met2 in the max rules, with the
+area term of the wider wire). Met4 is close to it. The Elmore delay of 1 mm is
+then 5 ps, so a stage is set by the load that its cell drives. A
+``clkbuf_16`` (input 0.0075 pF) that drives 1 mm of it and the next cell,
+0.14 pF at an input slew of 0.22 ns, takes 0.43 ns with an output slew of
+0.24 ns, and one that drives 1.2 mm takes 0.46 ns with 0.28 ns. Stages of
+1.2 mm therefore keep the slew well under the 0.5 ns limit, also on the
+placement estimate's 0.215 pF/mm, and cost 0.39 ns a millimetre. The
+farthest tap lies 3.2 mm from the pin (1,600 um in x and 1,570 um in y), so
+its path has cells at the root and at 1.2, 2.4 and 3.2 mm: 0.46, 0.46, 0.40
+and 0.30 ns for the last, which drives the tap tree.
+
+Below a tap there are about 1,100 registers behind 35 to 200 leaf cells.
+Fanouts of 8 to 10 reach them in two levels of clock buffers on short wires
+(0.3 ns each), and a gate with its 20 to 60 registers needs one level more.
+The floor of 3.42 ns leaves 0.08 ns of the 3.5 ns limit for balancing, which
+in a tree of equal arrivals adds the spread between the latest leaf and the
+rest. The limit can therefore be met at the slow corner only by a tree whose
+every part stays at this floor. The SRAM views are typical only, so the
+arrivals at the macro clock pins are estimates.
 
 Routing
 -------

@@ -82,3 +82,56 @@ against 0.6 ns. The tree builder reported 0.15 ns on placement estimates,
 and the layout before it, with the same tree settings, had 0.43 ns after
 routing, so the skew is open too, with its cause not yet found. The RAM views are typical only, so the
 arrivals at the macros are estimates.
+
+Designed trunk and FIFO regions
+-------------------------------
+
+The fourth attempt changed the placement and the tree. The storage of each
+FIFO was held in a region beside its pins, and the core tree was built as
+`Core clock tree` in the floorplan document describes: a trunk of
+``clkbuf_16`` paths to 8 taps, trees from the tree builder below the taps and
+the leaf cells, 88 gate copies and padding at every leaf. The figures are from
+``checks/clock_tree.py`` on placement estimates at the tree stage, without
+derates, with the latest arrival under the 5% late derate beside them. Both
+trees of the FIFO placement were built on the same detailed placement.
+
+=================== ====== ======= ======= ======= ====== =========
+tree, placement     corner min ns  mean ns max ns  skew   max, late
+                                                   ns     derate ns
+=================== ====== ======= ======= ======= ====== =========
+stock, no regions   ss     4.591   4.972   5.177   0.585  5.435
+stock, no regions   tt     2.560   2.792   2.908   0.349  3.054
+stock, no regions   ff     1.727   1.904   1.990   0.262  2.089
+stock, regions      ss     4.520   4.926   7.755   3.235  8.143
+stock, regions      tt     2.559   2.791   4.418   1.859  4.639
+stock, regions      ff     1.761   1.925   3.019   1.257  3.169
+designed, regions   ss     4.758   4.904   5.109   0.350  5.364
+designed, regions   tt     2.657   2.764   2.901   0.245  3.046
+designed, regions   ff     1.792   1.889   1.993   0.201  2.093
+=================== ====== ======= ======= ======= ====== =========
+
+On the regions the tree builder alone left the entries of
+``u_pkt_out_fifo`` up to 7.76 ns late (``gen_entry[1]``). Its own report gave
+the core tree 4.10 to 6.51 ns and a skew of 2.41 ns, and had the core clock
+reach a clock gate 3.87 ns before its last register.
+
+The designed tree is better than the stock one on the same placement at every
+corner, in insertion and in skew, and also better than the stock tree without
+the regions, so the flow builds it. Its trunk reaches the taps in 2 to 4
+stages, 24 cells in all, and the input of the farthest tap cell at 2.05 ns,
+near the floor of 2.1 ns. The loss is below the taps. A leaf's own tree
+takes 0.2 to 1.3 ns from its clock input to its registers, and the trees from
+the taps to the leaf cells up to 1.1 ns, so the padding that balances every
+leaf to the latest took 3,022 ``clkbuf_2`` cells. The latest leaves are the
+table-row gates of ``u_buffer_manager``.
+
+Core insertion at the slow corner stays open at 5.11 ns against 3.5 ns. It
+meets at the typical and fast corners. The trees below the taps take 2.75 ns
+where the floor allows 1.3 ns, so the next step is there: fewer, larger
+leaves with their registers placed together, and taps nearer their leaves.
+
+With the regions the packet tree's skew rose to 0.98 ns at the slow corner
+(0.24 ns without them), since ``u_pkt_in_fifo`` is written on ``pkt_clk``.
+This is open. Not run: global routing, repair and the stages after it, so no
+figure here rests on global routes or extracted wires. The SRAM views are
+typical only, so every arrival at a macro clock pin is an estimate.

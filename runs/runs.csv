@@ -20,3 +20,4 @@ layout-2,2026-12-20,e5de158,final,+2.012,0.00,+0.141,0,0,727727,61056,flow timin
 layout-3,2026-12-20,e5de158,final,+0.612,0.00,+0.135,0,0,731171,60916,crossing delay cells; sign-off setup +0.760 shift hold -0.425 slew 29 pins; runs/signoff_timing.rst
 layout-4,2026-12-20,e5de158,final,+1.164,0.00,+0.130,0,0,721292,61337,placement repaired after legalising; core skew 0.70 ss; sign-off setup +1.164 shift hold -0.211 slew 25 pins; runs/signoff_timing.rst
 signoff-1,2026-12-20,1bc1f3a,signoff,+0.760,0.00,+0.080,0,0,731171,60916,full run and reruns on layout-3; electrical slew 29 pins; runs/first_signoff.rst
+cts-4,2026-12-20,e3c5a7c,cts,,,,,,,,designed core trunk and FIFO regions; core 4.758-5.109 ns skew 0.350 at ss on placement estimates (stock on the same placement 4.520-7.755 skew 3.235); pkt skew 0.977 open; runs/clock_tree.rst
