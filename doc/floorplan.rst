@@ -327,6 +327,12 @@ register trees are built afterwards by the tree builder alone, with the core
 tree held. ``set core_tree stock`` in ``flow/settings.tcl`` builds the core
 tree with the tree builder instead.
 
+.. figure:: images/core_tree.png
+   :width: 100%
+
+   Core trunk at the tree stage: each red line joins a trunk cell to the cell
+   it drives (not the routed wire), and the green squares are the 8 taps.
+
 The floor of the core insertion at the slow corner (ss, 1.60 V, 100 C) is the
 delay of one repeated path from the ``core_clk`` pin to the farthest core
 register, from the kit's Liberty tables and its extraction rules:
