@@ -264,10 +264,8 @@ proc load_parasitics {stage corner} {
   set number [stage_number $stage]
   if {$number >= 11} {
     set spef $::build/parasitics/${stage}_$corner.spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $::build/$stage.odb]} {
-      file mkdir $::build/parasitics
-      extract_parasitics -ext_model_file $::env(FLOW_RCX_$corner)
-      write_spef $spef
+    if {![file exists $spef]} {
+      error "$spef is missing: routed stages are extracted before they are timed"
     }
     read_spef $spef
   } elseif {$number == 10} {
@@ -282,19 +280,36 @@ proc load_parasitics {stage corner} {
 # sign-off's timer gives it the slew of its driver and wire, so repair runs
 # with the analysis lifted from the test ports and puts it back after. Options
 # that only the router's repair takes come from its hook.
-proc repair_held_design {args} {
+proc lift_held_ports {} {
   set held {}
   foreach port [get_ports -quiet $::held_ports] {
-    set value [sta::pin_case_logic_value $port]
+    set value [sta::pin_case_logic_value [[sta::top_instance] find_pin [get_full_name $port]]]
     if {$value in {0 1}} {
       lappend held $port $value
       unset_case_analysis $port
     }
   }
-  repair_design {*}$::repair_design_options {*}$args
+  return $held
+}
+
+proc hold_ports_again {held} {
   foreach {port value} $held {
     set_case_analysis $value $port
   }
+}
+
+proc repair_held_design {args} {
+  set held [lift_held_ports]
+  repair_design {*}$::repair_design_options {*}$args
+  hold_ports_again $held
+}
+
+# slew and load violations, the held nets' among them
+proc limit_violations {} {
+  set held [lift_held_ports]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  hold_ports_again $held
+  return $count
 }
 
 proc add_buffer {master name input location} {

@@ -9,22 +9,21 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 # tie cell's rule aside.
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
-# extracted wires, each corner by its own rules
-file mkdir $build/parasitics
+file mkdir $build/reports
+
+# extracted wires of each corner
 foreach corner $::env(FLOW_CORNERS) {
   set spef $build/parasitics/${from}_$corner.spef
-  if {![file exists $spef] || [file mtime $spef] < [file mtime $build/$from.odb]} {
-    extract_parasitics -ext_model_file $::env(FLOW_RCX_$corner)
-    write_spef $spef
+  if {![file exists $spef]} {
+    error "$spef is missing"
   }
   read_spef -corner $corner $spef
 }
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set slews [sta::max_slew_violation_count]
-set loads [sta::max_capacitance_violation_count]
-puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and %d load violations" $mode $setup $hold $slews $loads]
+set limits [limit_violations]
+puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and load violations" $mode $setup $hold $limits]
 
 # In shift the four trees' mean arrivals are brought together again on the
 # extracted wires, where the core tree came out later than its estimate.
@@ -74,7 +73,7 @@ if {$mode eq "shift"} {
   puts "eco shift: [llength $crossings] paths between trees with under $crossing_hold_margin ns of hold"
 }
 
-if {$setup < 0 || $hold < 0 || [llength $crossings] > 0 || $slews > 0 || $loads > 0 || $spread > $shift_mean_tolerance} {
+if {$setup < 0 || $hold < 0 || [llength $crossings] > 0 || $limits > 0 || $spread > $shift_mean_tolerance} {
   # Only new and resized cells may move, so that the rest of the routing
   # stands. Nets whose pins were added, moved or resized lose their wires and
   # are routed again.

@@ -155,13 +155,43 @@ $(FLOW_BUILD)/fill.sum: $(FLOW_BUILD)/11_detailed_route.def flow/fill.tcl $(FLOW
 $(FLOW_BUILD)/12_fill.def: $(FLOW_BUILD)/fill.sum
 	$(call run_stage,fill,flow/fill.tcl)
 
+# Routed stages are extracted by the open timer's extractor, whose parasitics
+# are those that sign-off reads; the router's own extractor read clock arcs
+# 1 to 5% slower (runs/timer_correlation.rst). The three corners run side by
+# side.
+EXTRACT_RUN ?= openroad -no_init -exit -threads 1
+EXTRACT_STAGES = 12_fill 13_eco_shift final
+
+define extract_stage
+$(FLOW_BUILD)/parasitics/$(1).done: $(FLOW_BUILD)/$(1).def flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_RCX_ss) $(FLOW_RCX_tt) $(FLOW_RCX_ff)
+	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
+	@echo "extract $(1): $(EXTRACT_RUN) flow/extract.tcl"
+	@for corner in $(FLOW_CORNERS); do \
+	  case $$$$corner in ss) rules=$(FLOW_RCX_ss);; tt) rules=$(FLOW_RCX_tt);; ff) rules=$(FLOW_RCX_ff);; esac; \
+	  EXTRACT_DEF=$$< EXTRACT_RULES=$$$$rules EXTRACT_SPEF=$$(@D)/$(1)_$$$$corner.spef \
+	    $(EXTRACT_RUN) flow/extract.tcl > $(FLOW_BUILD)/logs/extract_$(1)_$$$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$$$(jobs -p); do wait $$$$job || failed=1; done; \
+	for corner in $(FLOW_CORNERS); do \
+	  test -s $$(@D)/$(1)_$$$$corner.spef || { tail -20 $(FLOW_BUILD)/logs/extract_$(1)_$$$$corner.log; failed=1; }; \
+	done; \
+	if [ $$$$failed = 1 ]; then echo "extract $(1): failed"; exit 1; fi
+	@cd $$(@D) && sha256sum $(FLOW_CORNERS:%=$(1)_%.spef) > $$(@F)
+endef
+$(foreach stage,$(EXTRACT_STAGES),$(eval $(call extract_stage,$(stage))))
+
 # The ECO repairs what extraction shows on the routed design, in each mode,
 # and copies the layout through when there is nothing to repair.
-$(FLOW_BUILD)/eco.sum: $(FLOW_BUILD)/12_fill.def flow/eco.tcl $(FLOW_RCX_ss) $(FLOW_RCX_tt) $(FLOW_RCX_ff) $(FLOW_CLOCKED) FORCE
+$(FLOW_BUILD)/eco_shift.sum: $(FLOW_BUILD)/12_fill.def $(FLOW_BUILD)/parasitics/12_fill.done flow/eco.tcl $(FLOW_CLOCKED) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/13_eco_shift.def: $(FLOW_BUILD)/eco_shift.sum
+	$(call run_stage,eco_shift,flow/eco.tcl,FLOW_ECO_MODE=shift FLOW_ECO_FROM=12_fill FLOW_ECO_TO=13_eco_shift)
+
+$(FLOW_BUILD)/eco.sum: $(FLOW_BUILD)/13_eco_shift.def $(FLOW_BUILD)/parasitics/13_eco_shift.done flow/eco.tcl $(FLOW_CLOCKED) FORCE
 	$(checksum)
 
 $(FLOW_BUILD)/13_eco.def: $(FLOW_BUILD)/eco.sum
-	$(call run_stage,eco_shift,flow/eco.tcl,FLOW_ECO_MODE=shift FLOW_ECO_FROM=12_fill FLOW_ECO_TO=13_eco_shift)
 	$(call run_stage,eco_func,flow/eco.tcl,FLOW_ECO_MODE=func FLOW_ECO_FROM=13_eco_shift FLOW_ECO_TO=13_eco)
 
 $(FLOW_BUILD)/final.sum: $(FLOW_BUILD)/13_eco.def flow/final.tcl $(FLOW_COMMON) FORCE
@@ -186,6 +216,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.sum
 # Timing of a stage in each mode, one corner a session. Before the trees
 # only the slow corner means anything.
 report_corners = $(if $(filter 7_%,$(1)),ss,$(FLOW_CORNERS))
+
+$(FLOW_BUILD)/reports/final.sum: $(FLOW_BUILD)/parasitics/final.done
 
 $(FLOW_BUILD)/reports/%.sum: $(FLOW_BUILD)/%.def flow/report_timing.tcl $(FLOW_CLOCKED) FORCE
 	$(checksum)

@@ -44,7 +44,10 @@ foreach clock [all_clocks] {
     -format full_clock_expanded > $folder/hold_${tag}_$name.txt
 }
 close $summary
+# the nets that case analysis holds are checked too, as sign-off checks them
+set held [lift_held_ports]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits_$tag.txt
+hold_ports_again $held
 
 # arrival at the register and macro clock pins of each tree; in shift the
 # window is the farthest arrival from the core tree's mean
