@@ -63,6 +63,22 @@ macro pins 0.00%, scan segments 0.03%, other 1.02%), and the clock-tree check
 fails on the core tree's insertion delay, 5.25 ns at ss against 3.5 ns, with
 skew 0.41 ns.
 
+Shift-mode hold
+---------------
+
+The two runs disagree on shift-mode hold, and both figures stand as
+printed. The whole run timed the layout before the renaming and reported
+shift hold of -0.425 ns at ss, -0.347 ns at tt and -0.254 ns at ff (its
+``report.json``). The ``--only`` rerun of slack on the renamed layout
+reported +0.442, +0.227 and +0.123 ns, and its worst shift hold paths are the
+functional ones (the ``wmask0`` pins of a table RAM at ss), because a path
+inside one tree sees the same clock after the root multiplexer in both modes.
+Only the renaming changed between the two, so the whole run's shift figures
+are taken to have read parasitics that the name clashes had moved onto the
+wrong nets; that was not shown net by net. The slack row above, and row
+``signoff-1`` of ``runs/runs.csv``, give the rerun's figures; row
+``layout-3`` gives the whole run's.
+
 Timing of paths through the SRAMs rests on their typical-only views, so those
 figures are estimates. Open: the slew misses, the core insertion delay and a
 recorded whole run, all in ``signoff/pending``.

@@ -17,7 +17,7 @@ route-channel-549,2026-12-20,472c425,global route,,,,2220,,,,channel 549 um and 
 route-pad-d25,2026-12-20,472c425,global route,,,,1,,,,reserve 5% padding one site density 0.25 met1 10%; runs/routing_congestion.rst
 layout-1,2026-12-20,e5de158,final,+1.042,0.00,+0.093,0,0,711532,59849,flow timing; sign-off shift hold -0.142 slew 67 pins ports 57; runs/signoff_timing.rst
 layout-2,2026-12-20,e5de158,final,+2.012,0.00,+0.141,0,0,727727,61056,flow timing; sign-off shift hold -0.239 slew 28 pins ports 8; runs/signoff_timing.rst
-layout-3,2026-12-20,e5de158,final,+0.612,0.00,+0.135,0,0,731171,60916,crossing delay cells; sign-off setup +0.760 shift hold -0.425 slew 29 pins; runs/signoff_timing.rst
+layout-3,2026-12-20,e5de158,final,+0.612,0.00,+0.135,0,0,731171,60916,crossing delay cells; whole sign-off run before the net renaming: setup +0.760 shift hold -0.425; rerun after it: shift hold +0.442; slew 29 pins; runs/first_signoff.rst
 layout-4,2026-12-20,e5de158,final,+1.164,0.00,+0.130,0,0,721292,61337,placement repaired after legalising; core skew 0.70 ss; sign-off setup +1.164 shift hold -0.211 slew 25 pins; runs/signoff_timing.rst
-signoff-1,2026-12-20,1bc1f3a,signoff,+0.760,0.00,+0.080,0,0,731171,60916,full run and reruns on layout-3; electrical slew 29 pins; runs/first_signoff.rst
+signoff-1,2026-12-20,1bc1f3a,signoff,+0.760,0.00,+0.080,0,0,731171,60916,full run and reruns on layout-3; hold of the rerun (func ff +0.080; shift ss +0.442 tt +0.227 ff +0.123); electrical slew 29 pins; runs/first_signoff.rst
 cts-4,2026-12-20,e3c5a7c,cts,,,,,,,,designed core trunk and FIFO regions; core 4.758-5.109 ns skew 0.350 at ss on placement estimates (stock on the same placement 4.520-7.755 skew 3.235); pkt skew 0.977 open; runs/clock_tree.rst
