@@ -47,5 +47,21 @@ early: $(CI_DEF)
 
 ci: model-test function rx-depth detailed_place flow-check equivalence early
 
-signoff: handoff
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off, from synthesis to the hand-off views, then the command
+# with --record and the project's own scripts on the same layout. Every step
+# runs even when one before it fails, and the target fails if any did.
+SIGNOFF_CHECKS = flow-check check-scan-shift check-reset-x check-clock-tree check-hold-account handoff-check
+FINAL_SPEF_DIR = build/checks/final_parasitics
+
+signoff: final handoff
+	@mkdir -p $(FINAL_SPEF_DIR)
+	ln -sf $(abspath $(FLOW_BUILD))/parasitics/final_ss.spef $(FINAL_SPEF_DIR)/ss_100C_1v60.spef
+	ln -sf $(abspath $(FLOW_BUILD))/parasitics/final_tt.spef $(FINAL_SPEF_DIR)/tt_025C_1v80.spef
+	ln -sf $(abspath $(FLOW_BUILD))/parasitics/final_ff.spef $(FINAL_SPEF_DIR)/ff_n40C_1v95.spef
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check RESET_X_NETLIST=$(FLOW_BUILD)/final.v \
+	    CLOCK_SPEF_DIR=$(FINAL_SPEF_DIR) HOLD_SPEF_DIR=$(FINAL_SPEF_DIR) || { status=1; echo "$$check: failed"; }; \
+	done; \
+	exit $$status

@@ -36,12 +36,14 @@ file delete -force $report
 global_route -end_incremental -congestion_report_file $report
 
 # The repaired cells are routed again from scratch where the mended routes
-# still overflow, since a full route balances the crowded gcells better.
+# still overflow, since a full route balances the crowded gcells better. The
+# bank gaps' mouths are left a track or two short by the default rounds, so
+# this route gets four times as many.
 set edges [overflow $report]
 if {$edges > 0} {
   puts "global route: $edges gcell edges over capacity after the mended routes"
   file delete -force $report
-  global_route -allow_congestion -congestion_report_file $report
+  global_route -allow_congestion -congestion_iterations 200 -congestion_report_file $report
   set edges [overflow $report]
 }
 puts "global route: $edges gcell edges over capacity after repair"

@@ -42,7 +42,7 @@ set capture_depth 21.76
 # Each FIFO's storage is held at the outer edge of its column, on the side of
 # the channel's middle where its pins lie. Left free, the placer spread each
 # entry's registers along the read bits, up to 1.6 mm from their clock gate.
-set fifo_regions {u_tx_fifo {west south} u_rx_fifo {west north} u_pkt_in_fifo {east south} u_pkt_out_fifo {east north}}
+set fifo_regions {}
 set fifo_storage_pattern {\W+gen_entry\W}
 set fifo_region_density 0.4
 
@@ -94,7 +94,7 @@ set clock_max_skew 0.4
 # The core tree is designed (repeated clkbuf_16 paths from the root
 # multiplexer to taps at the centres of its sinks, the tree builder below the
 # taps, padding at every leaf) or stock, built whole by the tree builder.
-set core_tree designed
+set core_tree stock
 set core_root_cell sky130_fd_sc_hd__mux2_8
 set core_trunk_cell sky130_fd_sc_hd__clkbuf_16
 set core_taps 8
