@@ -51,11 +51,23 @@ check-clock-tree: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
 	  --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC) --rc $(FLOW_RC) --rules $(EXTRACTION_RULES) \
 	  $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) --out $(CHECKS_BUILD)/clock_tree
 
-# hold cells by cause and corner, on the same layout
+# Hold cells by cause, corner and mode, on the same layout. The sessions run
+# in OpenROAD itself, which extracts each corner of a routed layout with the
+# via resistances that sign-off sets.
 HOLD_DEF ?= $(clocked_layout)
+HOLD_TIMER ?= openroad -no_init -no_splash -exit -threads 1
 
 check-hold-account: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
-	$(PYTHON) checks/hold_account.py --def "$(HOLD_DEF)" --pnr "$(STA_RUN)" --jobs $(CHECK_THREADS) \
-	  --lefs $(FLOW_LEFS) --cell-libs $(KIT_LIB_DIR) --macro-libs $(FLOW_MACRO_LIBS) \
+	$(PYTHON) checks/hold_account.py --def "$(HOLD_DEF)" --pnr "$(HOLD_TIMER)" --extractor "$(HOLD_TIMER)" \
+	  --jobs $(CHECK_THREADS) --lefs $(FLOW_LEFS) --cell-libs $(KIT_LIB_DIR) --macro-libs $(FLOW_MACRO_LIBS) \
 	  --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC) --rc $(FLOW_RC) --rules $(EXTRACTION_RULES) \
 	  $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/hold_account
+
+# cells and area by class, from synthesis to the final layout, and the nets
+# that took the placement's buffers
+CELL_COUNT_DEFS ?= $(wildcard $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/final.def)
+.PHONY: cell-count
+
+cell-count: $(FLOW_MACRO_LEFS)
+	$(PYTHON) checks/cell_count.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --def $(CELL_COUNT_DEFS) \
+	  --trace $(FLOW_BUILD)/7_detailed_place.def --out $(CHECKS_BUILD)/cell_count

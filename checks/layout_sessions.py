@@ -53,6 +53,47 @@ def run_session(args, script, corner, mode, extra):
     return report
 
 
+def is_routed(path):
+    """True when a net of the layout's NETS section has wires."""
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                return False
+            elif inside and (" ROUTED " in line or line.lstrip().startswith("NEW ")):
+                return True
+    return False
+
+
+def extract_corners(args, command, script):
+    """Extracts each corner of a routed layout in a session of its own, into
+    CORNER.spef under the output folder, which the timing sessions then read."""
+    folder = os.path.join(args.out, "parasitics")
+    os.makedirs(folder, exist_ok=True)
+
+    def extract(corner):
+        spef = os.path.join(folder, f"{corner}.spef")
+        log = os.path.join(folder, f"{corner}.log")
+        if os.path.exists(spef):
+            os.remove(spef)
+        rules = os.path.join(args.rules, f"rules.openrcx.sky130A.{CORNERS[corner]}.calibre")
+        if not os.path.exists(rules):
+            raise Failed(f"{rules} is missing")
+        environment = dict(os.environ, CHECK_DEF=args.layout, CHECK_LEFS=" ".join(args.lefs),
+                           CHECK_RULES=rules, CHECK_SPEF=spef)
+        with open(log, "w") as handle:
+            status = subprocess.run(shlex.split(command) + [script], stdout=handle, stderr=subprocess.STDOUT,
+                                    env=environment).returncode
+        if status != 0 or not os.path.exists(spef):
+            raise Failed(f"the extraction at {corner} failed (exit {status}, see {log})")
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        list(pool.map(extract, CORNERS))
+    args.spef_dir = folder
+
+
 def run_corners(args, script, extra=None):
     """Runs the script in both modes at each corner, the corners side by side.
     Shift reads the parasitics that func extracted from a routed layout."""

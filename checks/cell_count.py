@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+CLASSES = ["logic", "scan", "tie cells", "port buffers", "placement and repair buffers", "clock tree", "hold cells",
+           "delay cells", "antenna buffers", "antenna diodes", "well taps", "other"]
+APART = ["fill and decaps", "macros"]
+REPAIR_KINDS = ["rebuffer", "split", "load_slew", "max_cap", "max_length", "wire", "gain", "clone"]
+CLOCK_PREFIXES = ("clkbuf_", "clkload", "clkinv_", "scan_clk_")
+HOLD_PREFIXES = ("hold", "crossing_hold")
+PORT_BUFFER = re.compile(r"^(input\d+|output\d+|port_buffer\S*)$")
+ANTENNA_BUFFER = re.compile(r"^(antbuf|antload)\d*$")
+DELAY_CELL = re.compile(r"__(dlygate|dlymetal|clkdlybuf)")
+SYNTH_INSTANCE = re.compile(r"^\s+(sky130_\w+)\s+(\\\S+|[\w$.\[\]]+)\s*\(")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+class Failed(Exception):
+    pass
+
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_lefs(paths):
+    sizes = {}
+    outputs = collections.defaultdict(set)
+    inputs = collections.defaultdict(set)
+    blocks = set()
+    for path in paths:
+        if not os.path.exists(path):
+            raise Failed(f"{path} is missing")
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
+                    blocks.add(macro)
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = float(words[1]) * float(words[3])
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[0] == "DIRECTION":
+                    (outputs if words[1] == "OUTPUT" else inputs)[macro].add(pin)
+                elif macro and pin and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    inputs[macro].discard(pin)
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    if not sizes:
+        raise Failed("no cell sizes in the LEF files")
+    return sizes, outputs, inputs, blocks
+
+
+def read_netlist(path):
+    if not os.path.exists(path):
+        raise Failed(f"{path} is missing")
+    cells = {}
+    with open(path) as handle:
+        for line in handle:
+            match = SYNTH_INSTANCE.match(line)
+            if match:
+                cells[match.group(2).lstrip("\\")] = match.group(1)
+    if not cells:
+        raise Failed(f"{path} holds no cell")
+    return cells
+
+
+def read_def(path, with_nets):
+    if not os.path.exists(path):
+        raise Failed(f"{path} is missing")
+    components = {}
+    nets = {}
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if line.startswith("NETS ") and with_nets:
+                section = "nets"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section is None:
+                continue
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            words = text.split()
+            if not words or words[0] != "-":
+                continue
+            if section == "components":
+                components[plain(words[1])] = words[2]
+            else:
+                head = text.split(" + ", 1)[0]
+                nets[plain(words[1])] = [(plain(instance), plain(pin)) for instance, pin in CONNECTION.findall(head)]
+    if not components:
+        raise Failed(f"{path} has no components")
+    return components, nets
+
+
+def repair_kind(name):
+    for kind in REPAIR_KINDS:
+        if re.match(rf"^{kind}(_?\d+)?$", name):
+            return kind
+    return None
+
+
+def classify(name, master, synthesized, blocks):
+    if master in blocks:
+        return "macros"
+    if re.search(r"__(fill|decap)", master):
+        return "fill and decaps"
+    if "__tap" in master:
+        return "well taps"
+    if "__diode" in master:
+        return "antenna diodes"
+    if name in synthesized:
+        return "logic"
+    if name.startswith("scan_out_gate"):
+        return "scan"
+    if "__conb" in master:
+        return "tie cells"
+    if name.startswith(CLOCK_PREFIXES):
+        return "clock tree"
+    if name.startswith(HOLD_PREFIXES):
+        return "hold cells"
+    if DELAY_CELL.search(master):
+        return "delay cells"
+    if PORT_BUFFER.match(name):
+        return "port buffers"
+    if ANTENNA_BUFFER.match(name):
+        return "antenna buffers"
+    if repair_kind(name):
+        return "placement and repair buffers"
+    return "other"
+
+
+def count(components, synthesized, sizes, blocks):
+    cells = collections.Counter()
+    area = collections.Counter()
+    kinds = collections.Counter()
+    others = collections.Counter()
+    for name, master in components.items():
+        if master not in sizes:
+            raise Failed(f"no size for {master}")
+        group = classify(name, master, synthesized, blocks)
+        cells[group] += 1
+        area[group] += sizes[master]
+        if group == "placement and repair buffers":
+            kinds[repair_kind(name)] += 1
+        if group == "other":
+            others[re.sub(r"[\d_]+$", "", name)] += 1
+    missing = sum(1 for name, master in synthesized.items() if master not in blocks and name not in components)
+    return cells, area, kinds, others, missing
+
+
+def module_of(name):
+    return name.split(".", 1)[0] if "." in name else None
+
+
+def trace(components, nets, outputs, inputs):
+    """Follows every repair buffer back to the first driver that is not one,
+    and gathers the buffers and the loads of each such driver's net."""
+    driver = {}
+    output_net = {}
+    loads = collections.defaultdict(list)
+    input_nets = collections.defaultdict(list)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            master = components.get(instance)
+            if master is None:
+                continue
+            if pin in outputs[master]:
+                driver[net] = instance
+                output_net[instance] = net
+            elif pin in inputs[master]:
+                loads[net].append(instance)
+                input_nets[instance].append(net)
+    # a port drives the nets that no cell drives
+    for net, connections in nets.items():
+        if net not in driver and any(instance == "PIN" for instance, _ in connections):
+            driver[net] = "PIN"
+
+    buffers = {name for name in components if repair_kind(name)}
+    roots = {}
+    for name in buffers:
+        chain = []
+        current = name
+        result = None
+        while current in buffers and len(chain) <= len(buffers):
+            if current in roots:
+                result = roots[current]
+                break
+            chain.append(current)
+            upstream = input_nets.get(current, [])
+            if len(upstream) != 1 or upstream[0] not in driver:
+                break
+            if driver[upstream[0]] not in buffers:
+                result = (driver[upstream[0]], upstream[0])
+                break
+            current = driver[upstream[0]]
+        for member in chain:
+            roots[member] = result
+
+    groups = collections.defaultdict(lambda: {"kinds": collections.Counter(), "sinks": set()})
+    for name in buffers:
+        group = groups[roots[name]]
+        group["kinds"][repair_kind(name)] += 1
+        group["sinks"].update(load for load in loads.get(output_net.get(name), []) if load not in buffers)
+    for root, group in groups.items():
+        if root:
+            group["sinks"].update(load for load in loads.get(root[1], []) if load not in buffers)
+    return groups, output_net, loads
+
+
+def module_near(instance, output_net, loads, depth=30):
+    """Module of the nearest named loads downstream of a cell that synthesis
+    left without a hierarchical name."""
+    seen = {instance}
+    level = [instance]
+    for _ in range(depth):
+        modules = collections.Counter()
+        following = []
+        for name in level:
+            for load in loads.get(output_net.get(name), []):
+                if load in seen:
+                    continue
+                seen.add(load)
+                if module_of(load):
+                    modules[module_of(load)] += 1
+                else:
+                    following.append(load)
+        if modules:
+            return modules.most_common(1)[0][0]
+        level = following
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="cell count and area by class, and where the repair buffers went")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--def", dest="layouts", nargs="+", required=True)
+    parser.add_argument("--trace", default="", help="layout whose repair buffers are traced to their nets")
+    parser.add_argument("--top", type=int, default=15)
+    parser.add_argument("--out", default="")
+    args = parser.parse_args()
+
+    try:
+        sizes, outputs, inputs, blocks = read_lefs(args.lefs)
+        synthesized = read_netlist(args.netlist)
+        for master in set(synthesized.values()):
+            if master not in sizes:
+                raise Failed(f"no size for {master}")
+
+        # synthesis first, then each layout
+        columns = [("synthesis", collections.Counter(), collections.Counter())]
+        for name, master in synthesized.items():
+            group = "macros" if master in blocks else "logic"
+            columns[0][1][group] += 1
+            columns[0][2][group] += sizes[master]
+        kinds_by_layout = {}
+        others = collections.Counter()
+        lines = []
+        for path in args.layouts:
+            components, _ = read_def(path, False)
+            cells, area, kinds, layout_others, missing = count(components, synthesized, sizes, blocks)
+            label = os.path.splitext(os.path.basename(path))[0]
+            columns.append((label, cells, area))
+            kinds_by_layout[label] = kinds
+            others.update(layout_others)
+            lines.append(f"{label}: {missing} synthesized cells are no longer in the layout")
+
+        header = f"{'class':30}" + "".join(f" {label:>20}" for label, _, _ in columns)
+        table = [header, f"{'':30}" + f" {'cells':>8} {'area um2':>11}" * len(columns)]
+        for group in CLASSES + ["standard cells"] + APART:
+            row = f"{group:30}"
+            for _, cells, area in columns:
+                if group == "standard cells":
+                    number = sum(cells[name] for name in CLASSES)
+                    size = sum(area[name] for name in CLASSES)
+                else:
+                    number, size = cells[group], area[group]
+                row += f" {number:8} {size:11.1f}"
+            table.append(row)
+        table.append("")
+        table.append(f"{'repair kind':30}" + "".join(f" {label:>20}" for label, _, _ in columns[1:]))
+        for kind in REPAIR_KINDS:
+            if any(kinds[kind] for kinds in kinds_by_layout.values()):
+                table.append(f"{kind:30}" + "".join(f" {kinds[kind]:20}" for kinds in kinds_by_layout.values()))
+        table.append("")
+        table += lines
+        if others:
+            table.append("unclassified: " + ", ".join(f"{count} {prefix}" for prefix, count in others.most_common(10)))
+
+        if args.trace:
+            components, nets = read_def(args.trace, True)
+            groups, output_net, loads = trace(components, nets, outputs, inputs)
+            unknown = groups.pop(None, None)
+            module_buffers = collections.Counter()
+            rows = []
+            for (driver, net), group in groups.items():
+                buffers = sum(group["kinds"].values())
+                if driver == "PIN":
+                    module = "port"
+                else:
+                    module = module_of(driver) or module_of(net) or module_near(driver, output_net, loads) or "(unnamed)"
+                module_buffers[module] += buffers
+                master = "port" if driver == "PIN" else components[driver].replace("sky130_fd_sc_hd__", "")
+                kinds = ", ".join(f"{number} {kind}" for kind, number in group["kinds"].most_common())
+                rows.append((buffers, net, master, module, len(group["sinks"]), kinds))
+            rows.sort(key=lambda row: (-row[0], row[1]))
+            total = sum(row[0] for row in rows)
+            table += ["", f"repair buffers of {os.path.basename(args.trace)} by the net they were put on: "
+                      f"{total} buffers on {len(rows)} nets", ""]
+            table.append(f"{'buffers':>7} {'sinks':>6} {'driver':14} {'module':20} net (kinds)")
+            for buffers, net, master, module, sinks, kinds in rows[:args.top]:
+                table.append(f"{buffers:7} {sinks:6} {master:14} {module:20} {net} ({kinds})")
+            bands = collections.defaultdict(lambda: [0, 0])
+            for row in rows:
+                band = "1" if row[0] == 1 else "2-4" if row[0] <= 4 else "5-19" if row[0] < 20 else "20 and more"
+                bands[band][0] += 1
+                bands[band][1] += row[0]
+            table.append("")
+            table.append("nets by their buffer count: " + ", ".join(
+                f"{bands[key][0]} nets with {key} ({bands[key][1]} buffers)" for key in ("1", "2-4", "5-19", "20 and more")))
+            table.append("buffers by module: " + ", ".join(f"{module} {number}" for module, number in module_buffers.most_common(12)))
+            if unknown:
+                table.append(f"{sum(unknown['kinds'].values())} buffers could not be traced to a driver")
+
+        text = "\n".join(table)
+        print(text)
+        if args.out:
+            os.makedirs(args.out, exist_ok=True)
+            with open(os.path.join(args.out, "report.txt"), "w") as handle:
+                handle.write(text + "\n")
+        return 0
+    except Failed as error:
+        print(f"cell count failed: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
