@@ -451,7 +451,7 @@ eco              eco.tcl                        13_eco_shift, 13_eco         an 
 final            final.tcl, merge_gds.py        final.odb, final.def,        an illegal placement, an open supply
                                                 final.v, final.gds           or grid, a master without a layout
 layout           all stages to final
-handoff          handoff.tcl                    build/handoff/               a view that cannot be written
+handoff          handoff.tcl, handoff_views.py  build/handoff/               a view that cannot be written
 flow-check       checks/floorplan_check.py                                   a check of the table below
 flow-congestion  congestion.tcl                 reports/congestion.txt
 flow-image       placed_image.tcl               doc/images/placed.png
@@ -474,22 +474,43 @@ corner is timed in a session of its own with only that corner's views, on
 placement estimates, global routes or the wires extracted with that corner's
 rules. Before the trees only the slow corner is timed, with ideal clocks.
 
-``make handoff`` writes the views for chip integration to ``build/handoff``.
+``make handoff`` writes the views for chip integration to ``build/handoff``
+(``HANDOFF_DIR``) from the final layout and its parasitics, and
+``make handoff-check`` reads each of them back (:doc:`signoff_checks`, section
+Hand-off read-back).
 
 =============================== =================================================================
 file                            contents
 =============================== =================================================================
-aal5_sar.gds                    the final GDS
-aal5_sar.lef                    abstract with every layer in use blocked over the die
+aal5_sar.gds                    the final GDS, with every pin shape on the pin (16) and drawing
+                                (20) datatypes of its metal, and the port's name as a text label
+                                on the label datatype (5) at the centre of each pin shape
+aal5_sar.lef                    abstract with the outline, the signal pins with their antenna
+                                data, and the supply pins ``VDD`` and ``VSS`` with their edge
+                                pins and every met4 and met5 strap of the grid. Obstructions
+                                are the merged shapes of each layer from li1 to met5, with the
+                                straps cut out and the wells left out
+aal5_sar_ss.lib, _tt, _ff       timing model of one corner each in the functional mode, with
+                                ``pg_pin`` groups, every signal pin related to ``VDD`` and
+                                ``VSS``, and the clock tree latency of each clock pin
 aal5_sar.v                      final netlist, without supply pins
-aal5_sar_ss.lib, _tt, _ff       timing model of one corner each, written in a session with only
-                                that corner's views and from constraints without driving cells
-aal5_sar_ss.spef, _tt, _ff      extracted parasitics of each corner
-aal5_sar.func.sdc, .shift.sdc   the constraints of each mode as the final layout reads them
-constraints/                    the constraint files of the project, with the reason for each
-                                exception
-aal5_sar.pins                   the placed order of every pin
+aal5_sar_pg.v                   final netlist, with supply pins
+aal5_sar_ss.spef, _tt, _ff      parasitics of the final layout, extracted with the maximum,
+                                nominal and minimum RC rules
+aal5_sar.func.sdc, .shift.sdc   the constraints of each mode as signed off, and
+                                ``aal5_sar.common.sdc``, which both source
+aal5_sar.pins                   pin order generated from the final DEF: edge, order along the
+                                edge from its west or south end, port, layer and offset (um),
+                                supply pins included
 =============================== =================================================================
+
+Each timing model is written in a session with only its corner's views, from
+a copy of the functional constraints without ``set_driving_cell``, since a
+driving cell would be counted into every arc. A model carries no exception
+with ``-to``, which here are the bounds between clocks, so the read-back holds
+each model's port slack to the flat timing. The constraints of both modes
+also source the sign-off command's helper for ``at_mean_arrival``, which the
+chip's timer must find at the same path.
 
 The macro views are run-time copies in ``build/flow/views``. The LEF copies
 give every input pin an antenna gate area of 0.06 um2, which the kit's LEF

@@ -1,7 +1,7 @@
 source flow/common.tcl
 set view $::env(HANDOFF_VIEW)
-set out $::env(HANDOFF_DIR)
-file mkdir $out
+set work $::env(HANDOFF_WORK)
+file mkdir $work
 
 # one corner alone, so that the views carry that corner's delays
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : [lindex $::env(FLOW_CORNERS) 0]}]
@@ -11,11 +11,34 @@ foreach lef $::env(FLOW_LEFS) {
 foreach lib $::env(FLOW_LIBS_$corner) {
   read_liberty $lib
 }
-read_db $build/final.odb
+read_def $build/final.def
 
 switch $view {
   lef {
-    write_abstract_lef -bloat_occupied_layers $out/aal5_sar.lef
+    write_abstract_lef $work/aal5_sar.lef
+
+    # grid straps, which become pin shapes of the supply ports
+    set handle [open $work/grid.txt w]
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+            continue
+          }
+          set layer [[$box getTechLayer] getName]
+          if {[lsearch -exact $power_layers $layer] < 0} {
+            continue
+          }
+          puts $handle [format "%s %s %s %.3f %.3f %.3f %.3f" [$net getName] [$net getSigType] $layer \
+            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        }
+      }
+    }
+    close $handle
   }
   lib {
     # The model's constraints drive no port, since a driving cell would be
@@ -23,14 +46,7 @@ switch $view {
     set ::clock_tree_built 1
     read_constraints $::env(HANDOFF_SDC)
     read_spef $build/parasitics/final_$corner.spef
-    write_timing_model -library_name aal5_sar_$corner -cell_name aal5_sar $out/aal5_sar_$corner.lib
-  }
-  sdc {
-    set ::clock_tree_built 1
-    set mode $::env(HANDOFF_MODE)
-    read_constraints $::env([expr {$mode eq "func" ? "FLOW_SDC" : "FLOW_SHIFT_SDC"}])
-    read_spef $build/parasitics/final_$corner.spef
-    write_sdc -map_hpins $out/aal5_sar.$mode.sdc
+    write_timing_model -library_name aal5_sar_$corner -cell_name aal5_sar $work/aal5_sar_$corner.lib
   }
   default {
     error "no hand-off view $view"
