@@ -172,3 +172,101 @@ inputs. The registers behind the copies get no clock in shift, which both the
 clock tree check and the shift simulation show. Routing, extraction and the
 fast-corner hold repair had not been run, so the clock figures rest on placement
 estimates, and those at the macro pins on the macros' typical view.
+
+Hand-off read-back
+------------------
+
+``make handoff-check`` reads every view that ``make handoff`` wrote back into
+a tool that did not write it, and writes ``readback.txt`` into the hand-off
+folder, one line a view with ``PASS`` or ``FAIL`` and its figures. It exits
+non-zero when any view fails. A view that is missing, and a read that cannot
+run or stops on an error, fail. The timing sessions run in OpenROAD
+(``HANDOFF_READER``, 4 threads) one after another, and the GDS is read by
+KLayout's Python module. Their logs and the one-instance top are kept in
+``readback/`` beside the views. The check takes about eight minutes.
+
+================ ================================================ ===============================================
+view             read-back                                        fails on
+================ ================================================ ===============================================
+netlists         ``read_verilog`` and ``link_design`` with the    an error or no link
+                 cell and macro views, with and without supplies
+SPEF             ``read_spef`` in a session with ``aal5_sar.v``   a warning, or a driver of a loaded net without
+                 and the corner's views                           parasitics
+SDC              ``read_sdc`` in a session with the netlist       any warning, such as a query that matches
+                                                                  nothing
+LEF              ``read_lef`` and link of a top whose one         a port of the netlist without a pin
+                 instance of ``aal5_sar`` has every port on a
+                 top port, at each corner
+Liberty          ``read_liberty`` and link of the same top, with  a port without a pin, no power and ground
+                 the functional constraints read on it            ``pg_pin``, a clock pin without clock tree
+                                                                  latency, no constrained port path, or a port
+                                                                  slack more than 0.25 ns from the flat timing
+GDS              KLayout                                          a top cell other than ``aal5_sar``, a bounding
+                                                                  box other than the LEF outline, labels on a
+                                                                  layer that differ in number from its pin
+                                                                  shapes or its LEF signal pins, a pin shape
+                                                                  missing from datatype 20, a LEF pin without a
+                                                                  label or a label of no LEF pin
+pin order        read as text against the LEF                     a first line that does not say it was
+                                                                  generated, a gap in the order of an edge, or a
+                                                                  LEF signal pin not listed on its layer
+================ ================================================ ===============================================
+
+An output that drives no load (an unused read port of a macro, the unused
+side of a tie cell or an antenna load buffer) has no wire to extract, so the
+SPEF check leaves it out and counts it. In each SPEF session the functional
+constraints are read as the block was signed off, with propagated clocks, and
+the worst setup and hold slack from the inputs and to the outputs are taken.
+The same figures of the timing model in the one-instance top must lie within
+0.25 ns of them at the same corner. They cannot match exactly, because the
+model's tables are read at the top's slews and loads, and its clock latency
+stands in for the mean clock arrival that the port budgets refer to.
+
+The check was seen to fail on a copy of the views in which the pin
+``utp_rx_soc`` had been removed from the LEF. Two lines failed, and the check
+exited 1::
+
+   lef aal5_sar.lef        FAIL  1 ports without a LEF pin, such as utp_rx_soc
+   gds aal5_sar.gds        FAIL  1 labels of no LEF pin, such as ['utp_rx_soc']
+
+Results on the fourth routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These results come from the views of a copy of the fourth routed layout
+(``layout-4``), built without running any layout stage again. Every view
+passed.
+
+============ ====== ===================================================================
+view         result figures
+============ ====== ===================================================================
+netlists     pass   567,819 instances with fill and taps, 556 ports (558 with ``VDD``
+                    and ``VSS``)
+SPEF         pass   62,070 nets at ss, tt and ff, every loaded driver annotated, 799
+                    outputs that drive no load
+SDC          pass   ``func`` with four clocks, ``shift`` with ``scan_clk``, no warning
+LEF          pass   556 ports, 558 pins
+Liberty      pass   ss, tt and ff, in the table below
+GDS          pass   top cell ``aal5_sar``, 3,164.80 by 2,118.88 um, labels met2 389,
+                    met3 167, met5 84
+pin order    pass   640 pin shapes: west 94, north 224, east 157, south 165
+============ ====== ===================================================================
+
+The model's worst port slack (ns) in the one-instance top, with its difference
+from the flat timing in brackets, and the clock tree latency of ``core_clk``
+as the model gives it at the smallest input slew:
+
+====== ============ ============== ============== ============== ==============
+corner core latency setup, inputs  setup, outputs hold, inputs   hold, outputs
+====== ============ ============== ============== ============== ==============
+ss     4.87         3.60 (+0.20)   5.04 (-0.03)   1.54 (+0.16)   1.38 (-0.05)
+tt     2.59         6.30 (+0.09)   6.72 (-0.03)   0.83 (+0.12)   0.72 (-0.04)
+ff     1.69         7.30 (+0.07)   7.37 (-0.01)   0.53 (+0.09)   0.45 (-0.02)
+====== ============ ============== ============== ============== ==============
+
+At the inputs the model reads up to 0.20 ns more slack than the flat timing,
+so the chip should not count that much of an input's slack as margin. The
+macros have a typical view only, so the figures at ss and ff are estimates
+where a path or the core tree reaches a macro pin. The check does not run DRC
+or LVS on the labelled GDS (sign-off runs them on the flow's GDS), does not
+route a top to every pin through the obstructions, and has no model of the
+shift mode to read, since none is written.
