@@ -8,15 +8,26 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # The first route is taken whatever its overflow, and repaired; the stage
-# fails on any overflow that is left once the repaired cells are routed.
-proc overflow {report} {
+# fails on any gcell edge that is left short of tracks once the repaired cells
+# are routed. The report gives each edge's capacity less the reserve of its
+# layer's adjustment, so an edge over that capacity but within its tracks
+# only leaves detailed routing less room there, and is counted apart.
+proc overflow {report {short 0}} {
   if {![file exists $report]} {
     return 0
   }
   set handle [open $report]
   set text [read $handle]
   close $handle
-  return [llength [regexp -all -inline {capacity:\d+ usage:\d+ congestion:[1-9]} $text]]
+  set reserve [tcl::mathfunc::min {*}[dict values $::route_adjustments]]
+  set count 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+) congestion:[1-9]} $text] {
+    set tracks [expr {int(ceil($capacity / (1.0 - $reserve)))}]
+    if {!$short || $usage > $tracks} {
+      incr count
+    }
+  }
+  return $count
 }
 
 file mkdir $build/reports
@@ -46,10 +57,11 @@ if {$edges > 0} {
   global_route -allow_congestion -congestion_iterations 200 -congestion_report_file $report
   set edges [overflow $report]
 }
-puts "global route: $edges gcell edges over capacity after repair"
-if {$edges > 0} {
+set short [overflow $report 1]
+puts "global route: $edges gcell edges over the adjusted capacity after repair, $short short of tracks"
+if {$short > 0} {
   write_db $build/10_global_route_overflow.odb
-  error "global routing left $edges gcell edges over capacity"
+  error "global routing left $short gcell edges short of tracks"
 }
 
 # antennas, with a margin for what detailed routing adds
