@@ -116,11 +116,35 @@ finds the hold cells. These are the cells that the repair names ``hold``, and
 every delay cell (``dlygate``, ``dlymetal``, ``clkdlybuf``), which synthesis
 never uses. A cell that drives a clock net belongs to a tree and is left out.
 For each hold cell it writes its area, its delay and the worst hold path
-through it.
+through it. For each macro it writes the worst hold slack of the paths from
+its read data and of the paths into its other inputs.
 
-A cell is counted as needed at a corner when a path through it would miss
-hold there without the cell's own delay. Its cause is that of the path that
-needs it most, over both modes and every corner, taken in this order:
+The sessions run in OpenROAD itself (``HOLD_TIMER``), one corner and one mode
+each, so that the parasitics agree with sign-off. A routed layout is first
+extracted in one session per corner, with the corner's calibre rules
+(maximum RC at ss_100C_1v60, nominal at tt_025C_1v80, minimum at
+ff_n40C_1v95). The kit's technology LEF gives the cut layers no resistance,
+so the extraction sets the values that sign-off uses:
+
+====== ==========
+cut    resistance
+====== ==========
+mcon   9.3 ohm
+via    4.5 ohm
+via2   3.41 ohm
+via3   3.41 ohm
+via4   0.38 ohm
+====== ==========
+
+A placed layout is timed on wires estimated from the placement.
+``CLOCK_SPEF_DIR`` names a folder of ``CORNER.spef`` files to read instead.
+
+A cell is needed in a session when the worst hold path through it would miss
+hold without the cell's own delay, that is when the path's slack less the
+cell's delay is negative. In that session it counts under the cause of that
+path. On the layout every hold cell counts once, under its worst-case cause:
+the cause of the path with the least slack less delay over the three corners
+and both modes. The cause of a path is the first of these that fits:
 
 =============== =================================================================
 cause           path
@@ -132,15 +156,41 @@ crossings       ends at a synchronizer's first stage, or joins registers of two
 other           every other path, port paths included
 =============== =================================================================
 
-The table gives each cause's cells, area and share of the standard-cell area
-(without taps, fill and decaps), against the plan of 2% each, and the area
-that each corner needs. The check fails when all hold cells together exceed
-8% of the standard-cell area. A cause over its 2% plan is marked but does not
-fail. The layout is that of the clock tree check (``HOLD_DEF``).
+The check prints three tables:
 
-The check was seen to fail on a copy of the trial layout in which every
-buffer that the repair had added was made a ``dlygate4sd3_1``. It counted
-9,816 hold cells, 13.03% of the standard-cell area.
+* the cells and area that each corner and mode needs, by cause, with the
+  session's worst hold slack
+* every hold cell of the layout by cause, as a share of the standard-cell
+  area (without taps, fill and decaps), against a plan of 2% for each cause
+  and the budget of 8% for all of them
+* for each macro, the worst hold slack at ff_n40C_1v95 over both modes, at
+  its read data and at its inputs, and the macro-pin cells whose worst path
+  starts or ends at it
+
+The check fails when all hold cells together exceed 8% of the standard-cell
+area, and when an extraction or timing session stops. A cause over its plan
+is marked but does not fail. The layout is that
+of the clock tree check (``HOLD_DEF``).
+
+The check was seen to fail on a layout built for the purpose in
+``build/hold_demo``, which is not committed. The flow was run to the repair
+after the trees with a copy of the settings that sets ``hold_margin`` to
+0.6 ns. The flow's hold repair stopped at 380 cells, short of room in the
+rows for more, and the check passed that layout at 0.50%. OpenROAD's
+``repair_timing -hold -hold_margin 0.6`` on the same trees, in the
+functional mode at ss and ff, then placed 15,514 hold cells, most of them in
+front of scan inputs, and the check failed:
+
+.. code-block:: text
+
+   scan segments   13564   135369.8  15.71%   2.0% over
+   total           15514   154718.4  17.95%   8.0% over
+   CHECK hold_account FAIL 15514 hold cells, 154718.4 um2, 17.95% of 861903 um2 (budget 8%); ...
+
+It also failed on a copy of the trial layout in which every buffer that the
+repair had added was made a ``dlygate4sd3_1``, with 9,816 hold cells, 13.03%
+of the standard-cell area. ``runs/hold_account.rst`` gives the account of the
+reference layout.
 
 Results
 -------
