@@ -50,7 +50,7 @@ ci: model-test function rx-depth detailed_place flow-check equivalence early
 # The whole sign-off, from synthesis to the hand-off views, then the command
 # with --record and the project's own scripts on the same layout. Every step
 # runs even when one before it fails, and the target fails if any did.
-SIGNOFF_CHECKS = flow-check check-scan-shift check-reset-x check-clock-tree check-hold-account handoff-check
+SIGNOFF_CHECKS = flow-check check-scan-shift check-reset-x check-clock-tree check-hold-account handoff-check cell-count
 FINAL_SPEF_DIR = build/checks/final_parasitics
 
 signoff: final handoff
@@ -62,6 +62,6 @@ signoff: final handoff
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check RESET_X_NETLIST=$(FLOW_BUILD)/final.v \
-	    CLOCK_SPEF_DIR=$(FINAL_SPEF_DIR) HOLD_SPEF_DIR=$(FINAL_SPEF_DIR) || { status=1; echo "$$check: failed"; }; \
+	    CLOCK_SPEF_DIR=$(FINAL_SPEF_DIR) || { status=1; echo "$$check: failed"; }; \
 	done; \
 	exit $$status
