@@ -4,7 +4,7 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 # empty keeps the RTL's own FIFO_DEPTH, which every other check reads
 FIFO_DEPTH ?=
