@@ -218,30 +218,85 @@ proc copy_gate {gate name location} {
   return $net
 }
 
-# mean arrival at the register and macro clock pins below a cell
-proc mean_arrival {inst} {
-  set sum 0.0
-  set count 0
+# middle of the earliest and latest arrivals at the register and macro clock
+# pins below a cell
+proc middle_arrival {inst} {
+  set arrivals {}
   foreach iterm [tree_sinks $inst] {
     set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
     if {$arrival ne "" && $arrival < 1e9} {
-      set sum [expr {$sum + $arrival}]
-      incr count
+      lappend arrivals $arrival
     }
   }
-  return [expr {$count ? $sum / $count : 0.0}]
+  if {[llength $arrivals] == 0} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
 }
 
-# delay cells in front of a cell's clock input
-proc pad_input {inst count} {
+# delay cells in front of a cell's clock input, coarse ones first
+proc pad_input {inst delay} {
   set pin [input_pin $inst]
-  for {set index 0} {$index < $count} {incr index} {
-    set input [$pin getNet]
+  set input [$pin getNet]
+  set held [list $inst [$inst isDoNotTouch] $input [$input isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $input setDoNotTouch 0
+  set coarse [expr {int($delay / $::core_coarse_pad_delay)}]
+  set fine [expr {round(($delay - $coarse * $::core_coarse_pad_delay) / $::core_pad_delay)}]
+  foreach master [concat [lrepeat $coarse $::core_coarse_pad_cell] [lrepeat $fine $::core_pad_cell]] {
     set name "core_pad_$::pad_count"
     incr ::pad_count
-    set net [add_buffer $::core_pad_cell $name $input [$inst getLocation]]
+    set net [add_buffer $master $name [$pin getNet] [$inst getLocation]]
     $pin disconnect
     $pin connect $net
+  }
+  foreach {object touch} $held {
+    $object setDoNotTouch $touch
+  }
+  return [expr {$coarse + $fine}]
+}
+
+# Cells whose arrivals lie more than the tolerance before the latest are
+# padded by the cells' nominal delays, then once more for what is left.
+proc balance {cells tolerance} {
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    set middles [lmap cell $cells {middle_arrival $cell}]
+    set target [tcl::mathfunc::max {*}$middles]
+    set added 0
+    foreach cell $cells middle $middles {
+      if {$target - $middle > $tolerance + $::core_pad_delay / 2} {
+        incr added [pad_input $cell [expr {$target - $middle}]]
+      }
+    }
+    global_connect
+    if {$added == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  return [tcl::mathfunc::max {*}[lmap cell $cells {middle_arrival $cell}]]
+}
+
+# nets and cells of the trees below the given cells, kept out of the next build
+proc hold_trees {cells} {
+  set held {}
+  foreach cell $cells {
+    foreach net [tree_nets $cell] {
+      foreach object [list $net [[$net getFirstOutput] getInst]] {
+        if {![$object isDoNotTouch]} {
+          $object setDoNotTouch 1
+          lappend held $object
+        }
+      }
+    }
+  }
+  return $held
+}
+
+proc release {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
   }
 }
 
@@ -260,9 +315,13 @@ proc sink_weight {iterm} {
   return [expr {max($weight, 1)}]
 }
 
-# root multiplexer sized for the first trunk stage
+# The root multiplexer is sized for the first trunk stage and placed again,
+# since at its new width it can cover a tap cell beside it.
 set core_mux [root_mux [dict get $clock_roots core]]
 $core_mux swapMaster [master $core_root_cell]
+$core_mux setPlacementStatus PLACED
+detailed_placement
+$core_mux setPlacementStatus FIRM
 set root_net [output_net $core_mux]
 
 # A gate whose registers spread wider than a tap's reach is copied, one copy
@@ -407,7 +466,7 @@ puts "core trunk: $trunk_count cells, $deepest stages to the farthest tap"
 global_connect
 detailed_placement
 
-# every tap's tree to the leaf cells, and each leaf cell's tree to its registers
+# leaf cells on the tap nets
 set leaves {}
 foreach net $tap_nets {
   foreach iterm [$net getITerms] {
@@ -416,52 +475,38 @@ foreach net $tap_nets {
     }
   }
 }
-set clock_nets [concat [lmap net $tap_nets {$net getName}] [lmap leaf $leaves {[output_net $leaf] getName}]]
-estimate_parasitics -placement
-clock_tree_synthesis -apply_ndr none -clk_nets $clock_nets {*}$tree_options
 
-# The tree builder balances each net on its own, so every leaf cell takes
-# delay cells at its clock input until its mean arrival lies within half a
-# delay cell of the latest leaf's. A first pass counts with the cell's delay
-# from its table, a second with what the first pass measured.
+# The leaf trees are built first and held, so that the tree builder balances
+# each tap tree on the arrival behind every leaf and no leaf needs padding of
+# its own for the spread within its tap.
+estimate_parasitics -placement
+clock_tree_synthesis -apply_ndr none -clk_nets [lmap leaf $leaves {[output_net $leaf] getName}] {*}$tree_options
+set held [hold_trees $leaves]
+estimate_parasitics -placement
+clock_tree_synthesis -apply_ndr none -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
+release $held
+
+# The taps differ by their trunk stages, so each tap cell takes delay cells at
+# its input until the middle of its arrivals lies within half a fine step of
+# the latest tap's.
 set pad_count 0
-estimate_parasitics -placement
-set means [lmap leaf $leaves {mean_arrival $leaf}]
-set target [tcl::mathfunc::max {*}$means]
-set counts [lmap mean $means {expr {int(($target - $mean) / $core_pad_delay)}}]
-foreach leaf $leaves count $counts {
-  pad_input $leaf $count
-}
-global_connect
-estimate_parasitics -placement
-set before $means
-set means [lmap leaf $leaves {mean_arrival $leaf}]
-set target [tcl::mathfunc::max {*}$means]
-foreach leaf $leaves mean $means old $before count $counts {
-  set step [expr {$count > 0 ? ($mean - $old) / $count : $core_pad_delay}]
-  set more [expr {round(($target - $mean) / max($step, 0.05))}]
-  if {$more > 0} {
-    pad_input $leaf $more
-  }
-}
-global_connect
-puts "core leaves: [llength $leaves], padded with $pad_count cells to [format %.3f $target] ns"
+set tap_cells [lmap net $tap_nets {[$net getFirstOutput] getInst}]
+balance $tap_cells 0.0
+
+# Leaves that the tap trees left more than a fine step early are padded too.
+set target [balance $leaves [expr {$core_pad_delay / 2}]]
+puts "core tree: $pad_count delay cells, leaves and taps balanced to [format %.3f $target] ns"
 
 # The other trees are built whole by the tree builder, with the core tree held.
 set held {}
 foreach net [tree_nets $core_mux 1] {
-  if {![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-  set driver [[$net getFirstOutput] getInst]
-  if {![$driver isDoNotTouch]} {
-    $driver setDoNotTouch 1
-    lappend held $driver
+  foreach object [list $net [[$net getFirstOutput] getInst]] {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
   }
 }
 estimate_parasitics -placement
 clock_tree_synthesis -apply_ndr none {*}$tree_options
-foreach object $held {
-  $object setDoNotTouch 0
-}
+release $held

@@ -56,24 +56,39 @@ if {$core_tree eq "designed"} {
 file mkdir $build/reports
 report_cts -out_file $build/reports/cts.txt
 
-# The core trunk crosses the whole die, so every core net that drives only
-# tree cells gets double width and double spacing on the trunk layers, to
-# which the clock layer range keeps it.
+# The core trunk crosses the whole die, so its nets get double width and
+# double spacing on the trunk layers, to which the clock layer range keeps
+# them. In the designed tree the trunk is the root net and the nets of the
+# trunk cells. The stock tree has no such cells, so there every core net that
+# drives only tree cells takes the rule.
 set trunk_layers [join $clock_trunk_layers :]
 create_ndr -name core_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
-set trunk 0
-foreach net [tree_nets [root_mux [dict get $clock_roots core]]] {
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_tree_cell [$iterm getInst]]} {
-      set leaf 1
+set core_mux [root_mux [dict get $clock_roots core]]
+set trunk_nets {}
+if {$core_tree eq "designed"} {
+  lappend trunk_nets [output_net $core_mux]
+  foreach inst [[block] getInsts] {
+    if {[string match core_trunk_* [$inst getName]]} {
+      lappend trunk_nets [output_net $inst]
     }
   }
-  if {!$leaf} {
-    assign_ndr -ndr core_trunk -net [$net getName]
-    incr trunk
+} else {
+  foreach net [tree_nets $core_mux] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_tree_cell [$iterm getInst]]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend trunk_nets $net
+    }
   }
 }
+foreach net $trunk_nets {
+  assign_ndr -ndr core_trunk -net [$net getName]
+}
+set trunk [llength $trunk_nets]
 puts "core trunk nets with double width and spacing: $trunk"
 
 detailed_placement

@@ -93,7 +93,8 @@ set clock_trunk_layers {met3 met4}
 set clock_max_skew 0.4
 # The core tree is designed (repeated clkbuf_16 paths from the root
 # multiplexer to taps at the centres of its sinks, the tree builder below the
-# taps, padding at every leaf) or stock, built whole by the tree builder.
+# taps, delay cells at the taps and the early leaves) or stock, built whole by
+# the tree builder.
 set core_tree stock
 set core_root_cell sky130_fd_sc_hd__mux2_8
 set core_trunk_cell sky130_fd_sc_hd__clkbuf_16
@@ -103,6 +104,8 @@ set core_trunk_pitch 20.0
 set core_branch_cell sky130_fd_sc_hd__clkbuf_8
 set core_gate_span 600.0
 set core_gate_drive 4
+set core_coarse_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set core_coarse_pad_delay 0.75
 set core_pad_cell sky130_fd_sc_hd__clkbuf_2
 set core_pad_delay 0.2
 # The branches are repeated every 200 um, since the flow's timer and
