@@ -311,21 +311,36 @@ Core clock tree
 ---------------
 
 The core tree is built in three parts by ``flow/core_tree.tcl``. The root
-multiplexer is resized to ``mux2_8``. A trunk of ``clkbuf_16`` cells on
-``core_trunk`` wires runs from it to 8 taps, one repeated path a tap, with a
-cell every 1.2 mm along a way round the macros. The taps are the weighted
-centres (k-means) of the root's clock pins, each gate pin weighted by the
-registers behind it. Below the taps the tree builder builds a tree on every
-tap net and on the output net of every leaf cell. The leaf cells are the clock
-gates, sized to their ``_4`` variant, and one ``clkbuf_8`` for each group of
+multiplexer is resized to ``mux2_8`` and legalized again at its new width. A
+trunk of ``clkbuf_16`` cells runs from it to 8 taps, one repeated path a tap,
+with a cell every 1.2 mm along a way round the macros. The taps are the
+weighted centres (k-means) of the root's clock pins, each gate pin weighted by
+the registers behind it. The leaf cells on the tap nets are the clock gates,
+sized to their ``_4`` variant, and one ``clkbuf_8`` for each group of
 registers and macros that no gate drives. A gate whose registers span more
 than 600 um (half-perimeter) is first copied, one copy for each 600 um of
-span and at most 8. The tree builder balances each net on its own, so every
-leaf cell then takes ``clkbuf_2`` cells at its clock input until its mean
-arrival lies within half a cell of the latest leaf's. The cell, packet and
+span and at most 8.
+
+Below the taps the tree builder works in two passes. It first builds the tree
+of every leaf cell to its registers. These trees are then held while it builds
+the tree of every tap to its leaf cells, so that it balances each tap tree on
+the arrival behind every leaf. The taps still differ by their trunk stages and
+their own trees, so each tap cell takes delay cells at its input until the
+middle of its register arrivals (halfway between the earliest and the latest)
+lies within half a ``clkbuf_2`` delay of the latest tap's. The delay cells are
+``clkdlybuf4s50_1`` (0.75 ns at the slow corner) while a whole one fits, then
+``clkbuf_2`` (0.2 ns). A leaf whose middle arrival still lies more than 0.2 ns
+before the latest leaf's is padded in the same way. The ``clkdlybuf4s50_1``
+cells count as delay cells in the hold-cell account. The cell, packet and
 register trees are built afterwards by the tree builder alone, with the core
 tree held. ``set core_tree stock`` in ``flow/settings.tcl`` builds the core
 tree with the tree builder instead.
+
+In the designed tree only the trunk, that is the root net and the output
+nets of the trunk cells, carries the rule ``core_trunk``. The tap trees, leaf
+trees and delay cells are routed with the default rule. Given to every core
+net that drives only tree cells, as in the stock tree, the rule took in 3,656
+nets of an earlier designed tree, most of them chains of delay cells.
 
 .. figure:: images/core_tree.png
    :width: 100%

@@ -135,3 +135,109 @@ With the regions the packet tree's skew rose to 0.98 ns at the slow corner
 This is open. Not run: global routing, repair and the stages after it, so no
 figure here rests on global routes or extracted wires. The SRAM views are
 typical only, so every arrival at a macro clock pin is an estimate.
+
+Routed
+------
+
+The designed tree was first taken to routing on the placement with regions
+for ``u_tx_fifo`` and ``u_pkt_out_fifo``. Three faults stopped or threatened
+it at the tree stage, and were fixed in the tree script.
+
+* ``check_placement`` failed with ``Overlap check failed (1)`` on
+  ``TAP_TAPCELL_ROW_2_3_39917``. The root multiplexer was resized to
+  ``mux2_8`` while fixed, and its wider cell covered that tap cell, which
+  legalization cannot move. It is now placed again at its new width before it
+  is fixed. The 703 um displacement came from the padding cells, which were
+  placed on top of each other at their leaf cells.
+* The tree stage added 80,200 um2 (699,331 to 779,526 um2 of movable area).
+  The tree builder had built the tap and leaf nets in one call, each net on its
+  own, so 3,866 ``clkbuf_2`` had to pad every leaf to the latest of 389, on
+  top of 3,142 cells of the builder's own. The leaf trees are now built first
+  and held, the builder balances each tap tree on the arrival behind its
+  leaves, and delay cells go only at the 8 tap cells and at leaves still more
+  than 0.2 ns early, ``clkdlybuf4s50_1`` while a whole one fits.
+* The trunk rule went to every net that drove only tree cells, 3,656 nets.
+  It now goes to the root net and the nets of the trunk cells, 24 nets.
+
+=================================== ================ ================
+tree stage, FIFO regions            before           after
+=================================== ================ ================
+movable area added by the trees     80,200 um2       63,900 um2
+delay cells of the core tree        3,866            303
+cells of the builder, core tree     3,142            about 1,980
+nets with the trunk rule            3,656            24
+core arrival at ss, estimate, ns    4.758 to 5.109   4.459 to 4.786
+core skew at ss                     0.350 ns         0.327 ns
+``check_placement``                 failed           passed
+=================================== ================ ================
+
+The placement with regions then failed global routing, which is not a fault
+of the tree. Repair left 5,489 gcell edges over capacity (3,591 before it),
+and the router's report named the tightest area at (3105.0, 1780.2) um at
+153% of what detailed routing can fill. The crowded gcells lie in the
+``u_pkt_out_fifo`` region, and the nets through them are the entries' word
+nets and the leaf trees of their gates. The designed tree was therefore
+routed on the placement without regions, which is the stock run's own, and
+both runs went to the final layout with no router DRC violation.
+
+The core tree's arrivals follow. At the tree stage and on the final layout
+they are from ``checks/clock_tree.py``, on placement estimates and on the
+extracted SPEF, without derates and with the latest arrival under the 5% late
+derate. At global routing they are from the flow's own report, whose arrivals
+all carry the late derate.
+
+=========== ======== ====== ======= ======= ======= ====== =========
+stage       tree     corner min ns  mean ns max ns  skew   max, late
+                                                    ns     derate ns
+=========== ======== ====== ======= ======= ======= ====== =========
+tree        stock    ss     4.481   4.673   4.877   0.396  5.121
+tree        designed ss     4.203   4.356   4.526   0.323  4.752
+tree        stock    tt     2.566   2.659   2.771   0.205  2.910
+tree        designed tt     2.402   2.487   2.597   0.195  2.727
+tree        stock    ff     1.774   1.837   1.914   0.140  2.010
+tree        designed ff     1.639   1.701   1.784   0.145  1.873
+global      stock    ss     4.737   4.943   5.217   0.479  5.217
+global      designed ss     4.219   4.432   4.734   0.516  4.734
+global      stock    tt     2.704   2.806   2.949   0.245  2.949
+global      designed tt     2.401   2.522   2.732   0.331  2.732
+global      stock    ff     1.859   1.930   2.023   0.164  2.023
+global      designed ff     1.639   1.721   1.879   0.240  1.879
+final       stock    ss     4.238   4.419   4.667   0.429  4.900
+final       designed ss     3.828   4.025   4.266   0.438  4.479
+final       stock    tt     2.349   2.456   2.566   0.217  2.694
+final       designed tt     2.129   2.249   2.418   0.289  2.539
+final       stock    ff     1.551   1.633   1.692   0.141  1.776
+final       designed ff     1.426   1.505   1.625   0.198  1.706
+=========== ======== ====== ======= ======= ======= ====== =========
+
+============================================ ============== ==============
+final layout, no regions                     stock          designed
+============================================ ============== ==============
+movable area added by the trees              37,611 um2     68,133 um2
+core tree cells                              2,468          2,736
+core tree area                               21,939 um2     50,259 um2
+global route, edges over before repair       1              0
+global route, edges over after repair        2 (adjusted)   0
+setup WNS, worst clock (core_clk, ss)        +1.179 ns      +1.990 ns
+hold WNS, both modes, all corners            +0.100 ns      +0.133 ns
+cell, pkt, reg max arrival at ss             1.95, 2.83,    2.39, 2.57,
+                                             2.42 ns        2.03 ns
+router DRC violations                        0              0
+============================================ ============== ==============
+
+On routed and extracted wires the designed tree reaches the core registers
+0.40 ns earlier at ss than the stock tree. Its skew is 0.01 ns larger at ss,
+0.07 ns at tt and 0.06 ns at ff, all within the 0.6 ns limit. The setup slack
+of ``core_clk`` at ss grows by 0.81 ns. The cost is area. The tree builder
+drives the tap and leaf nets mostly with cells of drive 12 and 16, 813 of them
+``clkinv_16`` (1,396 cells and 36,088 um2 in all, against 421 cells and
+7,634 um2 in the stock tree). Limiting the builder to ``clkbuf_4`` and
+``clkbuf_8`` for the core tree saved 12,900 um2 at the tree stage, but the
+arrival that the leaves were balanced to rose from 4.48 to 5.06 ns at ss, so
+it was not kept.
+
+Core insertion at ss stays open at 4.27 ns against 3.5 ns. Not checked: a
+sign-off run on either layout, the hold-cell account and the scan shift
+simulation of the designed layout, and global routing of the regions with a
+lower density. The figures of each tree come from one run. The SRAM views
+are typical only, so the arrivals at the macro clock pins are estimates.
