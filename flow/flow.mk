@@ -121,7 +121,7 @@ $(FLOW_BUILD)/detailed_place.sum: $(FLOW_BUILD)/6_scan_stitch.def flow/detailed_
 $(FLOW_BUILD)/7_detailed_place.def: $(FLOW_BUILD)/detailed_place.sum
 	$(call run_stage,detailed_place,flow/detailed_place.tcl)
 
-$(FLOW_BUILD)/cts.sum: $(FLOW_BUILD)/7_detailed_place.def flow/cts.tcl flow/scan_clock.tcl $(FLOW_CTS_HOOK) $(FLOW_CLOCKED) FORCE
+$(FLOW_BUILD)/cts.sum: $(FLOW_BUILD)/7_detailed_place.def flow/cts.tcl flow/core_tree.tcl flow/scan_clock.tcl $(FLOW_CTS_HOOK) $(FLOW_CLOCKED) FORCE
 	$(checksum)
 
 $(FLOW_BUILD)/8_cts.def: $(FLOW_BUILD)/cts.sum

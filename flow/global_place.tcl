@@ -4,6 +4,15 @@ load_stage 4_pdn
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_padding
 
+# One tie cell a load. Synthesis drives every constant of the design from one
+# tie cell a polarity, and the placement's repair then buffers that net across
+# the die with inverters, whose slews the flow's timer leaves at zero on a
+# constant net while sign-off's does not.
+set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+foreach port {LO HI} {
+  repair_tie_fanout $tie_library/$tie_cell/$port
+}
+
 set timing_driven [expr {$place_timing_driven ? "-timing_driven" : ""}]
 global_placement {*}$timing_driven -routability_driven -density $place_density
 

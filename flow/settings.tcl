@@ -95,7 +95,7 @@ set clock_max_skew 0.4
 # multiplexer to taps at the centres of its sinks, the tree builder below the
 # taps, delay cells at the taps and the early leaves) or stock, built whole by
 # the tree builder.
-set core_tree stock
+set core_tree designed
 set core_root_cell sky130_fd_sc_hd__mux2_8
 set core_trunk_cell sky130_fd_sc_hd__clkbuf_16
 set core_taps 8

@@ -102,15 +102,23 @@ Cause
 The timers agree. On the same parasitics the flow's timer is within 0.2% of
 sign-off's on every timed arc and endpoint, and the earlier reading of a
 ``scan_clk`` branch buffer at twice sign-off's delay did not come back (the
-branch buffers agree within 2%). Two things differ:
+branch buffers agree within 2%). Three things differ:
 
 * Nets held by case analysis. ``test_mode``, ``scan_en`` and the scan inputs
   are constants in one mode or the other. The flow's timer gives such a net
   no slew at all, while sign-off's gives it the slew of its driver and wire.
-  Every one of the 29 pins over the limit at the slow corner lies on such a
-  net (the flow reads 0 ns on each of them), so repair never saw them. With the case
-  analysis lifted, the flow reads 1.472 ns at ``load_slew40654/A`` as
-  sign-off does.
+  24 of the 29 pins over the limit at the slow corner lie on these nets, and
+  the flow read under 0.41 ns on each of them, so repair never saw them. With
+  the case analysis lifted, the flow reads 1.472 ns at ``load_slew40654/A``
+  as sign-off does.
+* Constants from tie cells. Synthesis drives every constant of the design
+  from one tie cell a polarity, and the placement's repair buffered that net
+  across the die with inverters (``rebuffer10`` to ``rebuffer27`` of the
+  third layout, into the unused second ports of the table RAMs). The flow's
+  timer gives these nets no slew either, even with the test ports' case
+  analysis lifted, and sign-off read up to 0.59 ns on them: five of the 29
+  pins of the third layout, and three pins (0.57 ns at ``rebuffer17/A``) on a
+  later trial layout with the designed core tree.
 * Extraction. The router's extractor, with the same rules, gives the clock
   arcs 1 to 5% more delay and setup paths 1 to 2% less slack than sign-off's
   extraction, which is the open timer's extractor.
@@ -120,7 +128,9 @@ Fix
 
 Repair after placement, after the trees, at global route and in the ECO now
 runs with the case analysis of the test ports lifted and put back after, so
-that these nets are buffered to the slew limit like any other net. Routed
+that these nets are buffered to the slew limit like any other net. Before
+global placement every load of a tie cell gets a tie cell of its own, so no
+constant net crosses the die. Routed
 stages (the filled layout, the layout between the two ECO passes and the final
 layout) are extracted by the open timer's extractor with sign-off's cut
 resistances, and the ECO and the final reports read those SPEF files, so the
