@@ -87,9 +87,89 @@ L1   major    With 60 um between banks, global routing     The gaps between bank
               carries the bank address to the west-edge    sets.                                          overflow and no router violation.
               pins and the wires between the channel and
               the manager band.
-L2   major    The core clock's farthest sink is about 3.6  None yet. Skew meets, but insertion at the     ``make check-clock-tree`` and
-              mm from its pin; with the trunk on wide      slow corner is about 5.3 ns against 3.5 ns.    ``signoff/pending``.
-              met3 and met4 wires the tree's insertion at  The tree needs a trunk of its own (an H-tree
-              ss is 5.1 to 5.5 ns.                         from the south centre, larger drivers), which
-                                                           is open.
+L2   major    The core clock's farthest sink is about 3.6  Open. Four trees were built: the stock tree,   ``make check-clock-tree``,
+              mm from its pin; with the trunk on wide      gate copies, a script H-tree and a designed    ``runs/clock_tree.rst`` and
+              met3 and met4 wires the tree's insertion at  trunk to 8 taps with balanced leaf trees. The  ``signoff/pending``.
+              ss is 5.1 to 5.5 ns.                         floor of one repeated path at ss is 3.42 ns
+                                                           before balancing (Floorplan, core clock tree),
+                                                           and the stock tree gives the best routed
+                                                           figure, 4.67 ns.
+==== ======== ============================================ ============================================== =====================================
+
+Changes after the first sign-off
+--------------------------------
+
+The first whole sign-off run and the run records of the third and fourth
+layouts were read against the requirements. Each row below was shown on
+those layouts.
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix                                            covering test or run
+==== ======== ============================================ ============================================== =====================================
+C1   major    29 pins at ss over the 0.5 ns slew limit,    Repair lifts the case analysis of the test     ``runs/timer_correlation.rst``; the
+              up to 1.47 ns, all on nets that case         ports and puts it back after, and the ECO and  electrical check of the closing run
+              analysis holds (``test_mode`` and            the final reports count those nets.            (``runs/closure.rst``).
+              ``scan_en``). The flow's timer gives such
+              nets no slew.
+C2   minor    The router's extraction gave clock arcs 1    Routed stages are extracted by the open        ``runs/timer_correlation.rst``; flow
+              to 5% more delay than sign-off's, so the     timer's extractor with sign-off's cut          and sign-off slack of the closing
+              ECO repaired paths that met.                 resistances, and the ECO reads that SPEF.      run.
+C3   major    A 0.3 ns shift hold margin on paths between  The margin is 0.05 ns, as on every other hold  Hold-fix account of the closing run.
+              trees stood for a timer disagreement that    path, once the flow reads sign-off's
+              the correlation did not find.                parasitics.
+C4   major    FIFO storage fenced beside its port left     No FIFO regions; the stock tree keeps the      ``runs/clock_tree.rst``, fourth
+              each entry's clock gate outside the region,  gates beside their registers.                  attempt.
+              and the stock tree's core insertion rose to
+              7.8 ns with 3.2 ns of skew.
+C5   minor    The outline follows the netlist, so a        The die is fixed at 3,164.80 by 2,118.88 um,   The floorplan check in CI.
+              different netlist would move the die that    the specification's die area.
+              RTL freeze fixed.
+==== ======== ============================================ ============================================== =====================================
+
+Designed core tree
+------------------
+
+The change of the core clock from the tree builder's stock tree to the
+designed trunk and taps was reviewed on a routed trial of it, by a reviewer
+who had no part in it and had the requirements, the plan, the scripts and the
+trial's reports.
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix or reason for none                         covering test or run
+==== ======== ============================================ ============================================== =====================================
+D1   blocker  From the ``core_clk`` pin on the south edge  Open. The plan's floor is the tree's own       ``make check-clock-tree`` and
+              the limit of 3.5 ns cannot be met at ss. The figure without the derate, as chip integration ``signoff/pending``.
+              trial reached 4.75 ns with the 5% late       balances it (3.42 ns, or 3.59 ns derated). The
+              derate (2.67 tt, 1.78 ff). Below the worst   miss stays listed with the floor and the best
+              tap the tree takes 1.18 ns against the       figure.
+              floor's 0.60 ns, with four stages of fanout
+              one (``clkbuf_1``, ``clkbuf_1``, ``buf_2``,
+              ``buf_6``).
+D2   major    The clock-tree check compares the figure     None. Insertion is the latency without the     ``make check-clock-tree``.
+              without the derate with 3.5 ns, while the    derate, as the plan defines it. The check
+              earlier run records quoted the derated one.  prints the derated figure beside it, and the
+                                                           clock-tree run record now says so.
+D3   major    The worst hold at ff is at a table RAM's     None in this layout. The SRAMs have a typical  The hold account's table of hold
+              ``din0`` pin, +0.12 ns, on the typical       view only, so every macro figure is an         slack at every macro, and the caveats
+              view's hold time of -0.06 ns. The 10% derate estimate. The account lists the slack at every of the integration notes.
+              on the SRAMs scales their delays, not their  macro, and the integration notes say that a
+              checks.                                      fast view must be checked at the chip.
+D4   major    The tree stage copies 124 clock gates and    Sign-off's rtl, structure and equiv checks     The rtl, structure and equiv checks
+              moves registers onto the copies, after the   read the final layout's netlist, which holds   of the closing run.
+              netlist that CI proves equal to the RTL.     the copies.
+D5   minor    The account leaves out the tree's delay      None. They balance the tree and count with the ``make cell-count``.
+              cells (450 um2 in the trial), which are      clock tree in the cell count. The account
+              clock cells.                                 counts cells placed for hold.
+D6   minor    The core tree's late tail sets the shift     None. The window is measured at every corner,  ``make check-clock-tree`` (shift
+              window (0.35 ns against 0.4 ns). A tree of   and the ECO pads the paths between trees.      lines) and the shift hold of the
+              the same shape at the 0.6 ns skew limit                                                     closing run.
+              would miss the window.
+D7   minor    The root sits 238 um west of the middle of   Open. The pin stays where the pin plan puts    The tree stage's root line.
+              the south edge, so the north-east core       it, and the floor is computed from the
+              corner is 3.90 mm from the pin.              farthest tap's real distance.
+D8   minor    A 1.2 mm trunk stage on the placement        None. The routed trunk's worst stage slew is   Slew limits of the closing run.
+              estimate reads 0.415 ns of slew at ss, over  0.30 ns, and no stage breaks a limit.
+              the repair's aim of 0.40 ns.
+D9   minor    The floorplan document still gave the 0.3 ns Fixed.                                         --
+              shift crossing margin.
 ==== ======== ============================================ ============================================== =====================================

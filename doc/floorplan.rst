@@ -404,28 +404,35 @@ three corners loaded. Design repair also takes the nets of ``test_mode`` and
 ``scan_en``, which the functional constraints hold. Repair is repeated on
 the global routes, which are routed again from scratch where the mended
 routes overflow, and keeps a fifth of every slew limit in hand. The stage
-fails on any gcell edge over capacity. Antennas are repaired on the global
+fails on any gcell edge short of tracks. An edge over its capacity less the
+layer's 5% reserve, but within its tracks, is reported and let through,
+because it only leaves detailed routing less room there. Antennas are repaired on the global
 routes with a margin of 30% on the antenna ratio, and after detailed routing
 with a diode and a new route until none is left.
 
 Hold keeps 0.05 ns in hand, for the wire that detailed routing adds to the
 shortest paths. In shift the paths between two trees see the difference of
-their ``scan_clk`` branches, whose stages the flow's timer and sign-off's
-read up to 0.25 ns apart. The ECO's shift pass therefore puts a
-``dlygate4sd1_1`` in front of the end of every path between two trees with
-less than 0.3 ns of hold. The same margin on every shift path took 9,075 hold
-cells, 9.6% of the cell area, and before routing it overflowed global
-routing.
+their ``scan_clk`` branches. The ECO's shift pass puts a ``dlygate4sd1_1`` in
+front of the end of every path between two trees with less than 0.05 ns of
+hold, the margin of every other hold path, since the flow's timer reads
+sign-off's figures on those paths to within 5 ps (`Timer correlation` in the
+run records). A margin of 0.3 ns on every shift path once took 9,075 hold
+cells, 9.6% of the cell area.
 
-Fill cells take every free site after routing. The ECO then reads the routed
-layout with extracted parasitics (the max, nominal and min rules of the kit
-for the ss, tt and ff corners), in shift first and then in the functional
+Repair runs with the case analysis of ``test_mode``, ``scan_en`` and the scan
+inputs lifted, and every load of a tie cell has a tie cell of its own, because
+the flow's timer gives a constant net no slew and sign-off's does.
+
+Fill cells take every free site after routing. The routed stages are then
+extracted by the open timer's extractor with the kit's max, nominal and min
+rules for the ss, tt and ff corners and the cut resistances of sign-off, and
+the ECO reads those parasitics, in shift first and then in the functional
 mode. Where it finds a setup or hold miss, a path between trees with under
-0.3 ns of hold, a slew or load over its limit, or trees whose shift arrivals
-lie more than 0.1 ns apart, it repairs them with only new and resized cells
-free to move, removes the wires of every net whose pins changed, routes those
-nets again and fills the rows again. Where it finds nothing it copies the
-layout through.
+0.05 ns of hold, a slew or load over its limit (the held nets' included), or
+trees whose shift arrivals lie more than 0.1 ns apart, it repairs them with
+only new and resized cells free to move, removes the wires of every net whose
+pins changed, routes those nets again and fills the rows again. Where it
+finds nothing it copies the layout through.
 
 The GDS is the final DEF streamed by KLayout with the cells' and macros' own
 layouts from the kit, and with the port shapes of the top cell copied from

@@ -6,8 +6,11 @@ placement of `Placement with 80 um bank gaps`. Skew met the 0.6 ns limit in
 every domain at once, and the cell, packet and register trees stayed near
 2 to 3 ns of insertion at the slow corner. The core tree did not meet the
 3.5 ns insertion limit at the slow corner in any of three attempts, and stays
-open with its best figure below. Insertion is the latest arrival at a
-register or macro clock pin, from the clock port, with the 5% late derate.
+open with its best figure below. For the first three attempts, insertion is
+the latest arrival at a register or macro clock pin, from the clock port, with
+the 5% late derate. From the fourth attempt on, it is the tree's own figure
+without the derate, as the plan defines it and chip integration balances it,
+with the derated figure beside it, so the first three read about 5% higher.
 
 Stock tree
 ----------
