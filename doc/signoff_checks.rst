@@ -22,10 +22,19 @@ check-clock-tree    clock_tree.py                skew 0.6 ns and insertion 3.5 n
                                                  shift arrival within 0.4 ns of the core mean
 check-hold-account  hold_account.py              hold cells at most 8% of standard-cell area
 checks              all four
+handoff-check       handoff_check.py             every hand-off view read back
 =================== ============================ ==========================================
 
 The simulations and timing sessions use at most ``CHECK_THREADS`` (3)
 threads. The tools are called through the variables of ``tools/tools.mk``.
+
+``make signoff`` builds the design from synthesis to the hand-off views, runs
+``signoff run signoff/aal5_sar.toml --record``, and then the floorplan check,
+the four scripts above on the final layout and netlist, the hand-off read-back
+and the cell count. Each step runs even when an earlier one fails, and the
+target fails if any did. The clock-tree check and the hold-fix account read
+the flow's final parasitics there, which are extracted as sign-off extracts
+them.
 
 Scan shift
 ----------
