@@ -37,7 +37,7 @@ export FLOW_CORNERS FLOW_LIBS_ss FLOW_LIBS_tt FLOW_LIBS_ff FLOW_RCX_ss FLOW_RCX_
 FLOW_STAGES = floorplan pins scan_swap pdn global_place scan_stitch detailed_place cts cts_repair \
   global_route detailed_route fill eco final
 .PRECIOUS: $(FLOW_BUILD)/reports/%.sum
-.PHONY: flow layout handoff layout-image $(FLOW_STAGES) flow-check flow-image flow-congestion FORCE
+.PHONY: flow layout handoff layout-image clock-image $(FLOW_STAGES) flow-check flow-image flow-congestion FORCE
 
 flow: detailed_place
 
@@ -259,6 +259,10 @@ flow-image: $(FLOW_BUILD)/7_detailed_place.def
 layout-image: $(FLOW_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$< FLOW_IMAGE=doc/images/routed.png \
 	  $(LAYOUT_VIEWER) flow/routed_image.tcl > $(FLOW_BUILD)/logs/routed_image.log 2>&1
+
+clock-image: $(FLOW_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$< FLOW_IMAGE=doc/images/clock_tree.png \
+	  $(LAYOUT_VIEWER) flow/clock_image.tcl > $(FLOW_BUILD)/logs/clock_image.log 2>&1
 
 flow-congestion: $(FLOW_BUILD)/7_detailed_place.def
 	$(call run_stage,congestion,flow/congestion.tcl)
