@@ -8,23 +8,27 @@ netlist, Liberty and SPEF per corner, the constraints of both modes and the
 pin order), as `Floorplan`, section Flow, lists them. The block is not signed
 off, and the README gives its state.
 
-The closing run of the layout has not been made. Figures that depend on the
-layout come from two existing runs, named as in ``runs/runs.csv``:
+Figures that depend on the layout come from two runs of the closing layout,
+named as in ``runs/runs.csv``:
 
 ========== ===============================================================
 run        what it is
 ========== ===============================================================
-signoff-1  sign-off of the third routed layout (``layout-3``), one whole run
-           and single checks after a net-name fix, with the project's own
-           scan, clock and hold checks on the same layout
-layout-4   the flow's own reports of the fourth routed layout, which the
-           committed layout scripts rebuild
+signoff-2  the closing run, ``make signoff`` from a clean checkout of
+           commit bed3aa2, with one whole sign-off run and the project's
+           own checks
+layout-6   the trial of the same layout scripts (`Closing the first
+           sign-off's misses`), with the flow's own reports, the project's
+           clock check and sign-off runs of single checks (slack,
+           electrical, clocks and 18 others)
 ========== ===============================================================
 
-Each table whose figures move with the layout has a ``run`` column. Those
-cells must be refilled from the closing run, and the run column then names
-it. Figures without a run column are set by the constraints or the
-floorplan and do not move.
+Both runs built the same layout, and their DEF files after global routing,
+after detailed routing and of the final stage are identical. A figure of
+``layout-6`` is therefore also a figure of ``signoff-2``, and the run column
+of each table names the run that the figure was read from. Sign-off's
+figures are those of its single-check runs on ``layout-6``. Figures without a
+run column are set by the constraints or the floorplan and do not move.
 
 Pins
 ----
@@ -34,26 +38,27 @@ met2 on the north and south edges. Within a group the ports are in order of
 name and bit, and a bus runs from south to north or from west to east. The
 offsets are measured along the edge from the die's south-west corner.
 
-===== ========================================= ===== ================== ======= ==== ========
+===== ========================================= ===== ================== ======= ==== =========
 edge  group, in order                           layer offset (um)        pitch   pins run
                                                                          (um)
-===== ========================================= ===== ================== ======= ==== ========
-west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   layout-4
-west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    layout-4
-west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   layout-4
-east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   layout-4
-east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    layout-4
-east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   layout-4
-north ``reg_clk``, ``reg_rst_n``, ``csr_*``     met2  1,102.85-1,640.13  6.80    80   layout-4
-north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  layout-4
-south ``core_clk``, ``core_rst_n``,             met2  1,343.43-1,398.63  2.76    21   layout-4
+===== ========================================= ===== ================== ======= ==== =========
+west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-2
+west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-2
+west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-2
+east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-2
+east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-2
+east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-2
+north ``reg_clk``, ``reg_rst_n``, ``csr_*``     met2  1,102.85-1,640.13  6.80    80   signoff-2
+north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-2
+south ``core_clk``, ``core_rst_n``,             met2  1,343.43-1,398.63  2.76    21   signoff-2
       ``scan_clk``, ``test_mode``, ``scan_en``,
       ``scan_in[7:0]``, ``scan_out[7:0]``
-south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  layout-4
-===== ========================================= ===== ================== ======= ==== ========
+south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-2
+===== ========================================= ===== ================== ======= ==== =========
 
-The pitch of 6.80 um is rounded to the routing tracks, so single steps of
-the north group are 6.44 or 6.90 um.
+The pitch is the mean step, rounded to the routing tracks. Single steps of
+the north register group are 6.44 or 6.90 um, and those of the two DMA
+groups 2.30, 2.76 or 3.22 um.
 
 Each group faces the logic that it serves:
 
@@ -92,52 +97,60 @@ Clocks
 Every clock enters on its own pin and drives one tree through a root
 multiplexer that selects ``scan_clk`` while ``test_mode`` is high. The block
 generates no clock, and the four functional clocks are asynchronous to each
-other. Arrivals are measured from the clock pin to the clock pins of the
-registers and, for ``core_clk``, the ten macros. The chip should balance each
-clock pin as one sink whose insertion delay is the mean below.
+other.
 
-======== ===== =========== ====== ======== ========= ======== ========= ========
-clock    pin   period (ns) corner min (ns) mean (ns) max (ns) skew (ns) run
-======== ===== =========== ====== ======== ========= ======== ========= ========
-core_clk south 12.86       ss     4.439    4.860     5.140    0.700     layout-4
-core_clk south 12.86       tt     2.385    2.608     2.739    0.354     layout-4
-core_clk south 12.86       ff     1.568    1.714     1.779    0.211     layout-4
-cell_clk west  20.0        ss     2.005    2.072     2.116    0.111     layout-4
-cell_clk west  20.0        tt     1.094    1.120     1.151    0.057     layout-4
-cell_clk west  20.0        ff     0.727    0.747     0.766    0.039     layout-4
-pkt_clk  east  16.0        ss     2.749    2.832     2.927    0.178     layout-4
-pkt_clk  east  16.0        tt     1.501    1.533     1.577    0.076     layout-4
-pkt_clk  east  16.0        ff     0.993    1.016     1.053    0.060     layout-4
-reg_clk  north 40.0        ss     2.162    2.202     2.234    0.072     layout-4
-reg_clk  north 40.0        tt     1.160    1.193     1.218    0.058     layout-4
-reg_clk  north 40.0        ff     0.763    0.784     0.799    0.037     layout-4
-======== ===== =========== ====== ======== ========= ======== ========= ========
+======== ===== =========== ==============================================
+clock    pin   period (ns) clock pins of its tree
+======== ===== =========== ==============================================
+core_clk south 12.86       8,776 registers and the ``clk0`` pins of the 10
+                           macros
+cell_clk west  20.0        1,310 registers
+pkt_clk  east  16.0        3,453 registers, both DMA stages included
+reg_clk  north 40.0        88 registers
+scan_clk south 50.0        all 13,627 registers, through the four trees,
+                           in shift only
+======== ===== =========== ==============================================
 
-The limits are 0.6 ns of skew in each domain, macro clock pins included, and
-3.5 ns of insertion delay. The core tree misses both at the slow corner in
-``layout-4``. Its farthest sink lies 3.1 mm from the ``core_clk`` pin.
+Arrivals are measured from the clock pin to the clock pins of the registers
+and, for ``core_clk``, the macros. They are those of the project's clock check
+(``make check-clock-tree``) on the extracted final layout, without derates.
+The insertion delay of a tree is its latest arrival without derate (the last
+column), and the limit of 3.5 ns applies to that figure. The latest arrival
+under the 5% late derate of the constraints is given beside it for
+comparison. The chip should balance each clock pin as one sink whose
+insertion delay is the mean below.
 
-Sign-off timed the third layout with its own timer, and the project's clock
-check measured the same layout. The core tree's ten macro clock pins are
-listed apart.
+======== ====== ======== ========= ======== ========= ========= =========== ========
+clock    corner first    mean (ns) last     skew (ns) last,     macros,     run
+                (ns)               (ns)               derated   first-last
+                                                      (ns)      (ns)
+======== ====== ======== ========= ======== ========= ========= =========== ========
+core_clk ss     4.039    4.193     4.522    0.483     4.749     4.151-4.331 layout-6
+core_clk tt     2.230    2.343     2.540    0.309     2.667     2.306-2.453 layout-6
+core_clk ff     1.481    1.568     1.696    0.215     1.781     1.536-1.651 layout-6
+cell_clk ss     2.009    2.041     2.096    0.087     2.201                 layout-6
+cell_clk tt     1.080    1.112     1.143    0.063     1.200                 layout-6
+cell_clk ff     0.717    0.745     0.776    0.059     0.815                 layout-6
+pkt_clk  ss     2.557    2.623     2.705    0.148     2.840                 layout-6
+pkt_clk  tt     1.392    1.433     1.482    0.090     1.556                 layout-6
+pkt_clk  ff     0.915    0.948     0.985    0.069     1.034                 layout-6
+reg_clk  ss     1.382    1.398     1.419    0.036     1.490                 layout-6
+reg_clk  tt     0.734    0.744     0.764    0.030     0.802                 layout-6
+reg_clk  ff     0.485    0.492     0.508    0.023     0.533                 layout-6
+======== ====== ======== ========= ======== ========= ========= =========== ========
 
-======== ====== =============== =========== =========== ========= ============= ==========
-clock    corner mean, sign-off  first (ns)  last (ns)   skew (ns) macros (ns)   run
-                (ns)
-======== ====== =============== =========== =========== ========= ============= ==========
-core_clk ss     4.988           4.842       5.251       0.409     4.842-5.050   signoff-1
-core_clk tt     2.748           2.621       2.846       0.225     2.628-2.738   signoff-1
-core_clk ff     1.830           1.723       1.880       0.157     1.738-1.812   signoff-1
-cell_clk ss     1.981           1.901       2.007       0.105                   signoff-1
-cell_clk tt     1.077           1.028       1.086       0.058                   signoff-1
-cell_clk ff     0.720           0.677       0.730       0.052                   signoff-1
-pkt_clk  ss     2.498           2.342       2.553       0.212                   signoff-1
-pkt_clk  tt     1.363           1.278       1.381       0.102                   signoff-1
-pkt_clk  ff     0.903           0.843       0.917       0.074                   signoff-1
-reg_clk  ss     2.078           2.035       2.063       0.028                   signoff-1
-reg_clk  tt     1.154           1.117       1.140       0.023                   signoff-1
-reg_clk  ff     0.767           0.736       0.756       0.020                   signoff-1
-======== ====== =============== =========== =========== ========= ============= ==========
+Every tree meets the skew limit of 0.6 ns, macro clock pins included. The
+``core_clk`` tree misses the insertion limit at ss with 4.522 ns, and meets it
+at tt and ff. This miss is open and is listed in ``signoff/pending``. One
+repeated path from the ``core_clk`` pin to the farthest core register already
+takes 3.42 ns at ss before any balancing (`Floorplan`, section Core clock
+tree). No port is timed against ``core_clk`` in the functional mode, so its
+latency moves no port budget. The SRAM views are typical only, so the arrivals at the
+macro clock pins are estimates.
+
+Sign-off's clocks check of ``layout-6`` passes. The mean arrivals in its
+report (the ``clock_arrival`` figures, which `Port timing` uses) agree with
+the means above within 2 ps, and its worst clock slew is 95 ps at tt.
 
 Scan clock
 ~~~~~~~~~~
@@ -146,32 +159,33 @@ Scan clock
 centre and reaches each root multiplexer through a branch of its own, so in
 shift every register is clocked by ``scan_clk`` through its own domain's
 tree. The branches are balanced so that every register arrives within 0.4 ns
-of the mean of the core tree's registers (the window column).
+of the mean of the core tree's registers (the window column). The macros are
+deselected in shift and are not counted. The arrivals are from the same clock
+check, without derates.
 
 ====== ====== ======== ========= ======== ========= =========== ========
-tree   corner min (ns) mean (ns) max (ns) skew (ns) window (ns) run
+tree   corner first    mean (ns) last     skew (ns) window (ns) run
+              (ns)               (ns)
 ====== ====== ======== ========= ======== ========= =========== ========
-core   ss     8.088    8.346     8.626    0.538     0.280       layout-4
-cell   ss     8.361    8.428     8.472    0.111     0.125       layout-4
-pkt    ss     8.239    8.322     8.417    0.178     0.107       layout-4
-reg    ss     8.401    8.441     8.473    0.072     0.127       layout-4
-core   tt     4.398    4.530     4.660    0.262     0.132       layout-4
-cell   tt     4.558    4.584     4.615    0.057     0.086       layout-4
-pkt    tt     4.480    4.512     4.556    0.076     0.050       layout-4
-reg    tt     4.543    4.576     4.601    0.058     0.071       layout-4
-core   ff     2.904    2.988     3.053    0.149     0.084       layout-4
-cell   ff     3.003    3.023     3.041    0.039     0.053       layout-4
-pkt    ff     2.951    2.974     3.011    0.060     0.037       layout-4
-reg    ff     2.985    3.006     3.021    0.037     0.033       layout-4
+core   ss     7.635    7.789     8.118    0.483     0.329       layout-6
+cell   ss     7.787    7.819     7.874    0.087     0.085       layout-6
+pkt    ss     7.742    7.808     7.890    0.148     0.102       layout-6
+reg    ss     7.838    7.854     7.874    0.036     0.086       layout-6
+core   tt     4.217    4.330     4.527    0.309     0.197       layout-6
+cell   tt     4.246    4.278     4.309    0.063     0.083       layout-6
+pkt    tt     4.236    4.277     4.326    0.090     0.094       layout-6
+reg    tt     4.273    4.282     4.303    0.030     0.057       layout-6
+core   ff     2.799    2.886     3.014    0.215     0.128       layout-6
+cell   ff     2.805    2.833     2.863    0.059     0.082       layout-6
+pkt    ff     2.787    2.819     2.856    0.069     0.099       layout-6
+reg    ff     2.819    2.826     2.842    0.023     0.067       layout-6
 ====== ====== ======== ========= ======== ========= =========== ========
 
-In ``signoff-1`` sign-off put the mean ``scan_clk`` arrival at 6.896 ns (ss),
-3.789 ns (tt) and 2.526 ns (ff), with 1.03 ns between the earliest register
-and the mean at ss. The project's clock check on the same layout found every
-register within 0.187 ns of the core tree's mean. The two timers read the
-stages of the long ``scan_clk`` branches differently (see the run record
-``runs/signoff_timing.rst``), so the shift arrivals are the least settled
-figures of this section.
+In ``layout-6`` sign-off puts the mean ``scan_clk`` arrival over all 13,627
+registers at 7.795 ns (ss), 4.311 ns (tt) and 2.863 ns (ff), within 2 ps of
+the clock check, and its latest register 0.321 ns after that mean at ss. The
+chip should balance the ``scan_clk`` pin as one sink with this mean. The
+latest arrival under the late derate is 8.523 ns at ss.
 
 Port timing
 -----------
@@ -191,27 +205,48 @@ and counted in the budget.
 ports                        clock     input (ns) output (ns) left in block  mean arrival (ns),    run
                                                               in, out (ns)   ss, tt, ff
 ============================ ========= ========== =========== ============== ===================== ========
-``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      2.072, 1.120, 0.747   layout-4
-``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.832, 1.533, 1.016   layout-4
-``dma_in_data``              pkt_clk   7.0                    8.52           2.832, 1.533, 1.016   layout-4
-``dma_out_data``             pkt_clk              7.0         8.52           2.832, 1.533, 1.016   layout-4
-``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.202, 1.193, 0.784   layout-4
+``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      2.039, 1.111, 0.745   layout-6
+``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.622, 1.433, 0.948   layout-6
+``dma_in_data``              pkt_clk   7.0                    8.52           2.622, 1.433, 0.948   layout-6
+``dma_out_data``             pkt_clk              7.0         8.52           2.622, 1.433, 0.948   layout-6
+``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     1.397, 0.743, 0.492   layout-6
 ============================ ========= ========== =========== ============== ===================== ========
 
 The time left in the block is the period less the budget and the setup
-uncertainty. In shift every port, ``scan_en`` and the resets included, is
-timed against ``scan_clk`` with 10 ns for the tester on each side. The
-constraints are described in `Constraints`.
+uncertainty. The mean arrivals are sign-off's. In shift every port,
+``scan_en`` and the resets included, is timed against ``scan_clk`` with 10 ns
+for the tester on each side. The constraints are described in `Constraints`.
 
-============================================ =========== ================================ ==========
-result                                       value (ns)  where                            run
-============================================ =========== ================================ ==========
-worst output setup slack, func, ss           +5.453      ``pkt_in_ready``                 signoff-1
-worst output hold slack, func, ff            +0.478      ``utp_tx_data[1]``               signoff-1
-port register skew, ss, cell_clk             0.040       56 port registers                signoff-1
-port register skew, ss, pkt_clk              0.118       472 port registers               signoff-1
-port register skew, ss, reg_clk              0.022       80 port registers                signoff-1
-============================================ =========== ================================ ==========
+Every port group meets its budgets at every corner in sign-off's timing. The
+worst slack of each group in the functional mode follows. Setup is worst at
+ss and hold at ff, and an input's slack is that of the register behind the
+pin.
+
+============================ ============ ============ ============ ============ ========
+ports                        input setup  input hold   output setup output hold  run
+                             (ns)         (ns)         (ns)         (ns)
+============================ ============ ============ ============ ============ ========
+``utp_*``                    +7.107       +0.560       +6.275       +0.676       layout-6
+``pkt_in_*``, ``pkt_out_*``  +4.079       +0.390       +5.049       +0.580       layout-6
+``dma_in_data``              +4.877       +0.396                                 layout-6
+``dma_out_data``                                       +5.660       +0.571       layout-6
+``csr_*``                    +19.554      +0.618       +19.681      +0.563       layout-6
+============================ ============ ============ ============ ============ ========
+
+The worst input setup of the packet group is at ``pkt_in_valid``, and its
+worst output setup at ``pkt_in_ready``. The clock arrivals at the port
+registers stay close to the mean, as sign-off's clocks check measures them
+(the largest distance of a port register's clock arrival from the mean, at
+ss):
+
+========= ================ ========== ========
+clock     port registers   skew (ns)  run
+========= ================ ========== ========
+cell_clk  56               0.026      layout-6
+pkt_clk   472              0.068      layout-6
+reg_clk   80               0.020      layout-6
+scan_clk  13,627 (shift)   0.321      layout-6
+========= ================ ========== ========
 
 DMA pass-through
 ~~~~~~~~~~~~~~~~
@@ -219,13 +254,15 @@ DMA pass-through
 ``dma_out_data`` is ``dma_in_data`` of exactly two ``pkt_clk`` rising edges
 earlier. The two stages of 144 registers each have no reset and no enable,
 so the bus keeps running through every reset, and ``dma_out_data`` is
-undefined until two edges have passed after power-up. The first stage sits
-in a region 27.2 um deep under the north pins, and the second in a region of
-the same depth over the south pins, both from x = 2,616.48 um to
-3,013.92 um. The path between them crosses about 2.04 mm of the die within
-one ``pkt_clk`` cycle and has no timing exception. It is one of the
-``pkt_clk`` paths whose worst setup slack at ss is +3.403 ns in
-``layout-4``.
+undefined until two edges have passed after power-up. The first stage
+(``u_dma_pipe.north_stage``) sits in a region 27.2 um deep under the north
+pins, and the second (``u_dma_pipe.south_stage``) in a region of the same
+depth over the south pins, both from x = 2,616.48 um to 3,013.92 um. The
+path between them crosses about 2.04 mm of the die within one ``pkt_clk``
+cycle and has no timing exception. Its worst setup slack is +9.690 ns at ss
+and its worst hold slack +0.588 ns at ff in ``layout-6``. One ``pkt_clk``
+tree from the east edge reaches both stages, and their registers are among
+the 472 port registers within 0.068 ns of the mean above.
 
 Resets
 ------
@@ -290,23 +327,24 @@ pin           dir use
 Every flip-flop is a scan flip-flop, and each chain stays inside one domain.
 In shift every chain is clocked by ``scan_clk`` through its domain's tree.
 
-===== ================ ================= ====== ========== ==============================
-chain scan_in          scan_out          domain flip-flops clock in shift
-===== ================ ================= ====== ========== ==============================
-0     ``scan_in[0]``   ``scan_out[0]``   core   2,207      ``scan_clk`` through core tree
-1     ``scan_in[1]``   ``scan_out[1]``   core   2,179      ``scan_clk`` through core tree
-2     ``scan_in[2]``   ``scan_out[2]``   core   2,261      ``scan_clk`` through core tree
-3     ``scan_in[3]``   ``scan_out[3]``   core   2,129      ``scan_clk`` through core tree
-4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree
-5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree
-6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree
-7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree
-===== ================ ================= ====== ========== ==============================
+===== ================ ================= ====== ========== ============================== ========
+chain scan_in          scan_out          domain flip-flops clock in shift                 run
+===== ================ ================= ====== ========== ============================== ========
+0     ``scan_in[0]``   ``scan_out[0]``   core   2,219      ``scan_clk`` through core tree layout-6
+1     ``scan_in[1]``   ``scan_out[1]``   core   2,191      ``scan_clk`` through core tree layout-6
+2     ``scan_in[2]``   ``scan_out[2]``   core   2,177      ``scan_clk`` through core tree layout-6
+3     ``scan_in[3]``   ``scan_out[3]``   core   2,189      ``scan_clk`` through core tree layout-6
+4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  layout-6
+5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  layout-6
+6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree layout-6
+7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  layout-6
+===== ================ ================= ====== ========== ============================== ========
 
-The lengths are those of ``layout-4`` and of ``signoff-1``, whose shift
-simulation passed through all eight chains (13,627 flip-flops). The order of
-each chain is ``scan_chains.txt`` in the layout's build folder. The
-longest chain needs 2,261 shift cycles, 113 us at 50 ns.
+The chains hold 13,627 flip-flops. The order of each chain is
+``scan_chains.txt`` in the layout's build folder, and the files of both runs
+are identical. The longest chain needs 2,219 shift cycles, 111 us at 50 ns.
+Shift hold in sign-off's timing of ``layout-6`` is +0.467 ns at ss, +0.211 ns
+at tt and +0.122 ns at ff.
 
 The macros are deselected while ``test_mode`` is high, so shift never writes
 a RAM. They are outside the chains, and the block has no memory test of its
@@ -334,18 +372,23 @@ Each pin is 3.20 um wide, and k runs from 0 to 20. The supply pins are the
 ================================ =============== ========== ==========
 result                           value           limit      run
 ================================ =============== ========== ==========
-static IR drop                   0.51% (9.1 mV)  3%         signoff-1
-total power                      96.6 mW                    signoff-1
-of which the macros              71.0 mW                    signoff-1
+static IR drop, ``VDD``          0.52% (9.3 mV)  3%         layout-6
+static IR drop, ``VSS``          0.49% (8.8 mV)  3%         layout-6
+total power, tt                  99.7 mW                    layout-6
+of which the macros              71.0 mW                    layout-6
+of which the clock network       12.0 mW                    layout-6
 ================================ =============== ========== ==========
 
-The power is that of the testbench run ``workload`` from 90,791 ns to
-130,791 ns. In that window four PHYs offer cells without pause and packets are
+The power is that of the testbench run ``workload`` from 92,111 ns to
+132,111 ns. In that window four PHYs offer cells without pause and packets are
 offered back to back on eight VCs with all 64 calendar slots enabled, so the
 block carries one cell each way per 48 core cycles, and the DMA bus takes a
-new random word at every ``pkt_clk`` edge. The drop was computed with the
-grid fed at every strap end. The chip's own drop to those strap ends adds to
-it, and both levels share the limit of 3%.
+new random word at every ``pkt_clk`` edge. The activity comes from a
+simulation without cell delays, so glitch power is not counted. The largest
+drop of ``VDD`` is at the link RAM (``u_buffer_manager.g_ram[0]``), and that
+of ``VSS`` at bank 4. The drop was computed with the grid fed at all 42 strap
+ends of each net. The chip's own drop to those strap ends adds to it, and
+both levels share the limit of 3%.
 
 Physical
 --------
@@ -381,29 +424,41 @@ timing of paths to and from the macros, the core tree's arrivals at the macro
 clock pins, the block's Liberty views, the power of 71.0 mW of the macros,
 and the IR drop that it causes.
 
-The following checks failed, were skipped or are open:
+The following checks are open, were not run, or must be repeated at the chip:
 
-* The whole sign-off run of ``signoff-1`` failed. The slew of 29 pins is over
-  0.5 ns at ss (24 at tt, 11 at ff) in both modes, the core tree's insertion
-  delay is 5.25 ns at ss against 3.5 ns, and no whole run has been recorded
-  with ``--record``. All three are in ``signoff/pending``.
-* Hold in shift is not settled for ``signoff-1``. The whole run found
-  -0.425 ns at ss on 34 endpoints (paths between two trees into a
-  synchronizer's first stage). The rerun of the slack check after the
-  net-name fix, on the same geometry, reported as its worst shift holds the
-  same paths and slacks as in the functional mode, and the run table records
-  +0.080 ns for the run. The closing run must give the shift hold again.
-* ``layout-4`` has been through the sign-off slack, electrical, clock,
-  routing and antenna checks only, with a shift hold of -0.211 ns at tt on 65 endpoints and
-  25 pins over the slew limit. Its core skew is 0.70 ns at ss in the flow,
-  over the limit of 0.6 ns. Its DRC, LVS, power and IR drop have not been
-  checked.
+* The ``core_clk`` insertion delay is 4.522 ns at ss (4.749 ns under the late
+  derate) against 3.5 ns. The miss is open and is listed in
+  ``signoff/pending`` with the floor of 3.42 ns and the trees that were tried
+  (`Clock trees and core insertion`).
+* Hold at the macro inputs rests on the typical view's hold times, which the
+  10% derate does not scale. The worst at ff is +0.125 ns at ``din0[25]`` of
+  the transmit context RAM (``u_buffer_manager.g_ram[3]``) in ``layout-6``.
+  The chip must check hold at every macro pin again with a fast view of the
+  macros.
+* The Liberty views of the hand-off are written from the functional
+  constraints only, so they hold no model of the shift mode. Shift timing at
+  the chip needs the netlist and SPEF of the hand-off with
+  ``aal5_sar.shift.sdc``.
+* Both constraint files of the hand-off source ``/opt/signoff/sdc.tcl``,
+  which sets each port budget from the clock's mean arrival
+  (``at_mean_arrival``). That file belongs to the sign-off installation and
+  is not part of the hand-off, so a timer without it cannot read the
+  constraints. The budgets must then be counted from the mean arrivals of
+  `Port timing` by other means.
+* ``layout-6`` had 21 of sign-off's checks and the project's clock check.
+  Sign-off's drc, lvs, bench, coverage and mutants checks, and the project's
+  scan shift simulation, reset check and hold-fix account, were not run on it.
+  They are run by ``signoff-2``, and no figure of theirs is given here.
 * DRC and LVS take the macros as black boxes, and the density rules were not
   checked. The router's checker skips some ``LEF58_ENCLOSURE`` rules and holds
   nets with a non-default rule to the LEF's spacing.
 * The macro views limit the slew at the address and mask pins to 0.04 ns,
   which no cell meets. The layout and the constraints hold these pins to
   0.5 ns instead, as `Constraints`, section Derates and limits, explains.
-* In the equivalence check 15 of 41,729 compare points rest on 20,000 random
-  cycles rather than a proof, and three mutants survive the testbench with
-  no visible effect.
+  Sign-off holds 212 macro pins to that limit, and the worst is 0.332 ns at
+  ss.
+* The equivalence checks compare with ``scan_en`` low and leave out the
+  eight ``scan_out`` pins, which the scan shift simulation covers. Against
+  the RTL, 10 of 41,729 compare points rest on 64 random runs of 20,000
+  cycles rather than a proof. Three mutants survive the testbench with no
+  visible effect (``tb/README.rst``).
