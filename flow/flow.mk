@@ -260,9 +260,11 @@ layout-image: $(FLOW_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$< FLOW_IMAGE=doc/images/routed.png \
 	  $(LAYOUT_VIEWER) flow/routed_image.tcl > $(FLOW_BUILD)/logs/routed_image.log 2>&1
 
+# the core trunk and its taps, drawn by KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 clock-image: $(FLOW_BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$< FLOW_IMAGE=doc/images/clock_tree.png \
-	  $(LAYOUT_VIEWER) flow/clock_image.tcl > $(FLOW_BUILD)/logs/clock_image.log 2>&1
+	$(KLAYOUT_PYTHON) flow/clock_image.py $< "$(FLOW_LEFS)" doc/images/clock_tree.png
 
 flow-congestion: $(FLOW_BUILD)/7_detailed_place.def
 	$(call run_stage,congestion,flow/congestion.tcl)
