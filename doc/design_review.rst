@@ -91,9 +91,9 @@ L2   major    The core clock's farthest sink is about 3.6  Open. Four trees were
               mm from its pin; with the trunk on wide      gate copies, a script H-tree and a designed    ``runs/clock_tree.rst`` and
               met3 and met4 wires the tree's insertion at  trunk to 8 taps with balanced leaf trees. The  ``signoff/pending``.
               ss is 5.1 to 5.5 ns.                         floor of one repeated path at ss is 3.42 ns
-                                                           before balancing (Floorplan, core clock tree),
-                                                           and the stock tree gives the best routed
-                                                           figure, 4.67 ns.
+                                                           before balancing (Floorplan, core clock tree).
+                                                           The designed tree gives the best routed
+                                                           figure, 4.52 ns, and is kept.
 ==== ======== ============================================ ============================================== =====================================
 
 Changes after the first sign-off

@@ -260,16 +260,17 @@ that ``test_mode`` opens, so the output stays low in functional operation.
 ===== ====== ============== ===============
 chain domain scan_in, out   flip-flops
 ===== ====== ============== ===============
-0     core   bit 0          2,207
-1     core   bit 1          2,179
-2     core   bit 2          2,261
-3     core   bit 3          2,129
+0     core   bit 0          2,219
+1     core   bit 1          2,191
+2     core   bit 2          2,177
+3     core   bit 3          2,189
 4     pkt    bit 4          1,737
 5     pkt    bit 5          1,716
 6     cell   bit 6          1,310
 7     reg    bit 7          88
 ===== ====== ============== ===============
 
+The lengths are those of the closing layout, whose placement sets the cuts.
 The order of every chain is written to ``build/flow/scan_chains.txt`` for the
 shift simulation.
 
@@ -342,11 +343,13 @@ trees and delay cells are routed with the default rule. Given to every core
 net that drives only tree cells, as in the stock tree, the rule took in 3,656
 nets of an earlier designed tree, most of them chains of delay cells.
 
-.. figure:: images/core_tree.png
+.. figure:: images/clock_tree.png
    :width: 100%
 
-   Core trunk at the tree stage: each red line joins a trunk cell to the cell
-   it drives (not the routed wire), and the green squares are the 8 taps.
+   Core trunk of the closing layout as routed: the trunk nets from the root
+   multiplexer at the ``core_clk`` pin (south) to the 8 taps in red, the tap
+   nets in blue and the trunk, tap and root cells in black. Drawn by
+   ``make clock-image`` from the final DEF.
 
 The floor of the core insertion at the slow corner (ss, 1.60 V, 100 C) is the
 delay of one repeated path from the ``core_clk`` pin to the farthest core
@@ -460,15 +463,16 @@ scan_stitch      scan_stitch.tcl                6_scan_stitch,               a f
                                                 scan_chains.txt              an unconstrained endpoint
 detailed_place   detailed_place.tcl             7_detailed_place             an illegal placement, an open supply,
                                                                              an unconstrained endpoint
-cts              cts.tcl, scan_clock.tcl        8_cts_tree, 8_cts,           an illegal placement, an open supply
-                                                reports/cts.txt
+cts              cts.tcl, core_tree.tcl,        8_cts_tree, 8_cts,           an illegal placement, an open supply
+                 scan_clock.tcl                 reports/cts.txt
 cts_repair       repair_timing.tcl              9_cts_repair_shift,          an illegal placement, an open supply
                                                 9_cts_repair
-global_route     global_route.tcl               10_global_route,             a gcell edge over capacity after
+global_route     global_route.tcl               10_global_route,             a gcell edge short of tracks after
                                                 10_global_route.guide        repair
 detailed_route   detailed_route.tcl             11_detailed_route,           an illegal placement, an open supply
                                                 reports/drc_route.rpt
 fill             fill.tcl                       12_fill                      an illegal placement
+(extraction)     extract.tcl                    parasitics/STAGE_CORNER.spef an extraction that writes no SPEF
 eco              eco.tcl                        13_eco_shift, 13_eco         an illegal placement, an open supply
 final            final.tcl, merge_gds.py        final.odb, final.def,        an illegal placement, an open supply
                                                 final.v, final.gds           or grid, a master without a layout
@@ -478,6 +482,7 @@ flow-check       checks/floorplan_check.py                                   a c
 flow-congestion  congestion.tcl                 reports/congestion.txt
 flow-image       placed_image.tcl               doc/images/placed.png
 layout-image     routed_image.tcl               doc/images/routed.png
+clock-image      clock_image.py                 doc/images/clock_tree.png
 ================ ============================== ============================ ======================================
 
 A stage runs again only when the checksum of one of its inputs changes (the
