@@ -21,3 +21,6 @@ layout-3,2026-12-20,e5de158,final,+0.612,0.00,+0.135,0,0,731171,60916,crossing d
 layout-4,2026-12-20,e5de158,final,+1.164,0.00,+0.130,0,0,721292,61337,placement repaired after legalising; core skew 0.70 ss; sign-off setup +1.164 shift hold -0.211 slew 25 pins; runs/signoff_timing.rst
 signoff-1,2026-12-20,1bc1f3a,signoff,+0.760,0.00,+0.080,0,0,731171,60916,full run and reruns on layout-3; hold of the rerun (func ff +0.080; shift ss +0.442 tt +0.227 ff +0.123); electrical slew 29 pins; runs/first_signoff.rst
 cts-4,2026-12-20,e3c5a7c,cts,,,,,,,,designed core trunk and FIFO regions; core 4.758-5.109 ns skew 0.350 at ss on placement estimates (stock on the same placement 4.520-7.755 skew 3.235); pkt skew 0.977 open; runs/clock_tree.rst
+layout-5,2026-12-20,60c7d6e,final,+1.179,0.00,+0.093,0,0,739806,61688,stock core tree; held nets repaired and routed stages extracted as at sign-off; 2 gcell edges over the adjusted capacity and none short of tracks; sign-off slack electrical clocks pass; core 4.667 ns skew 0.429 at ss; runs/closure.rst
+layout-6,2026-12-20,4831299,final,+1.415,0.00,+0.043,0,0,746725,61276,designed core tree and one tie cell a load; sign-off slack electrical clocks and 18 other checks pass; core 4.522 ns skew 0.483 at ss; power 99.7 mW; runs/closure.rst
+signoff-2,2026-12-20,bed3aa2,signoff,+1.415,0.00,+0.043,0,0,746725,61276,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own clock-tree check fails on core insertion 4.522 ns at ss; runs/closure.rst
