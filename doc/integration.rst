@@ -24,11 +24,12 @@ layout-6   the trial of the same layout scripts (`Closing the first
 ========== ===============================================================
 
 Both runs built the same layout, and their DEF files after global routing,
-after detailed routing and of the final stage are identical. A figure of
-``layout-6`` is therefore also a figure of ``signoff-2``, and the run column
-of each table names the run that the figure was read from. Sign-off's
-figures are those of its single-check runs on ``layout-6``. Figures without a
-run column are set by the constraints or the floorplan and do not move.
+after detailed routing and of the final stage are identical. The whole
+sign-off run of ``signoff-2`` and its own checks gave the figures of the
+single-check runs of ``layout-6`` to the last digit, so the run column of each
+table names ``signoff-2`` unless a figure was read from a report that only
+``layout-6`` wrote. Figures without a run column are set by the constraints
+or the floorplan and do not move.
 
 Pins
 ----
@@ -125,18 +126,18 @@ clock    corner first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
 ======== ====== ======== ========= ======== ========= ========= =========== ========
-core_clk ss     4.039    4.193     4.522    0.483     4.749     4.151-4.331 layout-6
-core_clk tt     2.230    2.343     2.540    0.309     2.667     2.306-2.453 layout-6
-core_clk ff     1.481    1.568     1.696    0.215     1.781     1.536-1.651 layout-6
-cell_clk ss     2.009    2.041     2.096    0.087     2.201                 layout-6
-cell_clk tt     1.080    1.112     1.143    0.063     1.200                 layout-6
-cell_clk ff     0.717    0.745     0.776    0.059     0.815                 layout-6
-pkt_clk  ss     2.557    2.623     2.705    0.148     2.840                 layout-6
-pkt_clk  tt     1.392    1.433     1.482    0.090     1.556                 layout-6
-pkt_clk  ff     0.915    0.948     0.985    0.069     1.034                 layout-6
-reg_clk  ss     1.382    1.398     1.419    0.036     1.490                 layout-6
-reg_clk  tt     0.734    0.744     0.764    0.030     0.802                 layout-6
-reg_clk  ff     0.485    0.492     0.508    0.023     0.533                 layout-6
+core_clk ss     4.039    4.193     4.522    0.483     4.749     4.151-4.331 signoff-2
+core_clk tt     2.230    2.343     2.540    0.309     2.667     2.306-2.453 signoff-2
+core_clk ff     1.481    1.568     1.696    0.215     1.781     1.536-1.651 signoff-2
+cell_clk ss     2.009    2.041     2.096    0.087     2.201                 signoff-2
+cell_clk tt     1.080    1.112     1.143    0.063     1.200                 signoff-2
+cell_clk ff     0.717    0.745     0.776    0.059     0.815                 signoff-2
+pkt_clk  ss     2.557    2.623     2.705    0.148     2.840                 signoff-2
+pkt_clk  tt     1.392    1.433     1.482    0.090     1.556                 signoff-2
+pkt_clk  ff     0.915    0.948     0.985    0.069     1.034                 signoff-2
+reg_clk  ss     1.382    1.398     1.419    0.036     1.490                 signoff-2
+reg_clk  tt     0.734    0.744     0.764    0.030     0.802                 signoff-2
+reg_clk  ff     0.485    0.492     0.508    0.023     0.533                 signoff-2
 ======== ====== ======== ========= ======== ========= ========= =========== ========
 
 Every tree meets the skew limit of 0.6 ns, macro clock pins included. The
@@ -167,18 +168,18 @@ check, without derates.
 tree   corner first    mean (ns) last     skew (ns) window (ns) run
               (ns)               (ns)
 ====== ====== ======== ========= ======== ========= =========== ========
-core   ss     7.635    7.789     8.118    0.483     0.329       layout-6
-cell   ss     7.787    7.819     7.874    0.087     0.085       layout-6
-pkt    ss     7.742    7.808     7.890    0.148     0.102       layout-6
-reg    ss     7.838    7.854     7.874    0.036     0.086       layout-6
-core   tt     4.217    4.330     4.527    0.309     0.197       layout-6
-cell   tt     4.246    4.278     4.309    0.063     0.083       layout-6
-pkt    tt     4.236    4.277     4.326    0.090     0.094       layout-6
-reg    tt     4.273    4.282     4.303    0.030     0.057       layout-6
-core   ff     2.799    2.886     3.014    0.215     0.128       layout-6
-cell   ff     2.805    2.833     2.863    0.059     0.082       layout-6
-pkt    ff     2.787    2.819     2.856    0.069     0.099       layout-6
-reg    ff     2.819    2.826     2.842    0.023     0.067       layout-6
+core   ss     7.635    7.789     8.118    0.483     0.329       signoff-2
+cell   ss     7.787    7.819     7.874    0.087     0.085       signoff-2
+pkt    ss     7.742    7.808     7.890    0.148     0.102       signoff-2
+reg    ss     7.838    7.854     7.874    0.036     0.086       signoff-2
+core   tt     4.217    4.330     4.527    0.309     0.197       signoff-2
+cell   tt     4.246    4.278     4.309    0.063     0.083       signoff-2
+pkt    tt     4.236    4.277     4.326    0.090     0.094       signoff-2
+reg    tt     4.273    4.282     4.303    0.030     0.057       signoff-2
+core   ff     2.799    2.886     3.014    0.215     0.128       signoff-2
+cell   ff     2.805    2.833     2.863    0.059     0.082       signoff-2
+pkt    ff     2.787    2.819     2.856    0.069     0.099       signoff-2
+reg    ff     2.819    2.826     2.842    0.023     0.067       signoff-2
 ====== ====== ======== ========= ======== ========= =========== ========
 
 In ``layout-6`` sign-off puts the mean ``scan_clk`` arrival over all 13,627
@@ -205,11 +206,11 @@ and counted in the budget.
 ports                        clock     input (ns) output (ns) left in block  mean arrival (ns),    run
                                                               in, out (ns)   ss, tt, ff
 ============================ ========= ========== =========== ============== ===================== ========
-``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      2.039, 1.111, 0.745   layout-6
-``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.622, 1.433, 0.948   layout-6
-``dma_in_data``              pkt_clk   7.0                    8.52           2.622, 1.433, 0.948   layout-6
-``dma_out_data``             pkt_clk              7.0         8.52           2.622, 1.433, 0.948   layout-6
-``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     1.397, 0.743, 0.492   layout-6
+``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      2.039, 1.111, 0.745   signoff-2
+``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.622, 1.433, 0.948   signoff-2
+``dma_in_data``              pkt_clk   7.0                    8.52           2.622, 1.433, 0.948   signoff-2
+``dma_out_data``             pkt_clk              7.0         8.52           2.622, 1.433, 0.948   signoff-2
+``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     1.397, 0.743, 0.492   signoff-2
 ============================ ========= ========== =========== ============== ===================== ========
 
 The time left in the block is the period less the budget and the setup
@@ -226,11 +227,11 @@ pin.
 ports                        input setup  input hold   output setup output hold  run
                              (ns)         (ns)         (ns)         (ns)
 ============================ ============ ============ ============ ============ ========
-``utp_*``                    +7.107       +0.560       +6.275       +0.676       layout-6
-``pkt_in_*``, ``pkt_out_*``  +4.079       +0.390       +5.049       +0.580       layout-6
-``dma_in_data``              +4.877       +0.396                                 layout-6
-``dma_out_data``                                       +5.660       +0.571       layout-6
-``csr_*``                    +19.554      +0.618       +19.681      +0.563       layout-6
+``utp_*``                    +7.107       +0.560       +6.275       +0.676       signoff-2
+``pkt_in_*``, ``pkt_out_*``  +4.079       +0.390       +5.049       +0.580       signoff-2
+``dma_in_data``              +4.877       +0.396                                 signoff-2
+``dma_out_data``                                       +5.660       +0.571       signoff-2
+``csr_*``                    +19.554      +0.618       +19.681      +0.563       signoff-2
 ============================ ============ ============ ============ ============ ========
 
 The worst input setup of the packet group is at ``pkt_in_valid``, and its
@@ -242,10 +243,10 @@ ss):
 ========= ================ ========== ========
 clock     port registers   skew (ns)  run
 ========= ================ ========== ========
-cell_clk  56               0.026      layout-6
-pkt_clk   472              0.068      layout-6
-reg_clk   80               0.020      layout-6
-scan_clk  13,627 (shift)   0.321      layout-6
+cell_clk  56               0.026      signoff-2
+pkt_clk   472              0.068      signoff-2
+reg_clk   80               0.020      signoff-2
+scan_clk  13,627 (shift)   0.321      signoff-2
 ========= ================ ========== ========
 
 DMA pass-through
@@ -330,14 +331,14 @@ In shift every chain is clocked by ``scan_clk`` through its domain's tree.
 ===== ================ ================= ====== ========== ============================== ========
 chain scan_in          scan_out          domain flip-flops clock in shift                 run
 ===== ================ ================= ====== ========== ============================== ========
-0     ``scan_in[0]``   ``scan_out[0]``   core   2,219      ``scan_clk`` through core tree layout-6
-1     ``scan_in[1]``   ``scan_out[1]``   core   2,191      ``scan_clk`` through core tree layout-6
-2     ``scan_in[2]``   ``scan_out[2]``   core   2,177      ``scan_clk`` through core tree layout-6
-3     ``scan_in[3]``   ``scan_out[3]``   core   2,189      ``scan_clk`` through core tree layout-6
-4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  layout-6
-5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  layout-6
-6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree layout-6
-7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  layout-6
+0     ``scan_in[0]``   ``scan_out[0]``   core   2,219      ``scan_clk`` through core tree signoff-2
+1     ``scan_in[1]``   ``scan_out[1]``   core   2,191      ``scan_clk`` through core tree signoff-2
+2     ``scan_in[2]``   ``scan_out[2]``   core   2,177      ``scan_clk`` through core tree signoff-2
+3     ``scan_in[3]``   ``scan_out[3]``   core   2,189      ``scan_clk`` through core tree signoff-2
+4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-2
+5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-2
+6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-2
+7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-2
 ===== ================ ================= ====== ========== ============================== ========
 
 The chains hold 13,627 flip-flops. The order of each chain is
@@ -372,11 +373,11 @@ Each pin is 3.20 um wide, and k runs from 0 to 20. The supply pins are the
 ================================ =============== ========== ==========
 result                           value           limit      run
 ================================ =============== ========== ==========
-static IR drop, ``VDD``          0.52% (9.3 mV)  3%         layout-6
-static IR drop, ``VSS``          0.49% (8.8 mV)  3%         layout-6
-total power, tt                  99.7 mW                    layout-6
-of which the macros              71.0 mW                    layout-6
-of which the clock network       12.0 mW                    layout-6
+static IR drop, ``VDD``          0.52% (9.3 mV)  3%         signoff-2
+static IR drop, ``VSS``          0.49% (8.8 mV)  3%         signoff-2
+total power, tt                  99.7 mW                    signoff-2
+of which the macros              71.0 mW                    signoff-2
+of which the clock network       12.0 mW                    signoff-2
 ================================ =============== ========== ==========
 
 The power is that of the testbench run ``workload`` from 92,111 ns to
@@ -427,12 +428,12 @@ and the IR drop that it causes.
 The following checks are open, were not run, or must be repeated at the chip:
 
 * The ``core_clk`` insertion delay is 4.522 ns at ss (4.749 ns under the late
-  derate) against 3.5 ns. The miss is open and is listed in
+  derate) against 3.5 ns in ``signoff-2``. The miss is open and is listed in
   ``signoff/pending`` with the floor of 3.42 ns and the trees that were tried
   (`Clock trees and core insertion`).
 * Hold at the macro inputs rests on the typical view's hold times, which the
   10% derate does not scale. The worst at ff is +0.125 ns at ``din0[25]`` of
-  the transmit context RAM (``u_buffer_manager.g_ram[3]``) in ``layout-6``.
+  the transmit context RAM (``u_buffer_manager.g_ram[3]``) in ``signoff-2``.
   The chip must check hold at every macro pin again with a fast view of the
   macros.
 * The Liberty views of the hand-off are written from the functional
@@ -445,10 +446,12 @@ The following checks are open, were not run, or must be repeated at the chip:
   is not part of the hand-off, so a timer without it cannot read the
   constraints. The budgets must then be counted from the mean arrivals of
   `Port timing` by other means.
-* ``layout-6`` had 21 of sign-off's checks and the project's clock check.
-  Sign-off's drc, lvs, bench, coverage and mutants checks, and the project's
-  scan shift simulation, reset check and hold-fix account, were not run on it.
-  They are run by ``signoff-2``, and no figure of theirs is given here.
+* ``signoff-2`` gave ``SIGNOFF PASS`` with 29 checks, drc, lvs, bench,
+  coverage and mutants among them, and the project's scan shift simulation,
+  reset check, hold-fix account (2.05% of the cell area, 364 cells on
+  crossings, 5 at macro pins, 264 on scan segments, 1,490 other) and the
+  read-back of every hand-off view pass on it. The clock check fails on the
+  core insertion above.
 * DRC and LVS take the macros as black boxes, and the density rules were not
   checked. The router's checker skips some ``LEF58_ENCLOSURE`` rules and holds
   nets with a non-default rule to the LEF's spacing.
