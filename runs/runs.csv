@@ -24,3 +24,4 @@ cts-4,2026-12-20,e3c5a7c,cts,,,,,,,,designed core trunk and FIFO regions; core 4
 layout-5,2026-12-20,60c7d6e,final,+1.179,0.00,+0.093,0,0,739806,61688,stock core tree; held nets repaired and routed stages extracted as at sign-off; 2 gcell edges over the adjusted capacity and none short of tracks; sign-off slack electrical clocks pass; core 4.667 ns skew 0.429 at ss; runs/closure.rst
 layout-6,2026-12-20,4831299,final,+1.415,0.00,+0.043,0,0,746725,61276,designed core tree and one tie cell a load; sign-off slack electrical clocks and 18 other checks pass; core 4.522 ns skew 0.483 at ss; power 99.7 mW; runs/closure.rst
 signoff-2,2026-12-20,bed3aa2,signoff,+1.415,0.00,+0.043,0,0,746725,61276,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own clock-tree check fails on core insertion 4.522 ns at ss; runs/closure.rst
+release-1.0,2026-12-20,bed3aa2,signoff,+1.415,0.00,+0.043,0,0,746725,61276,signoff run --release on the build of signoff-2; SIGNOFF PASS 30 checks, record within 2% of runs/signoff.csv; own clock-tree check fails on core insertion; runs/release_1.0.rst

@@ -9,11 +9,13 @@ at 77.76 MHz, with six 512x32 and four 256x32 SRAM macros, four functional
 clocks, a scan clock and the modes `func` and `shift`.
 
 **Status: not signed off.** The closing run `signoff-2` (`make signoff` from a
-clean checkout of commit bed3aa2) gave `SIGNOFF PASS aal5_sar: 29 passed`, and
-the project's scan-shift, four-state reset and hold-fix scripts pass on the
-same layout, but the clock-tree script fails: the core clock's insertion
-delay at the slow corner is 4.52 ns against 3.5 ns. Release 1.0 is that
-layout (`runs/release_1.0.rst`).
+clean checkout of commit bed3aa2) gave `SIGNOFF PASS aal5_sar: 29 passed`,
+and the release run on the same build gave `SIGNOFF PASS aal5_sar: 30 passed`
+with the release bars. The project's scan-shift, four-state reset, hold-fix
+and hand-off read-back scripts pass on that layout, but the clock-tree script
+fails: the core clock's insertion delay at the slow corner is 4.52 ns against
+3.5 ns. Release 1.0 is that layout, built from commit bed3aa2
+(`runs/release_1.0.rst`).
 
 <img src="doc/images/routed.png" alt="routed layout" width="600">
 
@@ -109,7 +111,7 @@ why the routed stages are extracted and timed as they are).
 | `make final` | the layout to the final DEF, GDS and timing reports |
 | `make handoff`, `make handoff-check` | the hand-off views of the final layout, and their read-back |
 | `make checks` | the project's own scripts: scan shift, four-state reset, clock trees, hold-fix account |
-| `make signoff` | everything from synthesis, then `signoff run signoff/aal5_sar.toml --record` and every own script (about 2 hours) |
+| `make signoff` | everything from synthesis, then `signoff run signoff/aal5_sar.toml --record` and every own script (80 minutes in the closing run, on this 15-core machine) |
 
 The documents are in `doc/`: the specification, the interface, the
 floorplan, the constraints, the integration notes, the design review and the
