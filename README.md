@@ -66,7 +66,11 @@ a fast view.
 
 The flow's timer and sign-off's agree within 0.2% on the closing layout
 (`runs/timer_correlation.rst`, `runs/closure.rst`). Three mutants of the
-testbench's draw survive, each with its argument in `tb/README.rst`. The
+testbench's draw survive, each with its argument in `tb/README.rst`. A probe
+for one of them found that the receive FIFO replays old words when `cell_clk`
+is held still through a core reset; the Interface's rule of a reset pulse of
+two cycles in each clock of the FIFOs that it flushes excludes that case, and
+`tb/README.rst` lists it. The
 closing run compared the locked limits, and its figures are recorded in
 `runs/signoff.csv`. RTL freeze is at commit 472c425.
 
