@@ -20,10 +20,13 @@ foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# The worst slacks count recovery with setup and removal with hold, so the
+# hold repair below also mends a removal miss at a clear pin.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set limits [limit_violations]
-puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and load violations" $mode $setup $hold $limits]
+puts [format "eco %s: setup or recovery %.3f ns, hold or removal %.3f ns, %d slew and load violations" \
+  $mode $setup $hold $limits]
 
 # In shift the four trees' mean arrivals are brought together again on the
 # extracted wires, where the core tree came out later than its estimate.

@@ -22,26 +22,47 @@ set folder $build/reports/$stage
 file mkdir $folder
 set tag ${mode}_$corner
 
-# setup and hold by clock
-set summary [open $folder/timing_$tag.txt w]
-puts $summary [format "%-10s %-6s %-6s %10s %10s %10s %10s %10s" clock mode corner period_ns wns_ns tns_ns hold_ns ths_ns]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
+# worst and total negative slack of a path group, late and early
+proc group_slacks {group} {
   set figures {}
   foreach delay {max min} {
-    set worst [lindex [find_timing_paths -path_group $name -path_delay $delay] 0]
+    set worst [lindex [find_timing_paths -path_group [list $group] -path_delay $delay] 0]
     set total 0.0
-    foreach path [find_timing_paths -path_group $name -path_delay $delay -group_path_count 100000 -slack_max 0] {
+    foreach path [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 100000 -slack_max 0] {
       set total [expr {$total + [get_property $path slack]}]
     }
-    lappend figures [expr {$worst eq "" ? "-" : [format %.3f [get_property $worst slack]]}] [format %.3f $total]
+    if {$worst eq ""} {
+      lappend figures - [format %.3f $total]
+    } else {
+      lappend figures [format %.3f [get_property $worst slack]] [format %.3f $total]
+    }
   }
+  return $figures
+}
+
+proc report_group {group file} {
+  report_checks -path_group [list $group] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $::folder/setup_${::tag}_$file.txt
+  report_checks -path_group [list $group] -path_delay min -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $::folder/hold_${::tag}_$file.txt
+}
+
+# setup and hold by clock
+set summary [open $folder/timing_$tag.txt w]
+puts $summary [format "%-10s %-6s %-6s %10s %10s %10s %10s %10s" group mode corner period_ns wns_ns tns_ns hold_ns ths_ns]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
   puts $summary [format "%-10s %-6s %-6s %10.3f %10s %10s %10s %10s" $name $mode $corner \
-    [get_property $clock period] {*}$figures]
-  report_checks -path_group $name -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-    -format full_clock_expanded > $folder/setup_${tag}_$name.txt
-  report_checks -path_group $name -path_delay min -group_path_count 5 -fields {slew cap fanout} \
-    -format full_clock_expanded > $folder/hold_${tag}_$name.txt
+    [get_property $clock period] {*}[group_slacks $name]]
+  report_group $name $name
+}
+
+# The timer keeps recovery and removal checks at the clear pins, and the
+# bounds that set_max_delay puts on crossings, in groups of their own. Their
+# rows give recovery and the bounds as setup, and removal as hold.
+foreach {row group} {async asynchronous max_delay {path delay}} {
+  puts $summary [format "%-10s %-6s %-6s %10s %10s %10s %10s %10s" $row $mode $corner - {*}[group_slacks $group]]
+  report_group $group $row
 }
 close $summary
 # the nets that case analysis holds are checked too, as sign-off checks them
