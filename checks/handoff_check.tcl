@@ -47,6 +47,80 @@ proc loadless_drivers {} {
   return $drivers
 }
 
+# Commands of SDC 2.1 and its object queries. Hand-off constraints are run
+# command by command in an empty interpreter that knows only these, so that a
+# sourced file, a procedure, a variable or any other Tcl stops them.
+set sdc_commands {
+  create_clock create_generated_clock group_path set_clock_gating_check set_clock_groups set_clock_latency
+  set_clock_sense set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_false_path
+  set_ideal_latency set_ideal_network set_ideal_transition set_input_delay set_max_delay set_max_time_borrow
+  set_min_delay set_min_pulse_width set_multicycle_path set_output_delay set_propagated_clock set_sense
+  set_case_analysis set_drive set_driving_cell set_fanout_load set_input_transition set_load set_logic_dc
+  set_logic_one set_logic_zero set_max_area set_max_capacitance set_max_fanout set_max_transition
+  set_min_capacitance set_operating_conditions set_port_fanout_number set_resistance set_timing_derate set_units
+  set_wire_load_min_block_size set_wire_load_mode set_wire_load_model set_wire_load_selection_group
+  current_instance set_hierarchy_separator set_voltage
+  all_clocks all_inputs all_outputs all_registers current_design get_cells get_clocks get_lib_cells get_lib_pins
+  get_libs get_nets get_pins get_ports
+}
+
+proc plain_sdc_set {args} {
+  if {[llength $args] != 2 || [lindex $args 0] ne "sdc_version"} {
+    error "set of a Tcl variable"
+  }
+}
+
+proc plain_sdc_fault {path} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set child [interp create -safe]
+  set spaces [$child eval {namespace children ::}]
+  foreach command [$child eval {info commands}] {
+    $child hide $command
+  }
+  $child invokehidden namespace delete {*}$spaces
+  foreach command $::sdc_commands {
+    $child alias $command list $command
+  }
+  $child alias set plain_sdc_set
+
+  set fault ""
+  set command ""
+  for {set number 1} {$number <= [llength $lines]} {incr number} {
+    if {$command eq ""} {
+      set first $number
+    }
+    append command [lindex $lines $number-1] "\n"
+    if {![info complete $command] || [regexp {\\\n$} $command]} {
+      continue
+    }
+    if {[regexp {^\s*[^#\s]} $command] && [string first "{*}" $command] >= 0} {
+      set fault "line $first: argument expansion"
+    } elseif {[catch {$child eval $command} message]} {
+      set fault "line $first: $message"
+    }
+    if {$fault ne ""} {
+      break
+    }
+    set command ""
+  }
+  if {$fault eq "" && [string trim $command] ne ""} {
+    set fault "line $first: the file ends inside a command"
+  }
+  interp delete $child
+  return $fault
+}
+
+if {[info exists ::env(READBACK_SDC)] && $::env(READBACK_VIEW) eq "netlist"} {
+  set fault [plain_sdc_fault $::env(READBACK_SDC)]
+  if {$fault eq ""} {
+    mark sdc_plain yes
+  } else {
+    puts "READBACK sdc_plain no $fault"
+  }
+}
+
 foreach lef $::env(READBACK_LEFS) {
   read_lef $lef
 }

@@ -249,6 +249,39 @@ reg_clk   80               0.020      signoff-2
 scan_clk  13,627 (shift)   0.321      signoff-2
 ========= ================ ========== ========
 
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``aal5_sar.func.sdc`` and ``aal5_sar.shift.sdc`` of the hand-off hold the
+constraints of each mode as sign-off reads them, each in one file of plain
+SDC that sources nothing and defines no procedure or variable. ``make
+handoff`` generates them with ``flow/handoff_sdc.tcl`` on the final layout,
+from the files in ``constraints/``: the common part is written in place, and
+each port budget is resolved to the options that sign-off's ``at_mean_arrival``
+gives, ``-clock`` and ``-reference_pin``. The reference pin is the clock pin of
+the register whose arrival lies nearest the mean arrival of its clock at ss,
+tt and ff. A pin was kept rather than a number, because the pin's arrival
+moves with the corner and with the latency that the chip adds ahead of the
+block's clock pin, as the mean arrival does, while a number would hold at one
+corner only.
+
+======== ===================================================== =================== =========
+clock    reference pin                                         from the mean (ps), run
+                                                               ss, tt, ff
+======== ===================================================== =================== =========
+cell_clk ``u_rx_fifo.gen_entry[55].word[2]$_DFF_P_/CLK``       +1, 0, 0            signoff-2
+pkt_clk  ``u_pkt_in_fifo.gen_entry[34].word[39]$_DFF_P_/CLK``  +1, 0, 0            signoff-2
+reg_clk  ``u_csr_port.csr_rdata[14]$_DFF_P_/CLK``              +11, +2, +1         signoff-2
+scan_clk ``u_pkt_out_fifo.gen_entry[29].word[26]$_DFF_P_/CLK`` -1, 0, +1           signoff-2
+======== ===================================================== =================== =========
+
+The pins were picked on the final layout of ``signoff-2`` (release 1.0), and
+the header of each file lists them again with these distances. Sign-off picks
+its register at each corner on its own, so it may name another one. On the
+netlist with the hand-off SPEF, the worst port slack under the hand-off
+constraints is that under the signed-off constraints within 1 ps at every
+corner (`Sign-off checks`, section Hand-off read-back).
+
 DMA pass-through
 ~~~~~~~~~~~~~~~~
 
@@ -440,12 +473,12 @@ The following checks are open, were not run, or must be repeated at the chip:
   constraints only, so they hold no model of the shift mode. Shift timing at
   the chip needs the netlist and SPEF of the hand-off with
   ``aal5_sar.shift.sdc``.
-* Both constraint files of the hand-off source ``/opt/signoff/sdc.tcl``,
-  which sets each port budget from the clock's mean arrival
-  (``at_mean_arrival``). That file belongs to the sign-off installation and
-  is not part of the hand-off, so a timer without it cannot read the
-  constraints. The budgets must then be counted from the mean arrivals of
-  `Port timing` by other means.
+* The reference pins of the hand-off constraints lie inside the block, so the
+  files serve timing with the netlist and SPEF of the hand-off. A chip that
+  times the block by its Liberty models must give the port budgets against
+  the clock alone, with ideal clocks, since the models' arcs already hold
+  the block's clock latency. The read-back times the models that way, and
+  their port slack lies within 0.25 ns of the flat timing.
 * ``signoff-2`` gave ``SIGNOFF PASS`` with 29 checks, drc, lvs, bench,
   coverage and mutants among them, and the project's scan shift simulation,
   reset check, hold-fix account (2.05% of the cell area, 364 cells on

@@ -242,7 +242,8 @@ non-zero when any view fails. A view that is missing, and a read that cannot
 run or stops on an error, fail. The timing sessions run in OpenROAD
 (``HANDOFF_READER``, 4 threads) one after another, and the GDS is read by
 KLayout's Python module. Their logs and the one-instance top are kept in
-``readback/`` beside the views. The check takes about eight minutes.
+``readback/`` beside the views. The check took about three minutes on the
+release 1.0 layout.
 
 ================ ================================================ ===============================================
 view             read-back                                        fails on
@@ -251,7 +252,10 @@ netlists         ``read_verilog`` and ``link_design`` with the    an error or no
                  cell and macro views, with and without supplies
 SPEF             ``read_spef`` in a session with ``aal5_sar.v``   a warning, or a driver of a loaded net without
                  and the corner's views                           parasitics
-SDC              ``read_sdc`` in a session with the netlist       any warning, such as a query that matches
+SDC              run command by command in an interpreter that    a first line that does not say it was
+                 knows only the commands and queries of SDC 2.1,  generated, a sourced file, a procedure, a Tcl
+                 then ``read_sdc`` in a session with the netlist  variable or any other command outside SDC, or
+                 (``func`` at ss, tt and ff)                      any warning, such as a query that matches
                                                                   nothing
 LEF              ``read_lef`` and link of a top whose one         a port of the netlist without a pin
                  instance of ``aal5_sar`` has every port on a
@@ -274,12 +278,24 @@ pin order        read as text against the LEF                     a first line t
 An output that drives no load (an unused read port of a macro, the unused
 side of a tie cell or an antenna load buffer) has no wire to extract, so the
 SPEF check leaves it out and counts it. In each SPEF session the functional
-constraints are read as the block was signed off, with propagated clocks, and
-the worst setup and hold slack from the inputs and to the outputs are taken.
-The same figures of the timing model in the one-instance top must lie within
-0.25 ns of them at the same corner. They cannot match exactly, because the
-model's tables are read at the top's slews and loads, and its clock latency
-stands in for the mean clock arrival that the port budgets refer to.
+constraints of the hand-off are read with the netlist, and the worst setup and
+hold slack from the inputs and to the outputs are taken. The same figures of
+the timing model in the one-instance top must lie within 0.25 ns of them at
+the same corner. The top reads a copy of the functional constraints without
+``set_propagated_clock`` and without the reference pins, which lie inside
+the block, because the model's arcs already hold the block's clock latency.
+The figures cannot match exactly, because the model's tables are read at the
+top's slews and loads, and its clock latency stands in for the mean clock
+arrival that the port budgets refer to.
+
+The hand-off constraints must stand alone, because a chip's timer has no
+sign-off installation to source. Each file is therefore run first in an empty
+Tcl interpreter in which only the SDC commands and object queries exist, each
+doing nothing, and ``set`` is allowed only for ``sdc_version``. The first
+command that the interpreter cannot run, such as ``source``, ``proc``,
+``expr``, ``if`` or a ``$`` variable, fails the view with its line number, as
+does argument expansion (``{*}``). The constraints in ``constraints/``, which
+sign-off reads, do not pass this check and need not.
 
 The check was seen to fail on a copy of the views in which the pin
 ``utp_rx_soc`` had been removed from the LEF. Two lines failed, and the check
@@ -287,6 +303,19 @@ exited 1::
 
    lef aal5_sar.lef        FAIL  1 ports without a LEF pin, such as utp_rx_soc
    gds aal5_sar.gds        FAIL  1 labels of no LEF pin, such as ['utp_rx_soc']
+
+It was also seen to fail on a copy of the release 1.0 views
+(``build/handoff_sourced``, the other views linked to the originals) in which
+the line ``source /opt/signoff/sdc.tcl`` had been added to
+``aal5_sar.func.sdc`` after ``set_units``. OpenROAD read that file without a
+warning, since the sourced file exists on this machine, but the plain SDC
+check stopped at it, and the check exited 1::
+
+   sdc aal5_sar.func.sdc   FAIL  not plain SDC, line 11: invalid command name "source", see ...
+   CHECK handoff-readback FAIL (1 of 13 views failed)
+
+On the views themselves the check passes, with ``plain SDC, read_sdc with
+the netlist in 3 sessions`` for ``func`` and in one session for ``shift``.
 
 Results on the fourth routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(FLOW_BUILD)/handoff
 HANDOFF_SDC = $(HANDOFF_WORK)/model_sdc/aal5_sar.func.sdc
-HANDOFF_CONSTRAINTS = aal5_sar.func.sdc aal5_sar.shift.sdc aal5_sar.common.sdc
+HANDOFF_CONSTRAINTS = aal5_sar.func.sdc aal5_sar.shift.sdc
 HANDOFF_VIEWS = $(HANDOFF_DIR)/aal5_sar.gds $(HANDOFF_DIR)/aal5_sar.lef \
   $(HANDOFF_DIR)/aal5_sar.v $(HANDOFF_DIR)/aal5_sar_pg.v $(HANDOFF_DIR)/aal5_sar.pins \
   $(FLOW_CORNERS:%=$(HANDOFF_DIR)/aal5_sar_%.lib) $(FLOW_CORNERS:%=$(HANDOFF_DIR)/aal5_sar_%.spef) \
@@ -53,10 +53,14 @@ $(HANDOFF_DIR)/aal5_sar_%.lib: $(FLOW_BUILD)/parasitics/final.done $(HANDOFF_SDC
 	$(call run_stage,handoff_lib_$*,flow/handoff.tcl,HANDOFF_VIEW=lib HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_WORK=$(HANDOFF_WORK))
 	$(HANDOFF_PYTHON) lib --model $(HANDOFF_WORK)/aal5_sar_$*.lib --out $@
 
-# constraints of both modes as signed off, with the file they source
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+# Constraints of each mode in one file of plain SDC: the common part is
+# written in place, and each port budget names the register that the
+# sign-off helper picks on the final layout at every corner.
+$(HANDOFF_DIR)/aal5_sar.%.sdc: constraints/aal5_sar.%.sdc constraints/aal5_sar.common.sdc \
+  $(FLOW_BUILD)/parasitics/final.done flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call run_stage,handoff_sdc_$*,flow/handoff_sdc.tcl,HANDOFF_MODE_SDC=$< HANDOFF_OUT=$@)
+	@grep "^handoff sdc" $(FLOW_BUILD)/logs/handoff_sdc_$*.log
 
 # Every view is read back once by the open tools, which wrote none of them.
 HANDOFF_READER ?= openroad -no_init -no_splash -exit -threads 4
