@@ -485,6 +485,13 @@ The following checks are open, were not run, or must be repeated at the chip:
   crossings, 5 at macro pins, 264 on scan segments, 1,490 other) and the
   read-back of every hand-off view pass on it. The clock check fails on the
   core insertion above.
+* Sign-off's drc and lvs read the labelled GDS of the hand-off
+  (``signoff/aal5_sar.toml``). ``signoff-2`` ran them on the flow's GDS,
+  which has the same shapes, pin shapes and labels. On the release 1.0 build
+  both were run again alone on the hand-off GDS (``signoff run
+  signoff/aal5_sar.toml --only drc,lvs``) and passed: 236 KLayout rules
+  without a marker, and 564,798 instances, 62,245 nets and 558 ports
+  compared without a fault.
 * DRC and LVS take the macros as black boxes, and the density rules were not
   checked. The router's checker skips some ``LEF58_ENCLOSURE`` rules and holds
   nets with a non-default rule to the LEF's spacing.

@@ -34,7 +34,9 @@ the four scripts above on the final layout and netlist, the hand-off read-back
 and the cell count. Each step runs even when an earlier one fails, and the
 target fails if any did. The clock-tree check and the hold-fix account read
 the flow's final parasitics there, which are extracted as sign-off extracts
-them.
+them. The hand-off views are built before the sign-off command runs, since
+the configuration names the labelled hand-off GDS
+(``build/handoff/aal5_sar.gds``) as the layout that drc and lvs check.
 
 Scan shift
 ----------
@@ -354,7 +356,7 @@ ff     1.69         7.30 (+0.07)   7.37 (-0.01)   0.53 (+0.09)   0.45 (-0.02)
 At the inputs the model reads up to 0.20 ns more slack than the flat timing,
 so the chip should not count that much of an input's slack as margin. The
 macros have a typical view only, so the figures at ss and ff are estimates
-where a path or the core tree reaches a macro pin. The check does not run DRC
-or LVS on the labelled GDS (sign-off runs them on the flow's GDS), does not
-route a top to every pin through the obstructions, and has no model of the
-shift mode to read, since none is written.
+where a path or the core tree reaches a macro pin. The check runs no DRC or
+LVS itself (sign-off runs them on the labelled GDS), does not route a top to
+every pin through the obstructions, and has no model of the shift mode to
+read, since none is written.

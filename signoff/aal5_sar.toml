@@ -2,15 +2,18 @@ include = "signoff/aal5_sar.limits.toml"
 design = "design.json"
 patience = 3
 
-# the layout under sign-off; a release run points it at a copy of the flow's results
+# the layout under sign-off and the hand-off views; a release run points both
+# at a copy of the build
 [vars]
 layout = "build/flow"
+handoff = "build/handoff"
 netlist = "build/synth/aal5_sar.v"
 
 [files]
 synth = "$netlist"
 def = "$layout/final.def"
-gds = "$layout/final.gds"
+# the labelled hand-off GDS, the one that the chip receives
+gds = "$handoff/aal5_sar.gds"
 
 [[mode]]
 name = "func"
