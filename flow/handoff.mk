@@ -54,8 +54,8 @@ $(HANDOFF_DIR)/aal5_sar_%.lib: $(FLOW_BUILD)/parasitics/final.done $(HANDOFF_SDC
 	$(HANDOFF_PYTHON) lib --model $(HANDOFF_WORK)/aal5_sar_$*.lib --out $@
 
 # Constraints of each mode in one file of plain SDC: the common part is
-# written in place, and each port budget names the register that the
-# sign-off helper picks on the final layout at every corner.
+# written in place, and each port budget names the register that
+# at_mean_arrival picks on the final layout at every corner.
 $(HANDOFF_DIR)/aal5_sar.%.sdc: constraints/aal5_sar.%.sdc constraints/aal5_sar.common.sdc \
   $(FLOW_BUILD)/parasitics/final.done flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
