@@ -37,14 +37,14 @@ for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIX
     box = db.DBox(float(x) / units, float(y) / units, float(x) / units + width, float(y) / units + height)
     if "sram" in master:
         top.shapes(layers["macro"]).insert(box)
-    elif re.match(r"core_(trunk|branch)_", name) or name.startswith("u_core_clk_mux"):
+    elif re.match(r"core_(trunk|tap)_", name) or name.startswith("u_core_clk_mux"):
         top.shapes(layers["cell"]).insert(box.enlarged(6, 6))
         cells += 1
 
 nets = text[text.index("\nNETS"):text.index("END NETS")]
 wires = 0
 for block in re.split(r"\n\s*- ", nets):
-    match = re.match(r"(core_(trunk|branch)_\S+_net)", block)
+    match = re.match(r"(core_(trunk|tap)_\S+_net)", block)
     if not match:
         continue
     layer = layers["trunk" if match.group(2) == "trunk" else "tap"]

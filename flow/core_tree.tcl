@@ -48,42 +48,33 @@ proc cell_point {cell} {
   return [list [expr {$i * $::trunk_pitch + $::trunk_pitch / 2}] [expr {$j * $::trunk_pitch + $::trunk_pitch / 2}]]
 }
 
-# breadth-first way between two gcells, round the macros; a start or end
-# inside a macro leaves it by the nearest free gcell
-proc trunk_path {from to} {
+# gcells reached from a start round the macros, with their distances
+proc grid_distances {start} {
   set core [[block] getCoreArea]
   set columns [expr {[$core xMax] / $::trunk_pitch + 1}]
   set rows [expr {[$core yMax] / $::trunk_pitch + 1}]
-  set parent [dict create $from ""]
-  set queue [list $from]
+  set distances [dict create $start 0]
+  set queue [list $start]
+  set level 0
   while {[llength $queue] > 0} {
+    incr level
     set next {}
     foreach cell $queue {
-      if {$cell eq $to} {
-        set path {}
-        while {$cell ne ""} {
-          set path [linsert $path 0 $cell]
-          set cell [dict get $parent $cell]
-        }
-        return $path
-      }
       lassign $cell i j
       foreach {di dj} {1 0 -1 0 0 1 0 -1} {
         set step [list [expr {$i + $di}] [expr {$j + $dj}]]
         lassign $step si sj
-        if {$si < 0 || $sj < 0 || $si >= $columns || $sj >= $rows || [dict exists $parent $step]} {
+        if {$si < 0 || $sj < 0 || $si >= $columns || $sj >= $rows
+            || [dict exists $distances $step] || [dict exists $::trunk_blocked $step]} {
           continue
         }
-        if {[dict exists $::trunk_blocked $step] && $step ne $to && ![dict exists $::trunk_blocked $cell]} {
-          continue
-        }
-        dict set parent $step $cell
+        dict set distances $step $level
         lappend next $step
       }
     }
     set queue $next
   }
-  error "no way from $from to $to"
+  return $distances
 }
 
 # nearest gcell that no macro covers
@@ -108,31 +99,43 @@ proc free_cell {cell} {
   return $cell
 }
 
-proc trunk_cell {input location} {
-  set name "core_trunk_$::trunk_count"
-  incr ::trunk_count
-  return [add_buffer $::core_trunk_cell $name $input $location]
-}
-
-# Repeaters along the way from a driver to a tap, a share of a stage from the
-# start and a whole stage apart after it, and a cell at the tap.
-proc trunk_stage {input from to first} {
-  set path [trunk_path [grid_cell $from] [free_cell [grid_cell $to]]]
-  set stage [expr {int($::core_stage_length / [ord::dbu_to_microns $::trunk_pitch])}]
-  set reach [expr {int($stage * $first)}]
-  set length 0
-  set cells 0
-  foreach cell [lrange $path 1 end] {
-    incr length
-    if {$length >= $reach && $cell ne [lindex $path end]} {
-      set input [trunk_cell $input [cell_point $cell]]
-      incr cells
-      set length 0
-      set reach $stage
+# a clock buffer or inverter driving a new net
+proc add_repeater {master name input location} {
+  set inst [odb::dbInst_create [block] [master $master] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
+  [$inst findITerm A] connect $input
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
     }
   }
-  set input [trunk_cell $input [cell_point [lindex $path end]]]
-  return [list $input [expr {$cells + 1}] [cell_point [lindex $path end]]]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc inverts {master} {
+  return [regexp {(inv|mux2i)_[0-9]+$} $master]
+}
+
+# Groups of at most a count of items within a span, by halving the groups
+# that are too large.
+proc split_groups {items count span} {
+  if {[llength $items] <= 1 || ([llength $items] <= $count && [spread $items] <= $span)} {
+    return [list $items]
+  }
+  lassign [cluster $items 2] halves
+  if {[llength [lindex $halves 0]] == 0 || [llength [lindex $halves 1]] == 0} {
+    set middle [expr {[llength $items] / 2}]
+    set halves [list [lrange $items 0 [expr {$middle - 1}]] [lrange $items $middle end]]
+  }
+  set groups {}
+  foreach half $halves {
+    if {[llength $half] > 0} {
+      lappend groups {*}[split_groups $half $count $span]
+    }
+  }
+  return $groups
 }
 
 # Weighted k-means over {object location weight} items, seeded with the items
@@ -234,6 +237,19 @@ proc middle_arrival {inst} {
   return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
 }
 
+# Delays are read on global routes once the trunk stands, since placement
+# estimates price the trunk at the default width and make its long paths
+# late against the routed tree.
+proc core_estimate {} {
+  if {$::core_routes} {
+    detailed_placement
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # delay cells in front of a cell's clock input, coarse ones first
 proc pad_input {inst delay} {
   set pin [input_pin $inst]
@@ -242,7 +258,7 @@ proc pad_input {inst delay} {
   $inst setDoNotTouch 0
   $input setDoNotTouch 0
   set coarse [expr {int($delay / $::core_coarse_pad_delay)}]
-  set fine [expr {round(($delay - $coarse * $::core_coarse_pad_delay) / $::core_pad_delay)}]
+  set fine [expr {int(($delay - $coarse * $::core_coarse_pad_delay) / $::core_pad_delay)}]
   foreach master [concat [lrepeat $coarse $::core_coarse_pad_cell] [lrepeat $fine $::core_pad_cell]] {
     set name "core_pad_$::pad_count"
     incr ::pad_count
@@ -260,7 +276,7 @@ proc pad_input {inst delay} {
 # padded by the cells' nominal delays, then once more for what is left.
 proc balance {cells tolerance} {
   foreach pass {1 2} {
-    estimate_parasitics -placement
+    core_estimate
     set middles [lmap cell $cells {middle_arrival $cell}]
     set target [tcl::mathfunc::max {*}$middles]
     set added 0
@@ -274,7 +290,7 @@ proc balance {cells tolerance} {
       break
     }
   }
-  estimate_parasitics -placement
+  core_estimate
   return [tcl::mathfunc::max {*}[lmap cell $cells {middle_arrival $cell}]]
 }
 
@@ -300,32 +316,48 @@ proc release {held} {
   }
 }
 
-# registers behind a clock pin of the root net: those of a gate, or one
-proc sink_weight {iterm} {
-  set inst [$iterm getInst]
-  if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
-    return 1
-  }
-  set weight 0
-  foreach load [[output_net $inst] getITerms] {
-    if {[$load isInputSignal]} {
-      incr weight
+# The root multiplexer is resized and placed again, since at its new width it
+# can cover a cell beside it. An inverting root has another output pin, so it
+# replaces the cell under the same name.
+set core_routes 0
+set core_mux [root_mux [dict get $clock_roots core]]
+if {[[master $core_root_cell] findMTerm X] eq "NULL"} {
+  set name [$core_mux getName]
+  set location [$core_mux getLocation]
+  set connections {}
+  foreach iterm [$core_mux getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend connections [expr {[$iterm isOutputSignal] ? "output" : [[$iterm getMTerm] getName]}] [$iterm getNet]
     }
   }
-  return [expr {max($weight, 1)}]
+  odb::dbInst_destroy $core_mux
+  set core_mux [odb::dbInst_create [block] [master $core_root_cell] $name]
+  foreach {pin net} $connections {
+    if {$pin eq "output"} {
+      foreach iterm [$core_mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+    } else {
+      [$core_mux findITerm $pin] connect $net
+    }
+  }
+  $core_mux setLocation {*}$location
+} else {
+  $core_mux swapMaster [master $core_root_cell]
 }
-
-# The root multiplexer is sized for the first trunk stage and placed again,
-# since at its new width it can cover a tap cell beside it.
-set core_mux [root_mux [dict get $clock_roots core]]
-$core_mux swapMaster [master $core_root_cell]
+if {[[$core_mux getMaster] getName] ne $core_root_cell} {
+  error "root multiplexer is [[$core_mux getMaster] getName], not $core_root_cell"
+}
 $core_mux setPlacementStatus PLACED
 detailed_placement
 $core_mux setPlacementStatus FIRM
 set root_net [output_net $core_mux]
 
-# A gate whose registers spread wider than a tap's reach is copied, one copy
-# for each group of its registers, so that every copy drives a compact group.
+# A gate whose registers spread wider than the gate span, or that has more
+# registers than one level can clock, is copied, one copy for each group of
+# its registers.
 set copies 0
 foreach iterm [$root_net getITerms] {
   set gate [$iterm getInst]
@@ -339,10 +371,8 @@ foreach iterm [$root_net getITerms] {
     }
   }
   set span [spread $loads]
-  if {$span <= $core_gate_span} {
-    continue
-  }
-  set count [expr {min(int(ceil($span / $core_gate_span)), [llength $loads] / 8, 8)}]
+  set count [expr {min(max(int(ceil($span / $core_gate_span)), int(ceil([llength $loads] / double($core_gate_sinks)))),
+    [llength $loads] / 4, $core_gate_copies)}]
   if {$count < 2} {
     continue
   }
@@ -358,144 +388,248 @@ foreach iterm [$root_net getITerms] {
       [lindex $load 0] connect $net
     }
   }
-  $gate setLocation {*}[lindex $centres 0]
 }
 puts "core tree: $copies gate copies"
 
-# every gate at the strongest drive of its kind
+# every gate at the strongest drive of its kind, at the centre of its registers
+set gates {}
 foreach iterm [$root_net getITerms] {
   set gate [$iterm getInst]
-  if {[$iterm isInputSignal] && [is_leaf_driver $gate]} {
-    regsub {_[0-9]+$} [[$gate getMaster] getName] "_$core_gate_drive" strong
-    if {[master $strong] ne "NULL"} {
-      $gate swapMaster [master $strong]
-    }
-  }
-}
-
-# clock pins of the root net, with the registers behind each
-set sinks {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend sinks [list $iterm [pin_location $iterm] [sink_weight $iterm]]
-  }
-}
-set register_count 0
-foreach sink $sinks {
-  incr register_count [lindex $sink 2]
-}
-puts "core tree: [llength $sinks] clock pins on the root net, $register_count registers and macros behind them"
-
-# taps at the weighted centres of the clock pins
-lassign [cluster $sinks $core_taps] members seeds
-
-set trunk_pitch [um $core_trunk_pitch]
-set trunk_blocked [macro_cells $trunk_pitch]
-set taps {}
-foreach group $members seed $seeds {
-  if {[llength $group] == 0} {
+  if {![$iterm isInputSignal] || ![is_leaf_driver $gate]} {
     continue
   }
-  set weight 0
-  foreach sink $group {
-    incr weight [lindex $sink 2]
+  regsub {_[0-9]+$} [[$gate getMaster] getName] "_$core_gate_drive" strong
+  if {[master $strong] ne "NULL"} {
+    $gate swapMaster [master $strong]
   }
-  lappend taps [dict create point [cell_point [free_cell [grid_cell $seed]]] weight $weight sinks $group]
+  set loads {}
+  foreach load [[output_net $gate] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [list $load [pin_location $load] 1]
+    }
+  }
+  if {[llength $loads] > 0} {
+    $gate setLocation {*}[group_centre $loads]
+    $gate setPlacementStatus PLACED
+  }
+  lappend gates $gate
 }
 
-# One repeated path from the root multiplexer to each tap. Its first cell
-# stands beside the multiplexer, which then drives only short wires.
-set trunk_count 0
-set routed {}
-foreach tap $taps {
-  lassign [trunk_stage $root_net [$core_mux getLocation] [dict get $tap point] 0.0] net cells
-  dict set tap net $net
-  dict set tap stages $cells
-  lappend routed $tap
+# The registers and macros that no gate drives hang on group cells, one for
+# each compact group.
+set direct {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && ![is_leaf_driver [$iterm getInst]]} {
+    lappend direct [list $iterm [pin_location $iterm] 1]
+  }
 }
-set taps $routed
-set deepest [tcl::mathfunc::max {*}[lmap tap $taps {dict get $tap stages}]]
-
-# Each tap takes its sinks. The registers and macros that no gate drives hang
-# on a branch cell of their own, which is padded like a gate.
-set tap_nets {}
+set group_cells {}
 set index 0
-foreach tap $taps {
-  set net [dict get $tap net]
-  set direct {}
-  foreach sink [dict get $tap sinks] {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    if {[is_leaf_driver [$iterm getInst]]} {
-      $iterm connect $net
-    } else {
-      lappend direct $sink
-    }
+foreach group [split_groups $direct $core_group_sinks $core_gate_span] {
+  set group_net [add_repeater $core_group_cell "core_group_$index" $root_net [group_centre $group]]
+  foreach sink $group {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $group_net
   }
-  if {[llength $direct] > 0} {
-    set span [spread $direct]
-    set count [expr {max(1, min(int(ceil($span / $core_gate_span)), [llength $direct]))}]
-    lassign [cluster $direct $count] groups centres
-    foreach group $groups centre $centres part [lsearch -all [lrepeat $count x] x] {
-      if {[llength $group] == 0} {
-        continue
-      }
-      set branch [add_buffer $core_branch_cell "core_branch_${index}_$part" $net $centre]
-      foreach sink $group {
-        [lindex $sink 0] connect $branch
-      }
-    }
-  }
-  lassign [dict get $tap point] x y
-  puts [format "core tap %2d at %7.1f %7.1f: %3d clock pins, %4d registers, %d trunk stages" $index \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength [dict get $tap sinks]] [dict get $tap weight] [dict get $tap stages]]
-  lappend tap_nets $net
+  lappend group_cells [[$group_net getFirstOutput] getInst]
   incr index
 }
-foreach inst [[block] getInsts] {
-  if {[string match core_trunk_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    set net [output_net $inst]
-    if {[lsearch -exact $tap_nets $net] < 0} {
-      $net setDoNotTouch 1
+set leaves [concat $gates $group_cells]
+puts "core tree: [llength $gates] gates and [llength $group_cells] group cells for [llength $direct] registers and macros"
+
+# Taps at the centres of compact groups of leaves, each driving its leaves
+# directly, and branch points at the centres of compact groups of taps.
+set leaf_items [lmap leaf $leaves {list [input_pin $leaf] [pin_location [input_pin $leaf]] 1}]
+set tap_groups [split_groups $leaf_items $core_tap_leaves $core_tap_span]
+set tap_items [lmap group $tap_groups {list $group [group_centre $group] 1}]
+set branch_groups [split_groups $tap_items $core_branch_taps $core_branch_span]
+set trunk_pitch [um $core_trunk_pitch]
+set trunk_blocked [macro_cells $trunk_pitch]
+
+# shortest way from the hub round the macros
+proc way_to {cell} {
+  set way [list $cell]
+  while {[dict get $::distances $cell] > 0} {
+    set near [expr {[dict get $::distances $cell] - 1}]
+    lassign $cell i j
+    foreach {di dj} {0 -1 0 1 -1 0 1 0} {
+      set step [list [expr {$i + $di}] [expr {$j + $dj}]]
+      if {[dict exists $::distances $step] && [dict get $::distances $step] == $near} {
+        set cell $step
+        break
+      }
     }
+    lappend way $cell
+  }
+  return [lreverse $way]
+}
+
+# The hub beside the root drives one repeated path to each branch point. A
+# path's first cell stands beside the hub and the others a stage apart, the
+# last at the branch point, which drives the taps of its group. The first
+# cells are buffers, whose small input keeps the hub fast however many paths
+# it drives. The root and the other trunk cells invert, so a tap inverts
+# where the path has left the clock inverted.
+lassign [$core_mux getLocation] root_x root_y
+set hub_cell [free_cell [grid_cell [list $root_x $root_y]]]
+set distances [grid_distances $hub_cell]
+set stage [expr {int($core_stage_length / $core_trunk_pitch)}]
+set trunk_count 0
+set hub_net [add_repeater $core_trunk_cell "core_trunk_$trunk_count" $root_net [cell_point $hub_cell]]
+incr trunk_count
+set tap_nets {}
+set deepest 0
+set tap_index 0
+foreach group $branch_groups {
+  set branch_cell [free_cell [grid_cell [group_centre $group]]]
+  if {![dict exists $distances $branch_cell]} {
+    error "branch point at [cell_point $branch_cell] cannot be reached round the macros"
+  }
+  set way [way_to $branch_cell]
+  set input $hub_net
+  set inverted [expr {[inverts $core_root_cell] != [inverts $core_trunk_cell]}]
+  set cells 0
+  set length 0
+  set reach 0
+  foreach cell [lrange $way 1 end-1] {
+    incr length
+    if {$length >= $reach} {
+      set master [expr {$cells == 0 ? $core_path_cell : $core_trunk_cell}]
+      set input [add_repeater $master "core_trunk_$trunk_count" $input [cell_point $cell]]
+      incr trunk_count
+      incr cells
+      set inverted [expr {$inverted != [inverts $master]}]
+      set length 0
+      set reach $stage
+    }
+  }
+  set input [add_repeater $core_trunk_cell "core_trunk_$trunk_count" $input [cell_point $branch_cell]]
+  incr trunk_count
+  incr cells
+  set inverted [expr {$inverted != [inverts $core_trunk_cell]}]
+  set deepest [expr {max($deepest, $cells)}]
+  foreach tap $group {
+    set tap_master [expr {$inverted ? $core_tap_inverter : $core_tap_buffer}]
+    set tap_point [cell_point [free_cell [grid_cell [lindex $tap 1]]]]
+    set tap_net [add_repeater $tap_master "core_tap_$tap_index" $input $tap_point]
+    foreach sink [lindex $tap 0] {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $tap_net
+    }
+    lassign $tap_point x y
+    puts [format "core tap %3d at %7.1f %7.1f: %2d leaves, %5.0f um from the hub, %d trunk cells, %s" $tap_index \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength [lindex $tap 0]] \
+      [expr {([llength $way] - 1) * $core_trunk_pitch}] $cells $tap_master]
+    lappend tap_nets $tap_net
+    incr tap_index
+  }
+}
+puts "core trunk: $trunk_count cells, [llength $branch_groups] branch points, $tap_index taps, at most $deepest trunk cells to a branch point"
+
+foreach inst [[block] getInsts] {
+  if {[string match core_trunk_* [$inst getName]] || [string match core_tap_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [output_net $inst] setDoNotTouch 1
   }
 }
 $root_net setDoNotTouch 1
-puts "core trunk: $trunk_count cells, $deepest stages to the farthest tap"
 global_connect
 detailed_placement
 
-# leaf cells on the tap nets
-set leaves {}
-foreach net $tap_nets {
+# A gate of up to one level's registers drives them through one clock
+# buffer beside it, since the gate itself is slow into any load, and a
+# group cell drives its registers directly. The larger leaves get their
+# trees from the tree builder. The leaf trees are then held while taps and
+# leaves take delay cells at their inputs until their arrivals meet the
+# latest.
+set built {}
+set index 0
+foreach leaf $leaves {
+  set net [output_net $leaf]
+  set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend leaves [$iterm getInst]
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > $core_gate_sinks} {
+    lappend built [$net getName]
+  } elseif {[is_leaf_driver $leaf] && ![string match core_group_* [$leaf getName]]} {
+    set buffer_net [add_repeater $core_leaf_buffer "core_leaf_$index" $net [$leaf getLocation]]
+    incr index
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffer_net
     }
   }
 }
-
-# The leaf trees are built first and held, so that the tree builder balances
-# each tap tree on the arrival behind every leaf and no leaf needs padding of
-# its own for the spread within its tap.
+detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -apply_ndr none -clk_nets [lmap leaf $leaves {[output_net $leaf] getName}] {*}$tree_options
+if {[llength $built] > 0} {
+  clock_tree_synthesis -apply_ndr none -clk_nets $built {*}$tree_options
+}
+puts "core tree: $index leaf buffers, [llength $built] leaf trees from the tree builder"
 set held [hold_trees $leaves]
-estimate_parasitics -placement
-clock_tree_synthesis -apply_ndr none -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
-release $held
 
-# The taps differ by their trunk stages, so each tap cell takes delay cells at
-# its input until the middle of its arrivals lies within half a fine step of
-# the latest tap's.
+# The trunk nets take their rule before the trial routes.
+set trunk_layers [join $clock_trunk_layers :]
+create_ndr -name core_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
+foreach inst [[block] getInsts] {
+  if {[string match core_trunk_* [$inst getName]]} {
+    assign_ndr -ndr core_trunk -net [[output_net $inst] getName]
+  }
+}
+assign_ndr -ndr core_trunk -net [$root_net getName]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set core_routes 1
+set_propagated_clock [all_clocks]
+
+# latest leaves before balancing, with the arrival at their clock input
+core_estimate
+set report {}
+foreach leaf $leaves {
+  set arrivals [lmap sink [tree_sinks $leaf] {get_property [sta::db_to_sta_pin $sink] arrival_max_rise}]
+  if {[llength $arrivals] > 0} {
+    set input [get_property [sta::db_to_sta_pin [input_pin $leaf]] arrival_max_rise]
+    lappend report [list [tcl::mathfunc::max {*}$arrivals] $input [$leaf getName] [llength $arrivals]]
+  }
+}
+foreach line [lrange [lsort -real -decreasing -index 0 $report] 0 4] {
+  lassign $line latest input name count
+  puts [format "core leaf %-50s input %.3f ns, latest register %.3f ns, %d registers" $name $input $latest $count]
+}
+set trees [lmap line $report {linsert $line 0 [expr {[lindex $line 0] - [lindex $line 1]}]}]
+foreach line [lrange [lsort -real -decreasing -index 0 $trees] 0 9] {
+  lassign $line own latest input name count
+  puts [format "core leaf tree %-50s %.3f ns to the latest of %d registers" $name $own $count]
+}
+
+# Each tap takes the delay that all its leaves need, the leaves the rest.
+# The last cell in front of a tap drives the tap's large input and is slower
+# than its nominal delay, so a tap is padded two fine steps short.
 set pad_count 0
-set tap_cells [lmap net $tap_nets {[$net getFirstOutput] getInst}]
-balance $tap_cells 0.0
-
-# Leaves that the tap trees left more than a fine step early are padded too.
+set middles [dict create]
+foreach leaf $leaves {
+  dict set middles $leaf [middle_arrival $leaf]
+}
+set target [tcl::mathfunc::max {*}[dict values $middles]]
+foreach net $tap_nets {
+  set need $target
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $middles [$iterm getInst]]} {
+      set need [expr {min($need, $target - [dict get $middles [$iterm getInst]])}]
+    }
+  }
+  if {$need > 3 * $core_pad_delay} {
+    pad_input [[$net getFirstOutput] getInst] [expr {$need - 2 * $core_pad_delay}]
+  }
+}
+global_connect
 set target [balance $leaves [expr {$core_pad_delay / 2}]]
 puts "core tree: $pad_count delay cells, leaves and taps balanced to [format %.3f $target] ns"
+release $held
 
 # The other trees are built whole by the tree builder, with the core tree held.
 set held {}

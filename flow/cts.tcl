@@ -62,7 +62,9 @@ report_cts -out_file $build/reports/cts.txt
 # trunk cells. The stock tree has no such cells, so there every core net that
 # drives only tree cells takes the rule.
 set trunk_layers [join $clock_trunk_layers :]
-create_ndr -name core_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
+if {[[block] findNonDefaultRule core_trunk] eq "NULL"} {
+  create_ndr -name core_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
+}
 set core_mux [root_mux [dict get $clock_roots core]]
 set trunk_nets {}
 if {$core_tree eq "designed"} {

@@ -12,9 +12,10 @@ from netlist import read_lef, read_netlist, read_settings
 GROUPS = [
     ("west", "channel", ["utp_tx_*", "cell_clk", "cell_rst_n", "utp_rx_*"]),
     ("east", "channel", ["pkt_in_*", "pkt_clk", "pkt_rst_n", "pkt_out_*"]),
-    ("north", "field", ["reg_clk", "reg_rst_n", "csr_*"]),
+    ("north", "field", ["reg_clk", "reg_rst_n", "csr_ack", "csr_addr*", "csr_rdata*", "csr_req", "core_clk",
+                        "csr_wdata*", "csr_write"]),
     ("north", "dma", ["dma_in_data*"]),
-    ("south", "table_gap", ["core_clk", "core_rst_n", "scan_clk", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
+    ("south", "table_gap", ["core_rst_n", "scan_clk", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
     ("south", "dma", ["dma_out_data*"]),
 ]
 
@@ -47,7 +48,7 @@ def main():
     pitch_track = {side: tech["pitches"][name] for side, name in layer.items()}
     offset_track = {side: tech["pitches"][name] / 2 for side, name in layer.items()}
 
-    # middle gap of the table row, where the core clock enters
+    # middle gap of the table row, where the scan clock enters
     tables = sorted((m for m in plan["macros"] if m["master"] == settings["table_master"]), key=lambda m: m["x"])
     middle = len(tables) // 2
     table_gap = (tables[middle - 1]["x"] + tables[middle - 1]["width"], tables[middle]["x"])

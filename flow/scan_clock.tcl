@@ -21,8 +21,8 @@ foreach {domain root} $clock_roots {
 # shortest way between two gcells that keeps clear of the macros
 proc clear_path {blocked pitch from to} {
   set die [[block] getDieArea]
-  set columns [expr {[$die dx] / $pitch}]
-  set rows [expr {[$die dy] / $pitch}]
+  set columns [expr {[$die dx] / $pitch + 1}]
+  set rows [expr {[$die dy] / $pitch + 1}]
   set parent [dict create $from ""]
   set queue [list $from]
   while {[llength $queue] > 0} {

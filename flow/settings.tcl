@@ -91,21 +91,32 @@ set place_timing_driven 1
 # clock tree
 set clock_trunk_layers {met3 met4}
 set clock_max_skew 0.4
-# The core tree is designed (repeated clkbuf_16 paths from the root
-# multiplexer to taps at the centres of its sinks, the tree builder below the
-# taps, delay cells at the taps and the early leaves) or stock, built whole by
-# the tree builder.
+# The core tree is designed (an inverting root, repeated paths of clock
+# inverters from a hub beside it to branch points, taps at compact groups of
+# leaf cells, a clock buffer behind each gate, delay cells at the taps and the
+# early leaves, balanced on trial global routes) or stock, built whole by the
+# tree builder.
 set core_tree designed
-set core_root_cell sky130_fd_sc_hd__mux2_8
-set core_trunk_cell sky130_fd_sc_hd__clkbuf_16
-set core_taps 8
+set core_root_cell sky130_fd_sc_hd__mux2i_4
+set core_trunk_cell sky130_fd_sc_hd__clkinv_16
+set core_path_cell sky130_fd_sc_hd__clkbuf_16
 set core_stage_length 1200.0
 set core_trunk_pitch 20.0
-set core_branch_cell sky130_fd_sc_hd__clkbuf_8
-set core_gate_span 600.0
+set core_tap_inverter sky130_fd_sc_hd__clkinv_16
+set core_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set core_tap_leaves 16
+set core_tap_span 400.0
+set core_branch_taps 6
+set core_branch_span 800.0
+set core_group_cell sky130_fd_sc_hd__clkbuf_8
+set core_group_sinks 32
+set core_gate_span 300.0
+set core_gate_sinks 32
+set core_gate_copies 16
 set core_gate_drive 4
+set core_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set core_coarse_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1
-set core_coarse_pad_delay 0.75
+set core_coarse_pad_delay 0.9
 set core_pad_cell sky130_fd_sc_hd__clkbuf_2
 set core_pad_delay 0.2
 # The branches are repeated every 200 um, since the flow's timer and
