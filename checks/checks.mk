@@ -71,3 +71,17 @@ CELL_COUNT_DEFS ?= $(wildcard $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/f
 cell-count: $(FLOW_MACRO_LEFS)
 	$(PYTHON) checks/cell_count.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --def $(CELL_COUNT_DEFS) \
 	  --trace $(FLOW_BUILD)/7_detailed_place.def --out $(CHECKS_BUILD)/cell_count
+
+# floor of the core insertion at ss for the clock tree structures of the
+# floorplan document, from the placement before the trees and the routed
+# layout, with the routed clock wires' capacitance where the layout was
+# extracted
+CLOCK_FLOOR_SPEF ?= $(wildcard $(FLOW_BUILD)/parasitics/final_ss.spef)
+.PHONY: clock-floor
+
+clock-floor: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) flow/clock_floor.py \
+	  --placed $(FLOW_BUILD)/7_detailed_place.def --routed $(FLOW_BUILD)/final.def --lefs $(FLOW_LEFS) \
+	  --liberty $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --macro-libs $(FLOW_MACRO_LIBS) \
+	  --rules $(FLOW_RCX_ss) --rc $(FLOW_RC) --settings $(FLOW_SETTINGS) \
+	  $(if $(CLOCK_FLOOR_SPEF),--spef $(CLOCK_FLOOR_SPEF)) --out $(CHECKS_BUILD)/clock_floor/floor.txt
