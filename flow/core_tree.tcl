@@ -259,7 +259,18 @@ proc pad_input {inst delay} {
   $input setDoNotTouch 0
   set coarse [expr {int($delay / $::core_coarse_pad_delay)}]
   set fine [expr {int(($delay - $coarse * $::core_coarse_pad_delay) / $::core_pad_delay)}]
-  foreach master [concat [lrepeat $coarse $::core_coarse_pad_cell] [lrepeat $fine $::core_pad_cell]] {
+  set masters [concat [lrepeat $coarse $::core_coarse_pad_cell] [lrepeat $fine $::core_pad_cell]]
+
+  # a delay cell would drive a tap's large input too slowly
+  set load [get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$pin getMTerm] getName]] 0] capacitance]
+  if {[llength $masters] > 0 && $load > $::core_pad_load} {
+    if {$fine > 0} {
+      set masters [lreplace $masters end end $::core_pad_driver]
+    } else {
+      lappend masters $::core_pad_driver
+    }
+  }
+  foreach master $masters {
     set name "core_pad_$::pad_count"
     incr ::pad_count
     set net [add_buffer $master $name [$pin getNet] [$inst getLocation]]
@@ -269,7 +280,7 @@ proc pad_input {inst delay} {
   foreach {object touch} $held {
     $object setDoNotTouch $touch
   }
-  return [expr {$coarse + $fine}]
+  return [llength $masters]
 }
 
 # Cells whose arrivals lie more than the tolerance before the latest are
@@ -475,7 +486,7 @@ set hub_cell [free_cell [grid_cell [list $root_x $root_y]]]
 set distances [grid_distances $hub_cell]
 set stage [expr {int($core_stage_length / $core_trunk_pitch)}]
 set trunk_count 0
-set hub_net [add_repeater $core_trunk_cell "core_trunk_$trunk_count" $root_net [cell_point $hub_cell]]
+set hub_net [add_repeater $core_hub_cell "core_trunk_$trunk_count" $root_net [cell_point $hub_cell]]
 incr trunk_count
 set tap_nets {}
 set deepest 0
@@ -487,7 +498,7 @@ foreach group $branch_groups {
   }
   set way [way_to $branch_cell]
   set input $hub_net
-  set inverted [expr {[inverts $core_root_cell] != [inverts $core_trunk_cell]}]
+  set inverted [expr {[inverts $core_root_cell] != [inverts $core_hub_cell]}]
   set cells 0
   set length 0
   set reach 0

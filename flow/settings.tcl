@@ -98,6 +98,7 @@ set clock_max_skew 0.4
 # tree builder.
 set core_tree designed
 set core_root_cell sky130_fd_sc_hd__mux2i_4
+set core_hub_cell sky130_fd_sc_hd__clkinv_8
 set core_trunk_cell sky130_fd_sc_hd__clkinv_16
 set core_path_cell sky130_fd_sc_hd__clkbuf_16
 set core_stage_length 1200.0
@@ -119,6 +120,8 @@ set core_coarse_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set core_coarse_pad_delay 0.9
 set core_pad_cell sky130_fd_sc_hd__clkbuf_2
 set core_pad_delay 0.2
+set core_pad_driver sky130_fd_sc_hd__clkbuf_8
+set core_pad_load 0.01
 # The branches are repeated every 200 um, since the flow's timer and
 # sign-off's read stages that drive long wires up to twice apart, and those
 # that drive short ones alike.
