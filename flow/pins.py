@@ -12,8 +12,8 @@ from netlist import read_lef, read_netlist, read_settings
 GROUPS = [
     ("west", "channel", ["utp_tx_*", "cell_clk", "cell_rst_n", "utp_rx_*"]),
     ("east", "channel", ["pkt_in_*", "pkt_clk", "pkt_rst_n", "pkt_out_*"]),
-    ("north", "field", ["reg_clk", "reg_rst_n", "csr_ack", "csr_addr*", "csr_rdata*", "csr_req", "core_clk",
-                        "csr_wdata*", "csr_write"]),
+    ("north", "field", ["reg_clk", "reg_rst_n", "csr_ack", "csr_addr*", "csr_rdata*", "csr_req", "-", "core_clk",
+                        "-", "csr_wdata*", "csr_write"]),
     ("north", "dma", ["dma_in_data*"]),
     ("south", "table_gap", ["core_rst_n", "scan_clk", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
     ("south", "dma", ["dma_out_data*"]),
@@ -58,10 +58,14 @@ def main():
     for side, anchor, patterns in GROUPS:
         names = []
         for pattern in patterns:
+            # a free place, which keeps a clock off its neighbours
+            if pattern == "-":
+                names.append(None)
+                continue
             chosen = sorted((n for n in remaining if fnmatch.fnmatchcase(n, pattern)), key=bit_key)
             names += chosen
             remaining = [n for n in remaining if n not in chosen]
-        if not names:
+        if not any(names):
             sys.exit(f"pins: no port for {patterns}")
         if anchor == "dma":
             pitch = plan["dma_pins"]["pitch"]
@@ -79,6 +83,8 @@ def main():
             start = centre - (len(names) - 1) * pitch / 2
         step = pitch_track[side]
         for index, name in enumerate(names):
+            if name is None:
+                continue
             along = start + index * pitch
             along = offset_track[side] + round((along - offset_track[side]) / step) * step
             if side == "west":

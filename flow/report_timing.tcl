@@ -70,6 +70,13 @@ set held [lift_held_ports]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits_$tag.txt
 hold_ports_again $held
 
+# Repair leaves the clock trees alone, so a limit missed on a tree net is
+# only seen here, and the final layout fails on it.
+set misses [limit_violations]
+if {$stage eq "final" && $misses > 0} {
+  error "$misses slew and load violations in $mode at $corner, see $folder/limits_$tag.txt"
+}
+
 # arrival at the register and macro clock pins of each tree; in shift the
 # window is the farthest arrival from the core tree's mean
 if {$clocked} {
