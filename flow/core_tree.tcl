@@ -367,8 +367,8 @@ $core_mux setPlacementStatus FIRM
 set root_net [output_net $core_mux]
 
 # A gate whose registers spread wider than the gate span, or that has more
-# registers than one level can clock, is copied, one copy for each group of
-# its registers.
+# registers than one clock buffer can drive with a sharp edge, is copied, one
+# copy for each group of its registers.
 set copies 0
 foreach iterm [$root_net getITerms] {
   set gate [$iterm getInst]
@@ -436,7 +436,7 @@ foreach iterm [$root_net getITerms] {
 }
 set group_cells {}
 set index 0
-foreach group [split_groups $direct $core_group_sinks $core_gate_span] {
+foreach group [split_groups $direct $core_group_sinks $core_group_span] {
   set group_net [add_repeater $core_group_cell "core_group_$index" $root_net [group_centre $group]]
   foreach sink $group {
     [lindex $sink 0] disconnect
@@ -563,7 +563,7 @@ foreach leaf $leaves {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] > $core_gate_sinks} {
+  if {[llength $loads] > $core_leaf_sinks} {
     lappend built [$net getName]
   } elseif {[is_leaf_driver $leaf] && ![string match core_group_* [$leaf getName]]} {
     set buffer_net [add_repeater $core_leaf_buffer "core_leaf_$index" $net [$leaf getLocation]]
@@ -577,7 +577,7 @@ foreach leaf $leaves {
 detailed_placement
 estimate_parasitics -placement
 if {[llength $built] > 0} {
-  clock_tree_synthesis -apply_ndr none -clk_nets $built {*}$tree_options
+  clock_tree_synthesis -apply_ndr none -clk_nets $built {*}$core_leaf_options
 }
 puts "core tree: $index leaf buffers, [llength $built] leaf trees from the tree builder"
 set held [hold_trees $leaves]

@@ -44,6 +44,7 @@ foreach {domain root} $clock_roots {
 # Options of the tool's own, the skew limit and single roots among them, come
 # from its hook.
 set tree_options {}
+set core_leaf_options {}
 if {[info exists ::env(FLOW_CTS_HOOK)]} {
   source $::env(FLOW_CTS_HOOK)
 }
