@@ -173,3 +173,41 @@ D8   minor    A 1.2 mm trunk stage on the placement        None. The routed trun
 D9   minor    The floorplan document still gave the 0.3 ns Fixed.                                         --
               shift crossing margin.
 ==== ======== ============================================ ============================================== =====================================
+
+Core tree of release 1.1
+------------------------
+
+Moving ``core_clk`` to the north edge and building the core tree from an
+inverting root, repeated clock-inverter paths and taps that drive their
+leaves was reviewed on a routed trial of it, by a reviewer who had no part in
+it and had the requirements, the plan, the scripts and the trial's reports.
+The reviewer also traced every clock path of the trial for polarity (all
+8,776 core registers, the 10 macro clock pins and every clock gate see an
+even count of inversions from ``core_clk`` and from ``scan_clk``) and found
+clock-gate enable timing, recovery from ``core_rst_n``, SRAM capture and
+hold, the trunk's rule and the drift between the trial routes and the final
+extraction sound.
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix or reason for none                         covering test or run
+==== ======== ============================================ ============================================== =====================================
+E1   major    Three clock nets over the 0.5 ns slew limit  The hub is a ``clkinv_8``, which the root      Sign-off's electrical check and the
+              at ss in both modes: the ``mux2i_4`` root    drives with a 0.35 ns edge, and the last delay final timing report of the closing
+              rising into the ``clkinv_16`` hub (0.567 ns) cell in front of a tap's large input is a      run. The report was seen failing on
+              and two lone ``clkdlybuf4s50_1`` driving     ``clkbuf_8``. The final timing report now      the trial's final layout with these
+              inverting taps (0.595 and 0.591 ns). The ECO stops the flow on any slew, load or fanout     six misses.
+              cannot repair held tree nets, and the flow   miss, since repair leaves the trees alone.
+              saved the layout.
+E2   minor    The integration notes, the pending list and  The notes, the run records and the review      ``make handoff``, the hand-off
+              the review rows D1 and D7 still gave the     rows give the figures of the closing run of    read-back and the clock-tree check of
+              release 1.0 tree and pin plan.               release 1.1, and the pending row is removed    the closing run.
+                                                           once that run's clock-tree check passes.
+E3   minor    ``core_clk`` stood one pitch from            ``core_clk`` has a free place on each side in  The pin file of the hand-off.
+              ``csr_req``, which a synchronizer samples,   its group, so its neighbours are two pitches
+              and from ``csr_wdata[0]``, inside the        away, and the integration notes say that the
+              register port's pins.                        chip should route it apart from the bus.
+E4   minor    In shift ``scan_clk`` arrives 8.1 ns after   None. The limits hold for the four functional  ``make check-clock-tree`` (shift
+              its pin at ss, and no document said whether  trees. The specification now says so, and      lines).
+              the 3.5 ns insertion limit applies to it     that ``scan_clk`` is held to the shift window
+              (release 1.0 had the same).                  of 0.4 ns instead.
+==== ======== ============================================ ============================================== =====================================

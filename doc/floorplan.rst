@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-``aal5_sar`` is laid out flat on a core of 3,122.94 um by 2,083.52 um. Ten
+``aal5_sar`` is laid out flat on a core of 3,144.56 um by 2,097.12 um. Ten
 SRAM macros take the middle of the core: the six payload banks in two rows of
 three around a central channel, and the four 256x32 macros in a row on the
 south edge. Logic fills the channel, a column on each side of the macro field
@@ -182,17 +182,23 @@ side  group, in order                                          pitch     centred
 ===== ======================================================== ========= ======================== =====
 west  ``utp_tx_*``, ``cell_clk``, ``cell_rst_n``, ``utp_rx_*``  6.80 um   channel                  52
 east  ``pkt_in_*``, ``pkt_clk``, ``pkt_rst_n``, ``pkt_out_*``  6.80 um   channel                  115
-north ``reg_clk``, ``reg_rst_n``, ``csr_*``                    6.80 um   macro field              80
+north ``reg_clk``, ``reg_rst_n``, ``csr_ack``, ``csr_addr``,    6.80 um   macro field              81
+      ``csr_rdata``, ``csr_req``, ``core_clk``, ``csr_wdata``,
+      ``csr_write``
 north ``dma_in_data[143:0]``                                   2.76 um   east column              144
-south ``core_clk``, ``core_rst_n``, ``scan_clk``,              2.76 um   gap between ctx B and    21
-      ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``              links
+south ``core_rst_n``, ``scan_clk``, ``test_mode``,             2.76 um   gap between ctx B and    20
+      ``scan_en``, ``scan_in``, ``scan_out``                             links
 south ``dma_out_data[143:0]``                                  2.76 um   east column              144
 ===== ======================================================== ========= ======================== =====
 
-The clock and scan pins of the south edge fit between the two middle table
-macros, so that ``core_clk`` and ``scan_clk`` enter at the centre of the south
-edge without passing under a macro. The placed order of every pin, with its
-layer and position, is written to ``build/flow/aal5_sar.pins`` for the
+``core_clk`` enters on the north edge at x = 1,418.87 um, between the read
+and write data of the register port. From there the farthest core clock pin
+is 2.93 mm away on a way round the macros, against 3.65 mm from the middle of
+the south edge and at least 3.61 mm from anywhere on the south, west or east
+edge (see `Core clock tree`_). The scan pins of the south edge fit between
+the two middle table macros, so that ``scan_clk`` enters at the centre of the
+south edge without passing under a macro. The placed order of every pin, with
+its layer and position, is written to ``build/flow/aal5_sar.pins`` for the
 hand-off.
 
 Power grid
@@ -279,8 +285,8 @@ Clock trees
 
 Each functional clock has one tree, built from the output of its root
 multiplexer. The multiplexers are placed at their clock pins and fixed there
-before the trees are built: ``u_core_clk_mux`` at the middle of the south
-edge, ``u_cell_clk_mux`` on the west edge, ``u_pkt_clk_mux`` on the east edge
+before the trees are built: ``u_core_clk_mux`` on the north edge,
+``u_cell_clk_mux`` on the west edge, ``u_pkt_clk_mux`` on the east edge
 and ``u_reg_clk_mux`` on the north edge. The tree builder makes no copies of
 them, so every register and macro of a domain hangs on its own root. The
 ``pkt_clk`` tree is one tree from the east edge, and it reaches both DMA
@@ -288,10 +294,11 @@ stages, at the north and south ends of the east column.
 
 The trees are balanced to a skew of 0.4 ns, which leaves 0.2 ns of the
 0.6 ns limit for routing. Clock nets that reach no register or macro pin are
-routed on met3 and met4, and every such net of the core tree carries the rule
+routed on met3 and met4, and the trunk of the core tree carries the rule
 ``core_trunk``: twice the width and twice the spacing on met3 and met4. The
-farthest core sink lies 3.1 mm from the ``core_clk`` pin, and the core tree is
-the only one whose insertion comes near its limit (see `Layout results`_).
+farthest core sink lies 2.93 mm from the ``core_clk`` pin round the macros,
+and the core tree is the only one whose insertion comes near its limit (see
+`Core clock tree`_).
 
 In shift, ``scan_clk`` drives every tree through the A1 input of its root
 multiplexer. Each root has a branch of its own from the ``scan_clk`` pin,
@@ -311,37 +318,63 @@ tree that design repair builds at detailed placement.
 Core clock tree
 ---------------
 
-The core tree is built in three parts by ``flow/core_tree.tcl``. The root
-multiplexer is resized to ``mux2_8`` and legalized again at its new width. A
-trunk of ``clkbuf_16`` cells runs from it to 8 taps, one repeated path a tap,
-with a cell every 1.2 mm along a way round the macros. The taps are the
-weighted centres (k-means) of the root's clock pins, each gate pin weighted by
-the registers behind it. The leaf cells on the tap nets are the clock gates,
-sized to their ``_4`` variant, and one ``clkbuf_8`` for each group of
-registers and macros that no gate drives. A gate whose registers span more
-than 600 um (half-perimeter) is first copied, one copy for each 600 um of
-span and at most 8.
+The core tree is built by ``flow/core_tree.tcl`` from the leaves up, and then
+balanced. Every figure below is at the slow corner (ss, 1.60 V, 100 C).
 
-Below the taps the tree builder works in two passes. It first builds the tree
-of every leaf cell to its registers. These trees are then held while it builds
-the tree of every tap to its leaf cells, so that it balances each tap tree on
-the arrival behind every leaf. The taps still differ by their trunk stages and
-their own trees, so each tap cell takes delay cells at its input until the
-middle of its register arrivals (halfway between the earliest and the latest)
-lies within half a ``clkbuf_2`` delay of the latest tap's. The delay cells are
-``clkdlybuf4s50_1`` (0.75 ns at the slow corner) while a whole one fits, then
-``clkbuf_2`` (0.2 ns). A leaf whose middle arrival still lies more than 0.2 ns
-before the latest leaf's is padded in the same way. The ``clkdlybuf4s50_1``
-cells count as delay cells in the hold-cell account. The cell, packet and
-register trees are built afterwards by the tree builder alone, with the core
-tree held. ``set core_tree stock`` in ``flow/settings.tcl`` builds the core
-tree with the tree builder instead.
+The RTL's clock multiplexer, a ``mux2_2``, is replaced under its own name by
+the inverting ``mux2i_4``, which passes the rising edge of ``core_clk`` as a
+falling edge in 0.24 to 0.30 ns. A ``clkinv_8`` hub beside it restores the
+polarity and drives one repeated path to each branch point. The hub's input
+is kept small because the multiplexer's rising output into a ``clkinv_16``
+took 0.57 ns, over the 0.5 ns slew limit. A path's first cell, beside the
+hub, is a ``clkbuf_16``, whose input is a fifth of an inverter's, so that the
+hub stays fast with 28 paths on it. The other cells are ``clkinv_16``, one
+every 1.2 mm along the shortest way round the macros on a 20 um grid, and the
+last stands at the branch point. The root net and the nets of the trunk cells
+carry the rule ``core_trunk``.
 
-In the designed tree only the trunk, that is the root net and the output
-nets of the trunk cells, carries the rule ``core_trunk``. The tap trees, leaf
-trees and delay cells are routed with the default rule. Given to every core
-net that drives only tree cells, as in the stock tree, the rule took in 3,656
-nets of an earlier designed tree, most of them chains of delay cells.
+The leaves are the clock gates and the group cells. A gate whose registers
+spread over more than 200 um, or that has more than 16, is first copied, one
+copy for each k-means group of its registers and at most 32. Every gate is
+then sized to ``sdlclkp_4`` and moved to the centre of its registers, and
+drives them through one ``clkbuf_16`` beside it, since the gate itself takes
+0.54 ns into 0.06 pF. A gate left with more than 24 registers gets its tree
+from the tree builder instead. Registers and macro clock pins that no gate
+drives are split into groups of at most 16 within 150 um, each driven by a
+``clkbuf_16`` group cell. These sizes keep the clock pins within sign-off's
+slew of 0.15 ns at the typical corner: a ``clkbuf_16`` that drove 32
+registers over 300 um gave them 0.21 ns.
+
+The leaves are split into taps of at most 16 leaves within 400 um, and the
+taps into branch groups of at most 6 taps within 800 um. A tap cell stands at
+the centre of its leaves and drives them on one net. It is a ``clkinv_16``
+where its path has left the clock inverted, and a ``clkbuf_16`` where not, so
+that every register sees the rising edge. The branch cell drives the tap
+cells of its group.
+
+The paths differ in length, so the tree is balanced with delay cells at the
+tap and leaf inputs: ``clkdlybuf4s50_1`` (0.9 ns) while a whole one fits, then
+``clkbuf_2`` (0.2 ns). In front of a cell whose input takes more than
+0.01 pF, such as an inverting tap, the last delay cell is a ``clkbuf_8``, so
+that the edge stays within the slew limit. A tap first takes the delay that
+all its leaves need, less two fine steps, because the last cell in front of it
+is slower than its nominal delay. Each leaf whose middle arrival (halfway
+between its earliest and latest register) still lies more than 0.1 ns before
+the latest leaf's is then padded, in two passes. The arrivals are read on
+trial global routes of the tree with its rule and propagated clocks, since
+placement estimates price the trunk at the default width and make its long
+paths late against the routed tree. Balanced on placement estimates, the near
+leaves had been padded for 0.3 ns of trunk delay that the routed tree did not
+have.
+
+For the core tree's leaf trees the tree builder is limited to clock buffers
+and clock inverters, so that no logic buffer stands in the core tree. The
+cell, packet and register trees are built afterwards by the tree builder
+alone, with its own cells and with the core tree held. Limited to clock cells
+too, the packet tree put its port registers up to 0.3 ns after its mean
+arrival, where the hand-off timing model cannot follow them.
+``set core_tree stock`` in ``flow/settings.tcl`` builds the core tree with the
+tree builder instead.
 
 .. figure:: images/clock_tree.png
    :width: 100%
@@ -351,42 +384,240 @@ nets of an earlier designed tree, most of them chains of delay cells.
    nets in blue and the trunk, tap and root cells in black. Drawn by
    ``make clock-image`` from the final DEF.
 
-The floor of the core insertion at the slow corner (ss, 1.60 V, 100 C) is the
-delay of one repeated path from the ``core_clk`` pin to the farthest core
-register, from the kit's Liberty tables and its extraction rules:
+Floor of the core insertion
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-=============================================== ===========
-part                                            delay (ns)
-=============================================== ===========
-port transition and ``mux2_8`` into 0.03 pF     0.50
-four trunk stages, see below                    1.62
-tap tree to the leaf cells, two levels          0.60
-gate (``sdlclkp_4``) and one level to 30 regs   0.70
-total, before balancing                         3.42
-=============================================== ===========
+The floor of a tree structure is the delay at the slow corner (ss, 1.60 V,
+100 C) from the ``core_clk`` pin to the farthest core clock pin along one
+repeated path, before any balancing. ``make clock-floor`` computes it with
+``flow/clock_floor.py`` for the structures below and writes the table, term by
+term, to ``build/checks/clock_floor/floor.txt``. The script reads the core
+tree's sinks from the placement before the trees (``7_detailed_place.def``),
+tracing the root multiplexer's net through the clock gates to every register
+and macro clock pin, and compares the release's trunk with the routed layout
+(``final.def``). The figures below come from one such run on the closing
+layout of release 1.0.
 
-A met3 wire of double width (0.6 um) at double spacing has 78 ohm/mm (0.047
-ohm per square) and about 0.135 pF/mm (coupling of 0.040 fF/um to each
-neighbour and 0.048 fF/um of fringe over met2 in the max rules, with the
-area term of the wider wire). Met4 is close to it. The Elmore delay of 1 mm is
-then 5 ps, so a stage is set by the load that its cell drives. A
-``clkbuf_16`` (input 0.0075 pF) that drives 1 mm of it and the next cell,
-0.14 pF at an input slew of 0.22 ns, takes 0.43 ns with an output slew of
-0.24 ns, and one that drives 1.2 mm takes 0.46 ns with 0.28 ns. Stages of
-1.2 mm therefore keep the slew well under the 0.5 ns limit, also on the
-placement estimate's 0.215 pF/mm, and cost 0.39 ns a millimetre. The
-farthest tap lies 3.2 mm from the pin (1,600 um in x and 1,570 um in y), so
-its path has cells at the root and at 1.2, 2.4 and 3.2 mm: 0.46, 0.46, 0.40
-and 0.30 ns for the last, which drives the tap tree.
+Cells are timed from the tables of the kit's ss Liberty file, with the slew
+carried from stage to stage and the edge followed through inverting cells.
+Wires are timed by their Elmore delay, which also degrades the slew. Via
+resistance and the timer's effective capacitance are left out, and no derate
+is applied. A trunk follows the shortest way round the macros and their 5 um
+halos on the 20 um grid of the tree script. The SRAM clock pins have a typical
+view only, so every figure at a macro is an estimate.
 
-Below a tap there are about 1,100 registers behind 35 to 200 leaf cells.
-Fanouts of 8 to 10 reach them in two levels of clock buffers on short wires
-(0.3 ns each), and a gate with its 20 to 60 registers needs one level more.
-The floor of 3.42 ns leaves 0.08 ns of the 3.5 ns limit for balancing, which
-in a tree of equal arrivals adds the spread between the latest leaf and the
-rest. The limit can therefore be met at the slow corner only by a tree whose
-every part stays at this floor. The SRAM views are typical only, so the
-arrivals at the macro clock pins are estimates.
+============ ============================================== ========= ======== ===========
+structure    change                                          floor     margin   latest sink
+                                                             (ns)      (ns)     (ns)
+============ ============================================== ========= ======== ===========
+A            release 1.0                                     4.03      -0.53    4.65
+B            ``core_clk`` on the north edge at x = 1,510 um  3.57      -0.07    4.50
+C            ``mux2i_4`` root, ``clkinv_16`` tap cells       3.29      +0.21    4.08
+D            ``clkbuf_16`` stages of 1.3 mm                  3.29      +0.21    4.08
+E            32 taps on a shared trunk                       2.85      +0.66    4.21
+F            leaves at their registers, 32 taps              3.10      +0.41    3.88
+B to F       north edge, ``mux2i_4``, ``clkinv_16`` every    2.89      +0.61    3.61
+             1.2 mm, 64 taps, leaves at their registers
+C to F       as above with ``core_clk`` where it is today,   3.37      +0.13    4.00
+             ``clkinv_16`` every 1.6 mm, 48 taps
+============ ============================================== ========= ======== ===========
+
+Each of A to F adds its change to the one above it. The last two rows are the
+best combination of the changes B to F, with ``core_clk`` on the north edge
+and where it is today. The margin is taken to the specification's 3.5 ns. The latest sink is the latest arrival of all core
+clock pins in the same structure, which balancing raises every other arrival
+to.
+
+Terms
+~~~~~
+
+The port driver is the ``buf_8`` that the constraints set on ``core_clk``. It
+counts only the delay that its load adds, as the timer counts a driving cell.
+The root is the clock multiplexer, which drives the first trunk cells beside
+it. The trunk is the run of repeated cells from there to the tap cell's input.
+The tap term is the tap cell and whatever it drives down to the leaf cells. The
+leaf term is the clock gate, or the branch cell of ungated sinks, and any
+buffer level below it, down to the latest of its registers.
+
+============================= ========================== ==========================
+term (ns)                     A                          B to F
+============================= ========================== ==========================
+port driver                   0.020                      0.028
+root                          0.442 (``mux2_8``)         0.213 (``mux2i_4``)
+trunk                         1.730, 3 ``clkbuf_16``     1.582, 4 ``clkinv_16``
+                              over 3.22 mm               over 3.00 mm
+tap                           1.019, tap cell and two    0.140, ``clkinv_16`` to
+                              buffer levels              2 leaf cells
+leaf                          0.821, gate and one level  0.929, gate and one level
+total                         4.031                      2.892
+============================= ========================== ==========================
+
+The wires are taken from the max extraction rules, with which the flow
+extracts the slow corner. The rules number li1 as layer 1, so met3 and met4 are
+their layers 4 and 5. Each wire is taken over the layer below it, with a
+neighbour on both sides at the spacing of its rule.
+
+============================================ ========== ==========
+wire                                         R (ohm/um) C (fF/um)
+============================================ ========== ==========
+met3, ``core_trunk`` (0.6 um, 0.6 um apart)  0.232      0.186
+met4, ``core_trunk``                         0.232      0.189
+met3, default width at track pitch           0.232      0.225
+met4, default width at track pitch           0.232      0.187
+============================================ ========== ==========
+
+The rules hold a single width of 0.3 um for met3 and met4, so the double width
+of ``core_trunk`` lowers neither R nor C in the extraction, and the double
+spacing lowers C by the coupling only.
+The routed clock nets of release 1.0 extract at 0.158 fF/um on the trunk and
+0.163 fF/um elsewhere, fewer neighbours than the table assumes. With those
+capacitances and the rules' resistance, A comes to 3.73 ns and the best
+structure to 2.71 ns (latest sink 3.25 ns).
+
+Release 1.0
+~~~~~~~~~~~
+
+The model finds the release's 8 taps within 85 um of the built ones, and its
+trunk to each tap lies within 0.04 ns of the same cells on the routed lengths
+of ``final.def``. The floor of 4.03 ns lies 0.61 ns above the 3.42 ns that this
+section gave before. That figure took 78 ohm/mm and 0.135 pF/mm, which are the
+sheet resistance of the technology LEF and the rules' table for met2. A
+1.2 mm stage then drives 0.23 pF, not 0.17 pF, and takes 0.62 ns, not
+0.46 ns. The tap cell and its two levels take 1.02 ns, not 0.90 ns, and the
+gate with its level 0.82 ns, not 0.70 ns. The farthest register is
+``u_pkt_out_fifo.gen_entry[23]``, 3.65 mm from the pin round the macros. The
+latest sink, at 4.65 ns, sits behind ``u_reassembly.u_header0_gate``, which
+was placed 0.93 mm from the centre of its 14 registers.
+
+Root
+~~~~
+
+On the south edge the root can move nowhere that shortens the farthest way by
+more than 40 um. The north edge at x = 1,510 um brings the farthest core clock
+pin to 2.93 mm, and saves 0.46 ns. That edge carries the register port, so the
+move changes the pin plan and the chip's route to the block's clock.
+
+====== ============= ================== ================ ===========
+edge   best place    farthest pin (mm)  floor of B (ns)  saved (ns)
+====== ============= ================== ================ ===========
+north  x = 1,510 um  2.93               3.57             0.46
+south  x = 1,390 um  3.61               4.02             0.01
+west   y = 1,330 um  3.67               4.03             0.00
+east   y = 1,210 um  3.67               4.32             -0.29
+====== ============= ================== ================ ===========
+
+Root cell
+~~~~~~~~~
+
+The registers clock on the rising edge of ``core_clk``. ``mux2_8`` passes it
+rising, in 0.34 to 0.40 ns into 0.032 pF at input slews of 0.08 to 0.22 ns.
+``mux2i_4`` turns it into a falling edge, which it drives in 0.24 to 0.30 ns
+into 0.046 pF. The path after an inverting root must then hold an odd count of
+inverting cells. Each tap cell takes that inversion as a ``clkinv_16``, which
+reaches its load about 0.2 ns sooner than a ``clkbuf_16``. ``mux2i_4`` may
+drive at most 0.121 pF, so it cannot drive the inputs of 8 separate
+``clkinv_16`` paths (0.31 pF). The kit has no ``mux2i_8``.
+
+Trunk
+~~~~~
+
+A long run of equal stages on the ``core_trunk`` wire gives these delays, with
+the slew at the next cell held to the 0.40 ns aim.
+
+============= ============ ================= ============ =============
+cell          stage (mm)   stage delay (ns)  ns per mm    slew (ns)
+============= ============ ================= ============ =============
+``clkbuf_16`` 1.2          0.623             0.519        0.371
+``clkbuf_16`` 1.3          0.659             0.507        0.399
+``clkinv_16`` 1.2          0.393             0.328        0.294
+``clkinv_16`` 1.6          0.515             0.322        0.385
+============= ============ ================= ============ =============
+
+An inverter stage is faster by more than a third, since it lacks the buffer's
+first stage. Its larger input, 0.038 pF against 0.0075 pF, is counted in these
+figures, but it bars the release's eight separate paths from an inverting
+root, so structure D keeps ``clkbuf_16``. Between the root and the gates the
+count of inverting cells must be even (odd after ``mux2i_4``). The tap cell of
+every tap, ``clkbuf_16`` or ``clkinv_16``, sets that for its own path.
+
+Taps
+~~~~
+
+On a shared trunk the wire leaves the root as one branch and splits at the
+centre of the taps, and again at the centre of every cluster of taps, four
+ways at a time. Each branch starts with a repeater. The taps are the k-means
+centres of the leaf cells, each tap cell driving its leaf cells on one net.
+
+====== ========= ============ ======== ======== ============== ============== ===========
+taps   floor     largest tap  span     load     ``clkbuf_16``  ``clkinv_16``  farthest
+       (ns)      (leaves)     (um)     (pF)     (ns, slew)     (ns, slew)     tap (mm)
+====== ========= ============ ======== ======== ============== ============== ===========
+8      3.85      113          1,781    1.480    1.97, 2.18     1.35, 1.49     3.72
+16     3.51      39           355      0.297    0.55, 0.46     0.31, 0.30     3.72
+32     2.85      31           165      0.201    0.44, 0.32     0.22, 0.21     3.92
+48     3.52      22           156      0.152    0.39, 0.25     0.19, 0.16     3.36
+64     3.55      15           197      0.118    0.34, 0.21     0.16, 0.13     3.72
+====== ========= ============ ======== ======== ============== ============== ===========
+
+With 8 taps the floor keeps two buffer levels below each tap cell, since one
+net to the largest tap would take 1.35 ns. From 32 taps on, every tap cell
+reaches its leaves within the 0.40 ns slew aim. At 16 taps the largest tap
+still takes 0.31 ns, but one wide tap reaches 0.53 ns of slew. The floors
+move by up to 0.7 ns from one tap count to the next, because the tap of the
+farthest register and the branch points move with the clustering. Tap counts
+from 32 to 64 are equal within that scatter, and so are E and F, whose
+farthest paths differ by 0.25 ns while F's latest sink comes 0.33 ns sooner.
+
+Leaves
+~~~~~~
+
+In structure F every gate, copy and branch cell stands at the centre of its
+registers. It drives them on one net where the slew stays under 0.40 ns, and
+through one level of ``clkbuf_16`` otherwise, at the drive that reaches them
+soonest. Of 425 leaf cells, 194 drive one net (7 of them as ``sdlclkp_1``)
+and 231 need a buffer level. The slowest are gates with few registers spread
+over a millimetre or more.
+
+===================================================== ========= ========= ==========
+gate                                                  registers span (um) delay (ns)
+===================================================== ========= ========= ==========
+``u_csr_port.gen_register_gate[15].register_gate``    18        1,508     1.80
+``u_payload_buffer.u_capture_gate``, copy 2           63        1,108     1.68
+``u_payload_buffer.u_capture_gate``                   52        939       1.45
+``u_cell_scheduler.first_row_gate``, copy 1           135       573       1.39
+``u_reassembly.u_header0_gate``                       14        1,087     1.38
+===================================================== ========= ========= ==========
+
+These gates set the latest sink of every structure from C on, 3.6 to 4.2 ns.
+
+With ``core_clk`` where it is today, the farthest taps hold the write side of
+``u_pkt_out_fifo`` (its ``gen_entry`` storage) in the north of the east
+column, up to 1.99 mm from the south edge. The frame reader writes that
+storage from the channel, and the packet port reads it on ``pkt_clk`` from the
+east edge at y = 1,360 to 1,690 um. The read is a crossing that the
+constraints bound by a 12.86 ns delay without clock latency, so the data flow
+lets the storage sit nearer the channel's east end, up to about 0.6 mm nearer
+the root. A region that held it beside the port failed global routing (run
+record Clock trees and core insertion, section Routed). With ``core_clk`` on
+the north edge, 177 of the 400 clock pins farthest from it (2.41 to 2.93 mm)
+belong to ``u_buffer_manager`` in the manager band, followed by the write side
+of ``u_pkt_out_fifo`` (81), ``u_reassembly`` (67) and ``u_segmenter`` (47).
+The buffer manager serves the four table macros on the south edge and cannot
+move north.
+
+Lowest floor
+~~~~~~~~~~~~
+
+The lowest floor is 2.89 ns, with ``core_clk`` on the north edge,
+``mux2i_4`` at the root, ``clkinv_16`` every 1.2 mm on a shared trunk to 64
+taps, and every leaf at its registers. It leaves 0.61 ns under 3.5 ns along
+the path to the farthest register, more than the 0.3 ns kept for balancing and
+routing. Its trunk stages reach 0.42 ns of slew at the branch points, over the
+0.40 ns aim and within the 0.5 ns limit. Its latest sink lies at 3.61 ns
+(3.25 ns with the routed wires' capacitance), behind the spread gates above,
+so the limit is met only once those gates are split by location or their
+registers are placed together. With ``core_clk`` where it is today, the lowest
+floor is 3.37 ns, which leaves 0.13 ns and does not keep the 0.3 ns.
 
 Routing
 -------
@@ -494,7 +725,9 @@ placement takes under a minute, and the whole layout to the GDS about five.
 
 Each of the stages ``detailed_place``, ``cts``, ``cts_repair``,
 ``global_route`` and ``final`` also writes ``reports/STAGE.txt``: setup and
-hold by clock in each mode and corner, and for every tree the earliest, mean
+hold by clock in each mode and corner, recovery and removal in a row of their
+own (``async``), the ``set_max_delay`` bounds between clocks in another
+(``max_delay``), and for every tree the earliest, mean
 and latest arrival at its register and macro clock pins, with the skew and,
 in shift, the farthest arrival from the core tree's mean. Each mode and
 corner is timed in a session of its own with only that corner's views, on
@@ -524,8 +757,9 @@ aal5_sar.v                      final netlist, without supply pins
 aal5_sar_pg.v                   final netlist, with supply pins
 aal5_sar_ss.spef, _tt, _ff      parasitics of the final layout, extracted with the maximum,
                                 nominal and minimum RC rules
-aal5_sar.func.sdc, .shift.sdc   the constraints of each mode as signed off, and
-                                ``aal5_sar.common.sdc``, which both source
+aal5_sar.func.sdc, .shift.sdc   the constraints of each mode in one file of plain SDC each,
+                                with the common part written in and every port budget resolved
+                                on the final layout (``flow/handoff_sdc.tcl``)
 aal5_sar.pins                   pin order generated from the final DEF: edge, order along the
                                 edge from its west or south end, port, layer and offset (um),
                                 supply pins included
@@ -535,9 +769,12 @@ Each timing model is written in a session with only its corner's views, from
 a copy of the functional constraints without ``set_driving_cell``, since a
 driving cell would be counted into every arc. A model carries no exception
 with ``-to``, which here are the bounds between clocks, so the read-back holds
-each model's port slack to the flat timing. The constraints of both modes
-also source the sign-off command's helper for ``at_mean_arrival``, which the
-chip's timer must find at the same path.
+each model's port slack to the flat timing. The hand-off constraints source
+nothing: each port budget names the register clock pin that
+``at_mean_arrival`` picks on the final layout, as ``-reference_pin``.
+
+Sign-off's DRC and LVS read ``aal5_sar.gds`` from this folder, so the GDS that
+is handed off is the one that is checked.
 
 The macro views are run-time copies in ``build/flow/views``. The LEF copies
 give every input pin an antenna gate area of 0.06 um2, which the kit's LEF
