@@ -87,13 +87,12 @@ L1   major    With 60 um between banks, global routing     The gaps between bank
               carries the bank address to the west-edge    sets.                                          overflow and no router violation.
               pins and the wires between the channel and
               the manager band.
-L2   major    The core clock's farthest sink is about 3.6  Open. Four trees were built: the stock tree,   ``make check-clock-tree``,
-              mm from its pin; with the trunk on wide      gate copies, a script H-tree and a designed    ``runs/clock_tree.rst`` and
-              met3 and met4 wires the tree's insertion at  trunk to 8 taps with balanced leaf trees. The  ``signoff/pending``.
-              ss is 5.1 to 5.5 ns.                         floor of one repeated path at ss is 3.42 ns
-                                                           before balancing (Floorplan, core clock tree).
-                                                           The designed tree gives the best routed
-                                                           figure, 4.52 ns, and is kept.
+L2   major    The core clock's farthest sink is about 3.6  Fixed in release 1.1. Four trees were built    ``make check-clock-tree``,
+              mm from its pin; with the trunk on wide      for release 1.0, the best at 4.52 ns routed.   ``runs/clock_tree.rst`` and
+              met3 and met4 wires the tree's insertion at  ``core_clk`` then moved to the north edge      ``runs/clock_tree_1.1.rst``.
+              ss is 5.1 to 5.5 ns.                         (2.93 mm to the farthest sink) and the tree
+                                                           was rebuilt from the lowest floor of the
+                                                           floorplan's table (D1, E1 to E4).
 ==== ======== ============================================ ============================================== =====================================
 
 Changes after the first sign-off
@@ -137,13 +136,13 @@ trial's reports.
 ==== ======== ============================================ ============================================== =====================================
 id   severity failing case                                 fix or reason for none                         covering test or run
 ==== ======== ============================================ ============================================== =====================================
-D1   blocker  From the ``core_clk`` pin on the south edge  Open. The plan's floor is the tree's own       ``make check-clock-tree`` and
-              the limit of 3.5 ns cannot be met at ss. The figure without the derate, as chip integration ``signoff/pending``.
-              trial reached 4.75 ns with the 5% late       balances it (3.42 ns, or 3.59 ns derated). The
-              derate (2.67 tt, 1.78 ff). Below the worst   miss stays listed with the floor and the best
-              tap the tree takes 1.18 ns against the       figure.
-              floor's 0.60 ns, with four stages of fanout
-              one (``clkbuf_1``, ``clkbuf_1``, ``buf_2``,
+D1   blocker  From the ``core_clk`` pin on the south edge  Fixed in release 1.1. The floor was computed   ``make check-clock-tree`` of the
+              the limit of 3.5 ns cannot be met at ss. The again for every structure (4.03 ns for this     closing run of release 1.1
+              trial reached 4.75 ns with the 5% late       one), and the structure with the lowest floor, ``runs/clock_tree_1.1.rst``.
+              derate (2.67 tt, 1.78 ff). Below the worst   2.89 ns, was built: ``core_clk`` on the north
+              tap the tree takes 1.18 ns against the       edge, an inverting root, a clock-inverter
+              floor's 0.60 ns, with four stages of fanout  trunk and taps that drive their leaves (Core
+              one (``clkbuf_1``, ``clkbuf_1``, ``buf_2``,  tree of release 1.1).
               ``buf_6``).
 D2   major    The clock-tree check compares the figure     None. Insertion is the latency without the     ``make check-clock-tree``.
               without the derate with 3.5 ns, while the    derate, as the plan defines it. The check
@@ -164,9 +163,9 @@ D6   minor    The core tree's late tail sets the shift     None. The window is m
               window (0.35 ns against 0.4 ns). A tree of   and the ECO pads the paths between trees.      lines) and the shift hold of the
               the same shape at the 0.6 ns skew limit                                                     closing run.
               would miss the window.
-D7   minor    The root sits 238 um west of the middle of   Open. The pin stays where the pin plan puts    The tree stage's root line.
-              the south edge, so the north-east core       it, and the floor is computed from the
-              corner is 3.90 mm from the pin.              farthest tap's real distance.
+D7   minor    The root sits 238 um west of the middle of   Fixed in release 1.1: ``core_clk`` is on the   The tree stage's root line and the
+              the south edge, so the north-east core       north edge, where the farthest core clock pin  floor table of the floorplan.
+              corner is 3.90 mm from the pin.              is 2.93 mm away round the macros.
 D8   minor    A 1.2 mm trunk stage on the placement        None. The routed trunk's worst stage slew is   Slew limits of the closing run.
               estimate reads 0.415 ns of slew at ss, over  0.30 ns, and no stage breaks a limit.
               the repair's aim of 0.40 ns.

@@ -67,16 +67,16 @@ Only port 0 of each macro is used. Port 1 is held deselected with its clock
 tied low. Every macro is deselected while test_mode is high, so scan shift
 never writes a RAM. The macros have no reset.
 
-=============== ============================== ===== ===================================================
-role            macro                          count word
-=============== ============================== ===== ===================================================
-payload banks   sky130_sram_2kbyte_1rw1r_32x512_8 6  address {slot, half}; bank j holds bytes 4j to 4j+3
-                                                     of each 24-byte half cell, so one row is 192 bits
-link RAM        sky130_sram_1kbyte_1rw1r_32x256_8 1  LINK[s], one word a slot
-receive ctx A   sky130_sram_1kbyte_1rw1r_32x256_8 1  running CRC-32 of each VC
-receive ctx B   sky130_sram_1kbyte_1rw1r_32x256_8 1  RX_CTX[v]
-transmit ctx    sky130_sram_1kbyte_1rw1r_32x256_8 1  TX_CTX[v]
-=============== ============================== ===== ===================================================
+=============== ================================= ===== ===================================================
+role            macro                             count word
+=============== ================================= ===== ===================================================
+payload banks   sky130_sram_2kbyte_1rw1r_32x512_8 6     address {slot, half}; bank j holds bytes 4j to 4j+3
+                                                        of each 24-byte half cell, so one row is 192 bits
+link RAM        sky130_sram_1kbyte_1rw1r_32x256_8 1     LINK[s], one word a slot
+receive ctx A   sky130_sram_1kbyte_1rw1r_32x256_8 1     running CRC-32 of each VC
+receive ctx B   sky130_sram_1kbyte_1rw1r_32x256_8 1     RX_CTX[v]
+transmit ctx    sky130_sram_1kbyte_1rw1r_32x256_8 1     TX_CTX[v]
+=============== ================================= ===== ===================================================
 
 Field layouts of LINK, RX_CTX and TX_CTX are those of the register tables in
 :doc:`interface`. The link word is written whole when a slot is filled, and

@@ -52,16 +52,24 @@ N2   ``clkinv_8`` hub, ``clkbuf_8`` last delay cell  3.16 ns           2.951, sk
                                                                                         registers over 300 um.
 N3   one clock buffer for each 16 registers of a     3.73 ns           3.470, skew      The gates drove buffers spread over their
      gate, at the group's centre                                       0.359            registers: 373 slew misses at ss.
-N4   gates copied for each 16 registers within       3.23 ns           3.066, skew      Kept. No limit miss, no clock pin over
-     200 um, group cells of 16 within 150 um, tree                     0.395            0.15 ns at tt. The packet tree's latest
-     builder above 24 registers                                                         arrival, 3.11 ns, is now the highest.
+N4   gates copied for each 16 registers within       3.23 ns           3.066, skew      No limit miss, no clock pin over 0.15 ns
+     200 um, group cells of 16 within 150 um, tree                     0.395            at tt, and 19 of sign-off's checks pass.
+     builder above 24 registers                                                         The packet tree, built of clock cells
+                                                                                        only, put its port registers 0.3 ns after
+                                                                                        its mean, and the hand-off model's input
+                                                                                        hold at ss missed the flat figure by
+                                                                                        0.31 ns against the read-back's 0.25.
+N5   clock cells only in the core tree's leaf trees  3.23 ns           3.071, skew      Kept. Packet tree 2.72 to 2.85 ns; the
+                                                                       0.377            hand-off read-back passes all 13 views.
 ==== =============================================== ================= ================ ========================================
 
 The tree-stage figures are the arrival that the leaves were balanced to,
 derated, on placement estimates (A to C4) or on trial global routes (C5 on);
 the routed figures are the latest core register or macro clock pin without
-the derate. C6 and N1 to N4 ran the whole flow to the final layout. The
-insertion limit is met from C5 on.
+the derate. C6 and N1 to N5 ran the whole flow to the final layout. The
+insertion limit is met from C5 on. Trials A to C6 ran on uncommitted states
+of the tree script; N1 is commit 2665183, N2 3bc0eb9, N4 8bf59ea and N5
+701b8cc.
 
 What the routed trace showed
 ----------------------------
@@ -81,7 +89,11 @@ Moving the root to the north edge took the farthest core clock pin from
 2.91 ns. Sizing the leaves for sign-off's clock-pin slew of 0.15 ns at tt
 cost 0.12 ns.
 
-Not run on the trials: the DRC and LVS decks, the gate-level bench and power.
-The trials of N1 and N4 ran sign-off's timing, logic and layout checks other
-than those (see the closing run in ``runs/release_1.1.rst``). The SRAM views
+Sign-off's checks ran on two trials with ``--only``, each in a folder of its
+own. On N1, structure, equiv, crossings, rtl, parasitics, corners, slack,
+constrained, exceptions and sdc passed, and electrical and clocks failed as
+the table says. On N4, those and placement, macros, grid, routing, power and
+ir passed, 19 in all. Not run on the trials: the DRC and LVS decks, the
+bench on the netlists, and the project's scan, reset and hold-account
+scripts; the closing run (``runs/release_1.1.rst``) ran them all. The SRAM views
 are typical only, so every arrival at a macro clock pin is an estimate.
