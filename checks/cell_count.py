@@ -10,7 +10,9 @@ CLASSES = ["logic", "scan", "tie cells", "port buffers", "placement and repair b
            "delay cells", "antenna buffers", "antenna diodes", "well taps", "other"]
 APART = ["fill and decaps", "macros"]
 REPAIR_KINDS = ["rebuffer", "split", "load_slew", "max_cap", "max_length", "wire", "gain", "clone"]
-CLOCK_PREFIXES = ("clkbuf_", "clkload", "clkinv_", "scan_clk_")
+CLOCK_PREFIXES = ("clkbuf_", "clkload", "clkinv_", "scan_clk_", "core_trunk_", "core_tap_", "core_leaf_", "core_group_",
+                  "core_pad_")
+GATE_COPY = re.compile(r"_copy_\d+$")
 HOLD_PREFIXES = ("hold", "crossing_hold")
 PORT_BUFFER = re.compile(r"^(input\d+|output\d+|port_buffer\S*)$")
 ANTENNA_BUFFER = re.compile(r"^(antbuf|antload)\d*$")
@@ -134,7 +136,7 @@ def classify(name, master, synthesized, blocks):
         return "scan"
     if "__conb" in master:
         return "tie cells"
-    if name.startswith(CLOCK_PREFIXES):
+    if name.startswith(CLOCK_PREFIXES) or GATE_COPY.search(name):
         return "clock tree"
     if name.startswith(HOLD_PREFIXES):
         return "hold cells"
