@@ -6,9 +6,9 @@ SRAM macros take the middle of the core: the six payload banks in two rows of
 three around a central channel, and the four 256x32 macros in a row on the
 south edge. Logic fills the channel, a column on each side of the macro field
 and a band above each bank row. The figures below come from the layout run
-described in `Layout results`_, whose netlist has 30,912 cells and 13,627
-flip-flops. The floorplan script derives every size from the netlist, so the
-figures move with the netlist.
+described in `Layout results`_, whose netlist has 30,912 instances (10 of them
+macros) and 13,627 flip-flops. The floorplan script derives every size from
+the netlist, so the figures move with the netlist.
 
 Outline
 -------
@@ -376,13 +376,22 @@ arrival, where the hand-off timing model cannot follow them.
 ``set core_tree stock`` in ``flow/settings.tcl`` builds the core tree with the
 tree builder instead.
 
+On the closing layout of release 1.1 (run ``signoff-3``) the tree has 82
+trunk cells on 28 paths, 109 taps, 940 gates (661 of them copies) with 934
+buffers behind them, 6 leaf trees from the tree builder, 71 group cells and
+1,652 delay cells: 4,721 cells and 71,357 um2 with the other trees. Its
+latest register or macro clock pin arrives 3.071 ns after the ``core_clk`` pin
+at ss (3.224 ns under the late derate), with 0.377 ns of skew, and 1.749 ns
+at tt and 1.173 ns at ff (``make check-clock-tree`` on the extracted final
+layout).
+
 .. figure:: images/clock_tree.png
    :width: 100%
 
-   Core trunk of the closing layout as routed: the trunk nets from the root
-   multiplexer at the ``core_clk`` pin (south) to the 8 taps in red, the tap
-   nets in blue and the trunk, tap and root cells in black. Drawn by
-   ``make clock-image`` from the final DEF.
+   Core trunk of the closing layout of release 1.1 as routed: the trunk nets
+   from the root multiplexer at the ``core_clk`` pin (north) to the branch
+   points in red, the tap nets in blue and the trunk and tap cells in black.
+   Drawn by ``make clock-image`` from the final DEF.
 
 Floor of the core insertion
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -803,34 +812,33 @@ chains      eight chains from ``scan_in[i]`` to ``scan_out[i]``, each on one dom
 Layout results
 --------------
 
-These figures come from ``make layout`` on the netlist of 30,912 cells with
-the settings as committed, and from the stage reports of that run.
+These figures come from the closing run of release 1.1, ``make signoff`` from
+a clean checkout of commit 0c13859 (run ``signoff-3``), and from the stage
+reports of its layout flow.
 
 .. figure:: images/routed.png
    :width: 100%
 
-   Routed layout (``make layout-image``), with the cells and the grid hidden:
-   the channel, the two gaps of each bank row and the east column with the DMA
-   bus carry most of the wire.
+   Routed layout of that run (``make layout-image``), with the cells and the
+   grid hidden: the channel, the two gaps of each bank row and the east
+   column with the DMA bus carry most of the wire.
 
 ================= =========== ============= ================================
 stage             cells       area (um2)    note
 ================= =========== ============= ================================
-synthesis         30,912      495,612       after the scan swap
-detailed place    56,122      665,647       timing-driven placement, repair
-clock tree        60,387      707,184       port buffers, 3,698 tree buffers,
+synthesis         30,902      410,304       before the scan swap
+detailed place    56,103      663,931       timing-driven placement, repair
+clock tree        61,339      738,631       port buffers, the four trees,
                                             scan branches
-global route      59,838      711,048       after repair on the routes
-final             61,337      721,292       after the ECO, without taps and fill
+global route      61,737      754,208       after repair on the routes
+final             62,466      758,574       after the ECO, without taps and fill
 ================= =========== ============= ================================
 
-Placed with ideal clocks, the core clock meets by 0.024 ns at the slow
-corner. The final utilization with taps is 49%. Global routing ends with no
-gcell edge over capacity and 6.68 m of wire, detailed routing with no
-violation of the router's checker, and no net breaks an antenna rule. Hold
-cells and delay cells take 11,768 um2, 1.6% of the cell area: 1,126 cells of
-hold repair, 224 delay cells on paths between trees in shift, and the delay
-cells of the ``scan_clk`` branches.
+The final utilization with taps is 50%. Global routing ends with one gcell
+edge over the adjusted capacity and none short of tracks, detailed routing
+with no violation of the router's checker, and no net breaks an antenna rule.
+Hold cells and delay cells outside the trees take 7,929 um2, 1.05% of the
+cell area (``make check-hold-account``).
 
 Timing is from the wires extracted with each corner's rules, one corner a
 session, with the constraints' 5% derate and propagated clocks.
@@ -838,31 +846,30 @@ session, with the constraints' 5% derate and propagated clocks.
 ======== ====== =========== ================= ================= =================
 clock    mode   period (ns) setup WNS ss (ns) hold WNS tt (ns)  hold WNS ff (ns)
 ======== ====== =========== ================= ================= =================
-core_clk func   12.86       +1.164            +0.263            +0.143
-cell_clk func   20.0        +5.991            +0.279            +0.144
-pkt_clk  func   16.0        +3.403            +0.257            +0.130
-reg_clk  func   40.0        +17.715           +0.331            +0.181
-scan_clk shift  50.0        +21.895           +0.257            +0.130
+core_clk func   12.86       +1.597            +0.203            +0.125
+cell_clk func   20.0        +6.440            +0.296            +0.156
+pkt_clk  func   16.0        +4.660            +0.256            +0.137
+reg_clk  func   40.0        +18.208           +0.315            +0.173
+scan_clk shift  50.0        +21.211           -0.051            -0.057
 ======== ====== =========== ================= ================= =================
 
-Hold at the slow corner is at least +0.55 ns in both modes. In shift every
-register arrives within 0.28 ns of the core tree's mean. The core tree's
-skew, macro clock pins included, is 0.70 ns at the slow corner, over its
-limit, and 0.35 and 0.21 ns at the typical and fast corners; its registers
-alone lie within 0.54 ns. The other trees meet their skew at every corner.
-Sign-off's own timing of this layout is in the run records. The core tree misses its insertion limit at the slow
-corner, as `Clock trees`_ says.
+The two negative figures are the shift outputs of ``u_pkt_out_port`` against
+the register that the flow's session takes as the ``scan_clk`` reference.
+Sign-off's timing of the same layout, with its own reference, gives those
+paths +0.211 ns at ff, and its worst shift hold is +0.203 ns at tt and
++0.125 ns at ff. Removal is +0.044 ns at ff at a packet-out FIFO flag.
 
 ======== =============== =============== =============== ===================
-domain   skew ss (ns)    insertion ss    insertion tt    shift window, worst
-                                         (ns)            corner (ns)
+domain   skew ss (ns)    insertion ss    insertion tt    shift window, ss
+                         (ns)            (ns)            (ns)
 ======== =============== =============== =============== ===================
-core     0.700           5.140           2.739           0.280
-cell     0.111           2.116           1.151           0.125
-pkt      0.178           2.927           1.577           0.107
-reg      0.072           2.234           1.218           0.127
+core     0.377           3.071           1.749           0.206
+cell     0.067           1.667           0.935           0.132
+pkt      0.137           2.853           1.560           0.126
+reg      0.125           2.251           1.211           0.087
 ======== =============== =============== =============== ===================
 
-The sign-off command's routing and antenna checks pass on this layout. Not
-checked here: the sign-off decks (DRC, LVS), power and IR drop. Every figure
-that rests on the macros' typical-only views is an estimate.
+Every tree meets its skew and insertion limits at every corner, macro clock
+pins included. The sign-off command passes every check on this layout
+(``runs/release_1.1.rst``). Every figure that rests on the macros'
+typical-only views is an estimate.

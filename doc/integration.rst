@@ -5,31 +5,24 @@ Integration
 sky130hd, with five clocks, four resets, eight scan chains and one supply
 pair. ``make handoff`` writes its views to ``build/handoff`` (GDS, LEF,
 netlist, Liberty and SPEF per corner, the constraints of both modes and the
-pin order), as `Floorplan`, section Flow, lists them. The block is not signed
-off, and the README gives its state.
+pin order), as `Floorplan`, section Flow, lists them. The block is signed off
+as release 1.1, and the README gives its figures.
 
-Figures that depend on the layout come from two runs of the closing layout,
+Figures that depend on the layout come from the closing run of release 1.1,
 named as in ``runs/runs.csv``:
 
 ========== ===============================================================
 run        what it is
 ========== ===============================================================
-signoff-2  the closing run, ``make signoff`` from a clean checkout of
-           commit bed3aa2, with one whole sign-off run and the project's
+signoff-3  the closing run, ``make signoff`` from a clean checkout of
+           commit 0c13859, with one whole sign-off run and the project's
            own checks
-layout-6   the trial of the same layout scripts (`Closing the first
-           sign-off's misses`), with the flow's own reports, the project's
-           clock check and sign-off runs of single checks (slack,
-           electrical, clocks and 18 others)
+tree-n5    the trial of the same layout scripts (``runs/clock_tree_1.1.rst``)
 ========== ===============================================================
 
-Both runs built the same layout, and their DEF files after global routing,
-after detailed routing and of the final stage are identical. The whole
-sign-off run of ``signoff-2`` and its own checks gave the figures of the
-single-check runs of ``layout-6`` to the last digit, so the run column of each
-table names ``signoff-2`` unless a figure was read from a report that only
-``layout-6`` wrote. Figures without a run column are set by the constraints
-or the floorplan and do not move.
+Both runs built the same layout, and their DEF files of the tree stage and of
+the final stage are identical, so the run column of each table names
+``signoff-3``.
 
 Pins
 ----
@@ -43,23 +36,29 @@ offsets are measured along the edge from the die's south-west corner.
 edge  group, in order                           layer offset (um)        pitch   pins run
                                                                          (um)
 ===== ========================================= ===== ================== ======= ==== =========
-west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-2
-west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-2
-west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-2
-east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-2
-east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-2
-east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-2
-north ``reg_clk``, ``reg_rst_n``, ``csr_*``     met2  1,102.85-1,640.13  6.80    80   signoff-2
-north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-2
-south ``core_clk``, ``core_rst_n``,             met2  1,343.43-1,398.63  2.76    21   signoff-2
-      ``scan_clk``, ``test_mode``, ``scan_en``,
+west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-3
+west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-3
+west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-3
+east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-3
+east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-3
+east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-3
+north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    48   signoff-3
+      ``csr_addr``, ``csr_rdata``, ``csr_req``
+north ``core_clk``                              met2  1,418.87                   1    signoff-3
+north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-3
+north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-3
+south ``core_rst_n``, ``scan_clk``,             met2  1,344.81-1,397.71  2.76    20   signoff-3
+      ``test_mode``, ``scan_en``,
       ``scan_in[7:0]``, ``scan_out[7:0]``
-south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-2
+south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-3
 ===== ========================================= ===== ================== ======= ==== =========
 
 The pitch is the mean step, rounded to the routing tracks. Single steps of
 the north register group are 6.44 or 6.90 um, and those of the two DMA
-groups 2.30, 2.76 or 3.22 um.
+groups 2.30, 2.76 or 3.22 um. ``core_clk`` has a free place on each side in
+the register group, so ``csr_req`` lies 13.34 um west of it and
+``csr_wdata[0]`` 13.80 um east. The chip should route ``core_clk`` to the pin
+apart from the register bus, on its own track with a space to each side.
 
 Each group faces the logic that it serves:
 
@@ -80,10 +79,13 @@ DMA bus                     The host's bus enters north and leaves south at the 
                             edges, and each stage sits under or over its own pins.
 port clocks and resets      ``cell_clk``, ``pkt_clk`` and ``reg_clk`` and their resets sit inside
                             their own interface group, next to the root of their tree.
-core clock, resets and test The pins fit between the two middle macros of the south row, so that
-                            ``core_clk`` and ``scan_clk`` enter at the centre of the south edge,
-                            where the core tree and the ``scan_clk`` branches start, without
-                            passing under a macro.
+core clock                  ``core_clk`` enters on the north edge at x = 1,418.87 um, where the
+                            farthest core clock pin is 2.93 mm away round the macros, against
+                            3.65 mm from the middle of the south edge (`Floorplan`, section
+                            Core clock tree).
+resets and test             The pins fit between the two middle macros of the south row, so that
+                            ``scan_clk`` enters at the centre of the south edge, where the
+                            ``scan_clk`` branches start, without passing under a macro.
 =========================== =====================================================================
 
 The pin order is also a file of the hand-off, ``build/handoff/aal5_sar.pins``.
@@ -103,7 +105,7 @@ other.
 ======== ===== =========== ==============================================
 clock    pin   period (ns) clock pins of its tree
 ======== ===== =========== ==============================================
-core_clk south 12.86       8,776 registers and the ``clk0`` pins of the 10
+core_clk north 12.86       8,776 registers and the ``clk0`` pins of the 10
                            macros
 cell_clk west  20.0        1,310 registers
 pkt_clk  east  16.0        3,453 registers, both DMA stages included
@@ -126,32 +128,30 @@ clock    corner first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
 ======== ====== ======== ========= ======== ========= ========= =========== ========
-core_clk ss     4.039    4.193     4.522    0.483     4.749     4.151-4.331 signoff-2
-core_clk tt     2.230    2.343     2.540    0.309     2.667     2.306-2.453 signoff-2
-core_clk ff     1.481    1.568     1.696    0.215     1.781     1.536-1.651 signoff-2
-cell_clk ss     2.009    2.041     2.096    0.087     2.201                 signoff-2
-cell_clk tt     1.080    1.112     1.143    0.063     1.200                 signoff-2
-cell_clk ff     0.717    0.745     0.776    0.059     0.815                 signoff-2
-pkt_clk  ss     2.557    2.623     2.705    0.148     2.840                 signoff-2
-pkt_clk  tt     1.392    1.433     1.482    0.090     1.556                 signoff-2
-pkt_clk  ff     0.915    0.948     0.985    0.069     1.034                 signoff-2
-reg_clk  ss     1.382    1.398     1.419    0.036     1.490                 signoff-2
-reg_clk  tt     0.734    0.744     0.764    0.030     0.802                 signoff-2
-reg_clk  ff     0.485    0.492     0.508    0.023     0.533                 signoff-2
+core_clk ss     2.694    2.864     3.071    0.377     3.224     2.817-3.016 signoff-3
+core_clk tt     1.501    1.600     1.749    0.248     1.837     1.599-1.706 signoff-3
+core_clk ff     1.003    1.069     1.173    0.171     1.232     1.070-1.161 signoff-3
+cell_clk ss     1.599    1.636     1.667    0.067     1.750                 signoff-3
+cell_clk tt     0.875    0.890     0.935    0.060     0.982                 signoff-3
+cell_clk ff     0.576    0.594     0.632    0.056     0.663                 signoff-3
+pkt_clk  ss     2.717    2.787     2.853    0.137     2.996                 signoff-3
+pkt_clk  tt     1.480    1.515     1.560    0.081     1.638                 signoff-3
+pkt_clk  ff     0.981    1.005     1.042    0.061     1.094                 signoff-3
+reg_clk  ss     2.125    2.175     2.251    0.125     2.363                 signoff-3
+reg_clk  tt     1.153    1.171     1.211    0.059     1.272                 signoff-3
+reg_clk  ff     0.759    0.770     0.793    0.034     0.833                 signoff-3
 ======== ====== ======== ========= ======== ========= ========= =========== ========
 
-Every tree meets the skew limit of 0.6 ns, macro clock pins included. The
-``core_clk`` tree misses the insertion limit at ss with 4.522 ns, and meets it
-at tt and ff. This miss is open and is listed in ``signoff/pending``. One
-repeated path from the ``core_clk`` pin to the farthest core register already
-takes 3.42 ns at ss before any balancing (`Floorplan`, section Core clock
-tree). No port is timed against ``core_clk`` in the functional mode, so its
-latency moves no port budget. The SRAM views are typical only, so the arrivals at the
-macro clock pins are estimates.
+Every tree meets the skew limit of 0.6 ns, macro clock pins included, and
+the insertion limit of 3.5 ns at every corner. The ``core_clk`` tree's latest
+arrival is 3.071 ns at ss. No port is timed against ``core_clk`` in the
+functional mode, so its latency moves no port budget. The SRAM views are
+typical only, so the arrivals at the macro clock pins are estimates.
 
-Sign-off's clocks check of ``layout-6`` passes. The mean arrivals in its
+Sign-off's clocks check of ``signoff-3`` passes. The mean arrivals in its
 report (the ``clock_arrival`` figures, which `Port timing` uses) agree with
-the means above within 2 ps, and its worst clock slew is 95 ps at tt.
+the means above within 5 ps, and its worst clock slew is 144 ps at tt, against
+its limit of 150 ps, at a register of the packet-out FIFO in the core tree.
 
 Scan clock
 ~~~~~~~~~~
@@ -168,25 +168,25 @@ check, without derates.
 tree   corner first    mean (ns) last     skew (ns) window (ns) run
               (ns)               (ns)
 ====== ====== ======== ========= ======== ========= =========== ========
-core   ss     7.635    7.789     8.118    0.483     0.329       signoff-2
-cell   ss     7.787    7.819     7.874    0.087     0.085       signoff-2
-pkt    ss     7.742    7.808     7.890    0.148     0.102       signoff-2
-reg    ss     7.838    7.854     7.874    0.036     0.086       signoff-2
-core   tt     4.217    4.330     4.527    0.309     0.197       signoff-2
-cell   tt     4.246    4.278     4.309    0.063     0.083       signoff-2
-pkt    tt     4.236    4.277     4.326    0.090     0.094       signoff-2
-reg    tt     4.273    4.282     4.303    0.030     0.057       signoff-2
-core   ff     2.799    2.886     3.014    0.215     0.128       signoff-2
-cell   ff     2.805    2.833     2.863    0.059     0.082       signoff-2
-pkt    ff     2.787    2.819     2.856    0.069     0.099       signoff-2
-reg    ff     2.819    2.826     2.842    0.023     0.067       signoff-2
+core   ss     7.409    7.579     7.786    0.377     0.206       signoff-3
+cell   ss     7.644    7.681     7.712    0.067     0.132       signoff-3
+pkt    ss     7.454    7.524     7.590    0.137     0.126       signoff-3
+reg    ss     7.541    7.590     7.666    0.125     0.087       signoff-3
+core   tt     4.077    4.176     4.325    0.248     0.149       signoff-3
+cell   tt     4.192    4.206     4.251    0.060     0.075       signoff-3
+pkt    tt     4.075    4.110     4.156    0.081     0.101       signoff-3
+reg    tt     4.107    4.125     4.165    0.059     0.069       signoff-3
+core   ff     2.698    2.765     2.869    0.171     0.104       signoff-3
+cell   ff     2.759    2.776     2.814    0.056     0.050       signoff-3
+pkt    ff     2.693    2.717     2.754    0.061     0.072       signoff-3
+reg    ff     2.704    2.715     2.738    0.034     0.061       signoff-3
 ====== ====== ======== ========= ======== ========= =========== ========
 
-In ``layout-6`` sign-off puts the mean ``scan_clk`` arrival over all 13,627
-registers at 7.795 ns (ss), 4.311 ns (tt) and 2.863 ns (ff), within 2 ps of
-the clock check, and its latest register 0.321 ns after that mean at ss. The
+In ``signoff-3`` sign-off puts the mean ``scan_clk`` arrival over all 13,627
+registers at 7.573 ns (ss), 4.161 ns (tt) and 2.752 ns (ff), within 2 ps of
+the clock check, and its latest register 0.212 ns after that mean at ss. The
 chip should balance the ``scan_clk`` pin as one sink with this mean. The
-latest arrival under the late derate is 8.523 ns at ss.
+latest arrival under the late derate is 8.175 ns at ss.
 
 Port timing
 -----------
@@ -206,11 +206,11 @@ and counted in the budget.
 ports                        clock     input (ns) output (ns) left in block  mean arrival (ns),    run
                                                               in, out (ns)   ss, tt, ff
 ============================ ========= ========== =========== ============== ===================== ========
-``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      2.039, 1.111, 0.745   signoff-2
-``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.622, 1.433, 0.948   signoff-2
-``dma_in_data``              pkt_clk   7.0                    8.52           2.622, 1.433, 0.948   signoff-2
-``dma_out_data``             pkt_clk              7.0         8.52           2.622, 1.433, 0.948   signoff-2
-``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     1.397, 0.743, 0.492   signoff-2
+``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.634, 0.890, 0.594   signoff-3
+``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.786, 1.514, 1.005   signoff-3
+``dma_in_data``              pkt_clk   7.0                    8.52           2.786, 1.514, 1.005   signoff-3
+``dma_out_data``             pkt_clk              7.0         8.52           2.786, 1.514, 1.005   signoff-3
+``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.177, 1.170, 0.770   signoff-3
 ============================ ========= ========== =========== ============== ===================== ========
 
 The time left in the block is the period less the budget and the setup
@@ -227,11 +227,11 @@ pin.
 ports                        input setup  input hold   output setup output hold  run
                              (ns)         (ns)         (ns)         (ns)
 ============================ ============ ============ ============ ============ ========
-``utp_*``                    +7.107       +0.560       +6.275       +0.676       signoff-2
-``pkt_in_*``, ``pkt_out_*``  +4.079       +0.390       +5.049       +0.580       signoff-2
-``dma_in_data``              +4.877       +0.396                                 signoff-2
-``dma_out_data``                                       +5.660       +0.571       signoff-2
-``csr_*``                    +19.554      +0.618       +19.681      +0.563       signoff-2
+``utp_*``                    +7.141       +0.532       +6.541       +0.488       signoff-3
+``pkt_in_*``, ``pkt_out_*``  +4.766       +0.296       +5.937       +0.242       signoff-3
+``dma_in_data``              +6.241       +0.291                                 signoff-3
+``dma_out_data``                                       +5.703       +0.273       signoff-3
+``csr_*``                    +18.165      +0.619       +19.692      +0.546       signoff-3
 ============================ ============ ============ ============ ============ ========
 
 The worst input setup of the packet group is at ``pkt_in_valid``, and its
@@ -243,10 +243,10 @@ ss):
 ========= ================ ========== ========
 clock     port registers   skew (ns)  run
 ========= ================ ========== ========
-cell_clk  56               0.026      signoff-2
-pkt_clk   472              0.068      signoff-2
-reg_clk   80               0.020      signoff-2
-scan_clk  13,627 (shift)   0.321      signoff-2
+cell_clk  56               0.033      signoff-3
+pkt_clk   472              0.070      signoff-3
+reg_clk   80               0.074      signoff-3
+scan_clk  13,627 (shift)   0.212      signoff-3
 ========= ================ ========== ========
 
 Hand-off constraints
@@ -265,17 +265,17 @@ moves with the corner and with the latency that the chip adds ahead of the
 block's clock pin, as the mean arrival does, while a number would hold at one
 corner only.
 
-======== ===================================================== =================== =========
-clock    reference pin                                         from the mean (ps), run
-                                                               ss, tt, ff
-======== ===================================================== =================== =========
-cell_clk ``u_rx_fifo.gen_entry[55].word[2]$_DFF_P_/CLK``       +1, 0, 0            signoff-2
-pkt_clk  ``u_pkt_in_fifo.gen_entry[34].word[39]$_DFF_P_/CLK``  +1, 0, 0            signoff-2
-reg_clk  ``u_csr_port.csr_rdata[14]$_DFF_P_/CLK``              +11, +2, +1         signoff-2
-scan_clk ``u_pkt_out_fifo.gen_entry[29].word[26]$_DFF_P_/CLK`` -1, 0, +1           signoff-2
-======== ===================================================== =================== =========
+======== ============================================================== =================== =========
+clock    reference pin                                                  from the mean (ps), run
+                                                                        ss, tt, ff
+======== ============================================================== =================== =========
+cell_clk ``u_rx_fifo.gen_entry[48].word[7]$_DFF_P_/CLK``                0, 0, 0             signoff-3
+pkt_clk  ``u_pkt_in_fifo.gen_entry[8].word[51]$_DFF_P_/CLK``            0, -1, +1           signoff-3
+reg_clk  ``u_csr_port.hold_addr[10]$_DFF_P_/CLK``                       +3, -3, -2          signoff-3
+scan_clk ``u_csr_port.gen_phy_register[0].vpi_value[2]$_DFF_PP0_/CLK``  -1, +1, -1          signoff-3
+======== ============================================================== =================== =========
 
-The pins were picked on the final layout of ``signoff-2`` (release 1.0), and
+The pins were picked on the final layout of ``signoff-3`` (release 1.1), and
 the header of each file lists them again with these distances. Sign-off picks
 its register at each corner on its own, so it may name another one. On the
 netlist with the hand-off SPEF, the worst port slack under the hand-off
@@ -293,10 +293,10 @@ undefined until two edges have passed after power-up. The first stage
 pins, and the second (``u_dma_pipe.south_stage``) in a region of the same
 depth over the south pins, both from x = 2,616.48 um to 3,013.92 um. The
 path between them crosses about 2.04 mm of the die within one ``pkt_clk``
-cycle and has no timing exception. Its worst setup slack is +9.690 ns at ss
-and its worst hold slack +0.588 ns at ff in ``layout-6``. One ``pkt_clk``
+cycle and has no timing exception. Its worst setup slack is +9.089 ns at ss
+and its worst hold slack +0.490 ns at ff in ``signoff-3``. One ``pkt_clk``
 tree from the east edge reaches both stages, and their registers are among
-the 472 port registers within 0.068 ns of the mean above.
+the 472 port registers within 0.070 ns of the mean above.
 
 Resets
 ------
@@ -364,21 +364,25 @@ In shift every chain is clocked by ``scan_clk`` through its domain's tree.
 ===== ================ ================= ====== ========== ============================== ========
 chain scan_in          scan_out          domain flip-flops clock in shift                 run
 ===== ================ ================= ====== ========== ============================== ========
-0     ``scan_in[0]``   ``scan_out[0]``   core   2,219      ``scan_clk`` through core tree signoff-2
-1     ``scan_in[1]``   ``scan_out[1]``   core   2,191      ``scan_clk`` through core tree signoff-2
-2     ``scan_in[2]``   ``scan_out[2]``   core   2,177      ``scan_clk`` through core tree signoff-2
-3     ``scan_in[3]``   ``scan_out[3]``   core   2,189      ``scan_clk`` through core tree signoff-2
-4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-2
-5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-2
-6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-2
-7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-2
+0     ``scan_in[0]``   ``scan_out[0]``   core   2,194      ``scan_clk`` through core tree signoff-3
+1     ``scan_in[1]``   ``scan_out[1]``   core   2,221      ``scan_clk`` through core tree signoff-3
+2     ``scan_in[2]``   ``scan_out[2]``   core   2,192      ``scan_clk`` through core tree signoff-3
+3     ``scan_in[3]``   ``scan_out[3]``   core   2,169      ``scan_clk`` through core tree signoff-3
+4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-3
+5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-3
+6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-3
+7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-3
 ===== ================ ================= ====== ========== ============================== ========
 
 The chains hold 13,627 flip-flops. The order of each chain is
 ``scan_chains.txt`` in the layout's build folder, and the files of both runs
-are identical. The longest chain needs 2,219 shift cycles, 111 us at 50 ns.
-Shift hold in sign-off's timing of ``layout-6`` is +0.467 ns at ss, +0.211 ns
-at tt and +0.122 ns at ff.
+are identical. The longest chain needs 2,221 shift cycles, 111 us at 50 ns.
+Shift hold in sign-off's timing of ``signoff-3`` is +0.440 ns at ss, +0.203 ns
+at tt and +0.125 ns at ff. The flow's own final report reads -0.057 ns at ff
+on the shift outputs of ``u_pkt_out_port`` (``pkt_out_data``), because its
+session takes another register as the ``scan_clk`` reference. Sign-off's
+session, with the register of the table below, reads +0.211 ns on the same
+paths.
 
 The macros are deselected while ``test_mode`` is high, so shift never writes
 a RAM. They are outside the chains, and the block has no memory test of its
@@ -406,21 +410,19 @@ Each pin is 3.20 um wide, and k runs from 0 to 20. The supply pins are the
 ================================ =============== ========== ==========
 result                           value           limit      run
 ================================ =============== ========== ==========
-static IR drop, ``VDD``          0.52% (9.3 mV)  3%         signoff-2
-static IR drop, ``VSS``          0.49% (8.8 mV)  3%         signoff-2
-total power, tt                  99.7 mW                    signoff-2
-of which the macros              71.0 mW                    signoff-2
-of which the clock network       12.0 mW                    signoff-2
+static IR drop, ``VDD``          0.55% (10.0 mV) 3%         signoff-3
+static IR drop, ``VSS``          0.52% (9.4 mV)  3%         signoff-3
+total power, tt                  107.6 mW                   signoff-3
+of which the macros              71.0 mW                    signoff-3
+of which the clock network       19.7 mW                    signoff-3
 ================================ =============== ========== ==========
 
-The power is that of the testbench run ``workload`` from 92,111 ns to
-132,111 ns. In that window four PHYs offer cells without pause and packets are
+The power is that of the testbench run ``workload`` from 90,791 ns to
+130,791 ns. In that window four PHYs offer cells without pause and packets are
 offered back to back on eight VCs with all 64 calendar slots enabled, so the
 block carries one cell each way per 48 core cycles, and the DMA bus takes a
 new random word at every ``pkt_clk`` edge. The activity comes from a
-simulation without cell delays, so glitch power is not counted. The largest
-drop of ``VDD`` is at the link RAM (``u_buffer_manager.g_ram[0]``), and that
-of ``VSS`` at bank 4. The drop was computed with the grid fed at all 42 strap
+simulation without cell delays, so glitch power is not counted. The drop was computed with the grid fed at all 42 strap
 ends of each net. The chip's own drop to those strap ends adds to it, and
 both levels share the limit of 3%.
 
@@ -460,13 +462,9 @@ and the IR drop that it causes.
 
 The following checks are open, were not run, or must be repeated at the chip:
 
-* The ``core_clk`` insertion delay is 4.522 ns at ss (4.749 ns under the late
-  derate) against 3.5 ns in ``signoff-2``. The miss is open and is listed in
-  ``signoff/pending`` with the floor of 3.42 ns and the trees that were tried
-  (`Clock trees and core insertion`).
 * Hold at the macro inputs rests on the typical view's hold times, which the
-  10% derate does not scale. The worst at ff is +0.125 ns at ``din0[25]`` of
-  the transmit context RAM (``u_buffer_manager.g_ram[3]``) in ``signoff-2``.
+  10% derate does not scale. The worst at ff is +0.130 ns at ``din0[24]`` of
+  the transmit context RAM (``u_buffer_manager.g_ram[3]``) in ``signoff-3``.
   The chip must check hold at every macro pin again with a fast view of the
   macros.
 * The Liberty views of the hand-off are written from the functional
@@ -479,29 +477,25 @@ The following checks are open, were not run, or must be repeated at the chip:
   the clock alone, with ideal clocks, since the models' arcs already hold
   the block's clock latency. The read-back times the models that way, and
   their port slack lies within 0.25 ns of the flat timing.
-* ``signoff-2`` gave ``SIGNOFF PASS`` with 29 checks, drc, lvs, bench,
+* ``signoff-3`` gave ``SIGNOFF PASS`` with 29 checks, drc, lvs, bench,
   coverage and mutants among them, and the project's scan shift simulation,
-  reset check, hold-fix account (2.05% of the cell area, 364 cells on
-  crossings, 5 at macro pins, 264 on scan segments, 1,490 other) and the
-  read-back of every hand-off view pass on it. The clock check fails on the
-  core insertion above.
-* Sign-off's drc and lvs read the labelled GDS of the hand-off
-  (``signoff/aal5_sar.toml``). ``signoff-2`` ran them on the flow's GDS,
-  which has the same shapes, pin shapes and labels. On the release 1.0 build
-  both were run again alone on the hand-off GDS (``signoff run
-  signoff/aal5_sar.toml --only drc,lvs``) and passed: 236 KLayout rules
-  without a marker, and 564,798 instances, 62,245 nets and 558 ports
-  compared without a fault.
+  reset check, clock check, hold-fix account (1.05% of the cell area, 1,012
+  cells) and the read-back of every hand-off view pass on it. Sign-off's drc
+  and lvs read the labelled GDS of the hand-off (``signoff/aal5_sar.toml``),
+  the file that goes to the chip.
+* The worst clock-pin slew at tt is 144 ps, within sign-off's 150 ps by 6 ps.
+  A chip that loads the block's clock pins more heavily than the constraints'
+  ``buf_8`` drivers assume should check it again.
 * DRC and LVS take the macros as black boxes, and the density rules were not
   checked. The router's checker skips some ``LEF58_ENCLOSURE`` rules and holds
   nets with a non-default rule to the LEF's spacing.
 * The macro views limit the slew at the address and mask pins to 0.04 ns,
   which no cell meets. The layout and the constraints hold these pins to
   0.5 ns instead, as `Constraints`, section Derates and limits, explains.
-  Sign-off holds 212 macro pins to that limit, and the worst is 0.332 ns at
-  ss.
+  Sign-off holds 212 macro pins to that limit, and the worst is 0.349 ns at
+  ss in ``signoff-3``.
 * The equivalence checks compare with ``scan_en`` low and leave out the
   eight ``scan_out`` pins, which the scan shift simulation covers. Against
-  the RTL, 10 of 41,729 compare points rest on 64 random runs of 20,000
-  cycles rather than a proof. Three mutants survive the testbench with no
+  the RTL, 13 of 41,729 compare points rest on 64 random runs of 20,000
+  cycles rather than a proof in ``signoff-3``. Three mutants survive the testbench with no
   visible effect (``tb/README.rst``).

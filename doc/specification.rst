@@ -324,29 +324,29 @@ Each engine e has its own set of the following, held at zero outside its
 phases. The buffer manager selects by phase, so no two engines drive a RAM in
 one cycle.
 
-====================================== =================================================
-signal                                 meaning
-====================================== =================================================
+======================================= =================================================
+signal                                  meaning
+======================================= =================================================
 e_link_req, e_link_we, e_link_mask[3:0] explicit link RAM access (mask per byte, writes)
 e_link_addr[7:0], e_link_wdata[31:0]
-e_ctxa_*, e_ctxb_*, e_ctxt_*           the same for the context RAMs (req, we, addr,
-                                       wdata; whole-word writes)
+e_ctxa_*, e_ctxb_*, e_ctxt_*            the same for the context RAMs (req, we, addr,
+                                        wdata; whole-word writes)
 e_bank_req, e_bank_we, e_bank_addr[8:0] payload access, address {slot, half}
-e_bank_wdata[191:0]                    (receive and segmenter only)
-e_pop                                  pop the free list (receive at phase 2, segmenter
-                                       at 12); the slot taken is free_head
-e_pop_phy[1:0]                         segmenter only, PHY charged for the slot
-e_free, e_free_head[7:0],              push a chain onto the free list at the engine's
-e_free_tail[7:0], e_free_count[8:0],   push pin cycle (receive 6, segmenter 15,
-e_free_tx, e_free_phy[1:0]             scheduler 24, reader 31, scanner 39), presented
-                                       in the cycle before it like any RAM request,
-                                       releasing receive or transmit (and PHY)
-                                       accounting
-rx_relink, rx_relink_queue[3:0],       receive only, append a frame to an output queue
-rx_relink_head[7:0], rx_relink_tail[7:0] at pin cycle 6
-fr_queue_pop, fr_queue_pop_queue[3:0], reader only, at phase 31: remove the head frame
-fr_queue_pop_next[7:0]                 of the queue, next being its last slot's next
-====================================== =================================================
+e_bank_wdata[191:0]                     (receive and segmenter only)
+e_pop                                   pop the free list (receive at phase 2, segmenter
+                                        at 12); the slot taken is free_head
+e_pop_phy[1:0]                          segmenter only, PHY charged for the slot
+e_free, e_free_head[7:0],               push a chain onto the free list at the engine's
+e_free_tail[7:0], e_free_count[8:0],    push pin cycle (receive 6, segmenter 15,
+e_free_tx, e_free_phy[1:0]              scheduler 24, reader 31, scanner 39), presented
+                                        in the cycle before it like any RAM request,
+                                        releasing receive or transmit (and PHY)
+                                        accounting
+rx_relink, rx_relink_queue[3:0],        receive only, append a frame to an output queue
+rx_relink_head[7:0], rx_relink_tail[7: 0] at pin cycle 6
+fr_queue_pop, fr_queue_pop_queue[3:0],  reader only, at phase 31: remove the head frame
+fr_queue_pop_next[7:0]                  of the queue, next being its last slot's next
+======================================= =================================================
 
 The buffer manager turns a free or a relink into a byte-0 write of the list's
 old tail, or a load of the list's head register when the list is empty. A
