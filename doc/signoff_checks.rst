@@ -206,9 +206,12 @@ reference layout.
 Results
 -------
 
-These are the results on the layout of the clock tree stage (``8_cts``, placed,
-wires estimated from the placement) and on the netlist of detailed placement,
-which is the newest that the flow writes. That stage has no hold repair yet.
+On the closing layout of release 1.1 (run ``signoff-3``) every one of these
+scripts passes, with the lines that ``runs/release_1.1.rst`` quotes. The
+table below is the first run of the scripts, on the layout of an early clock
+tree stage (``8_cts``, placed, wires estimated from the placement) and on the
+netlist of detailed placement, which was then the newest that the flow wrote.
+That stage had no hold repair yet.
 
 ================== ======= ===================================================================
 check              result  figures

@@ -71,6 +71,36 @@ insertion limit is met from C5 on. Trials A to C6 ran on uncommitted states
 of the tree script; N1 is commit 2665183, N2 3bc0eb9, N4 8bf59ea and N5
 701b8cc.
 
+The kept tree through the stages
+--------------------------------
+
+``checks/clock_tree.py`` on the layout of the closing run (identical to
+N5), without derates:
+
+================================ ========= ========= ========= ==============
+stage                            ss last   tt last   ff last   skew ss (ns)
+                                 (ns)      (ns)      (ns)
+================================ ========= ========= ========= ==============
+tree stage (``8_cts.def``)       3.334     1.950     1.367     0.396
+global route                     3.335     1.951     1.367     0.396
+(``10_global_route.def``)
+final, extracted                 3.071     1.749     1.173     0.377
+================================ ========= ========= ========= ==============
+
+At the tree stage and at global route the check reads the DEF with
+placement estimates, since the DEF carries no routes' parasitics, so those
+two rows are alike; the balance itself was read on trial global routes in
+the tree stage (3.23 ns derated). The limit is met with 0.17 ns at the tree
+stage and 0.43 ns routed.
+
+The latest register of the closing layout, ``u_csr_port.access_addr[0]`` at
+3.071 ns, sits behind tap 43, whose path runs: root ``mux2i_4`` 0.18 ns, hub
+``clkinv_8`` 0.55 ns (28 paths, 0.42 ns of slew), first path cell
+``clkbuf_16`` 1.12, ``clkinv_16`` 1.49, branch cell 1.79, tap ``clkbuf_16``
+2.13, two ``clkbuf_2`` delay cells 2.52, gate 2.86 and its ``clkbuf_16``
+3.07 ns. It is a padded leaf: the unpadded paths to the far corners reach
+their registers at about the same time, which is what the balance aims at.
+
 What the routed trace showed
 ----------------------------
 

@@ -28,3 +28,5 @@ release-1.0,2026-12-20,bed3aa2,signoff,+1.415,0.00,+0.043,0,0,746725,61276,signo
 tree-n1,2026-12-20,2665183,final,+1.865,0.00,+0.088,,,,,core_clk on the north edge and mux2i_4 root and clock-inverter trunk to 21 branch points and 78 taps; core 2.906 ns skew 0.334 at ss; sign-off with --only: electrical (6 slew misses on tree nets) and clocks (865 clock pins over 0.15 ns at tt) fail; runs/clock_tree_1.1.rst
 tree-n4,2026-12-20,8bf59ea,final,+1.262,0.00,+0.091,,,768710,,leaves sized for sharp edges; core 3.066 ns skew 0.395 at ss; 19 sign-off checks pass with --only; hand-off read-back fails on the model's input hold at ss (0.31 ns from flat); runs/clock_tree_1.1.rst
 tree-n5,2026-12-20,701b8cc,final,+1.597,0.00,+0.044,1,0,,,other trees with the builder's own cells; core 3.071 ns skew 0.377 at ss; pkt 2.72-2.85 ns; hand-off read-back passes 13 of 13; runs/clock_tree_1.1.rst
+signoff-3,2026-12-20,0c13859,signoff,+1.596,0.00,+0.042,0,0,758574,62466,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own scripts pass: clock tree 3.071 ns skew 0.377 at ss and hold account 1.05%; 1 gcell edge over the adjusted capacity and none short of tracks; runs/release_1.1.rst
+release-1.1,2026-12-21,0c13859,signoff,+1.596,0.00,+0.042,0,0,758574,62466,signoff run --release on the build of signoff-3; SIGNOFF PASS 30 checks and record within 2% of runs/signoff.csv; own scripts pass on the same layout; runs/release_1.1.rst

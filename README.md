@@ -8,14 +8,17 @@ passes through it in two register stages. The block is built flat in sky130hd
 at 77.76 MHz, with six 512x32 and four 256x32 SRAM macros, four functional
 clocks, a scan clock and the modes `func` and `shift`.
 
-**Status: signed off (release 1.1).** The closing run `signoff-3` (`make signoff` from a
-clean checkout of commit 0c13859) gave `SIGNOFF PASS aal5_sar: 29 passed`, and the release run on
-the same build gave `@@RELEASE@@` with the release bars. The project's
-scan-shift, four-state reset, clock-tree, hold-fix and hand-off read-back
-scripts all pass on that layout. Release 1.1 is that layout, built from commit
-0c13859 (`runs/release_1.1.rst`). Its core clock tree starts at `core_clk` on
-the north edge and reaches every core register within 3.07 ns at the slow
-corner, against the specification's 3.5 ns (release 1.0 reached 4.52 ns).
+**Status: signed off (release 1.1).** The closing run `signoff-3`
+(`make signoff` from a clean checkout of commit 0c13859) gave
+`SIGNOFF PASS aal5_sar: 29 passed`, and the release run on the same build
+gave `SIGNOFF PASS aal5_sar: 30 passed` with the release bars. The project's scan-shift, four-state
+reset, clock-tree, hold-fix and hand-off read-back scripts all pass on that
+layout. Release 1.1 is that layout, built from commit 0c13859 (tag
+`release-1.1`, `runs/release_1.1.rst`). Its core clock tree starts at
+`core_clk` on the north edge and reaches every core register within 3.07 ns
+at the slow corner, against the specification's 3.5 ns (release 1.0 reached
+4.52 ns). CI (`.ci/run` in a fresh clone with an empty HOME) passed at
+0c13859 in 15 minutes.
 
 Release 1.0 is commit bed3aa2 (tag `release-1.0`, `runs/release_1.0.rst`),
 with `core_clk` on the south edge. It is rebuilt by `git checkout bed3aa2`
@@ -88,8 +91,9 @@ compared the locked limits, and its figures are recorded in
 ## Cells
 
 Synthesis gives 30,902 cells. The closing layout holds 62,466 standard cells
-and 758,574 um2 without its 53,868 well taps (`make cell-count` in the closing
-run; the method is in `runs/cell_count.rst`):
+and 758,574 um2 without its 53,868 well taps (`make cell-count` on the closing
+layout, with the classes of commit acb5a90, which counts the release 1.1 core
+tree's cells as clock tree; the method is in `runs/cell_count.rst`):
 
 | class | cells | area um2 |
 |---|---|---|
