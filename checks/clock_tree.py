@@ -40,6 +40,23 @@ def is_macro(sink):
     return not sink["master"].startswith("sky130_fd_sc_hd__")
 
 
+def measure_tree(corner, name, pins, source, result):
+    arrivals = [sink["arrival"] - source for sink in pins]
+    macros = [sink["arrival"] - source for sink in pins if is_macro(sink)]
+    first, last = min(arrivals), max(arrivals)
+    mean = statistics.fmean(arrivals)
+    derated = max(sink["derated"] - source for sink in pins)
+    skew = last - first
+    if skew > SKEW_LIMIT:
+        result["faults"].append(f"{corner} {name} skew {skew:.3f} ns")
+    if last > INSERTION_LIMIT:
+        result["faults"].append(f"{corner} {name} insertion {last:.3f} ns")
+    macro_text = f"{min(macros):7.3f} {max(macros):7.3f}" if macros else f"{'-':>7} {'-':>7}"
+    line = (f"{corner:14} {name:5} {len(pins):6} {first:7.3f} {mean:7.3f} {last:7.3f} {skew:6.3f} "
+            f"{derated:7.3f}  {macro_text}")
+    return skew, last, line
+
+
 def functional_trees(corner, report, result):
     parasitics, sources, sinks = report
     result["parasitics"] = parasitics
@@ -61,21 +78,10 @@ def functional_trees(corner, report, result):
             raise Failed(f"{corner}: no register is clocked by {clock}")
         for sink in pins:
             domain_of[sink["pin"]] = domain
-        arrivals = [sink["arrival"] - sources[clock] for sink in pins]
-        macros = [sink["arrival"] - sources[clock] for sink in pins if is_macro(sink)]
-        first, last = min(arrivals), max(arrivals)
-        mean = statistics.fmean(arrivals)
-        derated = max(sink["derated"] - sources[clock] for sink in pins)
-        skew = last - first
+        skew, last, line = measure_tree(corner, domain, pins, sources[clock], result)
         result["skew"] = max(result["skew"], skew)
         result["insertion"] = max(result["insertion"], last)
-        if skew > SKEW_LIMIT:
-            result["faults"].append(f"{corner} {domain} skew {skew:.3f} ns")
-        if last > INSERTION_LIMIT:
-            result["faults"].append(f"{corner} {domain} insertion {last:.3f} ns")
-        macro_text = f"{min(macros):7.3f} {max(macros):7.3f}" if macros else f"{'-':>7} {'-':>7}"
-        result["lines"].append(f"{corner:14} {domain:5} {len(pins):6} {first:7.3f} {mean:7.3f} {last:7.3f} {skew:6.3f} "
-                               f"{derated:7.3f}  {macro_text}")
+        result["lines"].append(line)
     return domain_of
 
 
@@ -84,7 +90,19 @@ def shift_arrivals(corner, report, domain_of, result):
     if "scan_clk" not in sources:
         raise Failed(f"{corner}: the shift constraints define no clock scan_clk")
 
-    # the macros are deselected in shift, so only registers count
+    # scan_clk tree over registers and macros, where port 1 may stay unclocked
+    tree = [sink for sink in sinks if sink["clock"] == "scan_clk"]
+    if not tree:
+        raise Failed(f"{corner}: no clock pin is reached by scan_clk in shift")
+    macros = [sink["pin"] for sink in sinks if is_macro(sink) and not sink["pin"].endswith("/clk1")
+              and sink["clock"] != "scan_clk"]
+    if macros:
+        result["faults"].append(f"{corner}: {len(macros)} macro clock pins not on scan_clk in shift, first {macros[0]}")
+    result["shift_skew"], result["shift_insertion"], line = measure_tree(corner, "scan_clk", tree, sources["scan_clk"],
+                                                                         result)
+    result["shift_tree_lines"].append(line)
+
+    # the window counts registers only, the macros being deselected in shift
     registers = [sink for sink in sinks if not is_macro(sink)]
     missing = [sink["pin"] for sink in registers if sink["clock"] != "scan_clk"]
     if missing:
@@ -120,7 +138,8 @@ def main():
         reports = run_corners(args, args.script)
         results = {}
         for corner in CORNERS:
-            result = {"lines": [], "shift_lines": [], "faults": [], "skew": 0.0, "insertion": 0.0, "shift": 0.0}
+            result = {"lines": [], "shift_tree_lines": [], "shift_lines": [], "faults": [], "skew": 0.0,
+                      "insertion": 0.0, "shift": 0.0, "shift_skew": 0.0, "shift_insertion": 0.0}
             domain_of = functional_trees(corner, read_report(reports["func", corner]), result)
             shift_arrivals(corner, read_report(reports["shift", corner]), domain_of, result)
             results[corner] = result
@@ -131,6 +150,11 @@ def main():
                      f"{'derated':>7}  macros first, last")
         for corner in CORNERS:
             lines += results[corner]["lines"]
+        lines += ["", "shift tree, scan_clk arrival from its pin without derates, and the latest with the late derate (ns)"]
+        lines.append(f"{'corner':14} {'clock':8} {'sinks':>6} {'first':>7} {'mean':>7} {'last':>7} {'skew':>6} "
+                     f"{'derated':>7}  macros first, last")
+        for corner in CORNERS:
+            lines += results[corner]["shift_tree_lines"]
         lines += ["", "shift, scan_clk arrival less the mean of the core tree's registers (ns)"]
         lines.append(f"{'corner':14} {'tree':5} {'regs':>6} {'least':>7} {'most':>7}")
         for corner in CORNERS:
@@ -144,7 +168,10 @@ def main():
         skew = max(result["skew"] for result in results.values())
         insertion = max(result["insertion"] for result in results.values())
         shift = max(result["shift"] for result in results.values())
-        figures = f"worst skew {skew:.3f} ns, insertion {insertion:.3f} ns, shift arrival {shift:.3f} ns from the core mean"
+        shift_insertion = max(result["shift_insertion"] for result in results.values())
+        shift_skew = max(result["shift_skew"] for result in results.values())
+        figures = (f"worst skew {skew:.3f} ns, insertion {insertion:.3f} ns, shift arrival {shift:.3f} ns from the core "
+                   f"mean, scan_clk insertion {shift_insertion:.3f} ns, skew {shift_skew:.3f} ns")
         if faults:
             raise Failed(f"{figures}; {len(faults)} faults")
         print(f"CHECK clock_tree PASS {figures} ({os.path.basename(args.layout)})")
