@@ -72,10 +72,11 @@ cell-count: $(FLOW_MACRO_LEFS)
 	$(PYTHON) checks/cell_count.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --def $(CELL_COUNT_DEFS) \
 	  --trace $(FLOW_BUILD)/7_detailed_place.def --out $(CHECKS_BUILD)/cell_count
 
-# floor of the core insertion at ss for the clock tree structures of the
-# floorplan document, from the placement before the trees and the routed
-# layout, with the routed clock wires' capacitance where the layout was
-# extracted
+# floor of the core insertion and of scan_clk's shift insertion at ss for the
+# clock tree structures of the floorplan document, from the placement before
+# the trees and the routed layout, with the routed clock wires' capacitance
+# where the layout was extracted; the scan clock's floor takes each tree as
+# built from its root from a timing session on the extracted layout
 CLOCK_FLOOR_SPEF ?= $(wildcard $(FLOW_BUILD)/parasitics/final_ss.spef)
 .PHONY: clock-floor
 
@@ -85,3 +86,11 @@ clock-floor: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
 	  --liberty $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --macro-libs $(FLOW_MACRO_LIBS) \
 	  --rules $(FLOW_RCX_ss) --rc $(FLOW_RC) --settings $(FLOW_SETTINGS) \
 	  $(if $(CLOCK_FLOOR_SPEF),--spef $(CLOCK_FLOOR_SPEF)) --out $(CHECKS_BUILD)/clock_floor/floor.txt
+	@test -n "$(CLOCK_FLOOR_SPEF)" || { echo "clock-floor: the scan clock floor needs $(FLOW_BUILD)/parasitics/final_ss.spef"; exit 1; }
+	FLOOR_DEF=$(FLOW_BUILD)/final.def FLOOR_SPEF=$(CLOCK_FLOOR_SPEF) FLOOR_REPORT=$(CHECKS_BUILD)/clock_floor/trees.tsv \
+	  $(STA_RUN) flow/scan_floor.tcl > $(CHECKS_BUILD)/clock_floor/trees.log 2>&1 || { tail $(CHECKS_BUILD)/clock_floor/trees.log; exit 1; }
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) flow/scan_floor.py \
+	  --placed $(FLOW_BUILD)/7_detailed_place.def --routed $(FLOW_BUILD)/final.def \
+	  --trees $(CHECKS_BUILD)/clock_floor/trees.tsv --lefs $(FLOW_LEFS) \
+	  --liberty $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --macro-libs $(FLOW_MACRO_LIBS) \
+	  --rules $(FLOW_RCX_ss) --settings $(FLOW_SETTINGS) --out $(CHECKS_BUILD)/clock_floor/scan_floor.txt

@@ -526,11 +526,11 @@ def keep_logic(name, master):
 
 # core clock sinks
 
-def trace_core_tree(layout):
+def trace_core_tree(layout, prefix="u_core_clk_mux."):
     muxes = [name for name in layout.design["components"]
-             if name.startswith("u_core_clk_mux.") and "A1" in layout.lefs[layout.master(name)]["pins"]]
+             if name.startswith(prefix) and "A1" in layout.lefs[layout.master(name)]["pins"]]
     if len(muxes) != 1:
-        raise Failed(f"expected one root multiplexer under u_core_clk_mux, found {len(muxes)}")
+        raise Failed(f"expected one root multiplexer under {prefix}, found {len(muxes)}")
     mux = muxes[0]
     root_net = layout.output_net(mux)
     if root_net is None:
@@ -1096,7 +1096,11 @@ class Trunk:
             self.tap_node[members[0]] = self.edge(node, cell, self.taps[members[0]].cell)
             return
         points = [self.taps[member].point for member in members]
-        for group in kmeans(points, [1.0] * len(points), min(fanout, len(members)), balanced=True):
+        groups = kmeans(points, [1.0] * len(points), min(fanout, len(members)), balanced=True)
+        if len(groups) < 2:
+            # taps on one gcell
+            groups = [list(range(len(members)))[start::fanout] for start in range(min(fanout, len(members)))]
+        for group in groups:
             chosen = [members[index] for index in group]
             if len(chosen) == 1:
                 self.split(node, cell, chosen, fanout)
@@ -1177,7 +1181,9 @@ class Trunk:
 # port to registers
 
 class Structure:
-    def __init__(self, label, note, root_point, root_cell, trunk_cell, stage_length, taps, levels, shared):
+    def __init__(self, label, note, root_point, root_cell, trunk_cell, stage_length, taps, levels, shared,
+                 tap_cells=("clkbuf_16", "clkinv_16")):
+        self.tap_cells = tap_cells
         self.label = label
         self.note = note
         self.root_point = root_point
@@ -1214,18 +1220,21 @@ class Context:
         return self.leaf_cache[key]
 
 
-def evaluate(structure, context):
+def evaluate(structure, context, source=None):
     library, wires, grid = context.library, context.wires, context.grid
     core = grid.core
     mux_point = (min(max(structure.root_point[0], core[0] + 5), core[2] - 5),
                  min(max(structure.root_point[1], core[1] + 5), core[3] - 5))
 
-    # port driver to the root cell
+    # port driver to the root cell, or a given arrival and slew at its input
     port_tree = WireTree([structure.root_point, mux_point])
-    total, elmore = port_tree.timing(wires["default"], [0.0, library.input_cap(structure.root_cell, "rise")])
-    port_delay, port_slew = library.port_drive(PORT_DRIVER, total)
-    port_arrival = port_delay + elmore[1]
-    root_slew = math.hypot(port_slew, SLEW_STEP * elmore[1])
+    if source is None:
+        total, elmore = port_tree.timing(wires["default"], [0.0, library.input_cap(structure.root_cell, "rise")])
+        port_delay, port_slew = library.port_drive(PORT_DRIVER, total)
+        port_arrival = port_delay + elmore[1]
+        root_slew = math.hypot(port_slew, SLEW_STEP * elmore[1])
+    else:
+        port_arrival, root_slew = source
 
     # trunk to the tap cells, whose kind sets the edge at the leaves
     root_cell = grid.free(mux_point)
@@ -1238,7 +1247,7 @@ def evaluate(structure, context):
 
     def tap_cell(number):
         odd = (inverting[0] + (trunk.inverting_above[number] if inverting[1] else 0)) % 2
-        return "clkinv_16" if odd else "clkbuf_16"
+        return structure.tap_cells[odd]
 
     at_taps = trunk.timing(library, wires["trunk"], structure.root_cell, structure.trunk_cell, tap_cell, root_slew, "rise")
 
