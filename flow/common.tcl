@@ -170,13 +170,17 @@ proc read_corner_views {} {
   }
 }
 
-# a stage after the clock tree, with every corner and propagated clocks
+# a stage after the clock tree, with every corner and propagated clocks; the
+# wires go first, as at sign-off, because the port budgets take their
+# reference register from the arrivals seen while the constraints are read
 proc load_clocked_stage {stage sdc} {
   read_corner_views
   read_db $::build/$stage.odb
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_trunk_layers -]
+  source $::env(FLOW_RC)
+  load_parasitics $stage
   set ::clock_tree_built 1
   read_constraints $sdc
-  source $::env(FLOW_RC)
 }
 
 proc root_mux {root} {
@@ -259,15 +263,21 @@ proc stage_has_tree {stage} {
 }
 
 # wires as estimated from placement or global routes, or as extracted with
-# the corner's rules once the stage is routed
-proc load_parasitics {stage corner} {
+# the corner's rules once the stage is routed; every corner's without a corner
+proc load_parasitics {stage {corner ""}} {
   set number [stage_number $stage]
   if {$number >= 11} {
-    set spef $::build/parasitics/${stage}_$corner.spef
-    if {![file exists $spef]} {
-      error "$spef is missing: routed stages are extracted before they are timed"
+    foreach each [expr {$corner eq "" ? $::env(FLOW_CORNERS) : $corner}] {
+      set spef $::build/parasitics/${stage}_$each.spef
+      if {![file exists $spef]} {
+        error "$spef is missing: routed stages are extracted before they are timed"
+      }
+      if {$corner eq ""} {
+        read_spef -corner $each $spef
+      } else {
+        read_spef $spef
+      }
     }
-    read_spef $spef
   } elseif {$number == 10} {
     read_guides $::build/10_global_route.guide
     estimate_parasitics -global_routing

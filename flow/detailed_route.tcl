@@ -1,8 +1,6 @@
 source flow/common.tcl
 load_clocked_stage 10_global_route $::env(FLOW_SDC)
-read_guides $build/10_global_route.guide
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 file mkdir $build/reports
 set violations $build/reports/drc_route.rpt
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \

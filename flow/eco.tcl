@@ -3,22 +3,12 @@ set mode $::env(FLOW_ECO_MODE)
 set from $::env(FLOW_ECO_FROM)
 set stage $::env(FLOW_ECO_TO)
 load_clocked_stage $from $::env([expr {$mode eq "func" ? "FLOW_SDC" : "FLOW_SHIFT_SDC"}])
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 
 # The routed cells stay where they are, so new cells need only free sites, the
 # tie cell's rule aside.
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 file mkdir $build/reports
-
-# extracted wires of each corner
-foreach corner $::env(FLOW_CORNERS) {
-  set spef $build/parasitics/${from}_$corner.spef
-  if {![file exists $spef]} {
-    error "$spef is missing"
-  }
-  read_spef -corner $corner $spef
-}
 
 # The worst slacks count recovery with setup and removal with hold, so the
 # hold repair below also mends a removal miss at a clear pin.

@@ -42,10 +42,11 @@ switch $view {
   }
   lib {
     # The model's constraints drive no port, since a driving cell would be
-    # counted into every arc of the model.
+    # counted into every arc of the model. The wires go first, so that the
+    # port budgets take their reference register as sign-off does.
+    read_spef $build/parasitics/final_$corner.spef
     set ::clock_tree_built 1
     read_constraints $::env(HANDOFF_SDC)
-    read_spef $build/parasitics/final_$corner.spef
     write_timing_model -library_name aal5_sar_$corner -cell_name aal5_sar $work/aal5_sar_$corner.lib
   }
   default {

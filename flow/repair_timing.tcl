@@ -3,9 +3,7 @@ set mode $::env(FLOW_REPAIR_MODE)
 set stage $::env(FLOW_REPAIR_TO)
 load_clocked_stage $::env(FLOW_REPAIR_FROM) $::env([expr {$mode eq "func" ? "FLOW_SDC" : "FLOW_SHIFT_SDC"}])
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 set_padding
-estimate_parasitics -placement
 
 # Setup is repaired in the functional mode alone: shift has a 50 ns cycle, and
 # a repair there would give the functional paths' slack away for area.

@@ -12,11 +12,13 @@ foreach lib $::env(FLOW_LIBS_$corner) {
   read_liberty $lib
 }
 read_db $build/$stage.odb
-set ::clock_tree_built $clocked
-read_constraints $::env([expr {$mode eq "func" ? "FLOW_SDC" : "FLOW_SHIFT_SDC"}])
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 source $::env(FLOW_RC)
+
+# wires before constraints, as at sign-off
 load_parasitics $stage $corner
+set ::clock_tree_built $clocked
+read_constraints $::env([expr {$mode eq "func" ? "FLOW_SDC" : "FLOW_SHIFT_SDC"}])
 
 set folder $build/reports/$stage
 file mkdir $folder
