@@ -35,3 +35,14 @@ if {$spef ne "" && [file exists $spef]} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+
+# every net that the layout routes must find all its pins in the parasitics
+if {$parasitics ne "placement estimate"} {
+  sta::with_output_to_variable annotation {report_parasitic_annotation}
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation match partial]} {
+    error "no parasitic annotation report"
+  }
+  if {$partial > 0} {
+    error "$partial drivers have parasitics for only some of their pins: the parasitics are not of this layout"
+  }
+}
