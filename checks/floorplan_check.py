@@ -13,8 +13,8 @@ from netlist import read_lef, read_settings  # noqa: E402
 SIDES = {
     "west": ["utp_*", "cell_clk", "cell_rst_n"],
     "east": ["pkt_in_*", "pkt_out_*", "pkt_clk", "pkt_rst_n"],
-    "north": ["csr_*", "reg_clk", "reg_rst_n", "core_clk", "dma_in_*"],
-    "south": ["dma_out_*", "scan_*", "test_mode", "core_rst_n"],
+    "north": ["csr_*", "reg_clk", "reg_rst_n", "core_clk", "dma_in_*", "scan_clk"],
+    "south": ["dma_out_*", "scan_en", "scan_in*", "scan_out*", "test_mode", "core_rst_n"],
 }
 CHAIN_DOMAINS = ["core", "core", "core", "core", "pkt", "pkt", "cell", "reg"]
 FLIPPED = {"N": False, "FS": True}

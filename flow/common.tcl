@@ -351,20 +351,57 @@ proc shift_means {roots} {
 }
 
 # Delay cells go in front of the A1 pin of each root whose registers arrive in
-# shift before the latest tree's: coarse ones while they do not pass it, then
-# fine ones until at most half a fine step is left either way. A branch's
-# cells leave the other trees as they are, so each branch is settled on its
-# own. The parasitics are brought up to date by the given command after each
-# cell, and the branches are then left to no repair.
+# shift before the core tree's mean: coarse ones while they do not pass it,
+# then fine ones until at most half a fine step is left either way. The core
+# tree takes none, since its latest registers set the shift insertion. A branch's cells
+# leave the other trees as they are, so each branch is settled on its own.
+# The parasitics are brought up to date by the given command after each cell,
+# and the branches are then left to no repair.
 proc balance_scan_branches {roots update} {
   set means [shift_means $roots]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set target [dict get $means core]
   set added [dict create]
   dict for {domain mean} $means {
+    if {$domain eq "core"} {
+      continue
+    }
     set mux [dict get $roots $domain]
     set a1 [$mux findITerm A1]
     [$a1 getNet] setDoNotTouch 0
     set masters {}
+
+    # A branch that the extracted wires put past the core tree gives back
+    # its last delay cells while more than half of one is left over. Its net
+    # to A1 loses its wire, which the caller routes again.
+    while {$mean - $target > 0} {
+      set pad [[$a1 getNet] getFirstOutput]
+      if {$pad eq "NULL" || ![string match "scan_clk_${domain}_delay_*" [[$pad getInst] getName]]} {
+        break
+      }
+      set pad [$pad getInst]
+      set input [[$pad findITerm A] getNet]
+      set output [$a1 getNet]
+      foreach object [list $pad $input $output] {
+        $object setDoNotTouch 0
+      }
+      $a1 disconnect
+      $a1 connect $input
+      eval $update
+      set now [dict get [shift_means [dict create $domain $mux]] $domain]
+      if {$target - $now > ($mean - $now) / 2} {
+        $a1 disconnect
+        $a1 connect $output
+        eval $update
+        break
+      }
+      lappend masters -[[$pad getMaster] getName]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+      set mean $now
+    }
     foreach master $::scan_branch_delays {
       set fine [expr {$master eq [lindex $::scan_branch_delays end]}]
       while {$target - $mean > 0 && [llength $masters] < 40} {

@@ -18,11 +18,14 @@ foreach bterm [[block] getBTerms] {
 }
 detailed_placement
 
-# root multiplexers at their clock pins
+# root multiplexers at their clock pins, some at a stronger drive
 set core [[block] getCoreArea]
 set inset [um 5]
 foreach {domain root} $clock_roots {
   set mux [root_mux $root]
+  if {[dict exists $root_cells $domain]} {
+    $mux swapMaster [[ord::get_db] findMaster [dict get $root_cells $domain]]
+  }
   set port [lindex [[[$mux findITerm A0] getNet] getBTerms] 0]
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset - [[$mux getMaster] getWidth])}]

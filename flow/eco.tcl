@@ -18,8 +18,8 @@ set limits [limit_violations]
 puts [format "eco %s: setup or recovery %.3f ns, hold or removal %.3f ns, %d slew and load violations" \
   $mode $setup $hold $limits]
 
-# In shift the four trees' mean arrivals are brought together again on the
-# extracted wires, where the core tree came out later than its estimate.
+# In shift the other trees are brought to the core tree's mean again on the
+# extracted wires.
 set roots [dict create]
 foreach {domain root} $clock_roots {
   dict set roots $domain [root_mux $root]
@@ -27,14 +27,13 @@ foreach {domain root} $clock_roots {
 set spread 0.0
 if {$mode eq "shift"} {
   set means [shift_means $roots]
-  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-  puts [format "eco shift: mean arrivals of the trees %.3f ns apart" $spread]
+  set spread [tcl::mathfunc::max {*}[lmap mean [dict values $means] {expr {abs($mean - [dict get $means core])}}]]
+  puts [format "eco shift: mean arrivals up to %.3f ns from the core tree's" $spread]
 }
 
 # In shift, a path from one tree to another sees the difference of their
-# scan_clk branches, which sign-off reads up to 0.25 ns apart from this timer.
-# Each such path with less hold in hand than the crossing margin gets a delay
-# cell in front of its end.
+# scan_clk branches. Each such path with less hold in hand than the crossing
+# margin gets a delay cell in front of its end.
 set domain_of [dict create]
 dict for {domain mux} $roots {
   foreach iterm [tree_sinks $mux] {
@@ -87,7 +86,7 @@ if {$setup < 0 || $hold < 0 || [llength $crossings] > 0 || $limits > 0 || $sprea
   global_route -start_incremental
   if {$spread > $shift_mean_tolerance} {
     dict for {domain masters} [balance_scan_branches $roots {}] {
-      puts "eco shift: scan_clk branch $domain takes [llength $masters] more delay cells"
+      puts "eco shift: scan_clk branch $domain delay cells added (-removed): $masters"
     }
   }
   if {$mode eq "shift"} {

@@ -1,7 +1,12 @@
 source flow/common.tcl
 load_clocked_stage 9_cts_repair $::env(FLOW_SDC)
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+# The functional constraints define no scan_clk, so its branches would be
+# routed as signals on every layer. A clock on its pin, which reaches no
+# register past the root multiplexers in this mode, keeps them to the clock
+# layers.
+create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+
 set_padding
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -15,7 +15,8 @@ GROUPS = [
     ("north", "field", ["reg_clk", "reg_rst_n", "csr_ack", "csr_addr*", "csr_rdata*", "csr_req", "-", "core_clk",
                         "-", "csr_wdata*", "csr_write"]),
     ("north", "dma", ["dma_in_data*"]),
-    ("south", "table_gap", ["core_rst_n", "scan_clk", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
+    ("north", "scan_clock", ["scan_clk"]),
+    ("south", "table_gap", ["core_rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
     ("south", "dma", ["dma_out_data*"]),
 ]
 
@@ -70,6 +71,9 @@ def main():
         if anchor == "dma":
             pitch = plan["dma_pins"]["pitch"]
             start = plan["dma_pins"]["x0"] + pitch / 2
+        elif anchor == "scan_clock":
+            pitch = settings["pin_pitch_port"]
+            start = settings["scan_clock_pin"]
         else:
             pitch = settings["pin_pitch_bus"] if anchor == "table_gap" else settings["pin_pitch_port"]
             if anchor == "channel":

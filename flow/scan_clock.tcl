@@ -96,25 +96,76 @@ foreach inst [[block] getInsts] {
 }
 
 # repeaters along each branch
+# A branch starts with a clock buffer beside the pin and goes on with clock
+# inverters a stage apart on the trunk rule. Where that leaves the branch
+# inverted, its last cell is a buffer.
+proc add_repeater {master name input location} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
+  [$inst findITerm A] connect $input
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
 set source [[lindex [[[block] findBTerm scan_clk] getBPins] 0] getBBox]
 set start [list [expr {([$source xMin] + [$source xMax]) / 2 / $pitch}] [expr {([$source yMin] + [$source yMax]) / 2 / $pitch}]]
 set spacing [expr {int(round($scan_branch_pitch / [ord::dbu_to_microns $pitch]))}]
-dict for {domain mux} $roots {
+set branch_nets {}
+set order {}
+foreach domain [dict keys $roots] {
+  if {![dict exists $scan_branch_from $domain]} {
+    lappend order $domain
+  }
+}
+lappend order {*}[dict keys $scan_branch_from]
+foreach domain $order {
+  set mux [dict get $roots $domain]
   lassign [$mux getLocation] x y
-  set path [clear_path $blocked $pitch $start [list [expr {$x / $pitch}] [expr {$y / $pitch}]]]
+  set from $start
   set input $scan_net
+  if {[dict exists $scan_branch_from $domain]} {
+    set upper [dict get $roots [dict get $scan_branch_from $domain]]
+    lassign [$upper getLocation] ux uy
+    set from [list [expr {$ux / $pitch}] [expr {$uy / $pitch}]]
+    set input [[$upper findITerm A1] getNet]
+  }
+  set path [clear_path $blocked $pitch $from [list [expr {$x / $pitch}] [expr {$y / $pitch}]]]
+  set places [list 0]
+  for {set index $spacing} {$index < [llength $path] - 1} {incr index $spacing} {
+    lappend places $index
+  }
+  set masters [lrepeat [llength $places] $scan_branch_cell]
+  lset masters 0 $scan_branch_first
+  if {[llength [lsearch -all $masters $scan_branch_cell]] % 2} {
+    lset masters end $scan_branch_first
+  }
   set count 0
-  for {set index 0} {$index < [llength $path] - 1} {incr index $spacing} {
+  foreach index $places master $masters {
     lassign [lindex $path $index] i j
-    set input [add_buffer $scan_branch_buffer "scan_clk_${domain}_$count" $input \
+    set input [add_repeater $master "scan_clk_${domain}_$count" $input \
       [list [expr {$i * $pitch}] [expr {$j * $pitch}]]]
+    lappend branch_nets $input
     incr count
   }
   set a1 [$mux findITerm A1]
   $a1 disconnect
   $a1 connect $input
-  puts [format "scan_clk branch %-4s %5.0f um, %d buffers" $domain \
-    [expr {[llength $path] * [ord::dbu_to_microns $pitch]}] $count]
+  puts [format "scan_clk branch %-4s %5.0f um from %s, %d cells (%s)" $domain \
+    [expr {[llength $path] * [ord::dbu_to_microns $pitch]}] \
+    [expr {[dict exists $scan_branch_from $domain] ? "the [dict get $scan_branch_from $domain] root" : "the pin"}] \
+    $count [lmap master $masters {regsub {.*__} $master ""}]]
+}
+# clock nets, so that the branches keep to the clock layers
+$scan_net setSigType CLOCK
+foreach net $branch_nets {
+  $net setSigType CLOCK
+  assign_ndr -ndr core_trunk -net [$net getName]
 }
 global_connect
 detailed_placement

@@ -61,6 +61,9 @@ set pin_layer_ns met2
 set pin_layer_we met3
 set pin_pitch_bus 2.76
 set pin_pitch_port 6.8
+# scan_clk stands alone on the north edge, between the register port and the
+# DMA input, where the core and packet trees end nearly together in shift
+set scan_clock_pin 2300.0
 
 # power grid
 set rail_width 0.48
@@ -101,7 +104,7 @@ set core_root_cell sky130_fd_sc_hd__mux2i_4
 set core_hub_cell sky130_fd_sc_hd__clkinv_8
 set core_trunk_cell sky130_fd_sc_hd__clkinv_16
 set core_path_cell sky130_fd_sc_hd__clkbuf_16
-set core_stage_length 1200.0
+set core_stage_length 1150.0
 set core_trunk_pitch 20.0
 set core_tap_inverter sky130_fd_sc_hd__clkinv_16
 set core_tap_buffer sky130_fd_sc_hd__clkbuf_16
@@ -124,11 +127,18 @@ set core_pad_cell sky130_fd_sc_hd__clkbuf_2
 set core_pad_delay 0.2
 set core_pad_driver sky130_fd_sc_hd__clkbuf_8
 set core_pad_load 0.01
-# The branches are repeated every 200 um, since the flow's timer and
-# sign-off's read stages that drive long wires up to twice apart, and those
-# that drive short ones alike.
-set scan_branch_buffer sky130_fd_sc_hd__clkbuf_8
-set scan_branch_pitch 200.0
+# The packet root passes both its clocks some 0.09 ns sooner at drive 8, which
+# the packet tree needs in shift, where it comes last.
+set root_cells {pkt sky130_fd_sc_hd__mux2_8}
+# The scan_clk branches are repeated on the core trunk's rule. A clkbuf_16
+# into 1.6 mm of it reached 0.62 ns of slew, so the stage is shorter than the
+# trunk's.
+set scan_branch_first sky130_fd_sc_hd__clkbuf_16
+set scan_branch_cell sky130_fd_sc_hd__clkinv_16
+set scan_branch_pitch 1000.0
+# The branches to the cell and reg roots go on from the core root, so that one
+# branch, not three, runs along the north edge.
+set scan_branch_from {cell core reg core}
 set scan_branch_delays {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
 set shift_mean_tolerance 0.1
 
