@@ -185,9 +185,10 @@ east  ``pkt_in_*``, ``pkt_clk``, ``pkt_rst_n``, ``pkt_out_*``  6.80 um   channel
 north ``reg_clk``, ``reg_rst_n``, ``csr_ack``, ``csr_addr``,    6.80 um   macro field              81
       ``csr_rdata``, ``csr_req``, ``core_clk``, ``csr_wdata``,
       ``csr_write``
+north ``scan_clk``                                             --        x = 2,300 um             1
 north ``dma_in_data[143:0]``                                   2.76 um   east column              144
-south ``core_rst_n``, ``scan_clk``, ``test_mode``,             2.76 um   gap between ctx B and    20
-      ``scan_en``, ``scan_in``, ``scan_out``                             links
+south ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, 2.76 um   gap between ctx B and    19
+      ``scan_out``                                                       links
 south ``dma_out_data[143:0]``                                  2.76 um   east column              144
 ===== ======================================================== ========= ======================== =====
 
@@ -195,9 +196,11 @@ south ``dma_out_data[143:0]``                                  2.76 um   east co
 and write data of the register port. From there the farthest core clock pin
 is 2.93 mm away on a way round the macros, against 3.65 mm from the middle of
 the south edge and at least 3.61 mm from anywhere on the south, west or east
-edge (see `Core clock tree`_). The scan pins of the south edge fit between
-the two middle table macros, so that ``scan_clk`` enters at the centre of the
-south edge without passing under a macro. The placed order of every pin, with
+edge (see `Core clock tree`_). ``scan_clk`` stands alone on the north edge
+at x = 2,300 um, 650 um from the nearest register-port pin and 317 um from the
+first DMA input pin, where its branches to the core and packet roots come out
+nearly equal (see `Scan clock`_). The other scan pins of the south edge fit
+between the two middle table macros. The placed order of every pin, with
 its layer and position, is written to ``build/flow/aal5_sar.pins`` for the
 hand-off.
 
@@ -301,16 +304,8 @@ and the core tree is the only one whose insertion comes near its limit (see
 `Core clock tree`_).
 
 In shift, ``scan_clk`` drives every tree through the A1 input of its root
-multiplexer. Each root has a branch of its own from the ``scan_clk`` pin,
-which runs round the macros on a 20 um grid with a ``clkbuf_8`` every
-200 um. The flow's timer read stages that drive 600 um of wire twice as slow
-as sign-off's, and stages of 200 um still about 0.08 ns slower each. A domain
-whose registers arrive early in shift takes delay cells in front of its A1
-pin, ``clkdlybuf4s50_2`` while a whole one fits and
-``clkbuf_2`` after, until its mean arrival lies within half a ``clkbuf_2`` of
-the latest tree's. The functional paths carry none of this delay. The branches
-are balanced on placement estimates when the trees are built, and again on
-extracted wires in the ECO, and every branch cell is kept out of repair.
+multiplexer, from a branch of its own to each root (see `Scan clock`_). Every
+branch cell is kept out of repair.
 
 ``scan_en`` reaches every scan flip-flop and clock gate through the buffer
 tree that design repair builds at detailed placement.
@@ -627,6 +622,112 @@ routing. Its trunk stages reach 0.42 ns of slew at the branch points, over the
 so the limit is met only once those gates are split by location or their
 registers are placed together. With ``core_clk`` where it is today, the lowest
 floor is 3.37 ns, which leaves 0.13 ns and does not keep the 0.3 ns.
+
+Scan clock
+----------
+
+In shift, ``scan_clk`` reaches every register and macro clock pin through the
+A1 input of a root multiplexer, so its insertion is the branch from its pin to
+a root, that root's A1 arc and the root's tree. The latest tree through its
+branch sets the figure, and delay cells raise every other tree to the core
+tree's mean, which keeps the shift window.
+
+``scan_clk`` enters alone on the north edge at x = 2,300 um, between the
+register port's pins and the DMA input. From there each root has a branch of
+its own, which starts with a ``clkbuf_16`` beside the pin and goes on with a
+``clkinv_16`` every 1.0 mm, round the macros on the 20 um grid of the tree
+script. Where the inverters would leave a branch inverted, its last cell is a
+``clkbuf_16``. The branches to the cell and reg roots go on from the core
+root, so that one branch, not three, runs west along the north edge's row.
+The branches carry the core trunk's rule and are clock nets. The
+functional constraints define no ``scan_clk``, so the global routing stage
+puts a clock on its pin, which keeps the branches on met3 and met4. A
+``clkbuf_16`` into 1.6 mm of the trunk rule reached 0.62 ns of slew on a
+trial, which set the 1.0 mm stage.
+
+The packet root is a ``mux2_8`` in place of the RTL's ``mux2_2``, which passes
+both its clocks about 0.09 ns sooner. The other trees keep their roots as in
+the functional mode.
+
+A tree whose registers arrive in shift before the core tree's mean takes delay
+cells in front of its A1 pin, ``clkdlybuf4s50_2`` while a whole one fits and
+``clkbuf_2`` after, until at most half a ``clkbuf_2`` is left either way. The
+core tree takes none, since its latest registers set the insertion. The trees
+are balanced on placement estimates when the branches are built, and settled
+on extracted wires in the ECO, which also takes delay cells back from a branch
+that the extracted wires put past the core tree. The functional paths carry none of this delay.
+
+Floor of the shift insertion
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make clock-floor`` also computes the floor of the shift insertion, with
+``flow/scan_floor.py``, and writes it to
+``build/checks/clock_floor/scan_floor.txt``. A branch is timed from the port's
+driver through its cells and wires, from the tables of the ss Liberty file and
+the max extraction rules, as the core floor is. The root's A1 arc is taken
+into the load of the routed root net. Each tree, from its root's output to its
+latest sink, is taken as the routed layout times it at ss without derates
+(``flow/scan_floor.tcl``, one timing session on the extracted layout). The
+model lets the pin drive a root within 100 um directly. The
+figures below come from one run on the closing layout of release 1.1 (run
+``signoff-3``), whose trees take 2.890 ns (core), 1.313 ns (cell), 2.467 ns
+(pkt) and 1.950 ns (reg) from their roots. The margin is taken to the
+specification's 3.5 ns.
+
+========= ================================================ ======== ======== ========
+structure change                                           floor    margin   set by
+                                                           (ns)     (ns)
+========= ================================================ ======== ======== ========
+S0        release 1.1: south edge at x = 1,348 um,         8.04     -4.54    pkt
+          ``clkbuf_8`` every 200 um
+S1        north edge at x = 1,392 um, two places from      7.13     -3.63    pkt
+          ``core_clk``, ``clkbuf_8`` every 200 um
+S2        as S1, a ``clkbuf_16`` and then ``clkinv_16``    4.27     -0.77    pkt
+          every 1.6 mm on the trunk rule
+S2 north  S2's branches, best place on the north edge,     3.68     -0.18    pkt
+          x = 2,370 um
+S2 east   best place on the east edge, y = 2,090 um        4.19     -0.69    core
+S2 west   best place on the west edge, y = 1,410 um        4.33     -0.83    pkt
+S2 south  best place on the south edge, x = 1,930 um       4.47     -0.97    core
+S6        S2 north with a ``mux2_8`` packet root           3.68     -0.18    core
+S3        designed packet tree, root at ``pkt_clk``        4.09     -0.59    pkt
+S3        designed packet tree, root at the north end of   4.17     -0.67    pkt
+          the east column (``pkt_clk`` 3.49 ns)
+S3        designed packet tree, root at the centre of the  3.96     -0.46    pkt
+          packet sinks (``pkt_clk`` 2.94 ns)
+S4        designed packet tree, best root on a 200 um      3.88     -0.38    pkt
+          grid with ``pkt_clk`` within 3.2 ns
+S5        packet root copied at each of 8 taps, one trunk  4.21     -0.71    pkt
+          from each clock to the copies
+========= ================================================ ======== ======== ========
+
+With ``scan_clk`` beside ``core_clk`` (S2) the core tree takes 3.19 ns in
+shift, but the packet branch runs 2.56 mm round the macros and the packet
+tree then ends at 4.27 ns. At the best place on the north edge the two meet:
+the core branch is 964 um (one ``clkbuf_16``, 0.52 ns) and the packet branch
+1,581 um (0.66 ns), and the core tree ends at 3.68 ns and the packet tree at
+3.59 ns. The core tree alone takes 2.89 ns from its root, and its root stands
+at ``core_clk``, 2.55 mm from the packet root. A branch costs 0.4 to 0.5 ns
+for its first cell and the root's A1 arc before it covers any distance, so
+any place of the pin leaves one of the two trees near 3.6 ns. A ``mux2_8`` at
+the packet root saves 0.03 to 0.09 ns on the packet side only.
+
+The designed packet trees (S3 to S5) use the core floor's model of the best
+core structure, each leaf at the centre of its registers. For the 56 packet
+gates, 52 registers each on average, that model gives 2.56 to 3.02 ns from
+the root, slower than the stock tree's 2.47 ns as built, so those rows are
+estimates above what the stock tree gives rather than floors. Moving the
+packet root north shortens its branch by 0.8 mm but lengthens ``pkt_clk``'s
+way to the root and the tree's way south by as much.
+
+The branch model leaves out the timer's effective capacitance and reads a
+long unrepeated stage slower than the timer does: on the closing layout of
+release 1.1 the packet branch reaches its A1 pin at 4.74 ns against the
+model's 5.16 ns, and on trial T7 a ``clkbuf_16`` into 1.57 mm reaches it at
+0.55 ns against 0.66 ns. The floors of S2 north and S6 are therefore about
+0.1 ns high, which still leaves every structure short of the 0.3 ns kept for
+balancing and routing. No structure was built for its floor; the structure
+above is the lowest that the trials reached (``runs/scan_clock_1.2.rst``).
 
 Routing
 -------

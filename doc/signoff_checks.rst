@@ -98,17 +98,23 @@ In ``func``, each domain takes the registers and macro clock pins that its
 clock reaches. Insertion is the latest arrival less the arrival at the clock
 pin, and skew is the latest less the earliest arrival over all the domain's
 sinks, which is stricter than the skew between related registers. In
-``shift``, each register's ``scan_clk`` arrival is compared with the mean over
-the core tree's registers. The macros are deselected in shift and are left
-out there. Port 1 of each macro has its clock tied low and is not a sink.
+``shift``, ``scan_clk`` reaches every register and the ``clk0`` pin of every
+macro, and its insertion and skew are taken over all of them, from the
+``scan_clk`` pin. Each register's ``scan_clk`` arrival is also compared with
+the mean over the core tree's registers, the macros being deselected in shift.
+Port 1 of each macro has its clock tied low and is not a sink. A timing
+session stops when a driver has parasitics for only some of its pins, so
+parasitics of another layout fail the check.
 
-================ =============== ======================================
+================ =============== ===========================================
 figure           limit           measured at
-================ =============== ======================================
-skew             0.6 ns          each functional tree, every corner
-insertion        3.5 ns          each functional tree, every corner
+================ =============== ===========================================
+skew             0.6 ns          each functional tree, and ``scan_clk`` in
+                                 shift, every corner
+insertion        3.5 ns          each functional tree, and ``scan_clk`` in
+                                 shift, every corner
 shift arrival    0.4 ns          every register, from the core mean
-================ =============== ======================================
+================ =============== ===========================================
 
 The layout is ``build/flow/final.def``, or else the newest ``*cts*.def`` in
 ``build/flow``. ``CLOCK_DEF`` selects another. Without either, the check

@@ -224,16 +224,17 @@ core_clk    12.86 ns  chip PLL, four times the 19.44 MHz reference  north, centr
 cell_clk    20 ns     UTOPIA clock, asynchronous                    west            west column
 pkt_clk     16 ns     packet engine, asynchronous                   east            east column, DMA stages
 reg_clk     40 ns     register port, asynchronous                   north           north band
-scan_clk    50 ns     tester, shift only                            south, centre   all four trees through the root muxes
+scan_clk    50 ns     tester, shift only                            north, 2.3 mm   all four trees through the root muxes
 =========== ========= ============================================= =============== =========================
 
-The skew limit of 0.6 ns and the insertion limit of 3.5 ns hold for each of
-the four functional clocks at every corner, with the SRAM clock pins included
-in core_clk's tree. scan_clk reaches the registers through those trees after
-a branch of its own to each root, so its insertion in shift is some 8 ns at
-the slow corner. It is held instead to the shift window: every register's
-scan_clk arrival within 0.4 ns of the mean arrival at the core tree's
-registers.
+The skew limit of 0.6 ns and the insertion limit of 3.5 ns hold in both
+modes at every corner, with the SRAM clock pins included. In the functional
+mode they apply to each of the four functional clocks. In shift scan_clk is
+the clock of every register and macro clock pin, and the limits apply to it
+from its pin to all of them. scan_clk reaches the registers through the four
+trees after a branch of its own to each root, and is also held to the shift
+window: every register's scan_clk arrival within 0.4 ns of the mean arrival
+at the core tree's registers.
 
 Each functional clock passes a root multiplexer that selects scan_clk while
 test_mode is high. There are no divided or generated clocks. Each domain's
