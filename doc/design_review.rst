@@ -210,3 +210,68 @@ E4   minor    In shift ``scan_clk`` arrives 8.1 ns after   None. The limits hold
               the 3.5 ns insertion limit applies to it     that ``scan_clk`` is held to the shift window
               (release 1.0 had the same).                  of 0.4 ns instead.
 ==== ======== ============================================ ============================================== =====================================
+
+Scan clock of release 1.2
+-------------------------
+
+The specification's skew and insertion limits hold in shift too, where
+``scan_clk`` clocks every register and macro. Row E4 above had scoped them to
+the functional trees, and is reopened here. The new branch structure (pin on
+the north edge, repeated ``clkbuf_16`` and ``clkinv_16`` on the trunk rule, a
+``mux2_8`` packet root, balancing that also takes delay cells back) was
+reviewed on a routed trial by a reviewer who had no part in it and had the
+requirements, the plan, the scripts and the trial's reports. The reviewer
+traced the polarity of every branch, the slew and load of every branch net at
+ss, insertion and skew at tt and ff, the shift window, hold between trees at
+ss and ff, the rerouting of a removed delay cell's net, the pin's place and
+the packet root's effect on ``pkt_clk``, and found them sound. Hold at tt,
+DRC and LVS of that trial and the scan shift simulation were left to the
+closing run.
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix or reason for none                         covering test or run
+==== ======== ============================================ ============================================== =====================================
+E4   major    In shift ``scan_clk`` reached its latest     Reopened. The specification states the limits  ``make check-clock-tree``, whose
+              register 7.79 ns after its pin at ss in      for both modes, and the clock-tree check holds shift tree lines fail above 3.5 ns
+              release 1.1, and the limits had been scoped  ``scan_clk`` to them over every register and   (seen failing on the release 1.1
+              to the functional trees.                     macro clock pin. The branches were rebuilt,    layout at 7.786 ns).
+                                                           which brings the insertion to 3.564 ns at ss;
+                                                           see F1.
+F1   blocker  On the trial, 425 clock pins arrive over     None reaches the limit. The floor of every     The floor table (``make
+              3.5 ns at ss: core registers up to 3.559 ns, structure was computed and none leaves 0.3 ns  clock-floor``), ``runs/
+              the core macros 3.545 ns and packet          (lowest 3.68 ns). The core tree takes 2.97 to  scan_clock_1.2.rst`` and the
+              registers 3.524 ns. The core branch puts A1  3.07 ns on its own and any branch adds about   clock-tree check of the closing run.
+              at 0.459 ns against A0 at 0.026 ns, and its  0.5 ns. The miss stands in the pending list
+              0.23 ns edge slows the root by 0.08 ns.      with its figure.
+F2   major    Balancing aligns the trees' means, not their None. The core tree sets the insertion, so     The clock-tree check's tree lines.
+              latest registers: the packet branch keeps a  taking that cell out lowers no figure, and
+              ``clkbuf_2`` (0.23 ns) without which the     equal means keep hold between trees in shift
+              packet tree would end at about 3.33 ns.      as it is on every other path.
+F3   major    Two branch nets run mostly on met1 (767 of   The cell and reg branches now go on from the   Branch wire by layer in
+              1,003 um and 797 of 1,049 um), reaching      core root, so that one branch, not three,      ``runs/scan_clock_1.2.rst``, and
+              0.426 ns of slew at ss, although a clock on  runs along the north edge's row. On the next   sign-off's electrical check.
+              ``scan_clk`` in the routing session was to   trial every branch net ran over 98% on met3
+              keep them on met3 and met4.                  and met4 but the packet branch's last (17% on
+                                                           met2 at the root).
+F4   minor    The clock-tree check accepted the pre-ECO    Fixed. A session stops when any driver has     Seen failing on that pair (537
+              parasitics against the final layout and      parasitics for only some of its pins.          drivers).
+              read 12 ps less.
+F5   minor    The flow's own clock summary leaves the      None. It is the flow's view for repair; the    ``make check-clock-tree``.
+              macros out in shift and gives late-derated   clock-tree check measures the limits, with the
+              arrivals, and fails on no limit.             macros and without derates, and fails.
+F6   minor    The documents gave a direct drive within     Fixed in the floorplan document (the flow      --
+              150 um where the floor model used 100 um,    drives no root from the pin; the model's
+                                                           100 um is stated as its own), the settings
+                                                           and the ECO script.
+              called the two branches equal, and the ECO
+              still said that sign-off reads crossings
+              0.25 ns apart.
+F7   minor    The floor model's trunk wire (0.187 fF/um,   None. The floorplan document calls the shift   The trial figures beside the floors in
+              0.232 ohm/um) is not the extraction's        floors estimates and gives the model's error   ``runs/scan_clock_1.2.rst``.
+              (0.134 fF/um, 0.476 ohm/um with vias), and   on two branches.
+              the trial's 3.559 ns lies under the 3.68 ns
+              floor.
+F8   minor    The packet branch's second net stands at 98% None. It passes the router's antenna check and Sign-off's antenna check.
+              of the antenna side-area limit although      sign-off's.
+              repair aims at a 30% margin.
+==== ======== ============================================ ============================================== =====================================

@@ -30,3 +30,13 @@ tree-n4,2026-12-20,8bf59ea,final,+1.262,0.00,+0.091,,,768710,,leaves sized for s
 tree-n5,2026-12-20,701b8cc,final,+1.597,0.00,+0.044,1,0,,,other trees with the builder's own cells; core 3.071 ns skew 0.377 at ss; pkt 2.72-2.85 ns; hand-off read-back passes 13 of 13; runs/clock_tree_1.1.rst
 signoff-3,2026-12-20,0c13859,signoff,+1.596,0.00,+0.042,0,0,758574,62466,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own scripts pass: clock tree 3.071 ns skew 0.377 at ss and hold account 1.05%; 1 gcell edge over the adjusted capacity and none short of tracks; runs/release_1.1.rst
 release-1.1,2026-12-21,0c13859,signoff,+1.596,0.00,+0.042,0,0,758574,62466,signoff run --release on the build of signoff-3; SIGNOFF PASS 30 checks and record within 2% of runs/signoff.csv; own scripts pass on the same layout; runs/release_1.1.rst
+scan-t5,2026-12-21,-,final,,,,,,,,scan_clk on the north edge at x = 2370 um with clkbuf_16 and clkinv_16 every 1.6 mm; scan_clk 3.889 ns and core_clk 3.022 ns at ss; the final report stopped the flow on 0.50 ns of slew at a core trunk input; runs/scan_clock_1.2.rst
+scan-t6,2026-12-21,-,final,+1.300,0.00,+0.068,,,,,core trunk stage 1.15 mm and balancing to the core tree's mean; scan_clk 3.529 ns and core_clk 2.973 ns at ss; runs/scan_clock_1.2.rst
+scan-t7,2026-12-21,-,final,+1.182,0.00,+0.112,,,,,mux2_8 packet root and delay cells taken back in the ECO and wires read before constraints; scan_clk 3.646 ns at ss with two branches partly on met1; runs/scan_clock_1.2.rst
+scan-t8,2026-12-21,-,final,,,,,,,,pin at x = 2300 um and branch nets marked as clock nets; scan_clk 3.593 ns at ss; the final report stopped the flow on 0.62 ns of slew at a branch cell; runs/scan_clock_1.2.rst
+scan-t9,2026-12-21,-,final,+2.021,0.00,+0.080,,,,,branch stage 1.0 mm and a clock on scan_clk in the routing session; scan_clk 3.559 ns and core_clk 3.035 ns at ss; eight sign-off timing checks pass with --only; runs/scan_clock_1.2.rst
+scan-t10,2026-12-21,-,global_route,,,,,,,,pin beside core_clk and packet root at the middle of its sinks; detailed placement failed in global routing (DPL-0036); runs/scan_clock_1.2.rst
+scan-t11,2026-12-21,-,final,,,,,,,,pin at x = 2050 um; scan_clk 3.608 ns at ss set by the packet tree; runs/scan_clock_1.2.rst
+scan-t12,2026-12-21,-,final,,,,,,,,pin at x = 2300 um with placement balancing to within 0.1 ns; scan_clk 3.591 ns and core_clk 3.071 ns at ss; runs/scan_clock_1.2.rst
+scan-t14,2026-12-21,2b86fe6,final,+2.165,0.00,+0.082,,,,,cell and reg branches from the core root; scan_clk 3.564 ns and core_clk 3.061 ns at ss; every branch net over 98% on met3 and met4 but one; a second build reproduced it bit for bit; runs/scan_clock_1.2.rst
+signoff-4,2026-12-21,e1e6979,signoff,+2.166,0.00,+0.082,0,0,749509,61709,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own scripts pass but the clock tree: scan_clk insertion in shift 3.564 ns at ss against 3.5 (2.025 tt and 1.355 ff); core 3.061 ns skew 0.361; hold account 0.78%; runs/release_1.2.rst
