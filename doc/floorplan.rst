@@ -371,19 +371,20 @@ arrival, where the hand-off timing model cannot follow them.
 ``set core_tree stock`` in ``flow/settings.tcl`` builds the core tree with the
 tree builder instead.
 
-On the closing layout of release 1.1 (run ``signoff-3``) the tree has 82
-trunk cells on 28 paths, 109 taps, 940 gates (661 of them copies) with 934
-buffers behind them, 6 leaf trees from the tree builder, 71 group cells and
-1,652 delay cells: 4,721 cells and 71,357 um2 with the other trees. Its
-latest register or macro clock pin arrives 3.071 ns after the ``core_clk`` pin
-at ss (3.224 ns under the late derate), with 0.377 ns of skew, and 1.749 ns
-at tt and 1.173 ns at ff (``make check-clock-tree`` on the extracted final
-layout).
+On the closing layout of release 1.2 (run ``signoff-4``), with trunk stages
+of 1.15 mm, the tree has 76 trunk cells on 25 paths, 96 taps, 898 gates (619
+of them copies) with 893 buffers behind them, 5 leaf trees from the tree
+builder, 63 group cells and 1,778 delay cells: 4,525 cells and 67,719 um2
+with the other trees and the ``scan_clk`` branches. Its latest register or
+macro clock pin arrives 3.061 ns after the ``core_clk`` pin at ss (3.214 ns
+under the late derate), with 0.361 ns of skew, and 1.727 ns at tt and
+1.151 ns at ff (``make check-clock-tree`` on the extracted final layout). In
+release 1.1 it reached 3.071 ns with stages of 1.2 mm.
 
 .. figure:: images/clock_tree.png
    :width: 100%
 
-   Core trunk of the closing layout of release 1.1 as routed: the trunk nets
+   Core trunk of the closing layout of release 1.2 as routed: the trunk nets
    from the root multiplexer at the ``core_clk`` pin (north) to the branch
    points in red, the tap nets in blue and the trunk and tap cells in black.
    Drawn by ``make clock-image`` from the final DEF.
@@ -913,8 +914,8 @@ chains      eight chains from ``scan_in[i]`` to ``scan_out[i]``, each on one dom
 Layout results
 --------------
 
-These figures come from the closing run of release 1.1, ``make signoff`` from
-a clean checkout of commit 0c13859 (run ``signoff-3``), and from the stage
+These figures come from the closing run of release 1.2, ``make signoff`` from
+a clean checkout of commit e1e6979 (run ``signoff-4``), and from the stage
 reports of its layout flow.
 
 .. figure:: images/routed.png
@@ -928,49 +929,51 @@ reports of its layout flow.
 stage             cells       area (um2)    note
 ================= =========== ============= ================================
 synthesis         30,902      410,304       before the scan swap
-detailed place    56,103      663,931       timing-driven placement, repair
-clock tree        61,339      738,631       port buffers, the four trees,
+detailed place    55,842      663,344       timing-driven placement, repair
+clock tree        60,874      734,371       port buffers, the four trees,
                                             scan branches
-global route      61,737      754,208       after repair on the routes
-final             62,466      758,574       after the ECO, without taps and fill
+global route      60,460      744,479       after repair on the routes
+final             61,709      749,509       after the ECO, without taps and fill
 ================= =========== ============= ================================
 
-The final utilization with taps is 50%. Global routing ends with one gcell
-edge over the adjusted capacity and none short of tracks, detailed routing
-with no violation of the router's checker, and no net breaks an antenna rule.
-Hold cells and delay cells outside the trees take 7,929 um2, 1.05% of the
-cell area (``make check-hold-account``).
+The final utilization with taps is 50%. Global routing ends with no gcell
+edge over the adjusted capacity, detailed routing with no violation of the
+router's checker, and no net breaks an antenna rule. Hold cells and delay
+cells outside the trees take 5,862 um2, 0.78% of the cell area (``make
+check-hold-account``).
 
 Timing is from the wires extracted with each corner's rules, one corner a
-session, with the constraints' 5% derate and propagated clocks.
+session, with the constraints' 5% derate and propagated clocks. The flow's
+final report gives these figures, and sign-off's timing of the same layout
+gives the same worst slacks within 2 ps, but for the functional setup at tt
+and ff (10 and 11 ps).
 
 ======== ====== =========== ================= ================= =================
 clock    mode   period (ns) setup WNS ss (ns) hold WNS tt (ns)  hold WNS ff (ns)
 ======== ====== =========== ================= ================= =================
-core_clk func   12.86       +1.597            +0.203            +0.125
-cell_clk func   20.0        +6.440            +0.296            +0.156
-pkt_clk  func   16.0        +4.660            +0.256            +0.137
-reg_clk  func   40.0        +18.208           +0.315            +0.173
-scan_clk shift  50.0        +21.211           -0.051            -0.057
+core_clk func   12.86       +2.165            +0.238            +0.120
+cell_clk func   20.0        +7.399            +0.307            +0.161
+pkt_clk  func   16.0        +3.794            +0.281            +0.144
+reg_clk  func   40.0        +18.764           +0.275            +0.151
+scan_clk shift  50.0        +20.969           +0.238            +0.120
 ======== ====== =========== ================= ================= =================
 
-The two negative figures are the shift outputs of ``u_pkt_out_port`` against
-the register that the flow's session takes as the ``scan_clk`` reference.
-Sign-off's timing of the same layout, with its own reference, gives those
-paths +0.211 ns at ff, and its worst shift hold is +0.203 ns at tt and
-+0.125 ns at ff. Removal is +0.044 ns at ff at a packet-out FIFO flag.
+Removal is +0.082 ns at ff, at a reset pin of ``u_utopia_tx``.
 
 ======== =============== =============== =============== ===================
-domain   skew ss (ns)    insertion ss    insertion tt    shift window, ss
+tree     skew ss (ns)    insertion ss    insertion tt    shift window, ss
                          (ns)            (ns)            (ns)
 ======== =============== =============== =============== ===================
-core     0.377           3.071           1.749           0.206
-cell     0.067           1.667           0.935           0.132
-pkt      0.137           2.853           1.560           0.126
-reg      0.125           2.251           1.211           0.087
+core     0.361           3.061           1.727           0.211
+cell     0.065           1.963           1.076           0.119
+pkt      0.120           2.440           1.371           0.107
+reg      0.087           2.261           1.231           0.064
+scan_clk 0.361           3.564           2.025           --
 ======== =============== =============== =============== ===================
 
-Every tree meets its skew and insertion limits at every corner, macro clock
-pins included. The sign-off command passes every check on this layout
-(``runs/release_1.1.rst``). Every figure that rests on the macros'
+Every functional tree meets its skew and insertion limits at every corner,
+macro clock pins included. ``scan_clk`` meets the skew limit in shift at every
+corner and the insertion limit at tt and ff, and misses it at ss by 0.064 ns.
+The sign-off command passes every check on this layout
+(``runs/release_1.2.rst``). Every figure that rests on the macros'
 typical-only views is an estimate.
