@@ -5,24 +5,23 @@ Integration
 sky130hd, with five clocks, four resets, eight scan chains and one supply
 pair. ``make handoff`` writes its views to ``build/handoff`` (GDS, LEF,
 netlist, Liberty and SPEF per corner, the constraints of both modes and the
-pin order), as `Floorplan`, section Flow, lists them. The block is signed off
-as release 1.1, and the README gives its figures.
+pin order), as `Floorplan`, section Flow, lists them. Release 1.2 is built
+from commit e1e6979, and the README gives its figures. It is not signed off,
+because the project's clock check fails on the insertion of ``scan_clk`` in
+shift at ss (see `Scan clock`).
 
-Figures that depend on the layout come from the closing run of release 1.1,
+Figures that depend on the layout come from the closing run of release 1.2,
 named as in ``runs/runs.csv``:
 
 ========== ===============================================================
 run        what it is
 ========== ===============================================================
-signoff-3  the closing run, ``make signoff`` from a clean checkout of
-           commit 0c13859, with one whole sign-off run and the project's
-           own checks
-tree-n5    the trial of the same layout scripts (``runs/clock_tree_1.1.rst``)
+signoff-4  the closing run, ``make signoff`` from a clean checkout of
+           commit e1e6979 at eight threads, with one whole sign-off run and
+           the project's own checks
 ========== ===============================================================
 
-Both runs built the same layout, and their DEF files of the tree stage and of
-the final stage are identical, so the run column of each table names
-``signoff-3``.
+The run column of each table names ``signoff-4``.
 
 Pins
 ----
@@ -36,21 +35,22 @@ offsets are measured along the edge from the die's south-west corner.
 edge  group, in order                           layer offset (um)        pitch   pins run
                                                                          (um)
 ===== ========================================= ===== ================== ======= ==== =========
-west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-3
-west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-3
-west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-3
-east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-3
-east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-3
-east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-3
-north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    48   signoff-3
+west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-4
+west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-4
+west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-4
+east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-4
+east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-4
+east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-4
+north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    48   signoff-4
       ``csr_addr``, ``csr_rdata``, ``csr_req``
-north ``core_clk``                              met2  1,418.87                   1    signoff-3
-north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-3
-north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-3
-south ``core_rst_n``, ``scan_clk``,             met2  1,344.81-1,397.71  2.76    20   signoff-3
-      ``test_mode``, ``scan_en``,
-      ``scan_in[7:0]``, ``scan_out[7:0]``
-south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-3
+north ``core_clk``                              met2  1,418.87                   1    signoff-4
+north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-4
+north ``scan_clk``                              met2  2,300.23                   1    signoff-4
+north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-4
+south ``core_rst_n``, ``test_mode``,            met2  1,346.19-1,395.87  2.76    19   signoff-4
+      ``scan_en``, ``scan_in[7:0]``,
+      ``scan_out[7:0]``
+south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-4
 ===== ========================================= ===== ================== ======= ==== =========
 
 The pitch is the mean step, rounded to the routing tracks. Single steps of
@@ -83,9 +83,13 @@ core clock                  ``core_clk`` enters on the north edge at x = 1,418.8
                             farthest core clock pin is 2.93 mm away round the macros, against
                             3.65 mm from the middle of the south edge (`Floorplan`, section
                             Core clock tree).
-resets and test             The pins fit between the two middle macros of the south row, so that
-                            ``scan_clk`` enters at the centre of the south edge, where the
-                            ``scan_clk`` branches start, without passing under a macro.
+scan clock                  ``scan_clk`` enters alone on the north edge at x = 2,300.23 um, 650 um
+                            east of the register group and 317 um west of the first DMA input.
+                            There its branches to the core and packet roots come out nearly
+                            equal (`Floorplan`, section Scan clock).
+resets and test             The other test pins and ``core_rst_n`` lie on the south edge in the
+                            gap between the two middle macros of the south row (ctx B and the
+                            link RAM), clear of both.
 =========================== =====================================================================
 
 The pin order is also a file of the hand-off, ``build/handoff/aal5_sar.pins``.
@@ -98,9 +102,9 @@ Clocks
 ------
 
 Every clock enters on its own pin and drives one tree through a root
-multiplexer that selects ``scan_clk`` while ``test_mode`` is high. The block
-generates no clock, and the four functional clocks are asynchronous to each
-other.
+multiplexer that selects ``scan_clk`` while ``test_mode`` is high. The root
+multiplexer of the packet tree is a ``mux2_8``. The block generates no clock,
+and the four functional clocks are asynchronous to each other.
 
 ======== ===== =========== ==============================================
 clock    pin   period (ns) clock pins of its tree
@@ -110,8 +114,9 @@ core_clk north 12.86       8,776 registers and the ``clk0`` pins of the 10
 cell_clk west  20.0        1,310 registers
 pkt_clk  east  16.0        3,453 registers, both DMA stages included
 reg_clk  north 40.0        88 registers
-scan_clk south 50.0        all 13,627 registers, through the four trees,
-                           in shift only
+scan_clk north 50.0        all 13,627 registers and the ``clk0`` pins of
+                           the 10 macros, through the four trees, in
+                           shift only
 ======== ===== =========== ==============================================
 
 Arrivals are measured from the clock pin to the clock pins of the registers
@@ -128,65 +133,99 @@ clock    corner first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
 ======== ====== ======== ========= ======== ========= ========= =========== ========
-core_clk ss     2.694    2.864     3.071    0.377     3.224     2.817-3.016 signoff-3
-core_clk tt     1.501    1.600     1.749    0.248     1.837     1.599-1.706 signoff-3
-core_clk ff     1.003    1.069     1.173    0.171     1.232     1.070-1.161 signoff-3
-cell_clk ss     1.599    1.636     1.667    0.067     1.750                 signoff-3
-cell_clk tt     0.875    0.890     0.935    0.060     0.982                 signoff-3
-cell_clk ff     0.576    0.594     0.632    0.056     0.663                 signoff-3
-pkt_clk  ss     2.717    2.787     2.853    0.137     2.996                 signoff-3
-pkt_clk  tt     1.480    1.515     1.560    0.081     1.638                 signoff-3
-pkt_clk  ff     0.981    1.005     1.042    0.061     1.094                 signoff-3
-reg_clk  ss     2.125    2.175     2.251    0.125     2.363                 signoff-3
-reg_clk  tt     1.153    1.171     1.211    0.059     1.272                 signoff-3
-reg_clk  ff     0.759    0.770     0.793    0.034     0.833                 signoff-3
+core_clk ss     2.700    2.849     3.061    0.361     3.214     2.752-3.035 signoff-4
+core_clk tt     1.505    1.590     1.727    0.222     1.814     1.555-1.717 signoff-4
+core_clk ff     1.008    1.063     1.151    0.143     1.208     1.040-1.151 signoff-4
+cell_clk ss     1.898    1.925     1.963    0.065     2.061                 signoff-4
+cell_clk tt     1.023    1.046     1.076    0.053     1.130                 signoff-4
+cell_clk ff     0.681    0.700     0.723    0.041     0.759                 signoff-4
+pkt_clk  ss     2.320    2.381     2.440    0.120     2.562                 signoff-4
+pkt_clk  tt     1.289    1.327     1.371    0.082     1.440                 signoff-4
+pkt_clk  ff     0.872    0.896     0.926    0.054     0.972                 signoff-4
+reg_clk  ss     2.174    2.196     2.261    0.087     2.374                 signoff-4
+reg_clk  tt     1.174    1.192     1.231    0.057     1.292                 signoff-4
+reg_clk  ff     0.772    0.786     0.814    0.042     0.854                 signoff-4
 ======== ====== ======== ========= ======== ========= ========= =========== ========
 
-Every tree meets the skew limit of 0.6 ns, macro clock pins included, and
-the insertion limit of 3.5 ns at every corner. The ``core_clk`` tree's latest
-arrival is 3.071 ns at ss. No port is timed against ``core_clk`` in the
-functional mode, so its latency moves no port budget. The SRAM views are
-typical only, so the arrivals at the macro clock pins are estimates.
+Every functional tree meets the skew limit of 0.6 ns, macro clock pins
+included, and the insertion limit of 3.5 ns at every corner. The
+``core_clk`` tree's latest arrival is 3.061 ns at ss. No port is timed
+against ``core_clk`` in the functional mode, so its latency moves no port
+budget. The SRAM views are typical only, so the arrivals at the macro clock
+pins are estimates.
 
-Sign-off's clocks check of ``signoff-3`` passes. The mean arrivals in its
+Sign-off's clocks check of ``signoff-4`` passes. The mean arrivals in its
 report (the ``clock_arrival`` figures, which `Port timing` uses) agree with
-the means above within 5 ps, and its worst clock slew is 144 ps at tt, against
-its limit of 150 ps, at a register of the packet-out FIFO in the core tree.
+the means above within 2 ps for ``cell_clk``, ``pkt_clk`` and ``reg_clk``.
+For ``core_clk`` sign-off averages the registers alone, without the macro
+clock pins, and its means lie 5 to 6 ps above those of the table. Its worst
+clock slew is 139 ps at tt, against its limit of 150 ps, at a register of the
+packet-out FIFO in the core tree.
 
 Scan clock
 ~~~~~~~~~~
 
-``scan_clk`` runs at 20 MHz (50 ns) in shift only. It enters at the south
-centre and reaches each root multiplexer through a branch of its own, so in
-shift every register is clocked by ``scan_clk`` through its own domain's
-tree. The branches are balanced so that every register arrives within 0.4 ns
-of the mean of the core tree's registers (the window column). The macros are
-deselected in shift and are not counted. The arrivals are from the same clock
-check, without derates.
+``scan_clk`` runs at 20 MHz (50 ns) in shift only. It enters alone on the
+north edge at x = 2,300.23 um and reaches the A1 input of each root
+multiplexer through a branch of its own, so in shift every register and the
+``clk0`` pin of every macro is clocked by ``scan_clk`` through its own
+domain's tree. The ``clk1`` pins stay unclocked. Each branch starts with a
+``clkbuf_16`` beside the pin and goes on with a ``clkinv_16`` every 1.0 mm,
+and the branches to the cell and reg roots go on from the core root
+(`Floorplan`, section Scan clock). Delay cells ahead of the A1 pins bring the
+other trees to the mean of the core tree's registers, so the core tree's
+latest registers set the insertion.
 
-====== ====== ======== ========= ======== ========= =========== ========
-tree   corner first    mean (ns) last     skew (ns) window (ns) run
-              (ns)               (ns)
-====== ====== ======== ========= ======== ========= =========== ========
-core   ss     7.409    7.579     7.786    0.377     0.206       signoff-3
-cell   ss     7.644    7.681     7.712    0.067     0.132       signoff-3
-pkt    ss     7.454    7.524     7.590    0.137     0.126       signoff-3
-reg    ss     7.541    7.590     7.666    0.125     0.087       signoff-3
-core   tt     4.077    4.176     4.325    0.248     0.149       signoff-3
-cell   tt     4.192    4.206     4.251    0.060     0.075       signoff-3
-pkt    tt     4.075    4.110     4.156    0.081     0.101       signoff-3
-reg    tt     4.107    4.125     4.165    0.059     0.069       signoff-3
-core   ff     2.698    2.765     2.869    0.171     0.104       signoff-3
-cell   ff     2.759    2.776     2.814    0.056     0.050       signoff-3
-pkt    ff     2.693    2.717     2.754    0.061     0.072       signoff-3
-reg    ff     2.704    2.715     2.738    0.034     0.061       signoff-3
-====== ====== ======== ========= ======== ========= =========== ========
+The specification holds ``scan_clk`` in shift to the skew limit of 0.6 ns and
+the insertion limit of 3.5 ns over every register and macro clock pin, and
+every register's arrival to within 0.4 ns of the mean at the core tree's
+registers (the shift window). The figures below are from the same clock
+check, without derates, and the window columns give each tree's earliest and
+latest register from that mean.
 
-In ``signoff-3`` sign-off puts the mean ``scan_clk`` arrival over all 13,627
-registers at 7.573 ns (ss), 4.161 ns (tt) and 2.752 ns (ff), within 2 ps of
-the clock check, and its latest register 0.212 ns after that mean at ss. The
-chip should balance the ``scan_clk`` pin as one sink with this mean. The
-latest arrival under the late derate is 8.175 ns at ss.
+====== ======== ======== ========= ======== ========= ========= =========== =========
+corner sinks    first    mean (ns) last     skew (ns) last,     macros,     run
+                (ns)               (ns)               derated   first-last
+                                                      (ns)      (ns)
+====== ======== ======== ========= ======== ========= ========= =========== =========
+ss     13,637   3.203    3.372     3.564    0.361     3.742     3.255-3.537 signoff-4
+tt     13,637   1.803    1.893     2.025    0.222     2.126     1.852-2.015 signoff-4
+ff     13,637   1.197    1.273     1.355    0.158     1.423     1.244-1.355 signoff-4
+====== ======== ======== ========= ======== ========= ========= =========== =========
+
+====== ====== ========== ============ ============ ========
+tree   corner registers  window,      window,      run
+                         least (ns)   most (ns)
+====== ====== ========== ============ ============ ========
+core   ss     8,776      -0.149       +0.211       signoff-4
+cell   ss     1,310      +0.054       +0.119       signoff-4
+pkt    ss     3,453      -0.013       +0.107       signoff-4
+reg    ss     88         -0.064       +0.024       signoff-4
+core   tt     8,776      -0.085       +0.138       signoff-4
+cell   tt     1,310      +0.012       +0.065       signoff-4
+pkt    tt     3,453      -0.027       +0.056       signoff-4
+reg    tt     88         -0.085       -0.028       signoff-4
+core   ff     8,776      -0.056       +0.087       signoff-4
+cell   ff     1,310      +0.015       +0.056       signoff-4
+pkt    ff     3,453      -0.011       +0.042       signoff-4
+reg    ff     88         -0.070       -0.029       signoff-4
+====== ====== ========== ============ ============ ========
+
+At ss the insertion is 3.564 ns, which misses the specification's limit of
+3.5 ns by 0.064 ns. At tt (2.025 ns) and ff (1.355 ns) it meets the limit,
+and the skew (0.361 ns at most) and the window (0.211 ns at most) meet theirs
+at every corner. The project's clock check therefore fails on ``signoff-4``,
+and the miss stands in ``signoff/pending``. In release 1.1, with the pin on
+the south edge, the insertion was 7.786 ns at ss (``signoff-3``). The floors
+of the structures that were tried are given in `Floorplan`, section Floor of
+the shift insertion.
+
+In ``signoff-4`` sign-off puts the mean ``scan_clk`` arrival over the 13,627
+registers at 3.368 ns (ss), 1.890 ns (tt) and 1.270 ns (ff), within 4 ps of
+the clock check's mean over registers and macros, and its latest register
+0.190 ns after that mean at ss. The chip should balance the ``scan_clk`` pin
+as one sink with this mean. The latest arrival under the late derate is
+3.742 ns at ss.
 
 Port timing
 -----------
@@ -206,11 +245,11 @@ and counted in the budget.
 ports                        clock     input (ns) output (ns) left in block  mean arrival (ns),    run
                                                               in, out (ns)   ss, tt, ff
 ============================ ========= ========== =========== ============== ===================== ========
-``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.634, 0.890, 0.594   signoff-3
-``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.786, 1.514, 1.005   signoff-3
-``dma_in_data``              pkt_clk   7.0                    8.52           2.786, 1.514, 1.005   signoff-3
-``dma_out_data``             pkt_clk              7.0         8.52           2.786, 1.514, 1.005   signoff-3
-``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.177, 1.170, 0.770   signoff-3
+``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.924, 1.046, 0.700   signoff-4
+``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.379, 1.326, 0.896   signoff-4
+``dma_in_data``              pkt_clk   7.0                    8.52           2.379, 1.326, 0.896   signoff-4
+``dma_out_data``             pkt_clk              7.0         8.52           2.379, 1.326, 0.896   signoff-4
+``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.195, 1.192, 0.786   signoff-4
 ============================ ========= ========== =========== ============== ===================== ========
 
 The time left in the block is the period less the budget and the setup
@@ -227,26 +266,32 @@ pin.
 ports                        input setup  input hold   output setup output hold  run
                              (ns)         (ns)         (ns)         (ns)
 ============================ ============ ============ ============ ============ ========
-``utp_*``                    +7.141       +0.532       +6.541       +0.488       signoff-3
-``pkt_in_*``, ``pkt_out_*``  +4.766       +0.296       +5.937       +0.242       signoff-3
-``dma_in_data``              +6.241       +0.291                                 signoff-3
-``dma_out_data``                                       +5.703       +0.273       signoff-3
-``csr_*``                    +18.165      +0.619       +19.692      +0.546       signoff-3
+``utp_*``                    +7.995       +0.283       +7.513       +0.257       signoff-4
+``pkt_in_*``, ``pkt_out_*``  +5.458       +0.241       +5.682       +0.311       signoff-4
+``dma_in_data``              +6.279       +0.241                                 signoff-4
+``dma_out_data``                                       +6.819       +0.318       signoff-4
+``csr_*``                    +18.763      +0.151       +20.109      +0.371       signoff-4
 ============================ ============ ============ ============ ============ ========
 
-The worst input setup of the packet group is at ``pkt_in_valid``, and its
-worst output setup at ``pkt_in_ready``. The clock arrivals at the port
-registers stay close to the mean, as sign-off's clocks check measures them
-(the largest distance of a port register's clock arrival from the mean, at
-ss):
+The worst input setup of the packet group that sign-off reports is at
+``pkt_in_valid``, and its worst output setup at ``pkt_in_ready``. At ss the
+registers of ``u_pkt_out_port.out_word``, behind ``pkt_out_ready``, have worse
+paths from inside the block (from the pointer synchronizer of the packet-out
+FIFO), and sign-off's endpoint reports do not show the input's own paths to
+them. The read-back's flat timing of the hand-off netlist and constraints
+puts the worst input setup of the block at ss at +5.265 ns.
+
+The clock arrivals at the port registers stay close to the mean, as
+sign-off's clocks check measures them (the largest distance of a port
+register's clock arrival from the mean, at ss):
 
 ========= ================ ========== ========
 clock     port registers   skew (ns)  run
 ========= ================ ========== ========
-cell_clk  56               0.033      signoff-3
-pkt_clk   472              0.070      signoff-3
-reg_clk   80               0.074      signoff-3
-scan_clk  13,627 (shift)   0.212      signoff-3
+cell_clk  56               0.022      signoff-4
+pkt_clk   472              0.059      signoff-4
+reg_clk   80               0.065      signoff-4
+scan_clk  13,627 (shift)   0.190      signoff-4
 ========= ================ ========== ========
 
 Hand-off constraints
@@ -269,18 +314,67 @@ corner only.
 clock    reference pin                                                  from the mean (ps), run
                                                                         ss, tt, ff
 ======== ============================================================== =================== =========
-cell_clk ``u_rx_fifo.gen_entry[48].word[7]$_DFF_P_/CLK``                0, 0, 0             signoff-3
-pkt_clk  ``u_pkt_in_fifo.gen_entry[8].word[51]$_DFF_P_/CLK``            0, -1, +1           signoff-3
-reg_clk  ``u_csr_port.hold_addr[10]$_DFF_P_/CLK``                       +3, -3, -2          signoff-3
-scan_clk ``u_csr_port.gen_phy_register[0].vpi_value[2]$_DFF_PP0_/CLK``  -1, +1, -1          signoff-3
+cell_clk ``u_rx_fifo.gen_entry[44].word[8]$_DFF_P_/CLK``                -2, +2, 0           signoff-4
+pkt_clk  ``u_pkt_in_fifo.gen_entry[13].word[38]$_DFF_P_/CLK``           0, 0, 0             signoff-4
+reg_clk  ``u_csr_port.core_status_sync.first_stage[1]$_DFF_PP0_/CLK``   +8, +8, -5          signoff-4
+scan_clk ``u_pkt_in_fifo.gen_entry[52].word[15]$_DFF_P_/CLK``           +2, +1, +3          signoff-4
 ======== ============================================================== =================== =========
 
-The pins were picked on the final layout of ``signoff-3`` (release 1.1), and
+The pins were picked on the final layout of ``signoff-4`` (release 1.2), and
 the header of each file lists them again with these distances. Sign-off picks
 its register at each corner on its own, so it may name another one. On the
-netlist with the hand-off SPEF, the worst port slack under the hand-off
-constraints is that under the signed-off constraints within 1 ps at every
-corner (`Sign-off checks`, section Hand-off read-back).
+netlist with the hand-off SPEF, the flat timing of the read-back under the
+hand-off constraints (`Sign-off checks`, section Hand-off read-back) gives
+sign-off's worst output slacks within 3 ps and its worst input setup within
+1 ps at tt and ff. Input hold differs by up to 9 ps, because the ``reg_clk``
+pin lies 8 ps from the mean at ss and tt, where sign-off takes a register
+within 2 ps of the mean. At ss the read-back's worst input setup, +5.265 ns,
+lies below the +5.458 ns that sign-off reports, whose endpoint reports leave
+out the input paths behind ``pkt_out_ready`` (see above).
+
+Flow and sign-off timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own final report (``build/flow/reports/final.txt``) times the
+final layout in one session a mode and corner, with the same extracted
+parasitics as sign-off (the SPEF files differ only in their date). Its
+sessions read the wires before the constraints, as sign-off does, and each
+port budget takes the reference register that sign-off takes. The worst
+setup and hold of each mode and corner compare as follows:
+
+===== ====== ============ ============ ============ ============ =========
+mode  corner setup, flow  setup,       hold, flow   hold,        run
+             (ns)         sign-off     (ns)         sign-off
+                          (ns)                      (ns)
+===== ====== ============ ============ ============ ============ =========
+func  ss     +2.165       +2.166       +0.325       +0.327       signoff-4
+func  tt     +4.386       +4.396       +0.147       +0.147       signoff-4
+func  ff     +4.799       +4.810       +0.082       +0.082       signoff-4
+shift ss     +20.969      +20.967      +0.506       +0.506       signoff-4
+shift tt     +21.896      +21.894      +0.238       +0.238       signoff-4
+shift ff     +22.293      +22.291      +0.120       +0.120       signoff-4
+===== ====== ============ ============ ============ ============ =========
+
+The two differ by more than 5 ps only in functional setup at tt (10 ps) and
+ff (11 ps). Both timers find the worst path at the same endpoint, the read of
+the receive ctx B RAM (``u_buffer_manager.g_ram[2]``) into ``capture[29]``.
+It is launched on the falling edge at the macro's ``clk0`` and captured on
+the next rising edge, and both give it the same data arrival. The flow's
+timer credits less clock reconvergence pessimism on the part of the core tree
+that launch and capture share (0.03 ns at tt and 0.02 ns at ff in its report,
+against 0.039 ns and 0.032 ns in sign-off's), and its slack is the lower by
+that much. At ss the worst path is launched and captured on rising edges,
+and the two agree.
+
+Output ports are also read differently, though none sets a figure of the
+table. On an output delay with ``-reference_pin``, the flow's timer takes the
+reference register's clock latency from the capture side of the check (late
+for hold, early for setup) and gives common-path credit, while sign-off takes
+it from the other side without credit. At ss the flow reads hold +0.71 ns at
+``utp_tx_addr[2]``, where sign-off reads +0.839 ns, and setup +7.40 ns at
+``utp_tx_data[1]``, where sign-off reads +7.513 ns. The flow's figures are the
+lower ones, and a port that meets its budget in the flow meets it at
+sign-off.
 
 DMA pass-through
 ~~~~~~~~~~~~~~~~
@@ -293,10 +387,10 @@ undefined until two edges have passed after power-up. The first stage
 pins, and the second (``u_dma_pipe.south_stage``) in a region of the same
 depth over the south pins, both from x = 2,616.48 um to 3,013.92 um. The
 path between them crosses about 2.04 mm of the die within one ``pkt_clk``
-cycle and has no timing exception. Its worst setup slack is +9.089 ns at ss
-and its worst hold slack +0.490 ns at ff in ``signoff-3``. One ``pkt_clk``
+cycle and has no timing exception. Its worst setup slack is +8.371 ns at ss
+and its worst hold slack +0.576 ns at ff in ``signoff-4``. One ``pkt_clk``
 tree from the east edge reaches both stages, and their registers are among
-the 472 port registers within 0.070 ns of the mean above.
+the 472 port registers within 0.059 ns of the mean above.
 
 Resets
 ------
@@ -364,29 +458,26 @@ In shift every chain is clocked by ``scan_clk`` through its domain's tree.
 ===== ================ ================= ====== ========== ============================== ========
 chain scan_in          scan_out          domain flip-flops clock in shift                 run
 ===== ================ ================= ====== ========== ============================== ========
-0     ``scan_in[0]``   ``scan_out[0]``   core   2,194      ``scan_clk`` through core tree signoff-3
-1     ``scan_in[1]``   ``scan_out[1]``   core   2,221      ``scan_clk`` through core tree signoff-3
-2     ``scan_in[2]``   ``scan_out[2]``   core   2,192      ``scan_clk`` through core tree signoff-3
-3     ``scan_in[3]``   ``scan_out[3]``   core   2,169      ``scan_clk`` through core tree signoff-3
-4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-3
-5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-3
-6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-3
-7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-3
+0     ``scan_in[0]``   ``scan_out[0]``   core   2,203      ``scan_clk`` through core tree signoff-4
+1     ``scan_in[1]``   ``scan_out[1]``   core   2,181      ``scan_clk`` through core tree signoff-4
+2     ``scan_in[2]``   ``scan_out[2]``   core   2,166      ``scan_clk`` through core tree signoff-4
+3     ``scan_in[3]``   ``scan_out[3]``   core   2,226      ``scan_clk`` through core tree signoff-4
+4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-4
+5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-4
+6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-4
+7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-4
 ===== ================ ================= ====== ========== ============================== ========
 
 The chains hold 13,627 flip-flops. The order of each chain is
-``scan_chains.txt`` in the layout's build folder, and the files of both runs
-are identical. The longest chain needs 2,221 shift cycles, 111 us at 50 ns.
-Shift hold in sign-off's timing of ``signoff-3`` is +0.440 ns at ss, +0.203 ns
-at tt and +0.125 ns at ff. The flow's own final report reads -0.057 ns at ff
-on the shift outputs of ``u_pkt_out_port`` (``pkt_out_data``), because its
-session takes another register as the ``scan_clk`` reference. Sign-off's
-session, with the register of the table below, reads +0.211 ns on the same
-paths.
+``scan_chains.txt`` in the layout's build folder. The longest chain needs
+2,226 shift cycles, 111 us at 50 ns. Shift hold in sign-off's timing of
+``signoff-4`` is +0.506 ns at ss, +0.238 ns at tt and +0.120 ns at ff, and
+the flow's own final report reads the same figures (`Flow and sign-off
+timing`).
 
 The macros are deselected while ``test_mode`` is high, so shift never writes
-a RAM. They are outside the chains, and the block has no memory test of its
-own.
+a RAM, although ``scan_clk`` reaches their ``clk0`` pins. They are outside the
+chains, and the block has no memory test of its own.
 
 Power
 -----
@@ -410,11 +501,11 @@ Each pin is 3.20 um wide, and k runs from 0 to 20. The supply pins are the
 ================================ =============== ========== ==========
 result                           value           limit      run
 ================================ =============== ========== ==========
-static IR drop, ``VDD``          0.55% (10.0 mV) 3%         signoff-3
-static IR drop, ``VSS``          0.52% (9.4 mV)  3%         signoff-3
-total power, tt                  107.6 mW                   signoff-3
-of which the macros              71.0 mW                    signoff-3
-of which the clock network       19.7 mW                    signoff-3
+static IR drop, ``VDD``          0.54% (9.8 mV)  3%         signoff-4
+static IR drop, ``VSS``          0.51% (9.2 mV)  3%         signoff-4
+total power, tt                  107.1 mW                   signoff-4
+of which the macros              71.0 mW                    signoff-4
+of which the clock network       18.9 mW                    signoff-4
 ================================ =============== ========== ==========
 
 The power is that of the testbench run ``workload`` from 90,791 ns to
@@ -463,8 +554,8 @@ and the IR drop that it causes.
 The following checks are open, were not run, or must be repeated at the chip:
 
 * Hold at the macro inputs rests on the typical view's hold times, which the
-  10% derate does not scale. The worst at ff is +0.130 ns at ``din0[24]`` of
-  the transmit context RAM (``u_buffer_manager.g_ram[3]``) in ``signoff-3``.
+  10% derate does not scale. The worst at ff is +0.147 ns at ``din0[25]`` of
+  the transmit context RAM (``u_buffer_manager.g_ram[3]``) in ``signoff-4``.
   The chip must check hold at every macro pin again with a fast view of the
   macros.
 * The Liberty views of the hand-off are written from the functional
@@ -477,13 +568,14 @@ The following checks are open, were not run, or must be repeated at the chip:
   the clock alone, with ideal clocks, since the models' arcs already hold
   the block's clock latency. The read-back times the models that way, and
   their port slack lies within 0.25 ns of the flat timing.
-* ``signoff-3`` gave ``SIGNOFF PASS`` with 29 checks, drc, lvs, bench,
+* ``signoff-4`` gave ``SIGNOFF PASS`` with 29 checks, drc, lvs, bench,
   coverage and mutants among them, and the project's scan shift simulation,
-  reset check, clock check, hold-fix account (1.05% of the cell area, 1,012
-  cells) and the read-back of every hand-off view pass on it. Sign-off's drc
-  and lvs read the labelled GDS of the hand-off (``signoff/aal5_sar.toml``),
-  the file that goes to the chip.
-* The worst clock-pin slew at tt is 144 ps, within sign-off's 150 ps by 6 ps.
+  reset check, hold-fix account (0.78% of the cell area, 1,242 cells) and the
+  read-back of every hand-off view pass on it. The project's clock check
+  fails on the ``scan_clk`` insertion of 3.564 ns at ss, and ``make signoff``
+  stops with an error on that. Sign-off's drc and lvs read the labelled GDS of
+  the hand-off (``signoff/aal5_sar.toml``), the file that goes to the chip.
+* The worst clock-pin slew at tt is 139 ps, within sign-off's 150 ps by 11 ps.
   A chip that loads the block's clock pins more heavily than the constraints'
   ``buf_8`` drivers assume should check it again.
 * DRC and LVS take the macros as black boxes, and the density rules were not
@@ -492,10 +584,10 @@ The following checks are open, were not run, or must be repeated at the chip:
 * The macro views limit the slew at the address and mask pins to 0.04 ns,
   which no cell meets. The layout and the constraints hold these pins to
   0.5 ns instead, as `Constraints`, section Derates and limits, explains.
-  Sign-off holds 212 macro pins to that limit, and the worst is 0.349 ns at
-  ss in ``signoff-3``.
+  Sign-off holds 212 macro pins to that limit, and the worst is 0.383 ns at
+  ss in ``signoff-4``.
 * The equivalence checks compare with ``scan_en`` low and leave out the
   eight ``scan_out`` pins, which the scan shift simulation covers. Against
-  the RTL, 13 of 41,729 compare points rest on 64 random runs of 20,000
-  cycles rather than a proof in ``signoff-3``. Three mutants survive the testbench with no
+  the RTL, 12 of 41,729 compare points rest on 64 random runs of 20,000
+  cycles rather than a proof in ``signoff-4``. Three mutants survive the testbench with no
   visible effect (``tb/README.rst``).
