@@ -40,3 +40,4 @@ scan-t11,2026-12-21,-,final,,,,,,,,pin at x = 2050 um; scan_clk 3.608 ns at ss s
 scan-t12,2026-12-21,-,final,,,,,,,,pin at x = 2300 um with placement balancing to within 0.1 ns; scan_clk 3.591 ns and core_clk 3.071 ns at ss; runs/scan_clock_1.2.rst
 scan-t14,2026-12-21,2b86fe6,final,+2.165,0.00,+0.082,,,,,cell and reg branches from the core root; scan_clk 3.564 ns and core_clk 3.061 ns at ss; every branch net over 98% on met3 and met4 but one; a second build reproduced it bit for bit; runs/scan_clock_1.2.rst
 signoff-4,2026-12-21,e1e6979,signoff,+2.166,0.00,+0.082,0,0,749509,61709,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own scripts pass but the clock tree: scan_clk insertion in shift 3.564 ns at ss against 3.5 (2.025 tt and 1.355 ff); core 3.061 ns skew 0.361; hold account 0.78%; runs/release_1.2.rst
+release-1.2,2026-12-21,e1e6979,signoff,+2.166,0.00,+0.082,0,0,749509,61709,signoff run --release on the build of signoff-4; SIGNOFF PASS 30 checks and record within 2% of runs/signoff.csv; own scripts pass on the same layout but the clock tree (scan_clk 3.564 ns in shift at ss; pending); runs/release_1.2.rst

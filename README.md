@@ -8,34 +8,42 @@ passes through it in two register stages. The block is built flat in sky130hd
 at 77.76 MHz, with six 512x32 and four 256x32 SRAM macros, four functional
 clocks, a scan clock and the modes `func` and `shift`.
 
-**Status: signed off (release 1.1).** The closing run `signoff-3`
-(`make signoff` from a clean checkout of commit 0c13859) gave
-`SIGNOFF PASS aal5_sar: 29 passed`, and the release run on the same build
-gave `SIGNOFF PASS aal5_sar: 30 passed` with the release bars. The project's scan-shift, four-state
-reset, clock-tree, hold-fix and hand-off read-back scripts all pass on that
-layout. Release 1.1 is that layout, built from commit 0c13859 (tag
-`release-1.1`, `runs/release_1.1.rst`). Its core clock tree starts at
-`core_clk` on the north edge and reaches every core register within 3.07 ns
-at the slow corner, against the specification's 3.5 ns (release 1.0 reached
-4.52 ns). CI (`.ci/run` in a fresh clone with an empty HOME) passed at
-0c13859 in 15 minutes.
+**Status: not signed off (release 1.2).** The sign-off command passes, and
+one own target is missed. The closing run `signoff-4` (`make signoff` from a
+clean checkout of commit e1e6979) gave `SIGNOFF PASS aal5_sar: 29 passed`,
+and the release run on the same build gave `SIGNOFF PASS aal5_sar: 30 passed` with the
+release bars. The project's scan-shift, four-state reset, hold-fix and hand-off
+read-back scripts pass on that layout. The clock-tree script fails: in shift,
+`scan_clk` reaches its latest register 3.564 ns after its pin at the slow
+corner, against the specification's insertion limit of 3.5 ns, while the four
+functional trees meet their limits (core 3.061 ns) and `scan_clk` meets them
+at tt (2.025 ns) and ff (1.355 ns). The miss stands in `signoff/pending`.
+Release 1.2 is that layout, built from commit e1e6979 (tag `release-1.2`,
+`runs/release_1.2.rst`). It moves `scan_clk` to the north edge and rebuilds
+its branches, which brings the shift insertion from 7.786 ns in release 1.1
+to 3.564 ns. The floor of every scan clock structure was computed first
+(`doc/floorplan.rst`, Floor of the shift insertion), and none leaves the
+0.3 ns that balancing and routing need; the lowest is 3.68 ns, an estimate
+that reads the long branch stages about 0.1 ns slow.
 
-Release 1.0 is commit bed3aa2 (tag `release-1.0`, `runs/release_1.0.rst`),
-with `core_clk` on the south edge. It is rebuilt by `git checkout bed3aa2`
-and `make signoff` in a clean checkout, and is not signed off: its core
-insertion at ss is 4.52 ns.
+Release 1.1 is commit 0c13859 (tag `release-1.1`, `runs/release_1.1.rst`),
+with `scan_clk` on the south edge. It passes the same sign-off, and its
+shift insertion is 7.786 ns, which the clock-tree script of release 1.2
+fails. Release 1.0 is commit bed3aa2 (tag `release-1.0`), whose core
+insertion at ss is 4.52 ns. Either is rebuilt by `git checkout` of its commit
+and `make signoff` in a clean checkout.
 
 <img src="doc/images/routed.png" alt="routed layout" width="600">
 
-The picture is the routed layout of the closing run `signoff-3` (macros pink,
+The picture is the routed layout of the closing run `signoff-4` (macros pink,
 signal routes on met1 to met4); `doc/floorplan.rst` has the placed design and
 the core clock tree.
 
 ## Targets and results
 
-Every figure comes from the closing run `signoff-3`: `make signoff` from a
-clean checkout of commit 0c13859 at eight threads, with `--record`
-(`runs/release_1.1.rst`, rows `signoff-3` and `tree-n5` of `runs/runs.csv`),
+Every figure comes from the closing run `signoff-4`: `make signoff` from a
+clean checkout of commit e1e6979 at eight threads, with `--record`
+(`runs/release_1.2.rst`, rows `signoff-4` and `scan-t14` of `runs/runs.csv`),
 unless the row names another run. The SRAM views are typical only, so every
 timing, power and IR figure that involves a macro is an estimate.
 
@@ -45,15 +53,17 @@ timing, power and IR figure that involves a macro is an estimate.
 | transmit throughput | 48 core cycles a cell | 48.00 | met (bench `workload`) |
 | line rate, four STM-1 PHYs | 353,208 cells/s a PHY each way | no PHY buffer overflow or underrun; 1.42 M rx, 1.40 M tx cells/s counted in 17,000 steps | met (bench `line_rate`) |
 | receive rate at FIFO depth 32 and 56 | 48 cycles a cell | 47.99 at both | met (`make rx-depth`, CI at 0c13859) |
-| setup at ss 1.60 V 100 C, OCV 5%, both modes | no negative slack | +1.596 ns (func, core_clk) | met |
-| hold at ss, tt, ff, both modes | no negative slack | +0.125 ns (ff, both modes); removal +0.042 ns (ff) | met |
+| setup at ss 1.60 V 100 C, OCV 5%, both modes | no negative slack | +2.166 ns (func, core_clk) | met |
+| hold at ss, tt, ff, both modes | no negative slack | +0.120 ns (shift, ff); removal +0.082 ns (func, ff) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over, at every corner and in both modes | met |
-| skew per domain, SRAM clock pins included | 0.6 ns | 0.38 ns (core, ss), 0.14 pkt, 0.07 cell, 0.13 reg | met (own check) |
-| insertion delay, without the derate | 3.5 ns | core 3.07 ns at ss (3.22 derated), 1.75 tt, 1.17 ff; other trees at most 2.85 ns | met (own check) |
+| skew per domain, SRAM clock pins included, functional mode | 0.6 ns | 0.36 ns (core, ss), 0.12 pkt, 0.07 cell, 0.09 reg | met (own check) |
+| insertion delay, without the derate, functional mode | 3.5 ns | core 3.06 ns at ss (3.21 derated), 1.73 tt, 1.15 ff; other trees at most 2.44 ns | met (own check) |
+| skew of `scan_clk` in shift, every register and macro clock pin | 0.6 ns | 0.36 ns (ss), 0.22 tt, 0.16 ff | met (own check) |
+| insertion delay of `scan_clk` in shift, without the derate | 3.5 ns | 3.564 ns at ss (3.742 derated), 2.025 tt, 1.355 ff | **missed at ss** (own check; `signoff/pending`) |
 | shift arrivals against the core mean | 0.4 ns | 0.21 ns | met (own check) |
-| hold buffers and delay cells | 8% of cell area | 1.05% (crossings 0.41%, macro pins 0.01%, scan segments 0.07%, other 0.55%) | met (own check) |
-| static IR drop per rail | 3% | 0.55% (10.0 mV) | met |
-| power, workload window | none stated | 107.6 mW, 71.0 mW of it the SRAMs' stated power and 19.7 mW the clock network | estimate |
+| hold buffers and delay cells | 8% of cell area | 0.78% (crossings 0.12%, macro pins 0.02%, scan segments 0.07%, other 0.57%) | met (own check) |
+| static IR drop per rail | 3% | 0.54% (9.8 mV) | met |
+| power, workload window | none stated | 107.1 mW, 71.0 mW of it the SRAMs' stated power and 18.9 mW the clock network | estimate |
 | DRC, LVS, antennas, routing | clean | clean on the hand-off GDS; 0 router violations | met |
 | scan shift through every chain | every chain shifts its length | 8 chains, 13,627 flip-flops | met (own check) |
 | no control output unknown after reset | none | 27 of 27 known, RTL and final netlist | met (own check) |
@@ -62,23 +72,31 @@ timing, power and IR figure that involves a macro is an estimate.
 
 ## What is open
 
-Nothing is open in `signoff/pending`. The core clock's insertion limit, the
-one miss of release 1.0, is met by a new tree: `core_clk` moved to the north
-edge, where the farthest core clock pin is 2.93 mm away against 3.65 mm from
-the south, and the tree was rebuilt from the lowest floor that the floorplan
-document computes for every structure (`doc/floorplan.rst`, core clock tree;
-`runs/clock_tree_1.1.rst`; design review rows D1 and E1 to E4).
+`signoff/pending` holds one row: `scan_clk`'s insertion in shift, 3.564 ns at
+ss against 3.5 ns. The limit holds in both modes, and in shift `scan_clk`
+clocks every register and macro through a branch to each root multiplexer.
+The core tree alone takes 3.06 ns from `core_clk`, and a branch to its root
+adds about 0.5 ns whatever its length (the port's driver, the first clock
+buffer and the root's A1 arc on the branch's edge). A pin beside the core
+root leaves the packet tree over 4 ns, since its root stands 2.55 mm away
+round the macros. The floors of the pin places, branch cells, root
+multiplexers and designed packet trees are in `doc/floorplan.rst`, and the
+eight trials of the built structure, 3.53 to 3.65 ns, in
+`runs/scan_clock_1.2.rst` (design review rows E4 and F1 to F8).
 
 What rests on estimates or must be repeated at the chip: the SRAM views are
-typical only, so the macro arrivals and the hold at the macros' inputs
-(+0.130 ns at ff) are estimates that the chip must check with a fast view.
-The worst clock-pin slew at tt is 144 ps against sign-off's 150 ps. The
-hand-off Liberty views model the functional mode only. The flow's own final
-report reads -0.057 ns of shift hold at ff on the `pkt_out` outputs, against
-+0.211 ns in sign-off's timing, because the two sessions take different
-registers as the `scan_clk` reference (`doc/integration.rst`, Test). The
-flow's setup and hold figures otherwise equal sign-off's within 3 ps on the
-closing layout (+1.597 against +1.596 ns, +0.044 against +0.042 ns).
+typical only, so the macro arrivals and the hold at the macros' inputs are
+estimates that the chip must check with a fast view. The worst clock-pin slew
+at tt is 139 ps against sign-off's 150 ps. The hand-off Liberty views model
+the functional mode only. The flow's timing sessions now take the port
+budgets' reference registers as sign-off does, and the flow's final report
+equals sign-off's worst slacks in shift within 2 ps at every corner and in
+the functional mode within 2 ps, but for setup at tt and ff (10 and 11 ps, at
+an SRAM read path). On single output ports the flow's timer reads shift hold
+0.06 to 0.13 ns lower than sign-off at ff, because it takes the reference
+register's clock path late, with credit for the common path, where sign-off
+takes it early; the ECO therefore gives those ports more hold than sign-off
+needs (`doc/integration.rst`, Port timing, section Flow and sign-off timing).
 
 Three mutants of the testbench's draw survive, each with its argument in
 `tb/README.rst`. A probe for one of them found that the receive FIFO replays
@@ -90,30 +108,29 @@ compared the locked limits, and its figures are recorded in
 
 ## Cells
 
-Synthesis gives 30,902 cells. The closing layout holds 62,466 standard cells
-and 758,574 um2 without its 53,868 well taps (`make cell-count` on the closing
-layout, with the classes of commit acb5a90, which counts the release 1.1 core
-tree's cells as clock tree; the method is in `runs/cell_count.rst`):
+Synthesis gives 30,902 cells. The closing layout holds 61,709 standard cells
+and 749,509 um2 without its 53,868 well taps (`make cell-count` on the
+closing layout; the method is in `runs/cell_count.rst`):
 
 | class | cells | area um2 |
 |---|---|---|
-| logic of the synthesized netlist, scan flip-flops included | 30,126 | 503,126 |
-| logic rebuilt by timing repair | 687 | 4,601 |
-| placement and repair buffers | 24,953 | 167,557 |
-| clock trees (core trunk, taps, leaf buffers, group cells, the core tree's delay cells, gate copies, leaf trees, `scan_clk` branches) | 4,721 | 71,357 |
-| hold cells and delay cells | 1,012 | 7,929 |
-| port buffers | 456 | 2,097 |
-| tie cells and scan output gates | 162 | 628 |
-| antenna buffers and diodes | 349 | 1,279 |
+| logic of the synthesized netlist, scan flip-flops included | 29,581 | 498,419 |
+| logic rebuilt by timing repair | 1,520 | 10,065 |
+| placement and repair buffers | 23,889 | 162,816 |
+| clock trees (core trunk, taps, leaf buffers, group cells, the core tree's delay cells, gate copies, leaf trees, `scan_clk` branches and their delay cells) | 4,525 | 67,719 |
+| hold cells and delay cells | 1,242 | 5,862 |
+| port buffers | 394 | 2,482 |
+| tie cells and scan output gates | 163 | 632 |
+| antenna buffers and diodes | 395 | 1,514 |
 
-Most of the buffers come from timing-driven placement: 20,961 `rebuffer`
-and 4,252 `load_slew` cells after detailed placement, on 13,003 nets.
-`scan_en` took 1,646 of them; 9,316 nets took one each, spread over every
+Most of the buffers come from timing-driven placement: 20,694 `rebuffer`
+and 4,229 `load_slew` cells after detailed placement, on 12,981 nets.
+`scan_en` took 1,665 of them; 9,514 nets took one each, spread over every
 unit. A placement without timing-driven mode missed setup by 0.48 ns and
 overflowed global routing on 2,325 edges (`runs/placement_80um.rst`), so it
-stays. The release 1.1 core tree adds 1,303 cells and 11,362 um2 to the clock
-trees of release 1.0, most of them gate copies and the buffers behind them,
-which keep the clock pins' slew within sign-off's 0.15 ns at tt.
+stays. Against release 1.1 the layout holds 757 cells and 9,065 um2 less,
+mostly placement and repair buffers (1,064 fewer). It has 230 more hold and
+delay cells, in 2,067 um2 less.
 
 ## Building
 
@@ -131,8 +148,8 @@ why the routed stages are extracted and timed as they are).
 | `make final` | the layout to the final DEF, GDS and timing reports |
 | `make handoff`, `make handoff-check` | the hand-off views of the final layout, and their read-back |
 | `make checks` | the project's own scripts: scan shift, four-state reset, clock trees, hold-fix account |
-| `make clock-floor` | the floor of the core insertion for every tree structure of the floorplan document |
-| `make signoff` | everything from synthesis, then `signoff run signoff/aal5_sar.toml --record` and every own script (74 minutes in the closing run, on this 15-core machine) |
+| `make clock-floor` | the floors of the core insertion and of `scan_clk`'s shift insertion for every structure of the floorplan document |
+| `make signoff` | everything from synthesis, then `signoff run signoff/aal5_sar.toml --record` and every own script (75 minutes in the closing run, on this 15-core machine) |
 
 The documents are in `doc/`: the specification, the interface, the
 floorplan, the constraints, the integration notes, the design review and the
