@@ -72,6 +72,31 @@ cell-count: $(FLOW_MACRO_LEFS)
 	$(PYTHON) checks/cell_count.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --def $(CELL_COUNT_DEFS) \
 	  --trace $(FLOW_BUILD)/7_detailed_place.def --out $(CHECKS_BUILD)/cell_count
 
+# stage by stage trace of each clock's latest paths at ss, on the final
+# layout as the clock-tree check reads it, or with TRACE_STAGE on a flow stage
+# with the flow's own wires (the balancing's global-route estimates at
+# 10_global_route)
+TRACE_STAGE ?=
+TRACE_COUNT ?= 3
+.PHONY: clock-trace
+
+clock-trace: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
+	$(PYTHON) flow/clock_trace.py --def "$(CLOCK_DEF)" --pnr "$(STA_RUN)" --count $(TRACE_COUNT) \
+	  $(if $(TRACE_STAGE),--stage $(TRACE_STAGE)) \
+	  --lefs $(FLOW_LEFS) --cell-libs $(KIT_LIB_DIR) --macro-libs $(FLOW_MACRO_LIBS) \
+	  --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC) --rc $(FLOW_RC) --rules $(EXTRACTION_RULES) \
+	  $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) --out $(CHECKS_BUILD)/clock_trace$(if $(TRACE_STAGE),_$(TRACE_STAGE))
+
+# setup and hold at the clock gates' enable and scan-enable pins, both modes
+# and every corner, on the same layout as the clock-tree check
+.PHONY: gate-enables
+
+gate-enables: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
+	$(PYTHON) flow/gate_enable.py --def "$(CLOCK_DEF)" --pnr "$(STA_RUN)" --jobs $(CHECK_THREADS) \
+	  --lefs $(FLOW_LEFS) --cell-libs $(KIT_LIB_DIR) --macro-libs $(FLOW_MACRO_LIBS) \
+	  --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC) --rc $(FLOW_RC) --rules $(EXTRACTION_RULES) \
+	  $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) --out $(CHECKS_BUILD)/gate_enables
+
 # floor of the core insertion and of scan_clk's shift insertion at ss for the
 # clock tree structures of the floorplan document, from the placement before
 # the trees and the routed layout, with the routed clock wires' capacitance

@@ -488,6 +488,29 @@ set stage [expr {int($core_stage_length / $core_trunk_pitch)}]
 set trunk_count 0
 set hub_net [add_repeater $core_hub_cell "core_trunk_$trunk_count" $root_net [cell_point $hub_cell]]
 incr trunk_count
+
+# The hub drives a few sub-hubs beside it, each the paths of one sector
+# round the hub, so that no cell above the trunk drives more than a sharp
+# edge allows.
+lassign [cell_point $hub_cell] hub_x hub_y
+set sectors {}
+foreach group $branch_groups {
+  lassign [group_centre $group] x y
+  lappend sectors [list [expr {atan2($y - $hub_y, $x - $hub_x)}] $group]
+}
+set sectors [lsort -real -index 0 $sectors]
+set path_input [dict create]
+set sub_hubs [expr {min($core_sub_hubs, [llength $sectors])}]
+for {set index 0} {$index < $sub_hubs} {incr index} {
+  set first [expr {$index * [llength $sectors] / $sub_hubs}]
+  set last [expr {($index + 1) * [llength $sectors] / $sub_hubs - 1}]
+  set sub_net [add_repeater $core_sub_hub_cell "core_trunk_$trunk_count" $hub_net [cell_point $hub_cell]]
+  incr trunk_count
+  foreach sector [lrange $sectors $first $last] {
+    dict set path_input [lindex $sector 1] $sub_net
+  }
+}
+set sub_inverts [expr {$sub_hubs > 0 && [inverts $core_sub_hub_cell]}]
 set tap_nets {}
 set deepest 0
 set tap_index 0
@@ -497,8 +520,8 @@ foreach group $branch_groups {
     error "branch point at [cell_point $branch_cell] cannot be reached round the macros"
   }
   set way [way_to $branch_cell]
-  set input $hub_net
-  set inverted [expr {[inverts $core_root_cell] != [inverts $core_hub_cell]}]
+  set input [expr {[dict exists $path_input $group] ? [dict get $path_input $group] : $hub_net}]
+  set inverted [expr {[inverts $core_root_cell] != [inverts $core_hub_cell] != $sub_inverts}]
   set cells 0
   set length 0
   set reach 0
@@ -547,14 +570,30 @@ $root_net setDoNotTouch 1
 global_connect
 detailed_placement
 
-# A gate of up to one level's registers drives them through one clock
-# buffer beside it, since the gate itself is slow into any load, and a
-# group cell drives its registers directly. The larger leaves get their
-# trees from the tree builder. The leaf trees are then held while taps and
-# leaves take delay cells at their inputs until their arrivals meet the
+# pin and estimated wire capacitance that a cell drives, in pF
+proc leaf_load {driver loads} {
+  set total 0.0
+  set items [list [list $driver [$driver getLocation] 1]]
+  foreach load $loads {
+    set master [[$load getInst] getMaster]
+    set pin [lindex [get_lib_pins -quiet */[$master getName]/[[$load getMTerm] getName]] 0]
+    if {$pin ne ""} {
+      set total [expr {$total + [get_property $pin capacitance]}]
+    }
+    lappend items [list $load [pin_location $load] 1]
+  }
+  return [expr {$total + [spread $items] * $::core_leaf_wire_cap}]
+}
+
+# A gate of up to one level's registers drives them itself when its load
+# is light enough for a sharp edge, or else through one clock buffer beside
+# it, and a group cell drives its registers directly. The larger leaves get
+# their trees from the tree builder. The leaf trees are then held while taps
+# and leaves take delay cells at their inputs until their arrivals meet the
 # latest.
 set built {}
 set index 0
+set direct 0
 foreach leaf $leaves {
   set net [output_net $leaf]
   set loads {}
@@ -565,6 +604,9 @@ foreach leaf $leaves {
   }
   if {[llength $loads] > $core_leaf_sinks} {
     lappend built [$net getName]
+  } elseif {[is_leaf_driver $leaf] && ![string match core_group_* [$leaf getName]]
+            && [leaf_load $leaf $loads] <= $core_gate_load} {
+    incr direct
   } elseif {[is_leaf_driver $leaf] && ![string match core_group_* [$leaf getName]]} {
     set buffer_net [add_repeater $core_leaf_buffer "core_leaf_$index" $net [$leaf getLocation]]
     incr index
@@ -579,7 +621,7 @@ estimate_parasitics -placement
 if {[llength $built] > 0} {
   clock_tree_synthesis -apply_ndr none -clk_nets $built {*}$core_leaf_options
 }
-puts "core tree: $index leaf buffers, [llength $built] leaf trees from the tree builder"
+puts "core tree: $direct gates driving their registers, $index leaf buffers, [llength $built] leaf trees from the tree builder"
 set held [hold_trees $leaves]
 
 # The trunk nets take their rule before the trial routes.

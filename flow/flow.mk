@@ -35,7 +35,7 @@ export FLOW_BUILD FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_SETTING
 export FLOW_CORNERS FLOW_LIBS_ss FLOW_LIBS_tt FLOW_LIBS_ff FLOW_RCX_ss FLOW_RCX_tt FLOW_RCX_ff
 
 FLOW_STAGES = floorplan pins scan_swap pdn global_place scan_stitch detailed_place cts cts_repair \
-  global_route detailed_route fill eco final
+  global_route detailed_route fill balance eco final
 .PRECIOUS: $(FLOW_BUILD)/reports/%.sum
 .PHONY: flow layout handoff layout-image clock-image $(FLOW_STAGES) flow-check flow-image flow-congestion FORCE
 
@@ -160,7 +160,7 @@ $(FLOW_BUILD)/12_fill.def: $(FLOW_BUILD)/fill.sum
 # 1 to 5% slower (runs/timer_correlation.rst). The three corners run side by
 # side.
 EXTRACT_RUN ?= openroad -no_init -exit -threads 1
-EXTRACT_STAGES = 12_fill 13_eco_shift final
+EXTRACT_STAGES = 12_fill 12_balance 13_eco_shift final
 
 define extract_stage
 $(FLOW_BUILD)/parasitics/$(1).done: $(FLOW_BUILD)/$(1).def flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_RCX_ss) $(FLOW_RCX_tt) $(FLOW_RCX_ff)
@@ -180,13 +180,20 @@ $(FLOW_BUILD)/parasitics/$(1).done: $(FLOW_BUILD)/$(1).def flow/extract.tcl $(FL
 endef
 $(foreach stage,$(EXTRACT_STAGES),$(eval $(call extract_stage,$(stage))))
 
+# The core tree's late leaves give back delay cells on the extracted routes.
+$(FLOW_BUILD)/balance.sum: $(FLOW_BUILD)/12_fill.def $(FLOW_BUILD)/parasitics/12_fill.done flow/balance.tcl $(FLOW_CLOCKED) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/12_balance.def: $(FLOW_BUILD)/balance.sum
+	$(call run_stage,balance,flow/balance.tcl)
+
 # The ECO repairs what extraction shows on the routed design, in each mode,
 # and copies the layout through when there is nothing to repair.
-$(FLOW_BUILD)/eco_shift.sum: $(FLOW_BUILD)/12_fill.def $(FLOW_BUILD)/parasitics/12_fill.done flow/eco.tcl $(FLOW_CLOCKED) FORCE
+$(FLOW_BUILD)/eco_shift.sum: $(FLOW_BUILD)/12_balance.def $(FLOW_BUILD)/parasitics/12_balance.done flow/eco.tcl $(FLOW_CLOCKED) FORCE
 	$(checksum)
 
 $(FLOW_BUILD)/13_eco_shift.def: $(FLOW_BUILD)/eco_shift.sum
-	$(call run_stage,eco_shift,flow/eco.tcl,FLOW_ECO_MODE=shift FLOW_ECO_FROM=12_fill FLOW_ECO_TO=13_eco_shift)
+	$(call run_stage,eco_shift,flow/eco.tcl,FLOW_ECO_MODE=shift FLOW_ECO_FROM=12_balance FLOW_ECO_TO=13_eco_shift)
 
 $(FLOW_BUILD)/eco.sum: $(FLOW_BUILD)/13_eco_shift.def $(FLOW_BUILD)/parasitics/13_eco_shift.done flow/eco.tcl $(FLOW_CLOCKED) FORCE
 	$(checksum)
@@ -246,6 +253,7 @@ cts_repair: $(FLOW_BUILD)/9_cts_repair.def $(FLOW_BUILD)/reports/9_cts_repair.tx
 global_route: $(FLOW_BUILD)/10_global_route.def $(FLOW_BUILD)/reports/10_global_route.txt
 detailed_route: $(FLOW_BUILD)/11_detailed_route.def
 fill: $(FLOW_BUILD)/12_fill.def
+balance: $(FLOW_BUILD)/12_balance.def
 eco: $(FLOW_BUILD)/13_eco.def
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final.txt
 

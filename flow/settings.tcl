@@ -96,12 +96,14 @@ set clock_trunk_layers {met3 met4}
 set clock_max_skew 0.4
 # The core tree is designed (an inverting root, repeated paths of clock
 # inverters from a hub beside it to branch points, taps at compact groups of
-# leaf cells, a clock buffer behind each gate, delay cells at the taps and the
+# leaf cells, gates driving their registers, delay cells at the taps and the
 # early leaves, balanced on trial global routes) or stock, built whole by the
 # tree builder.
 set core_tree designed
 set core_root_cell sky130_fd_sc_hd__mux2i_4
 set core_hub_cell sky130_fd_sc_hd__clkinv_8
+set core_sub_hubs 3
+set core_sub_hub_cell sky130_fd_sc_hd__clkinv_8
 set core_trunk_cell sky130_fd_sc_hd__clkinv_16
 set core_path_cell sky130_fd_sc_hd__clkbuf_16
 set core_stage_length 1150.0
@@ -119,6 +121,11 @@ set core_gate_span 200.0
 set core_gate_sinks 16
 set core_gate_copies 32
 set core_gate_drive 4
+# A gate drives its registers itself while their pins and an estimated wire
+# load it with at most core_gate_load pF, about 120 ps of clock-pin slew at
+# tt; a heavier one drives them through a clock buffer.
+set core_gate_load 0.036
+set core_leaf_wire_cap 0.00018
 set core_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set core_leaf_sinks 24
 set core_coarse_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1

@@ -1,0 +1,220 @@
+source flow/common.tcl
+load_clocked_stage 12_fill $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# arrivals as the tree is measured, without the constraints' derates
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late 1.0 $kind
+}
+
+# The core tree's delay cells were chosen on global-route estimates, which
+# time the long trunk paths up to 0.16 ns apart from their extraction, so the
+# padded leaves end after the latest unpadded one. On the extracted routes,
+# delay cells come out again where a leaf or a whole tap ends late.
+
+proc is_pad {inst} {
+  return [string match core_pad_* [$inst getName]]
+}
+
+proc driver_of {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
+# delay cells in front of a cell, nearest first
+proc pads_before {inst} {
+  set pads {}
+  set driver [driver_of [input_pin $inst]]
+  while {$driver ne "" && [is_pad $driver]} {
+    lappend pads $driver
+    set driver [driver_of [input_pin $driver]]
+  }
+  return $pads
+}
+
+proc input_pin {inst} {
+  set pin [$inst findITerm CLK]
+  return [expr {$pin eq "NULL" ? [$inst findITerm A] : $pin}]
+}
+
+proc arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+
+proc middle {inst} {
+  set arrivals {}
+  foreach iterm [tree_sinks $inst] {
+    set value [arrival $iterm]
+    if {$value ne "" && $value < 1e9} {
+      lappend arrivals $value
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+# delay of a delay cell with the wire behind it, both edges averaged
+proc pad_delay {pad} {
+  set next ""
+  foreach iterm [[[$pad findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set next [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set input [sta::db_to_sta_pin [input_pin $pad]]
+  set total 0.0
+  foreach edge {rise fall} {
+    set total [expr {$total + [get_property $next arrival_max_$edge] - [get_property $input arrival_max_$edge]}]
+  }
+  return [expr {$total / 2}]
+}
+
+# The delay cell's loads move to its input net, whose wire is routed again.
+proc remove_pad {pad} {
+  set input [[input_pin $pad] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach object [list $pad $input $output] {
+    $object setDoNotTouch 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  return [$input getName]
+}
+
+# taps and leaves below them
+set taps {}
+foreach inst [[block] getInsts] {
+  if {[string match core_tap_* [$inst getName]]} {
+    lappend taps $inst
+  }
+}
+set leaves [dict create]
+foreach tap $taps {
+  set pending [list [output_net $tap]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_pad $inst]} {
+        lappend pending [output_net $inst]
+      } else {
+        dict lappend leaves $tap $inst
+      }
+    }
+  }
+}
+
+# Each leaf's floor is its arrival without its own delay cells; the latest
+# floor is the target, which no removal can go below.
+set floor 0.0
+set figures [dict create]
+dict for {tap members} $leaves {
+  foreach leaf $members {
+    set value [middle $leaf]
+    if {$value eq ""} {
+      continue
+    }
+    set pads [pads_before $leaf]
+    set delays [lmap pad $pads {pad_delay $pad}]
+    set own [expr {[llength $delays] ? [::tcl::mathop::+ {*}$delays] : 0.0}]
+    dict set figures $leaf [list $value $pads $delays]
+    set floor [expr {max($floor, $value - $own)}]
+  }
+}
+set before [tcl::mathfunc::max {*}[lmap {leaf figure} $figures {lindex $figure 0}]]
+puts [format "balance: latest leaf %.3f ns, latest leaf without its delay cells %.3f ns" $before $floor]
+
+# A tap gives back a delay cell when every leaf below it stays within half
+# the cell's delay of the target, then each leaf does the same.
+set removed 0
+set doomed {}
+dict for {tap members} $leaves {
+  set tap_pads [pads_before $tap]
+  set known [lmap leaf $members {expr {[dict exists $figures $leaf] ? $leaf : [continue]}}]
+  if {[llength $known] == 0} {
+    continue
+  }
+  foreach pad $tap_pads {
+    set delay [pad_delay $pad]
+    set earliest [tcl::mathfunc::min {*}[lmap leaf $known {lindex [dict get $figures $leaf] 0}]]
+    if {$earliest - $floor < $delay / 2} {
+      break
+    }
+    lappend doomed $pad
+    incr removed
+    foreach leaf $known {
+      dict set figures $leaf [lreplace [dict get $figures $leaf] 0 0 [expr {[lindex [dict get $figures $leaf] 0] - $delay}]]
+    }
+  }
+}
+dict for {leaf figure} $figures {
+  lassign $figure value pads delays
+  foreach pad $pads delay $delays {
+    if {$value - $floor < $delay / 2} {
+      break
+    }
+    lappend doomed $pad
+    incr removed
+    set value [expr {$value - $delay}]
+  }
+  dict set figures $leaf [list $value]
+}
+set after [tcl::mathfunc::max {*}[lmap {leaf figure} $figures {lindex $figure 0}]]
+puts [format "balance: %d delay cells removed, latest leaf %.3f ns as predicted" $removed $after]
+
+# Only the removed cells' nets are routed again, and the rest of the layout
+# stays where it is.
+if {$removed > 0} {
+  remove_fillers
+  set placed {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed [$inst getName]
+    }
+  }
+  global_route -start_incremental
+  set rerouted [lmap pad $doomed {remove_pad $pad}]
+  foreach name [lsort -unique $rerouted] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $build/reports/drc_balance.rpt -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_placement
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+      -output_drc $build/reports/drc_balance.rpt -verbose 1
+  }
+  foreach name $placed {
+    set inst [[block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set_placement_padding -masters $padded_cells -left 0 -right 0
+  filler_placement $fill_cells
+  global_connect
+}
+
+check_placement
+check_supplies
+save_stage 12_balance
