@@ -176,6 +176,97 @@ dict for {leaf figure} $figures {
 set after [tcl::mathfunc::max {*}[lmap {leaf figure} $figures {lindex $figure 0}]]
 puts [format "balance: %d delay cells removed, latest leaf %.3f ns as predicted" $removed $after]
 
+# The tree builder's trees balance their branches with chains of buffers
+# that each drive one tree cell, and the weakest of them can end up driving a
+# long wire. Chain buffers come out in the same way where the extracted
+# routes show their branch late.
+proc is_chain_buffer {inst} {
+  if {![is_tree_cell $inst] || [regexp {inv_[0-9]+$} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set loads [lmap iterm [[output_net $inst] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  return [expr {[llength $loads] == 1 && [is_tree_cell [lindex $loads 0]]}]
+}
+
+proc direct_middle {inst} {
+  set arrivals {}
+  foreach iterm [[output_net $inst] getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] && ([is_flop $sink] || [[$sink getMaster] isBlock])} {
+      set value [arrival $iterm]
+      if {$value ne "" && $value < 1e9} {
+        lappend arrivals $value
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+foreach {domain root} $clock_roots {
+  if {$domain eq "core"} {
+    continue
+  }
+  set mux [root_mux $root]
+
+  # leaf drivers with the chain buffers above each, nearest first
+  set drivers [dict create]
+  set chains [dict create]
+  foreach net [tree_nets $mux 1] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set value [direct_middle $inst]
+    if {$value eq ""} {
+      continue
+    }
+    set above {}
+    set cell [driver_of [input_pin $inst]]
+    while {$cell ne "" && $cell ne $mux} {
+      if {[is_chain_buffer $cell]} {
+        lappend above $cell
+      }
+      set cell [driver_of [input_pin $cell]]
+    }
+    set delays [lmap cell $above {pad_delay $cell}]
+    dict set drivers $inst [list $value [expr {[llength $delays] ? [::tcl::mathop::+ {*}$delays] : 0.0}]]
+    foreach cell $above delay $delays {
+      dict lappend chains $cell $inst
+      dict set chain_delay $cell $delay
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    error "no register below the $domain root"
+  }
+  set target [tcl::mathfunc::max {*}[lmap {inst figure} $drivers {expr {[lindex $figure 0] - [lindex $figure 1]}}]]
+  set latest [tcl::mathfunc::max {*}[lmap {inst figure} $drivers {lindex $figure 0}]]
+
+  # a chain buffer goes when every leaf below it stays within half its delay
+  # of the target, the buffers nearest the leaves first
+  set taken 0
+  foreach cell [lsort -command {apply {{a b} {expr {[llength [dict get $::chains $a]] - [llength [dict get $::chains $b]]}}}} [dict keys $chains]] {
+    set below [dict get $chains $cell]
+    set delay [dict get $chain_delay $cell]
+    set earliest [tcl::mathfunc::min {*}[lmap inst $below {lindex [dict get $drivers $inst] 0}]]
+    if {$earliest - $target < $delay / 2} {
+      continue
+    }
+    lappend doomed $cell
+    incr taken
+    incr removed
+    foreach inst $below {
+      dict set drivers $inst [lreplace [dict get $drivers $inst] 0 0 [expr {[lindex [dict get $drivers $inst] 0] - $delay}]]
+    }
+  }
+  set now [tcl::mathfunc::max {*}[lmap {inst figure} $drivers {lindex $figure 0}]]
+  puts [format "balance: %s tree latest %.3f ns, latest without chain buffers %.3f ns, %d chain buffers removed, %.3f ns as predicted" \
+    $domain $latest $target $taken $now]
+}
+
 # Only the removed cells' nets are routed again, and the rest of the layout
 # stays where it is.
 if {$removed > 0} {

@@ -122,8 +122,9 @@ set core_gate_sinks 16
 set core_gate_copies 32
 set core_gate_drive 4
 # A gate drives its registers itself while their pins and an estimated wire
-# load it with at most core_gate_load pF, about 120 ps of clock-pin slew at
-# tt; a heavier one drives them through a clock buffer.
+# load it with at most core_gate_load pF, up to about 126 ps of clock-pin slew
+# at tt against sign-off's 150 ps; a heavier one drives them through a clock
+# buffer.
 set core_gate_load 0.036
 set core_leaf_wire_cap 0.00018
 set core_leaf_buffer sky130_fd_sc_hd__clkbuf_16
