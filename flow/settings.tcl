@@ -135,9 +135,10 @@ set core_pad_cell sky130_fd_sc_hd__clkbuf_2
 set core_pad_delay 0.2
 set core_pad_driver sky130_fd_sc_hd__clkbuf_8
 set core_pad_load 0.01
-# The packet root passes both its clocks some 0.09 ns sooner at drive 8, which
-# the packet tree needs in shift, where it comes last.
-set root_cells {pkt sky130_fd_sc_hd__mux2_8}
+# The packet and cell roots pass both their clocks some 0.09 ns sooner at
+# drive 8, which those trees need in shift, where they come last after their
+# long branches.
+set root_cells {pkt sky130_fd_sc_hd__mux2_8 cell sky130_fd_sc_hd__mux2_8}
 # The scan_clk branches are repeated on the core trunk's rule. A clkbuf_16
 # into 1.6 mm of it reached 0.62 ns of slew, so the stage is shorter than the
 # trunk's.
