@@ -269,7 +269,8 @@ foreach {domain root} $clock_roots {
 
 # Only the removed cells' nets are routed again, and the rest of the layout
 # stays where it is.
-if {$removed > 0} {
+set swap [expr {[info exists core_pad_swap_cell] && $core_pad_swap_cell ne ""}]
+if {$removed > 0 || $swap} {
   remove_fillers
   set placed {}
   foreach inst [[block] getInsts] {
@@ -280,6 +281,27 @@ if {$removed > 0} {
   }
   global_route -start_incremental
   set rerouted [lmap pad $doomed {remove_pad $pad}]
+
+  # The delay cells that stay are swapped to a weaker clock buffer, which
+  # takes about a third less energy for the same delay into their small
+  # loads, and their nets are routed again.
+  if {$swap} {
+    set weaker [[ord::get_db] findMaster $core_pad_swap_cell]
+    set count 0
+    foreach inst [[block] getInsts] {
+      if {[is_pad $inst] && [[$inst getMaster] getName] eq $core_pad_cell} {
+        $inst setDoNotTouch 0
+        $inst swapMaster $weaker
+        incr count
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend rerouted [[$iterm getNet] getName]
+          }
+        }
+      }
+    }
+    puts "balance: $count delay cells swapped to $core_pad_swap_cell"
+  }
   foreach name [lsort -unique $rerouted] {
     set net [[block] findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
