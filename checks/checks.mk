@@ -13,7 +13,7 @@ checks: $(CHECK_TARGETS)
 
 # the simulator takes every thread, the timing sessions one each, side by side
 check-scan-shift check-reset-x: TOOL_THREADS = $(CHECK_THREADS)
-check-clock-tree check-hold-account: TOOL_THREADS = 1
+check-clock-tree check-hold-account clock-trace gate-enables: TOOL_THREADS = 1
 
 # The newest result of the layout flow is the final one, or else that of the
 # highest numbered stage, the newest of a stage that wrote several.

@@ -73,6 +73,21 @@ proc pad_delay {pad} {
   return [expr {$total / 2}]
 }
 
+# pin capacitance that a cell drives, in pF
+proc pad_load {inst} {
+  set total 0.0
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+      if {$pin eq ""} {
+        error "no Liberty pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set total [expr {$total + [get_property $pin capacitance]}]
+    }
+  }
+  return $total
+}
+
 # The delay cell's loads move to its input net, whose wire is routed again.
 proc remove_pad {pad} {
   set input [[input_pin $pad] getNet]
@@ -245,10 +260,14 @@ foreach {domain root} $clock_roots {
   set target [tcl::mathfunc::max {*}[lmap {inst figure} $drivers {expr {[lindex $figure 0] - [lindex $figure 1]}}]]
   set latest [tcl::mathfunc::max {*}[lmap {inst figure} $drivers {lindex $figure 0}]]
 
-  # a chain buffer goes when every leaf below it stays within half its delay
-  # of the target, the buffers nearest the leaves first
+  # A chain buffer goes when every leaf below it stays within half its delay
+  # of the target, the buffers nearest the leaves first and, of a chain
+  # above the same leaves, the slowest first, which is the weak buffer whose
+  # wire placement can stretch.
   set taken 0
-  foreach cell [lsort -command {apply {{a b} {expr {[llength [dict get $::chains $a]] - [llength [dict get $::chains $b]]}}}} [dict keys $chains]] {
+  set order [lmap cell [dict keys $chains] {list $cell [llength [dict get $chains $cell]] [dict get $chain_delay $cell]}]
+  set order [lsort -real -decreasing -index 2 $order]
+  foreach cell [lmap item [lsort -integer -increasing -index 1 $order] {lindex $item 0}] {
     set below [dict get $chains $cell]
     set delay [dict get $chain_delay $cell]
     set earliest [tcl::mathfunc::min {*}[lmap inst $below {lindex [dict get $drivers $inst] 0}]]
@@ -289,7 +308,7 @@ if {$removed > 0 || $swap} {
     set weaker [[ord::get_db] findMaster $core_pad_swap_cell]
     set count 0
     foreach inst [[block] getInsts] {
-      if {[is_pad $inst] && [[$inst getMaster] getName] eq $core_pad_cell} {
+      if {[is_pad $inst] && [[$inst getMaster] getName] eq $core_pad_cell && [pad_load $inst] <= $core_pad_swap_load} {
         $inst setDoNotTouch 0
         $inst swapMaster $weaker
         incr count
