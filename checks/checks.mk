@@ -119,3 +119,18 @@ clock-floor: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
 	  --trees $(CHECKS_BUILD)/clock_floor/trees.tsv --lefs $(FLOW_LEFS) \
 	  --liberty $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --macro-libs $(FLOW_MACRO_LIBS) \
 	  --rules $(FLOW_RCX_ss) --settings $(FLOW_SETTINGS) --out $(CHECKS_BUILD)/clock_floor/scan_floor.txt
+	$(MAKE) --no-print-directory tree-floor
+
+# the same floors with the stage model calibrated on routed layouts, each
+# BUILD:TRACES:SETTINGS: their clock nets' extraction at ss and tt and the
+# traces of make clock-trace, which the model must meet within the tolerance
+# on the traced paths of every layout listed
+CLOCK_TRACE_DIR ?= $(CHECKS_BUILD)/clock_trace
+TREE_FLOOR_LAYOUTS ?= $(FLOW_BUILD):$(CLOCK_TRACE_DIR):$(FLOW_SETTINGS)
+.PHONY: tree-floor
+
+tree-floor: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) flow/tree_floor.py $(TREE_FLOOR_LAYOUTS:%=--layout %) \
+	  --lefs $(FLOW_LEFS) --liberty $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --liberty-tt $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --macro-libs $(FLOW_MACRO_LIBS) \
+	  --rules $(FLOW_RCX_ss) --out $(CHECKS_BUILD)/clock_floor/tree_floor.txt

@@ -318,23 +318,28 @@ balanced. Every figure below is at the slow corner (ss, 1.60 V, 100 C).
 
 The RTL's clock multiplexer, a ``mux2_2``, is replaced under its own name by
 the inverting ``mux2i_4``, which passes the rising edge of ``core_clk`` as a
-falling edge in 0.24 to 0.30 ns. A ``clkinv_8`` hub beside it restores the
-polarity and drives one repeated path to each branch point. The hub's input
-is kept small because the multiplexer's rising output into a ``clkinv_16``
-took 0.57 ns, over the 0.5 ns slew limit. A path's first cell, beside the
-hub, is a ``clkbuf_16``, whose input is a fifth of an inverter's, so that the
-hub stays fast with 28 paths on it. The other cells are ``clkinv_16``, one
-every 1.2 mm along the shortest way round the macros on a 20 um grid, and the
-last stands at the branch point. The root net and the nets of the trunk cells
-carry the rule ``core_trunk``.
+falling edge in 0.15 ns. A ``clkinv_8`` hub beside it drives three
+``clkinv_8`` sub-hubs, and each sub-hub drives the repeated paths of one
+sector round the hub, eight or nine of the 25. The hub's input is kept small
+because the multiplexer's rising output into a ``clkinv_16`` took 0.57 ns,
+over the 0.5 ns slew limit. A path's first cell, beside the hub, is a
+``clkbuf_16``, whose input is a fifth of an inverter's. In release 1.2 the
+hub drove all 25 path cells itself, with 0.37 ns of slew, and the first path
+cell took 0.47 to 0.56 ns on that edge; the sub-hubs keep every edge above the
+trunk within 0.15 ns. The other path cells are ``clkinv_16``, one every
+1.15 mm along the shortest way round the macros on a 20 um grid, and the last
+stands at the branch point. The root net and the nets of the trunk cells carry
+the rule ``core_trunk``.
 
 The leaves are the clock gates and the group cells. A gate whose registers
 spread over more than 200 um, or that has more than 16, is first copied, one
 copy for each k-means group of its registers and at most 32. Every gate is
-then sized to ``sdlclkp_4`` and moved to the centre of its registers, and
-drives them through one ``clkbuf_16`` beside it, since the gate itself takes
-0.54 ns into 0.06 pF. A gate left with more than 24 registers gets its tree
-from the tree builder instead. Registers and macro clock pins that no gate
+then sized to ``sdlclkp_4`` and moved to the centre of its registers. A gate
+whose registers' pins and estimated wire (0.18 fF per um of the group's half
+perimeter) come to at most 36 fF drives them itself, which gives them up to
+126 ps of slew at tt. A heavier gate drives them through one ``clkbuf_16``
+beside it, since the gate itself takes 0.54 ns into 0.06 pF. A gate left with
+more than 24 registers gets its tree from the tree builder instead. Registers and macro clock pins that no gate
 drives are split into groups of at most 16 within 150 um, each driven by a
 ``clkbuf_16`` group cell. These sizes keep the clock pins within sign-off's
 slew of 0.15 ns at the typical corner: a ``clkbuf_16`` that drove 32
@@ -370,6 +375,27 @@ too, the packet tree put its port registers up to 0.3 ns after its mean
 arrival, where the hand-off timing model cannot follow them.
 ``set core_tree stock`` in ``flow/settings.tcl`` builds the core tree with the
 tree builder instead.
+
+Balancing on the routed layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The global-route estimates on which the tree is balanced time the first cell
+of each repeated path up to 0.16 ns slower than its extraction, and later
+trunk stages up to 0.13 ns faster, so leaves padded against them can end late
+once routed. The stage ``12_balance`` (``flow/balance.tcl``), after fill,
+reads every leaf's middle arrival on the extracted routes at ss without
+derates. A leaf's floor is that arrival less its own delay cells, and the
+latest floor is the target. A tap then gives back a delay cell when every leaf
+below it stays within half the cell's delay of the target, and each leaf does
+the same with its own cells. The tree builder's cell, packet and register
+trees give back chain buffers (buffers that drive one tree cell and only
+balance a branch) by the same rule, against each tree's own target. The
+``clkbuf_2`` delay cells that stay are then swapped to ``clkbuf_1``, which
+takes about a third less energy for the same delay into their small loads,
+and only the nets of removed and swapped cells are routed again. A tree stage
+built with ``clkbuf_1`` drew other routes for the trunk and came out 0.09 ns
+later. The shift ECO that follows balances the ``scan_clk`` branches to the
+core tree's new mean.
 
 On the closing layout of release 1.2 (run ``signoff-4``), with trunk stages
 of 1.15 mm, the tree has 76 trunk cells on 25 paths, 96 taps, 898 gates (619
@@ -729,6 +755,509 @@ model's 5.16 ns, and on trial T7 a ``clkbuf_16`` into 1.57 mm reaches it at
 0.1 ns high, which still leaves every structure short of the 0.3 ns kept for
 balancing and routing. No structure was built for its floor; the structure
 above is the lowest that the trials reached (``runs/scan_clock_1.2.rst``).
+
+Calibrated floors
+^^^^^^^^^^^^^^^^^
+
+``make tree-floor`` computes the floors below with ``flow/tree_floor.py`` and
+writes them to ``build/checks/clock_floor/tree_floor.txt``. ``make
+clock-floor`` runs it after its own tables. The script reads each layout named
+in ``TREE_FLOOR_LAYOUTS`` as ``BUILD:TRACES:SETTINGS``, which by default is the
+flow's own build, the traces of ``make clock-trace`` and ``flow/settings.tcl``.
+From each build it takes the routed DEF and its extraction at ss and tt. It
+fits the wire to the routed clock nets of that layout and then times the
+traced paths of that layout again. If any traced path total misses the routed
+figure by more than 0.06 ns on any of the layouts, the target fails.
+
+The figures below come from two layouts: the closing layout of release 1.2,
+run ``signoff-4``, and trial T19, built from the current scripts. They are at
+ss (1.60 V, 100 C) without derates. The run takes about 80 s a layout on one
+thread.
+
+The structure of release 1.3 keeps release 1.2's pin and branches and makes
+the trees under the roots faster. With the best top, gates that drive 8
+registers within 60 um and designed packet and cell trees where they end
+sooner, its shift floor is 3.07 ns on trial T19 and 3.13 ns on the release
+1.2 layout (`Shift insertion floor`_), under the 3.3 ns that leaves room for
+balancing and routing. The first trials were built while these floors were
+computed (``runs/clock_tree_1.3.rst``). The variant that the closing run
+built lets only light gates drive their registers and keeps the tree
+builder's packet and cell trees; its floor as built is 3.328 ns on trial T26,
+set by the core tree.
+
+Stage model
+~~~~~~~~~~~
+
+A cell is timed from the kit's Liberty tables. The net it drives is an RC
+tree, reduced at the driver to a pi model from the first three moments of its
+admittance (O'Brien and Savarino). The cell's effective capacitance is found
+together with a ramp behind a resistance that stands for its output (Dartu,
+Menezes and Pileggi), as the timer's default delay calculation does. The delay
+and slew at each load come from the driver's waveform passed through one pole
+at that load's Elmore delay.
+
+Every stage is timed with the edge that reaches it from a rising edge at the
+clock pin, on its own rising or falling table. The tap cell is chosen as the
+tree script chooses it: a ``clkinv_16`` where the cells from the root to the
+tap invert an odd number of times, and a ``clkbuf_16`` where they invert an
+even number. When a structure turns the edge at the trunk, every tap on the
+branch point of the timed path changes with it. This matters because the
+input of a ``clkbuf_16`` (7.9 fF) is a fifth of that of a ``clkinv_16``
+(40.8 fF), so the branch cell that drives the taps is loaded far less.
+
+A net of the routed layout is a spanning tree over its pins, stretched to its
+routed length. A designed net is a spanning tree over its pins, stretched as
+the routed nets of its kind are: the leaf nets to 0.97 times the spanning tree
+of their pins (median of 1,605 nets), the hub nets to 1.01 times and the
+``scan_clk`` branches to 1.02 to 1.03 times the way round the macros.
+
+Wire
+~~~~
+
+The wire is fitted by least squares to the extraction of the routed clock
+nets, separately for the default rule and for the ``core_trunk`` rule, with no
+coefficient below zero. The capacitance of a net is the sum over met1 to met4
+of three terms:
+
+- its length on the layer,
+- the length along which another net's wire lies on the nearest track beside
+  it, counted on both sides (the next track but one for the trunk rule, whose
+  spacing is double),
+- the count of other nets' wires that cross it on the layers just below and
+  above.
+
+The neighbours and crossings are read from the wires of every net of the
+routed DEF. For a routed net, the resistance is its length on each layer and
+its vias, counted by the layer they start from. The vias that its pins need
+stand at the pins and the others along the wire. A designed net has no known
+vias, so its resistance is fitted as its length on each layer and one via
+stack at each pin. A designed run is split into its horizontal part, on met1
+and met3, and its vertical part, on met2 and met4, in the shares that the
+rule's routed nets have. Its neighbours and crossings are the rule's average.
+The trunk rule widens met3 and met4 only, so its nets take the default rule's
+resistance on met1 and met2. Their capacitance there is one value for both
+layers, fitted on the trunk nets, because the leaf nets' short runs there
+carry the access to their pins.
+
+================ ========================== ========================== ===========
+layer            default rule C (fF/um,     trunk rule C (fF/um,       routed R
+                 fF/um of neighbour,        fF/um of neighbour,        (ohm/um)
+                 fF a crossing)             fF a crossing)
+================ ========================== ========================== ===========
+met1             0.135, 0.004, 0.034        0.148, 0, 0                1.69
+met2             0.114, 0.010, 0.026        0.148, 0, 0                1.67
+met3             0.132, 0.039, 0.061        0.111, 0.002, 0.100        0.234
+met4             0.139, 0.022, 0.042        0.145, 0.010, 0.015        0.233
+================ ========================== ========================== ===========
+
+These are the fits on the closing layout of release 1.2. The routed R is the
+default rule's, and the trunk rule's differs from it by less than 0.02 ohm/um.
+Each via adds 9.5 ohm from li1, 4.7 ohm from met1 and 3.4 ohm from met2 or met3. The
+fit on trial T19 gives the default rule's resistances within 0.02 ohm a via
+and 0.001 ohm/um. Its capacitances alone differ by up to 0.003 fF/um on the
+default rule and 0.023 fF/um on the trunk rule (on met1 and met2), and more in
+the terms that few nets carry.
+
+A trunk run of 1,143 um on met3 with no neighbour extracts at 0.114 fF/um.
+Short trunk nets among the cells and branch nets near the taps extract at up to
+0.20 fF/um. The neighbours and crossings carry most of that spread, as the rms
+of the relative error of each net over 300 um shows:
+
+============================= ============= ============= ============= =============
+wire                          C, release    C, T19        R, release    R, T19
+                              1.2                         1.2
+============================= ============= ============= ============= =============
+trunk rule, this fit          0.078         0.068         0.001         0.009
+trunk rule, average wire      0.149         0.140         0.253         0.199
+default rule, this fit        0.038         0.041         0.002         0.003
+default rule, average wire    0.097         0.093         0.599         0.607
+============================= ============= ============= ============= =============
+
+The average wire is the earlier calibration, which took C as the total over
+the routed length and R as a fit along the wire plus one via stack a pin. The
+resistance per um of a trunk run on met3 ranges from 0.28 to 0.42 ohm/um,
+because some runs step between two tracks every 50 um through a pair of vias.
+
+Traced paths
+~~~~~~~~~~~~
+
+Six traced paths of each layout are timed again stage by stage. Each cell
+takes the model's own slew from the stage before, and each stage is compared
+with the traced arrival at the next cell's input. The check covers all six on
+both layouts.
+
+================================================= ========= ======== ========= ========
+path                                              release   error    T19       error
+                                                  1.2 (ns)  (ns)     (ns)      (ns)
+================================================= ========= ======== ========= ========
+a: core tree, latest path without delay cells     2.857     +0.032   2.691     +0.029
+b: packet tree, latest path                       2.440     +0.003   2.456     +0.013
+c core: ``scan_clk`` through the core root        0.669     -0.003   0.702     -0.013
+c pkt: ``scan_clk`` through the packet root       1.327     +0.034   1.120     +0.025
+c cell: ``scan_clk`` through the cell root        1.833     +0.011   1.726     -0.011
+s cell: cell tree's latest register in shift      3.471     -0.002   3.362     -0.005
+================================================= ========= ======== ========= ========
+
+Paths c end at the input of the cell after the root, and path s cell goes on
+through the cell root to its register.
+
+Path a ends at ``u_pkt_out_fifo.gen_entry[13].word[13]`` on both layouts. The
+stage model on the extracted network of each net meets every stage within
+1 ps, so the errors above come from the wire alone. With the average wire,
+the packet path of T19 read 0.12 ns fast, because its leaf nets in the DMA
+stages extract at up to 0.24 fF/um. The cell branch of release 1.2 read
+0.12 ns slow, because its runs on met3 extract at 0.12 to 0.13 fF/um. Both
+are over the tolerance. The branch to the register root, outside the check,
+reads 0.015 ns fast on release 1.2 and 0.025 ns fast on T19.
+
+The check fails on bad input. With the ff extraction given as ss, T19's paths
+read up to 0.19 ns fast. With the traces of one layout and the DEF of the
+other, the script stops at the first traced cell that the DEF does not drive.
+
+The check also holds on trial T21, which rebuilt trial T20 (T19 with the
+cell root as ``mux2_8``) bit for bit, within 0.036 ns, and on trial T26, the
+structure of the closing run, within 0.033 ns.
+
+Top of the core tree
+~~~~~~~~~~~~~~~~~~~~
+
+The top runs from the ``core_clk`` pin to the input of the first
+``clkinv_16`` of path a, at the end of its first run of 1,143 um. On T19 the
+hub ``clkinv_8`` drives three ``clkinv_8`` sub-hubs beside it, each of which
+drives the path cells of one sector, and the first path cell sees a falling
+input.
+
+The earlier model gave the top of three ``clkinv_8`` sub-hubs 1.107 ns on the
+release 1.2 layout, and T19 reached 0.963 ns. The model grouped the 25 path
+cells by place, which put 15 of them under the sub-hub of path a, and it set
+each sub-hub at the centre of its group, 68 um of hub net apart. The tree
+script splits the paths into sectors of equal count by the angle of their
+branch points round the hub (8, 8 and 9) and places the sub-hubs beside the
+hub. The model now does the same. On T19 its sectors differ from the routed
+groups in 2 of the 25 paths, and its top reads 0.970 ns against 0.968 ns on
+the routed nets.
+
+================================== ========= ========= ========= =========
+stage (ns)                         earlier   now,      now, T19  T19
+                                   model     release             routed
+                                             1.2
+================================== ========= ========= ========= =========
+port and root                      0.178     0.175     0.178     0.179
+hub to the sub-hubs                0.175     0.165     0.167     0.167
+sub-hub to the path cells          0.243     0.184     0.185     0.181
+first run                          0.512     0.439     0.439     0.436
+at the first inverter              1.107     0.964     0.970     0.963
+================================== ========= ========= ========= =========
+
+The sub-hub drove 118 fF in the earlier model and drives 76 fF now. Its sharper
+edge (0.149 ns of slew against 0.223 ns) takes 0.037 ns off the first run, and
+the fitted wire of that run takes another 0.036 ns.
+
+The trunk then carries the turned edge. On the release 1.2 layout, the top of
+T19 changes path a as follows:
+
+=================================== ================ ================ ==========
+stage (ns)                          as built         T19's top        change
+=================================== ================ ================ ==========
+``core_clk`` to the first inverter  1.069            0.964            -0.105
+``core_trunk_61`` into 1,140 um     0.367 fall       0.318 rise       -0.049
+``core_trunk_62`` into 63 um        0.188 rise       0.174 fall       -0.014
+``core_trunk_63`` to five taps      0.307 fall       0.180 rise       -0.127
+tap of path a                       0.244            0.369            +0.125
+                                    (``clkinv_16``)  (``clkbuf_16``)
+gate and leaf buffer                0.715            0.729            +0.014
+path a                              2.889            2.733            -0.156
+=================================== ================ ================ ==========
+
+The earlier model charged the turned edge 0.191 ns at the tap alone. The
+branch cell ``core_trunk_63`` drives 299 fF with five ``clkinv_16`` taps and
+159 fF with five ``clkbuf_16`` taps, and that pays for the slower tap. The
+model predicts path a 0.156 ns faster. T19 is 0.166 ns faster as routed, on its
+own trunk nets.
+
+An edge is taken as sharp up to 0.15 ns of output slew at ss, on the edge that
+reaches the registers rising. Between the root and the trunk, no cell may
+drive more than its sharp-edge load. The other edge must stay within the
+0.5 ns slew limit, as must every input on the top.
+
+========== =========== ================ ===============
+cell       input (pF)  sharp load,      sharp load,
+                       falling output   rising output
+                       (pF)             (pF)
+========== =========== ================ ===============
+mux2i_4    0.0086      0.023            0.002
+mux2_8     0.0051      0.047            0.040
+clkinv_8   0.0216      0.076            0.082
+clkinv_16  0.0408      0.129            0.140
+clkbuf_8   0.0042      0.071            0.047
+clkbuf_16  0.0079      0.119            0.078
+========== =========== ================ ===============
+
+The loads are for 0.10 ns at the input. The kit has ``mux2i_1``, ``mux2i_2``,
+``mux2i_4`` and ``mux2_1`` to ``mux2_8``, and no ``mux2i_8``. Each structure
+below is timed along the whole of path a with the tap that its parity calls
+for, on each layout's own trunk, tap and leaf.
+
+========================================== ======= ======= ======= ===== =======
+structure                                  first   tap in  path a  rule  path a,
+                                           (ns)    (ns)    (ns)          T19 (ns)
+========================================== ======= ======= ======= ===== =======
+release 1.2 as built, ``clkinv_8`` hub     1.069   1.930   2.889   no
+T19's top, three ``clkinv_8`` sub-hubs     0.964   1.635   2.733   yes   2.720
+``clkinv_16`` hub                          0.993   1.854   2.813   no    2.806
+root to two ``clkbuf_16`` sub-hubs         0.950   1.622   2.720   yes   2.709
+root to five ``clkbuf_8`` sub-hubs         0.930   1.601   2.699   yes   2.683
+``clkinv_8`` hub, five ``clkbuf_16``       1.012   1.873   2.832   yes   2.684
+``clkinv_8`` hub, three shared runs        1.193   1.968   2.927   yes   2.911
+========================================== ======= ======= ======= ===== =======
+
+The root is the ``mux2i_4`` throughout. First is at the first inverter's input,
+tap in at the tap's input, and path a at the register of path a, on the layout
+of release 1.2. As routed, release 1.2 reaches them at 1.062, 1.909 and
+2.857 ns, and T19 at 0.963, 1.621 and 2.691 ns. The shared runs are
+``clkbuf_16`` cells, each driving the path cells of one sector at the far end
+of its run. The T19 column is the same structure on T19's trunk. The rule
+column marks a structure whose cells before the first run keep a sharp edge.
+T19's own top is at the limit: 0.149 ns on release 1.2, 0.148 ns on its routed
+nets and 0.150 ns in the model of the tree script's settings on T19, which the
+rule counts as a miss.
+
+The fastest top within the rule is the ``mux2i_4`` root driving five
+``clkbuf_8`` sub-hubs beside the hub's place, 2.699 ns on release 1.2 and
+2.683 ns on T19, 0.034 and 0.037 ns before T19's top in the model. It keeps
+the edge turned, as T19 does. With the edge of release 1.2, the best is five
+``clkbuf_16`` behind the ``clkinv_8`` hub, 2.832 ns on release 1.2, where its
+branch cell and ``clkinv_16`` taps cost 0.13 ns, and 2.684 ns on T19.
+
+================ ============================================ ========= =========
+root cell        best top within the rule                     path a    parity at
+                                                              (ns)      the trunk
+================ ============================================ ========= =========
+``mux2i_4``      five ``clkbuf_8`` sub-hubs                   2.699     turned
+``mux2i_2``      ``clkbuf_8`` hub, five ``clkbuf_8``          2.893     turned
+``mux2_8``       ``clkinv_8`` hub, five ``clkbuf_8``          2.894     turned
+``mux2i_1``      ``clkbuf_8`` hub, five ``clkbuf_8``          2.915     turned
+``mux2_4``       ``clkinv_8`` hub, five ``clkbuf_8``          2.959     turned
+``mux2_2``       ``clkbuf_16`` hub, three ``clkinv_8``        3.010     turned
+``mux2_1``       ``clkbuf_8`` hub, five ``clkbuf_8``          3.083     as built
+================ ============================================ ========= =========
+
+These are on the release 1.2 layout. The non-inverting roots take 0.24 to
+0.35 ns into their first load, against 0.15 ns for ``mux2i_4``, which
+therefore stays the root.
+
+Leaf cells
+~~~~~~~~~~
+
+A leaf cell drives a group of registers placed on a square grid whose half
+perimeter is the span, from the centre of the grid. Every register is taken as
+``sdfrtp_2``, whose clock pin (2.45 fF at ss, 2.55 fF at tt) is the largest of
+the core tree's registers. Most of them are ``sdfxtp_1`` (1.72 fF at ss). The
+input slew is what the tap of path a gives in the model on release 1.2,
+0.147 ns at ss and 0.095 ns at tt. The clock pins are held to 120 ps at tt, a
+margin of 30 ps under sign-off's limit of 150 ps.
+
+A gate that drives its registers itself, ss delay from its clock input to the
+latest register over the worst clock-pin slew at tt (ns):
+
+========== ============== ============== ============== ==============
+registers  60 um          100 um         150 um         200 um
+========== ============== ============== ============== ==============
+4          0.412 / 0.095  0.453 / 0.125  0.504 / 0.162  0.555 / 0.201
+6          0.414 / 0.098  0.445 / 0.121  0.484 / 0.150  0.523 / 0.179
+8          0.437 / 0.117  0.473 / 0.144  0.519 / 0.176  0.564 / 0.211
+10         0.454 / 0.131  0.491 / 0.158  0.537 / 0.191  0.583 / 0.225
+12         0.479 / 0.151  0.521 / 0.182  0.575 / 0.223  0.628 / 0.263
+16         0.529 / 0.191  0.584 / 0.233  0.650 / 0.283  0.715 / 0.337
+========== ============== ============== ============== ==============
+
+========================================= ============== ================== ==========
+leaf                                      largest load   group at that      delay at
+                                          within 120 ps  load               ss (ns)
+                                          at tt (fF)
+========================================= ============== ================== ==========
+``sdlclkp_4`` to its registers            35             8 within 60 um     0.437
+``sdlclkp_4`` and a ``clkbuf_16``         96             16 within 150 um   0.666
+group cell ``clkbuf_16``                  96             16 within 150 um   0.356
+group cell ``clkbuf_8``                   63             16 within 60 um    0.359
+========================================= ============== ================== ==========
+
+The gate alone takes 8 registers within 60 um in 0.437 ns, where the gate and
+its ``clkbuf_16`` take 0.591 ns. Its 35 fF at tt agrees with the tree script's
+``core_gate_load`` of 36 fF, under which a gate drives its registers itself
+(195 of 898 gates on T19). The gate of path a drives 16 registers over 564 um
+and keeps its ``clkbuf_16``, so path a's leaf is the same on both layouts.
+
+Packet and cell trees
+~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.2 the packet tree's latest path passes the tree builder's
+``clkbuf_1``, ``clkbuf_2`` and ``buf_2``, and it would end at 1.883 ns without
+them. On T19 the balance stage has taken out the ``buf_2``, and the latest
+path ends at 2.456 ns through ``clkbuf_1`` and ``clkbuf_2``, 1.889 ns without
+them. The cell tree's latest path has no such cells on either layout.
+
+A designed tree has the root at its place, a hub beside it, a ``clkbuf_16``
+first on each path and then a ``clkinv_16`` every 1,150 um on the trunk rule.
+The farthest tap drives the leaves that the sinks around the farthest sink
+fill, at most 16. Each leaf is a gate driving 8 registers within 60 um. The
+root, hub and tap span are the fastest for which root and hub stay sharp. The
+balancing allowance is the core tree's latest register less its latest path
+without delay cells: 0.204 ns on release 1.2 and 0.122 ns on T19.
+
+=================================== ================ ================
+term (ns), release 1.2              packet tree      cell tree
+=================================== ================ ================
+port driver                         0.029            0.028
+root ``mux2i_4``                    0.150            0.099
+hub                                 0.141            0.253
+                                    (``clkinv_8``,   (``clkbuf_8``,
+                                    5 paths)         2 paths)
+first run                           0.475 (1,150 um) 0.404 (937 um)
+trunk ``clkinv_16``                 0.278 (586 um)
+tap ``clkinv_16``                   0.153 (3 leaves) 0.185 (4 leaves)
+leaf                                0.415            0.422
+floor                               1.641            1.393
+with the allowance                  1.845            1.597
+as built                            2.440            1.963
+floor on T19, with its allowance    1.756            1.510
+as built on T19                     2.456            1.961
+=================================== ================ ================
+
+The farthest packet sink is ``u_dma_pipe.south_stage[1]``, 1,866 um from the
+root round the macros, and the farthest cell sink lies 1,067 um from its root.
+
+Whole core tree
+~~~~~~~~~~~~~~~
+
+The floor of the core tree follows path a with a top, its routed trunk and
+taps, and either its leaf as built or the gate driving 8 registers within
+60 um. Each top takes the taps that its parity calls for.
+
+================================== ======= ========== ======== ======= ========== ========
+path a with                        release with       margin   T19     with       margin
+                                   1.2     allowance  (ns)     (ns)    allowance  (ns)
+                                   (ns)    (ns)                        (ns)
+================================== ======= ========== ======== ======= ========== ========
+top and leaf as built              2.889   3.093      +0.407   2.720   2.842      +0.658
+T19's top                          2.733   2.937      +0.563   2.722   2.844      +0.656
+best top                           2.699   2.903      +0.597   2.683   2.805      +0.695
+best leaf                          2.612   2.816      +0.684   2.451   2.573      +0.927
+T19's top and best leaf            2.456   2.660      +0.840   2.452   2.574      +0.926
+best top and best leaf             2.422   2.626      +0.874   2.413   2.535      +0.965
+================================== ======= ========== ======== ======= ========== ========
+
+On release 1.2, T19's top gives 0.156 ns, the best top another 0.034 ns and
+the leaf 0.277 ns. The farthest core sink, ``u_segmenter.in_data[30]`` at
+3.02 mm round the macros, has a floor of only 1.985 ns as a designed tree,
+since it sits alone behind its tap.
+
+Shift insertion floor
+~~~~~~~~~~~~~~~~~~~~~
+
+The shift insertion is the ``scan_clk`` port driver, the branch to a root, the
+root's A1 arc and that tree. The branches are taken as routed without their
+delay cells. A tree as built is its root and the next cell in the model, then
+the traced arrivals to its latest register, balancing delay cells included. A
+designed tree is timed to one register, with the allowance.
+
+On T19 the branches hold one delay cell, on the register branch.
+
+====== ======== ======= ======== ======= ======== ========
+tree   root     at the  A1 arc   tree    model    traced
+                root                     (ns)     with delay
+                (ns)                              cells (ns)
+====== ======== ======= ======== ======= ======== ========
+core   mux2i_4  0.438   0.252    2.645   3.335    3.348
+pkt    mux2_8   0.807   0.338    2.154   3.299    3.268
+cell   mux2_2   1.388   0.327    1.639   3.354    3.362
+reg    mux2_2   0.792   0.444    1.834   3.070    3.245
+====== ======== ======= ======== ======= ======== ========
+
+The floor of the structure built on T19 is 3.354 ns, set by the cell tree,
+0.146 ns under the specification's 3.5 ns. The core tree follows at 3.335 ns.
+On T26, with the cell root at drive 8, the core tree sets it at 3.328 ns
+(traced 3.321 ns), the packet tree follows at 3.279 ns and the cell tree at
+3.228 ns.
+
+============================================= ======= ======= ======= ======= ======= =======
+structure                                     core    pkt     cell    reg     floor   set by
+                                              (ns)    (ns)    (ns)    (ns)    (ns)
+============================================= ======= ======= ======= ======= ======= =======
+T19 as built                                  3.335   3.299   3.354   3.070   3.354   cell
+T19, cell root ``mux2_8``                     3.335   3.299   3.287   3.070   3.335   core
+T19, the faster tree of each domain           3.057   2.602   2.895   3.070   3.070   reg
+T26 as built                                  3.328   3.279   3.228   3.066   3.328   core
+T26, the faster tree of each domain           3.017   2.511   2.761   3.066   3.066   reg
+release 1.2 as built                          3.565   3.311   3.332   3.055   3.565   core
+release 1.2, T19's top                        3.438   3.311   3.332   3.055   3.438   core
+release 1.2, T19's top, cell root ``mux2_8``  3.438   3.311   3.266   3.055   3.438   core
+release 1.2, the faster tree of each domain   3.127   2.722   2.959   3.055   3.127   core
+============================================= ======= ======= ======= ======= ======= =======
+
+The faster tree of a domain is the tree as built or the designed tree,
+whichever ends sooner. The register tree has no designed alternative.
+
+A ``mux2_8`` cell root takes 0.067 ns off the cell tree in the model: its A1
+arc with the next cell's input is 0.276 ns against 0.327 ns, and the next cell
+gains 0.020 ns from the sharper edge. The floor then moves to the core tree
+at 3.335 ns, 0.019 ns lower. On release 1.2, T19's top takes the core tree from
+3.565 to 3.438 ns, with the core tree taken as path a plus the allowance.
+
+Trial T20 is T19 with the ``mux2_8`` cell root, built again. Its traces, delay
+cells included, give the core tree 3.312 ns, the packet tree 3.250 ns, the
+register tree 3.221 ns and the cell tree 3.214 ns, so the core tree sets its
+shift insertion. Its cell tree from the root's A1 input to the latest register
+takes 1.858 ns against 1.963 ns on T19. The model gives 0.071 ns of that
+0.105 ns for the root. The rest comes with the tree built again, whose first
+cell is an ``inv_8`` instead of an ``inv_4``.
+
+With the pin moved along the north edge on the 20 um grid, branches of a
+``clkbuf_16`` and then a ``clkinv_16`` every 1,000 um on the trunk rule and no
+delay cells, and each tree as built or designed, whichever is faster:
+
+======== ========== ========= ============ ============ ============
+x (um)   core way   pkt way   floor,       floor, T19   set by on
+         (um)       (um)      release 1.2  (ns)         T19
+                              (ns)
+======== ========== ========= ============ ============ ============
+610      842        3,344     3.265        3.156        pkt
+1,010    442        2,944     3.153        3.045        pkt
+1,430    22         2,524     2.903        2.830        reg
+1,810    402        2,144     3.005        2.934        reg
+2,290    882        1,664     3.140        3.066        reg
+2,410    1,002      1,544     3.377        3.299        reg
+======== ========== ========= ============ ============ ============
+
+The lowest floor is at x = 1,430 um, beside ``core_clk``, where the core branch
+is its first cell alone: 2.903 ns on release 1.2 and 2.830 ns on T19. At
+today's place (x = 2,300 um) it is 3.140 and 3.066 ns. A core branch longer
+than 1,000 um takes a second cell, which costs about 0.24 ns, as at
+x = 2,410 um.
+
+Limits of the model
+~~~~~~~~~~~~~~~~~~~
+
+The model was calibrated on the closing layout of release 1.2 and on trial
+T19, and checked on those and on trials T21 and T26. The wire
+of a net still varies about the fit, by 7 to 8% rms on trunk nets over 300 um
+and by 4% on leaf nets, and on both layouts path a and the branch to the packet
+root read 0.025 to 0.034 ns slow. A long trunk run on met1 extracts far below
+the fit (about 0.08 fF/um for 769 um of ``scan_clk``'s core branch on T20,
+against 0.125 to 0.148 fF/um in the fits). A designed net
+takes the rule's average neighbours, crossings and jog vias, so a designed
+trunk in sparse wiring reads slow. The pins stand at their cells' centres, and
+the designed nets are spanning trees on ideal grids. A top other than the
+built one keeps the routed path cells, runs and trunk, and only the cells
+above the first run and the taps change. The tap cells change with the parity only on the branch point of
+path a, which is the only one on the path. The designed trees are timed along
+one path to one tap, with a fixed balancing allowance instead of balancing, so
+those floors are estimates, as are the shift floors of trees taken as path a
+plus the allowance. Delays are timed at ss only, and tt is used for the
+clock-pin slew. The SRAM views are typical only, so every figure at a macro
+clock pin is an estimate. The earlier tables of this document come from the
+model before calibration, which ``flow/clock_floor.py`` and
+``flow/scan_floor.py`` still use.
 
 Routing
 -------
