@@ -119,6 +119,7 @@ clock-floor: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
 	  --trees $(CHECKS_BUILD)/clock_floor/trees.tsv --lefs $(FLOW_LEFS) \
 	  --liberty $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --macro-libs $(FLOW_MACRO_LIBS) \
 	  --rules $(FLOW_RCX_ss) --settings $(FLOW_SETTINGS) --out $(CHECKS_BUILD)/clock_floor/scan_floor.txt
+	$(MAKE) --no-print-directory clock-trace TRACE_COUNT=14000
 	$(MAKE) --no-print-directory tree-floor
 
 # the same floors with the stage model calibrated on routed layouts, each
