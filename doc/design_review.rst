@@ -237,12 +237,12 @@ E4   major    In shift ``scan_clk`` reached its latest     Reopened. The specifi
               to the functional trees.                     macro clock pin. The branches were rebuilt,    layout at 7.786 ns).
                                                            which brings the insertion to 3.564 ns at ss;
                                                            see F1.
-F1   blocker  On the trial, 425 clock pins arrive over     None reaches the limit. The floor of every     The floor table (``make
-              3.5 ns at ss: core registers up to 3.559 ns, structure was computed and none leaves 0.3 ns  clock-floor``), ``runs/
-              the core macros 3.545 ns and packet          (lowest 3.68 ns). The core tree takes 2.97 to  scan_clock_1.2.rst`` and the
-              registers 3.524 ns. The core branch puts A1  3.07 ns on its own and any branch adds about   clock-tree check of the closing run.
-              at 0.459 ns against A0 at 0.026 ns, and its  0.5 ns. The miss stands in the pending list
-              0.23 ns edge slows the root by 0.08 ns.      with its figure.
+F1   blocker  On the trial, 425 clock pins arrive over     Fixed in release 1.3. Release 1.2 kept the     The clock-tree check of the closing
+              3.5 ns at ss: core registers up to 3.559 ns, miss (3.564 ns), since no pin and branch       run of release 1.3, ``signoff-5``:
+              the core macros 3.545 ns and packet          structure leaves 0.3 ns. Faster trees under    ``scan_clk`` 3.321 ns at ss.
+              registers 3.524 ns. The core branch puts A1  the roots (Clock trees of release 1.3, rows
+              at 0.459 ns against A0 at 0.026 ns, and its  G1 to H4) bring ``scan_clk`` to 3.321 ns at
+              0.23 ns edge slows the root by 0.08 ns.      ss, and the pending row is gone.
 F2   major    Balancing aligns the trees' means, not their None. The core tree sets the insertion, so     The clock-tree check's tree lines.
               latest registers: the packet branch keeps a  taking that cell out lowers no figure, and
               ``clkbuf_2`` (0.23 ns) without which the     equal means keep hold between trees in shift
@@ -261,17 +261,64 @@ F5   minor    The flow's own clock summary leaves the      None. It is the flow'
               arrivals, and fails on no limit.             macros and without derates, and fails.
 F6   minor    The documents gave a direct drive within     Fixed in the floorplan document (the flow      --
               150 um where the floor model used 100 um,    drives no root from the pin; the model's
-                                                           100 um is stated as its own), the settings
-                                                           and the ECO script.
-              called the two branches equal, and the ECO
-              still said that sign-off reads crossings
+              called the two branches equal, and the ECO   100 um is stated as its own), the settings
+              still said that sign-off reads crossings     and the ECO script.
               0.25 ns apart.
-F7   minor    The floor model's trunk wire (0.187 fF/um,   None. The floorplan document calls the shift   The trial figures beside the floors in
-              0.232 ohm/um) is not the extraction's        floors estimates and gives the model's error   ``runs/scan_clock_1.2.rst``.
-              (0.134 fF/um, 0.476 ohm/um with vias), and   on two branches.
-              the trial's 3.559 ns lies under the 3.68 ns
-              floor.
+F7   minor    The floor model's trunk wire (0.187 fF/um,   Fixed in release 1.3. The calibrated model     ``make tree-floor``, which fails when
+              0.232 ohm/um) is not the extraction's        (``make tree-floor``) fits its wire to the     a traced path misses by more than
+              (0.134 fF/um, 0.476 ohm/um with vias), and   extracted clock nets and times each driver on  0.06 ns (Floorplan, Calibrated
+              the trial's 3.559 ns lies under the 3.68 ns  its effective load; its traced paths meet the  floors).
+              floor.                                       extraction within 0.036 ns on four layouts.
 F8   minor    The packet branch's second net stands at 98% None. It passes the router's antenna check and Sign-off's antenna check.
               of the antenna side-area limit although      sign-off's.
               repair aims at a 30% margin.
+==== ======== ============================================ ============================================== =====================================
+
+Clock trees of release 1.3
+--------------------------
+
+The faster core tree (sub-hubs under the hub, gates that drive their
+registers, the balance stage on the extracted routes) was reviewed on its
+routed trial T16 by a reviewer who had no part in it and had the
+requirements, the plan, the scripts and the trial's reports, and the three
+changes that followed (chain buffers of the tree builder's trees, the cell
+root at drive 8, delay cells swapped to ``clkbuf_1``) by a second such
+reviewer on trial T24. They traced the polarity of every register and macro
+clock pin in both modes, replayed the balance stage's decisions, read the slew
+of every clock net at ss and every clock pin at tt, hold in both modes at
+every corner, the gates' enable and scan-enable timing, the rerouting of every
+removed or swapped cell's nets, the cell tree's port skew and the shift window,
+and found them sound. Sign-off's slack, DRC and LVS, the hold account and the
+scan and reset simulations were left to the closing run.
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix or reason for none                         covering test or run
+==== ======== ============================================ ============================================== =====================================
+G1   minor    On T16 the packet tree, which the change     Fixed. The balance stage also takes chain      The clock-tree check's packet lines
+              did not touch, ended at 2.596 ns at ss       buffers out of the tree builder's trees where  (T17 2.456 ns, skew 0.149 ns) and the
+              (2.440 in release 1.2), 0.202 ns past the    their branch ends late, the slowest of a       closing run's.
+              core mean in shift: a ``clkbuf_1`` of its    chain first (H2).
+              balancing chain drove 31 um instead of 5 um
+              (0.286 against 0.194 ns).
+G2   minor    The settings said a gate drives its          Fixed. The settings state the figure, up to    Sign-off's clocks check: worst
+              registers directly up to about 120 ps of     126 ps, 24 ps under sign-off's 150 ps.         clock-pin slew at tt.
+              clock-pin slew at tt; 7 of the 195 direct
+              gates were over it, up to 126.2 ps.
+G3   minor    Clock cells rose to 4,651 (4,525 in release  The documents give the counts. The extra       ``runs/clock_tree_1.3.rst`` (power by
+              1.2), the delay cells from 1,778 to 2,099,   delay cells raised the clock power to          kind of clock cell) and sign-off's
+              with 2,946 um2 less area.                    19.68 mW (T23); swapped to ``clkbuf_1`` once   power check of the closing run.
+                                                           routed, they bring it under release 1.2's.
+H1   minor    On T24 the 68 delay cells swapped to         Fixed. A delay cell keeps ``clkbuf_2`` where   The clock-tree check on T26 (3.321
+              ``clkbuf_1`` in front of a ``clkbuf_16``     it drives more than 5 fF.                      ns) and the closing run.
+              input were 0.045 ns slower each: 1,041
+              sinks up to 0.124 ns later and
+              ``scan_clk`` 3.359 ns against 3.312 ns.
+H2   minor    Of a chain above the same leaves the         Fixed. Buffers above the same leaves go        Trace of the packet tree on T26: the
+              buffer nearest the leaves went first, a      slowest first.                                 ``clkbuf_1`` is gone, latest register
+              ``buf_2``, and the ``clkbuf_1`` on 30 um                                                    2.420 ns.
+              stayed.
+H3   minor    ``make gate-enables`` and ``make             Fixed. Both run their sessions on one thread   ``make -n gate-enables``.
+              clock-trace`` ran each session on eight      like the other timing checks.
+              threads.
+H4   minor    The trial record still held a placeholder.   Fixed.                                         --
 ==== ======== ============================================ ============================================== =====================================

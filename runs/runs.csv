@@ -41,3 +41,15 @@ scan-t12,2026-12-21,-,final,,,,,,,,pin at x = 2300 um with placement balancing t
 scan-t14,2026-12-21,2b86fe6,final,+2.165,0.00,+0.082,,,,,cell and reg branches from the core root; scan_clk 3.564 ns and core_clk 3.061 ns at ss; every branch net over 98% on met3 and met4 but one; a second build reproduced it bit for bit; runs/scan_clock_1.2.rst
 signoff-4,2026-12-21,e1e6979,signoff,+2.166,0.00,+0.082,0,0,749509,61709,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own scripts pass but the clock tree: scan_clk insertion in shift 3.564 ns at ss against 3.5 (2.025 tt and 1.355 ff); core 3.061 ns skew 0.361; hold account 0.78%; runs/release_1.2.rst
 release-1.2,2026-12-21,e1e6979,signoff,+2.166,0.00,+0.082,0,0,749509,61709,signoff run --release on the build of signoff-4; SIGNOFF PASS 30 checks and record within 2% of runs/signoff.csv; own scripts pass on the same layout but the clock tree (scan_clk 3.564 ns in shift at ss; pending); runs/release_1.2.rst
+scan-t15,2026-12-21,-,final,,,,,,,,gates of up to 10 registers within 120 um driving them where light and one hub for 41 paths: 47 slew misses of 0.60 ns at the path cells stopped the final report; runs/clock_tree_1.3.rst
+scan-t16,2026-12-21,e0869a2,final,+1.203,0.00,+0.080,,,,,three clkinv_8 sub-hubs; 195 gates drive their registers; balance stage after fill; scan_clk 3.407 ns and core_clk 2.812 ns at ss; packet tree 2.596 ns behind a clkbuf_1 on 31 um; built again at eight threads with the same final DEF; runs/clock_tree_1.3.rst
+scan-t18,2026-12-21,-,final,,,,,,,,T15's gate groups with four sub-hubs: 4155 delay cells and 6 slew misses up to 0.59 ns at trunk inputs stopped the final report; runs/clock_tree_1.3.rst
+scan-t17,2026-12-21,5d89e09,final,+1.204,0.00,+0.080,,,,,balance stage also removes chain buffers of the builder's trees; packet tree 2.456 ns; scan_clk 3.362 ns set by the cell tree; runs/clock_tree_1.3.rst
+scan-t19,2026-12-21,5d89e09,final,+1.204,0.00,+0.080,,,,,T17's scripts at eight threads; final DEF equal to T17's; runs/clock_tree_1.3.rst
+scan-t20,2026-12-21,40e9842,final,+1.071,0.00,+0.058,,,,,cell root mux2_8; cell_clk 1.868 ns; scan_clk 3.312 ns and core_clk 2.828 ns at ss; T21 rebuilt it from the committed scripts bit for bit; runs/clock_tree_1.3.rst
+scan-t23,2026-12-21,5d89e09,signoff,,,,,,,,signoff run --only power clocks electrical on T19: all pass; clock network power 19.68 mW against 18.89 in release 1.2; clock-pin slew 131 ps at tt; runs/clock_tree_1.3.rst
+scan-t22,2026-12-21,-,final,+0.886,0.00,+0.058,,,,,delay cells clkbuf_1 in the tree stage: clock power 17.70 mW but scan_clk 3.399 ns and core skew 0.413 ns with a trunk net 845 um on met1; runs/clock_tree_1.3.rst
+scan-t24,2026-12-21,83621f4,final,+1.076,0.00,+0.058,,,,,T20 with the delay cells swapped to clkbuf_1 once routed: clock power 18.01 mW; scan_clk 3.359 ns and core_clk 2.874 ns at ss; runs/clock_tree_1.3.rst
+scan-t25,2026-12-21,83621f4,final,+1.076,0.00,+0.058,,,,,T24's scripts as committed from the floorplan on; final DEF equal to T24's; runs/clock_tree_1.3.rst
+scan-t26,2026-12-21,275c34d,final,+1.075,0.00,+0.058,,,,,delay cells in front of a clock buffer keep clkbuf_2 and the slowest chain buffer goes first: scan_clk 3.321 ns and core_clk 2.837 ns at ss; packet tree 2.420 ns; runs/clock_tree_1.3.rst
+signoff-5,2026-12-21,275c34d,signoff,+1.076,0.00,+0.053,0,0,762830,63007,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own scripts pass: scan_clk insertion in shift 3.321 ns at ss (1.901 tt and 1.289 ff) skew 0.302; core 2.837 ns; shift window 0.155; hold account 0.50%; clock power 18.06 mW; final DEF equal to scan-t26; runs/release_1.3.rst
