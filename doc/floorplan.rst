@@ -397,20 +397,22 @@ built with ``clkbuf_1`` drew other routes for the trunk and came out 0.09 ns
 later. The shift ECO that follows balances the ``scan_clk`` branches to the
 core tree's new mean.
 
-On the closing layout of release 1.2 (run ``signoff-4``), with trunk stages
-of 1.15 mm, the tree has 76 trunk cells on 25 paths, 96 taps, 898 gates (619
-of them copies) with 893 buffers behind them, 5 leaf trees from the tree
-builder, 63 group cells and 1,778 delay cells: 4,525 cells and 67,719 um2
-with the other trees and the ``scan_clk`` branches. Its latest register or
-macro clock pin arrives 3.061 ns after the ``core_clk`` pin at ss (3.214 ns
-under the late derate), with 0.361 ns of skew, and 1.727 ns at tt and
-1.151 ns at ff (``make check-clock-tree`` on the extracted final layout). In
-release 1.1 it reached 3.071 ns with stages of 1.2 mm.
+On the closing layout of release 1.3 (run ``signoff-5``) the tree has 79
+trunk cells on 25 paths (the hub and three sub-hubs among them), 96 taps, 898
+gates (619 of them copies), of which 195 drive their registers and 698 drive
+them through a ``clkbuf_16``, 5 leaf trees from the tree builder, 63 group
+cells and 2,058 delay cells (1,980 of them ``clkbuf_1``): 4,609 cells and
+62,088 um2 with the other trees and the ``scan_clk`` branches, against 4,525
+cells and 67,719 um2 in release 1.2 (``make cell-count``). Its latest register
+or macro clock pin arrives 2.837 ns after the ``core_clk`` pin at ss (2.979 ns
+under the late derate), with 0.302 ns of skew, and 1.611 ns at tt and
+1.093 ns at ff (``make check-clock-tree`` on the extracted final layout). In
+release 1.2 it reached 3.061 ns, and in release 1.1 3.071 ns.
 
 .. figure:: images/clock_tree.png
    :width: 100%
 
-   Core trunk of the closing layout of release 1.2 as routed: the trunk nets
+   Core trunk of the closing layout of release 1.3 as routed: the trunk nets
    from the root multiplexer at the ``core_clk`` pin (north) to the branch
    points in red, the tap nets in blue and the trunk and tap cells in black.
    Drawn by ``make clock-image`` from the final DEF.
@@ -672,9 +674,10 @@ puts a clock on its pin, which keeps the branches on met3 and met4. A
 ``clkbuf_16`` into 1.6 mm of the trunk rule reached 0.62 ns of slew on a
 trial, which set the 1.0 mm stage.
 
-The packet root is a ``mux2_8`` in place of the RTL's ``mux2_2``, which passes
-both its clocks about 0.09 ns sooner. The other trees keep their roots as in
-the functional mode.
+The packet and cell roots are ``mux2_8`` in place of the RTL's ``mux2_2``,
+which passes both their clocks about 0.09 ns sooner. The core root is the
+inverting ``mux2i_4`` of the core tree, and the register root stays the
+RTL's ``mux2_2``. Every root serves both modes.
 
 A tree whose registers arrive in shift before the core tree's mean takes delay
 cells in front of its A1 pin, ``clkdlybuf4s50_2`` while a whole one fits and
@@ -770,7 +773,9 @@ traced paths of that layout again. If any traced path total misses the routed
 figure by more than 0.06 ns on any of the layouts, the target fails.
 
 The figures below come from two layouts: the closing layout of release 1.2,
-run ``signoff-4``, and trial T19, built from the current scripts. They are at
+run ``signoff-4``, and trial T19 of release 1.3 (``runs/clock_tree_1.3.rst``),
+whose tree the closing run of release 1.3 keeps but for the cell root and the
+delay cells. They are at
 ss (1.60 V, 100 C) without derates. The run takes about 80 s a layout on one
 thread.
 
@@ -1443,8 +1448,8 @@ chains      eight chains from ``scan_in[i]`` to ``scan_out[i]``, each on one dom
 Layout results
 --------------
 
-These figures come from the closing run of release 1.2, ``make signoff`` from
-a clean checkout of commit e1e6979 (run ``signoff-4``), and from the stage
+These figures come from the closing run of release 1.3, ``make signoff`` from
+a clean checkout of commit 275c34d (run ``signoff-5``), and from the stage
 reports of its layout flow.
 
 .. figure:: images/routed.png
@@ -1459,50 +1464,51 @@ stage             cells       area (um2)    note
 ================= =========== ============= ================================
 synthesis         30,902      410,304       before the scan swap
 detailed place    55,842      663,344       timing-driven placement, repair
-clock tree        60,874      734,371       port buffers, the four trees,
+clock tree        60,960      731,238       port buffers, the four trees,
                                             scan branches
-global route      60,460      744,479       after repair on the routes
-final             61,709      749,509       after the ECO, without taps and fill
+global route      62,611      763,694       after repair on the routes
+final             63,007      762,830       after the balance stage and the
+                                            ECO, without taps and fill
 ================= =========== ============= ================================
 
 The final utilization with taps is 50%. Global routing ends with no gcell
 edge over the adjusted capacity, detailed routing with no violation of the
 router's checker, and no net breaks an antenna rule. Hold cells and delay
-cells outside the trees take 5,862 um2, 0.78% of the cell area (``make
+cells outside the trees take 3,839 um2, 0.50% of the cell area (``make
 check-hold-account``).
 
 Timing is from the wires extracted with each corner's rules, one corner a
 session, with the constraints' 5% derate and propagated clocks. The flow's
 final report gives these figures, and sign-off's timing of the same layout
-gives the same worst slacks within 2 ps, but for the functional setup at tt
-and ff (10 and 11 ps).
+gives the same worst slacks within 5 ps, but for the functional setup at tt
+and ff (11 and 12 ps).
 
 ======== ====== =========== ================= ================= =================
 clock    mode   period (ns) setup WNS ss (ns) hold WNS tt (ns)  hold WNS ff (ns)
 ======== ====== =========== ================= ================= =================
-core_clk func   12.86       +2.165            +0.238            +0.120
-cell_clk func   20.0        +7.399            +0.307            +0.161
-pkt_clk  func   16.0        +3.794            +0.281            +0.144
-reg_clk  func   40.0        +18.764           +0.275            +0.151
-scan_clk shift  50.0        +20.969           +0.238            +0.120
+core_clk func   12.86       +1.075            +0.227            +0.123
+cell_clk func   20.0        +6.748            +0.307            +0.162
+pkt_clk  func   16.0        +4.115            +0.279            +0.140
+reg_clk  func   40.0        +18.509           +0.278            +0.153
+scan_clk shift  50.0        +20.875           +0.227            +0.109
 ======== ====== =========== ================= ================= =================
 
-Removal is +0.082 ns at ff, at a reset pin of ``u_utopia_tx``.
+Removal is +0.058 ns at ff in the flow's report and +0.053 ns at sign-off, at
+a clear pin of ``u_rx_fifo``.
 
 ======== =============== =============== =============== ===================
 tree     skew ss (ns)    insertion ss    insertion tt    shift window, ss
                          (ns)            (ns)            (ns)
 ======== =============== =============== =============== ===================
-core     0.361           3.061           1.727           0.211
-cell     0.065           1.963           1.076           0.119
-pkt      0.120           2.440           1.371           0.107
-reg      0.087           2.261           1.231           0.064
-scan_clk 0.361           3.564           2.025           --
+core     0.302           2.837           1.611           0.155
+cell     0.066           1.868           1.043           0.048
+pkt      0.168           2.420           1.340           0.095
+reg      0.098           2.285           1.246           0.050
+scan_clk 0.302           3.321           1.901           --
 ======== =============== =============== =============== ===================
 
-Every functional tree meets its skew and insertion limits at every corner,
-macro clock pins included. ``scan_clk`` meets the skew limit in shift at every
-corner and the insertion limit at tt and ff, and misses it at ss by 0.064 ns.
-The sign-off command passes every check on this layout
-(``runs/release_1.2.rst``). Every figure that rests on the macros'
-typical-only views is an estimate.
+Every tree meets its skew and insertion limits at every corner in both modes,
+macro clock pins included, and every register's ``scan_clk`` arrival lies
+within 0.155 ns of the core tree's mean. The sign-off command passes every
+check on this layout (``runs/release_1.3.rst``). Every figure that rests on
+the macros' typical-only views is an estimate.
