@@ -5,23 +5,29 @@ Integration
 sky130hd, with five clocks, four resets, eight scan chains and one supply
 pair. ``make handoff`` writes its views to ``build/handoff`` (GDS, LEF,
 netlist, Liberty and SPEF per corner, the constraints of both modes and the
-pin order), as `Floorplan`, section Flow, lists them. Release 1.2 is built
-from commit e1e6979, and the README gives its figures. It is not signed off,
-because the project's clock check fails on the insertion of ``scan_clk`` in
-shift at ss (see `Scan clock`).
+pin order), as `Floorplan`, section Flow, lists them. Release 1.3 is built
+from commit 275c34d, and the README gives its figures. It is signed off. Its
+closing run gave ``SIGNOFF PASS``, and the project's own checks pass on it,
+the clock check with ``scan_clk`` in shift included (see `Scan clock`).
 
-Figures that depend on the layout come from the closing run of release 1.2,
+Release 1.3 differs from release 1.2 only in its clock trees (`Floorplan`,
+sections Core clock tree and Balancing on the routed layout). The RTL, the
+pin places, the constraints and the scan chains are those of release 1.2.
+Only the reference registers that the hand-off constraints name were picked
+again on the new layout (see `Hand-off constraints`).
+
+Figures that depend on the layout come from the closing run of release 1.3,
 named as in ``runs/runs.csv``:
 
 ========== ===============================================================
 run        what it is
 ========== ===============================================================
-signoff-4  the closing run, ``make signoff`` from a clean checkout of
-           commit e1e6979 at eight threads, with one whole sign-off run and
+signoff-5  the closing run, ``make signoff`` from a clean checkout of
+           commit 275c34d at eight threads, with one whole sign-off run and
            the project's own checks
 ========== ===============================================================
 
-The run column of each table names ``signoff-4``.
+The run column of each table names ``signoff-5``.
 
 Pins
 ----
@@ -35,22 +41,22 @@ offsets are measured along the edge from the die's south-west corner.
 edge  group, in order                           layer offset (um)        pitch   pins run
                                                                          (um)
 ===== ========================================= ===== ================== ======= ==== =========
-west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-4
-west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-4
-west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-4
-east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-4
-east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-4
-east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-4
-north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    48   signoff-4
+west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-5
+west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-5
+west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-5
+east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-5
+east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-5
+east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-5
+north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    47   signoff-5
       ``csr_addr``, ``csr_rdata``, ``csr_req``
-north ``core_clk``                              met2  1,418.87                   1    signoff-4
-north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-4
-north ``scan_clk``                              met2  2,300.23                   1    signoff-4
-north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-4
-south ``core_rst_n``, ``test_mode``,            met2  1,346.19-1,395.87  2.76    19   signoff-4
+north ``core_clk``                              met2  1,418.87                   1    signoff-5
+north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-5
+north ``scan_clk``                              met2  2,300.23                   1    signoff-5
+north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-5
+south ``core_rst_n``, ``test_mode``,            met2  1,346.19-1,395.87  2.76    19   signoff-5
       ``scan_en``, ``scan_in[7:0]``,
       ``scan_out[7:0]``
-south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-4
+south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-5
 ===== ========================================= ===== ================== ======= ==== =========
 
 The pitch is the mean step, rounded to the routing tracks. Single steps of
@@ -103,8 +109,9 @@ Clocks
 
 Every clock enters on its own pin and drives one tree through a root
 multiplexer that selects ``scan_clk`` while ``test_mode`` is high. The root
-multiplexer of the packet tree is a ``mux2_8``. The block generates no clock,
-and the four functional clocks are asynchronous to each other.
+multiplexers of the packet and cell trees are ``mux2_8`` cells. The block
+generates no clock, and the four functional clocks are asynchronous to each
+other.
 
 ======== ===== =========== ==============================================
 clock    pin   period (ns) clock pins of its tree
@@ -133,34 +140,52 @@ clock    corner first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
 ======== ====== ======== ========= ======== ========= ========= =========== ========
-core_clk ss     2.700    2.849     3.061    0.361     3.214     2.752-3.035 signoff-4
-core_clk tt     1.505    1.590     1.727    0.222     1.814     1.555-1.717 signoff-4
-core_clk ff     1.008    1.063     1.151    0.143     1.208     1.040-1.151 signoff-4
-cell_clk ss     1.898    1.925     1.963    0.065     2.061                 signoff-4
-cell_clk tt     1.023    1.046     1.076    0.053     1.130                 signoff-4
-cell_clk ff     0.681    0.700     0.723    0.041     0.759                 signoff-4
-pkt_clk  ss     2.320    2.381     2.440    0.120     2.562                 signoff-4
-pkt_clk  tt     1.289    1.327     1.371    0.082     1.440                 signoff-4
-pkt_clk  ff     0.872    0.896     0.926    0.054     0.972                 signoff-4
-reg_clk  ss     2.174    2.196     2.261    0.087     2.374                 signoff-4
-reg_clk  tt     1.174    1.192     1.231    0.057     1.292                 signoff-4
-reg_clk  ff     0.772    0.786     0.814    0.042     0.854                 signoff-4
+core_clk ss     2.535    2.682     2.837    0.302     2.979     2.616-2.820 signoff-5
+core_clk tt     1.402    1.488     1.611    0.209     1.692     1.463-1.611 signoff-5
+core_clk ff     0.942    1.003     1.093    0.150     1.147     0.975-1.084 signoff-5
+cell_clk ss     1.803    1.837     1.868    0.066     1.962                 signoff-5
+cell_clk tt     0.992    1.018     1.043    0.052     1.095                 signoff-5
+cell_clk ff     0.666    0.688     0.714    0.048     0.750                 signoff-5
+pkt_clk  ss     2.252    2.353     2.420    0.168     2.541                 signoff-5
+pkt_clk  tt     1.271    1.312     1.340    0.069     1.407                 signoff-5
+pkt_clk  ff     0.861    0.887     0.917    0.056     0.963                 signoff-5
+reg_clk  ss     2.187    2.215     2.285    0.098     2.400                 signoff-5
+reg_clk  tt     1.181    1.204     1.246    0.065     1.308                 signoff-5
+reg_clk  ff     0.776    0.792     0.824    0.049     0.865                 signoff-5
 ======== ====== ======== ========= ======== ========= ========= =========== ========
 
 Every functional tree meets the skew limit of 0.6 ns, macro clock pins
 included, and the insertion limit of 3.5 ns at every corner. The
-``core_clk`` tree's latest arrival is 3.061 ns at ss. No port is timed
-against ``core_clk`` in the functional mode, so its latency moves no port
-budget. The SRAM views are typical only, so the arrivals at the macro clock
-pins are estimates.
+``core_clk`` tree's latest arrival is 2.837 ns at ss (3.061 ns in release
+1.2). No port is timed against ``core_clk`` in the functional mode, so its
+latency moves no port budget. The SRAM views are typical only, so the
+arrivals at the macro clock pins are estimates.
 
-Sign-off's clocks check of ``signoff-4`` passes. The mean arrivals in its
+The Liberty views of the hand-off hold the latency of each tree as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin.
+For a rising edge at zero input slew they read as follows:
+
+======== ============= ============= ============= =========
+clock    ss (ns)       tt (ns)       ff (ns)       run
+======== ============= ============= ============= =========
+core_clk 2.489-2.791   1.377-1.586   0.926-1.076   signoff-5
+cell_clk 1.763-1.828   0.970-1.022   0.652-0.700   signoff-5
+pkt_clk  2.212-2.381   1.249-1.319   0.847-0.903   signoff-5
+reg_clk  2.160-2.259   1.167-1.232   0.767-0.816   signoff-5
+======== ============= ============= ============= =========
+
+The models are written from constraints without the ``buf_8`` drivers that
+the clock check assumes at the clock pins. Each arc lies under the check's
+first or last arrival by an amount that depends only on the clock and the
+corner, 0.008 to 0.046 ns. The chip's timer adds its own driver and slew.
+
+Sign-off's clocks check of ``signoff-5`` passes. The mean arrivals in its
 report (the ``clock_arrival`` figures, which `Port timing` uses) agree with
 the means above within 2 ps for ``cell_clk``, ``pkt_clk`` and ``reg_clk``.
-For ``core_clk`` sign-off averages the registers alone, without the macro
-clock pins, and its means lie 5 to 6 ps above those of the table. Its worst
-clock slew is 139 ps at tt, against its limit of 150 ps, at a register of the
-packet-out FIFO in the core tree.
+Sign-off's timer puts every ``core_clk`` register 4 to 6 ps later than the
+clock check does, and its ``core_clk`` means lie 5 to 6 ps above those of the
+table. Its worst clock slew is 133 ps at tt, against its limit of 150 ps,
+at a register of the packet-out FIFO in the core tree.
 
 Scan clock
 ~~~~~~~~~~
@@ -188,44 +213,46 @@ corner sinks    first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
 ====== ======== ======== ========= ======== ========= ========= =========== =========
-ss     13,637   3.203    3.372     3.564    0.361     3.742     3.255-3.537 signoff-4
-tt     13,637   1.803    1.893     2.025    0.222     2.126     1.852-2.015 signoff-4
-ff     13,637   1.197    1.273     1.355    0.158     1.423     1.244-1.355 signoff-4
+ss     13,637   3.019    3.169     3.321    0.302     3.487     3.100-3.304 signoff-5
+tt     13,637   1.692    1.781     1.901    0.209     1.996     1.753-1.901 signoff-5
+ff     13,637   1.134    1.203     1.289    0.155     1.353     1.171-1.280 signoff-5
 ====== ======== ======== ========= ======== ========= ========= =========== =========
 
 ====== ====== ========== ============ ============ ========
 tree   corner registers  window,      window,      run
                          least (ns)   most (ns)
 ====== ====== ========== ============ ============ ========
-core   ss     8,776      -0.149       +0.211       signoff-4
-cell   ss     1,310      +0.054       +0.119       signoff-4
-pkt    ss     3,453      -0.013       +0.107       signoff-4
-reg    ss     88         -0.064       +0.024       signoff-4
-core   tt     8,776      -0.085       +0.138       signoff-4
-cell   tt     1,310      +0.012       +0.065       signoff-4
-pkt    tt     3,453      -0.027       +0.056       signoff-4
-reg    tt     88         -0.085       -0.028       signoff-4
-core   ff     8,776      -0.056       +0.087       signoff-4
-cell   ff     1,310      +0.015       +0.056       signoff-4
-pkt    ff     3,453      -0.011       +0.042       signoff-4
-reg    ff     88         -0.070       -0.029       signoff-4
+core   ss     8,776      -0.147       +0.155       signoff-5
+cell   ss     1,310      -0.018       +0.048       signoff-5
+pkt    ss     3,453      -0.095       +0.073       signoff-5
+reg    ss     88         -0.049       +0.050       signoff-5
+core   tt     8,776      -0.086       +0.119       signoff-5
+cell   tt     1,310      +0.003       +0.055       signoff-5
+pkt    tt     3,453      -0.041       +0.029       signoff-5
+reg    tt     88         -0.065       0.000        signoff-5
+core   ff     8,776      -0.061       +0.089       signoff-5
+cell   ff     1,310      +0.006       +0.054       signoff-5
+pkt    ff     3,453      -0.023       +0.033       signoff-5
+reg    ff     88         -0.066       -0.017       signoff-5
 ====== ====== ========== ============ ============ ========
 
-At ss the insertion is 3.564 ns, which misses the specification's limit of
-3.5 ns by 0.064 ns. At tt (2.025 ns) and ff (1.355 ns) it meets the limit,
-and the skew (0.361 ns at most) and the window (0.211 ns at most) meet theirs
-at every corner. The project's clock check therefore fails on ``signoff-4``,
-and the miss stands in ``signoff/pending``. In release 1.1, with the pin on
-the south edge, the insertion was 7.786 ns at ss (``signoff-3``). The floors
-of the structures that were tried are given in `Floorplan`, section Floor of
-the shift insertion.
+At ss the insertion is 3.321 ns, within the specification's limit of 3.5 ns
+by 0.179 ns, and at tt (1.901 ns) and ff (1.289 ns) it meets the limit too.
+The skew (0.302 ns at most) and the window (0.155 ns at most) meet their
+limits at every corner, and the project's clock check passes on
+``signoff-5``. The core tree's latest registers still set the insertion. In
+release 1.2 it was 3.564 ns at ss (``signoff-4``), and in release 1.1, with
+the pin on the south edge, 7.786 ns (``signoff-3``). The floors of the
+structures that were tried are given in `Floorplan`, sections Floor of the
+shift insertion and Calibrated floors, and the trials of release 1.3 in
+``runs/clock_tree_1.3.rst``.
 
-In ``signoff-4`` sign-off puts the mean ``scan_clk`` arrival over the 13,627
-registers at 3.368 ns (ss), 1.890 ns (tt) and 1.270 ns (ff), within 4 ps of
+In ``signoff-5`` sign-off puts the mean ``scan_clk`` arrival over the 13,627
+registers at 3.165 ns (ss), 1.777 ns (tt) and 1.199 ns (ff), within 4 ps of
 the clock check's mean over registers and macros, and its latest register
-0.190 ns after that mean at ss. The chip should balance the ``scan_clk`` pin
+0.151 ns after that mean at ss. The chip should balance the ``scan_clk`` pin
 as one sink with this mean. The latest arrival under the late derate is
-3.742 ns at ss.
+3.487 ns at ss.
 
 Port timing
 -----------
@@ -245,11 +272,11 @@ and counted in the budget.
 ports                        clock     input (ns) output (ns) left in block  mean arrival (ns),    run
                                                               in, out (ns)   ss, tt, ff
 ============================ ========= ========== =========== ============== ===================== ========
-``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.924, 1.046, 0.700   signoff-4
-``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.379, 1.326, 0.896   signoff-4
-``dma_in_data``              pkt_clk   7.0                    8.52           2.379, 1.326, 0.896   signoff-4
-``dma_out_data``             pkt_clk              7.0         8.52           2.379, 1.326, 0.896   signoff-4
-``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.195, 1.192, 0.786   signoff-4
+``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.835, 1.018, 0.688   signoff-5
+``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.352, 1.311, 0.887   signoff-5
+``dma_in_data``              pkt_clk   7.0                    8.52           2.352, 1.311, 0.887   signoff-5
+``dma_out_data``             pkt_clk              7.0         8.52           2.352, 1.311, 0.887   signoff-5
+``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.214, 1.204, 0.792   signoff-5
 ============================ ========= ========== =========== ============== ===================== ========
 
 The time left in the block is the period less the budget and the setup
@@ -266,11 +293,11 @@ pin.
 ports                        input setup  input hold   output setup output hold  run
                              (ns)         (ns)         (ns)         (ns)
 ============================ ============ ============ ============ ============ ========
-``utp_*``                    +7.995       +0.283       +7.513       +0.257       signoff-4
-``pkt_in_*``, ``pkt_out_*``  +5.458       +0.241       +5.682       +0.311       signoff-4
-``dma_in_data``              +6.279       +0.241                                 signoff-4
-``dma_out_data``                                       +6.819       +0.318       signoff-4
-``csr_*``                    +18.763      +0.151       +20.109      +0.371       signoff-4
+``utp_*``                    +8.357       +0.286       +7.495       +0.307       signoff-5
+``pkt_in_*``, ``pkt_out_*``  +5.523       +0.140       +5.709       +0.298       signoff-5
+``dma_in_data``              +5.744       +0.261                                 signoff-5
+``dma_out_data``                                       +7.143       +0.279       signoff-5
+``csr_*``                    +18.508      +0.153       +20.058      +0.375       signoff-5
 ============================ ============ ============ ============ ============ ========
 
 The worst input setup of the packet group that sign-off reports is at
@@ -279,7 +306,7 @@ registers of ``u_pkt_out_port.out_word``, behind ``pkt_out_ready``, have worse
 paths from inside the block (from the pointer synchronizer of the packet-out
 FIFO), and sign-off's endpoint reports do not show the input's own paths to
 them. The read-back's flat timing of the hand-off netlist and constraints
-puts the worst input setup of the block at ss at +5.265 ns.
+puts the worst input setup of the block at ss at +5.460 ns.
 
 The clock arrivals at the port registers stay close to the mean, as
 sign-off's clocks check measures them (the largest distance of a port
@@ -288,10 +315,10 @@ register's clock arrival from the mean, at ss):
 ========= ================ ========== ========
 clock     port registers   skew (ns)  run
 ========= ================ ========== ========
-cell_clk  56               0.022      signoff-4
-pkt_clk   472              0.059      signoff-4
-reg_clk   80               0.065      signoff-4
-scan_clk  13,627 (shift)   0.190      signoff-4
+cell_clk  56               0.018      signoff-5
+pkt_clk   472              0.102      signoff-5
+reg_clk   80               0.071      signoff-5
+scan_clk  13,627 (shift)   0.151      signoff-5
 ========= ================ ========== ========
 
 Hand-off constraints
@@ -314,23 +341,22 @@ corner only.
 clock    reference pin                                                  from the mean (ps), run
                                                                         ss, tt, ff
 ======== ============================================================== =================== =========
-cell_clk ``u_rx_fifo.gen_entry[44].word[8]$_DFF_P_/CLK``                -2, +2, 0           signoff-4
-pkt_clk  ``u_pkt_in_fifo.gen_entry[13].word[38]$_DFF_P_/CLK``           0, 0, 0             signoff-4
-reg_clk  ``u_csr_port.core_status_sync.first_stage[1]$_DFF_PP0_/CLK``   +8, +8, -5          signoff-4
-scan_clk ``u_pkt_in_fifo.gen_entry[52].word[15]$_DFF_P_/CLK``           +2, +1, +3          signoff-4
+cell_clk ``u_rx_fifo.gen_entry[37].word[2]$_DFF_P_/CLK``                -2, -1, +2          signoff-5
+pkt_clk  ``u_pkt_in_fifo.gen_entry[13].word[31]$_DFF_P_/CLK``           +1, -1, -1          signoff-5
+reg_clk  ``u_reg_reset.first_stage$_DFF_PN0_/CLK``                      -1, +3, -9          signoff-5
+scan_clk ``u_pkt_in_fifo.gen_entry[29].word[4]$_DFF_P_/CLK``            +1, -1, +1          signoff-5
 ======== ============================================================== =================== =========
 
-The pins were picked on the final layout of ``signoff-4`` (release 1.2), and
+The pins were picked on the final layout of ``signoff-5`` (release 1.3), and
 the header of each file lists them again with these distances. Sign-off picks
 its register at each corner on its own, so it may name another one. On the
 netlist with the hand-off SPEF, the flat timing of the read-back under the
 hand-off constraints (`Sign-off checks`, section Hand-off read-back) gives
-sign-off's worst output slacks within 3 ps and its worst input setup within
-1 ps at tt and ff. Input hold differs by up to 9 ps, because the ``reg_clk``
-pin lies 8 ps from the mean at ss and tt, where sign-off takes a register
-within 2 ps of the mean. At ss the read-back's worst input setup, +5.265 ns,
-lies below the +5.458 ns that sign-off reports, whose endpoint reports leave
-out the input paths behind ``pkt_out_ready`` (see above).
+sign-off's worst output slacks and worst input hold within 2 ps at every
+corner, and its worst input setup within 2 ps at tt and ff. At ss the
+read-back's worst input setup, +5.460 ns, lies below the +5.523 ns that
+sign-off reports, whose endpoint reports leave out the input paths behind
+``pkt_out_ready`` (see above).
 
 Flow and sign-off timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,34 +373,40 @@ mode  corner setup, flow  setup,       hold, flow   hold,        run
              (ns)         sign-off     (ns)         sign-off
                           (ns)                      (ns)
 ===== ====== ============ ============ ============ ============ =========
-func  ss     +2.165       +2.166       +0.325       +0.327       signoff-4
-func  tt     +4.386       +4.396       +0.147       +0.147       signoff-4
-func  ff     +4.799       +4.810       +0.082       +0.082       signoff-4
-shift ss     +20.969      +20.967      +0.506       +0.506       signoff-4
-shift tt     +21.896      +21.894      +0.238       +0.238       signoff-4
-shift ff     +22.293      +22.291      +0.120       +0.120       signoff-4
+func  ss     +1.075       +1.076       +0.267       +0.265       signoff-5
+func  tt     +4.337       +4.348       +0.113       +0.113       signoff-5
+func  ff     +4.774       +4.786       +0.058       +0.053       signoff-5
+shift ss     +20.875      +20.871      +0.495       +0.495       signoff-5
+shift tt     +21.826      +21.823      +0.227       +0.227       signoff-5
+shift ff     +22.251      +22.249      +0.109       +0.106       signoff-5
 ===== ====== ============ ============ ============ ============ =========
 
-The two differ by more than 5 ps only in functional setup at tt (10 ps) and
-ff (11 ps). Both timers find the worst path at the same endpoint, the read of
-the receive ctx B RAM (``u_buffer_manager.g_ram[2]``) into ``capture[29]``.
+The two differ by more than 5 ps only in functional setup at tt (11 ps) and
+ff (12 ps). Both timers find the worst path at the same endpoint, the read of
+the receive ctx B RAM (``u_buffer_manager.g_ram[2]``) into ``capture[30]``.
 It is launched on the falling edge at the macro's ``clk0`` and captured on
 the next rising edge, and both give it the same data arrival. The flow's
 timer credits less clock reconvergence pessimism on the part of the core tree
 that launch and capture share (0.03 ns at tt and 0.02 ns at ff in its report,
-against 0.039 ns and 0.032 ns in sign-off's), and its slack is the lower by
-that much. At ss the worst path is launched and captured on rising edges,
-and the two agree.
+against 0.039 ns and 0.030 ns in sign-off's), and its slack is the lower by
+that much. At ss the worst path, from ``u_segmenter.in_first`` to
+``u_segmenter.packet_crc[14]``, is launched and captured on rising edges, and
+the two agree within 1 ps. That slack is 1.09 ns lower than in release 1.2
+(+2.166 ns in ``signoff-4``), and on this path the launching register's clock
+arrives 0.37 ns after the capturing register's. In the functional mode at ff
+both timers find the worst hold at the same removal check, at the clear pin
+of ``u_rx_fifo.rd_peer_flush_done``.
 
 Output ports are also read differently, though none sets a figure of the
 table. On an output delay with ``-reference_pin``, the flow's timer takes the
 reference register's clock latency from the capture side of the check (late
 for hold, early for setup) and gives common-path credit, while sign-off takes
-it from the other side without credit. At ss the flow reads hold +0.71 ns at
-``utp_tx_addr[2]``, where sign-off reads +0.839 ns, and setup +7.40 ns at
-``utp_tx_data[1]``, where sign-off reads +7.513 ns. The flow's figures are the
-lower ones, and a port that meets its budget in the flow meets it at
-sign-off.
+it from the other side without credit. The final report lists no output
+path, and a session of the flow's timer on the same final layout, parasitics
+and constraints reads at ss hold +0.787 ns at ``dma_out_data[50]``, where
+sign-off reads +0.934 ns, and setup +7.367 ns at ``utp_tx_data[11]``, where
+sign-off reads +7.495 ns. The flow's figures are the lower ones, and a port
+that meets its budget in the flow meets it at sign-off.
 
 DMA pass-through
 ~~~~~~~~~~~~~~~~
@@ -387,10 +419,10 @@ undefined until two edges have passed after power-up. The first stage
 pins, and the second (``u_dma_pipe.south_stage``) in a region of the same
 depth over the south pins, both from x = 2,616.48 um to 3,013.92 um. The
 path between them crosses about 2.04 mm of the die within one ``pkt_clk``
-cycle and has no timing exception. Its worst setup slack is +8.371 ns at ss
-and its worst hold slack +0.576 ns at ff in ``signoff-4``. One ``pkt_clk``
+cycle and has no timing exception. Its worst setup slack is +11.012 ns at ss
+and its worst hold slack +0.537 ns at ff in ``signoff-5``. One ``pkt_clk``
 tree from the east edge reaches both stages, and their registers are among
-the 472 port registers within 0.059 ns of the mean above.
+the 472 port registers within 0.102 ns of the mean above.
 
 Resets
 ------
@@ -458,22 +490,23 @@ In shift every chain is clocked by ``scan_clk`` through its domain's tree.
 ===== ================ ================= ====== ========== ============================== ========
 chain scan_in          scan_out          domain flip-flops clock in shift                 run
 ===== ================ ================= ====== ========== ============================== ========
-0     ``scan_in[0]``   ``scan_out[0]``   core   2,203      ``scan_clk`` through core tree signoff-4
-1     ``scan_in[1]``   ``scan_out[1]``   core   2,181      ``scan_clk`` through core tree signoff-4
-2     ``scan_in[2]``   ``scan_out[2]``   core   2,166      ``scan_clk`` through core tree signoff-4
-3     ``scan_in[3]``   ``scan_out[3]``   core   2,226      ``scan_clk`` through core tree signoff-4
-4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-4
-5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-4
-6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-4
-7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-4
+0     ``scan_in[0]``   ``scan_out[0]``   core   2,203      ``scan_clk`` through core tree signoff-5
+1     ``scan_in[1]``   ``scan_out[1]``   core   2,181      ``scan_clk`` through core tree signoff-5
+2     ``scan_in[2]``   ``scan_out[2]``   core   2,166      ``scan_clk`` through core tree signoff-5
+3     ``scan_in[3]``   ``scan_out[3]``   core   2,226      ``scan_clk`` through core tree signoff-5
+4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-5
+5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-5
+6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-5
+7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-5
 ===== ================ ================= ====== ========== ============================== ========
 
 The chains hold 13,627 flip-flops. The order of each chain is
 ``scan_chains.txt`` in the layout's build folder. The longest chain needs
-2,226 shift cycles, 111 us at 50 ns. Shift hold in sign-off's timing of
-``signoff-4`` is +0.506 ns at ss, +0.238 ns at tt and +0.120 ns at ff, and
-the flow's own final report reads the same figures (`Flow and sign-off
-timing`).
+2,226 shift cycles, 111 us at 50 ns. The worst hold in sign-off's shift
+timing of ``signoff-5`` is +0.495 ns at ss, +0.227 ns at tt and +0.106 ns at
+ff, and the flow's own final report reads the same within 3 ps (`Flow and
+sign-off timing`). At ff that path comes from the input ``pkt_in_data[10]``,
+and the worst scan data pin of a chain has +0.125 ns.
 
 The macros are deselected while ``test_mode`` is high, so shift never writes
 a RAM, although ``scan_clk`` reaches their ``clk0`` pins. They are outside the
@@ -501,11 +534,11 @@ Each pin is 3.20 um wide, and k runs from 0 to 20. The supply pins are the
 ================================ =============== ========== ==========
 result                           value           limit      run
 ================================ =============== ========== ==========
-static IR drop, ``VDD``          0.54% (9.8 mV)  3%         signoff-4
-static IR drop, ``VSS``          0.51% (9.2 mV)  3%         signoff-4
-total power, tt                  107.1 mW                   signoff-4
-of which the macros              71.0 mW                    signoff-4
-of which the clock network       18.9 mW                    signoff-4
+static IR drop, ``VDD``          0.54% (9.7 mV)  3%         signoff-5
+static IR drop, ``VSS``          0.51% (9.2 mV)  3%         signoff-5
+total power, tt                  105.5 mW                   signoff-5
+of which the macros              71.0 mW                    signoff-5
+of which the clock network       18.1 mW                    signoff-5
 ================================ =============== ========== ==========
 
 The power is that of the testbench run ``workload`` from 90,791 ns to
@@ -513,9 +546,13 @@ The power is that of the testbench run ``workload`` from 90,791 ns to
 offered back to back on eight VCs with all 64 calendar slots enabled, so the
 block carries one cell each way per 48 core cycles, and the DMA bus takes a
 new random word at every ``pkt_clk`` edge. The activity comes from a
-simulation without cell delays, so glitch power is not counted. The drop was computed with the grid fed at all 42 strap
-ends of each net. The chip's own drop to those strap ends adds to it, and
-both levels share the limit of 3%.
+simulation without cell delays, so glitch power is not counted. The clock
+network takes 0.8 mW less than in release 1.2 (18.9 mW in ``signoff-4``).
+Split by kind of cell with ``flow/clock_power.py``, the core tree's delay cells
+take 0.72 mW less and its taps 0.52 mW less, and its trunk and hubs 0.53 mW
+more. The drop was computed with the grid fed at all 42 strap ends of each
+net. The chip's own drop to those strap ends adds to it, and both levels
+share the limit of 3%.
 
 Physical
 --------
@@ -554,8 +591,8 @@ and the IR drop that it causes.
 The following checks are open, were not run, or must be repeated at the chip:
 
 * Hold at the macro inputs rests on the typical view's hold times, which the
-  10% derate does not scale. The worst at ff is +0.147 ns at ``din0[25]`` of
-  the transmit context RAM (``u_buffer_manager.g_ram[3]``) in ``signoff-4``.
+  10% derate does not scale. The worst at ff is +0.136 ns at ``din0[28]`` of
+  the receive ctx B RAM (``u_buffer_manager.g_ram[2]``) in ``signoff-5``.
   The chip must check hold at every macro pin again with a fast view of the
   macros.
 * The Liberty views of the hand-off are written from the functional
@@ -567,15 +604,15 @@ The following checks are open, were not run, or must be repeated at the chip:
   times the block by its Liberty models must give the port budgets against
   the clock alone, with ideal clocks, since the models' arcs already hold
   the block's clock latency. The read-back times the models that way, and
-  their port slack lies within 0.25 ns of the flat timing.
-* ``signoff-4`` gave ``SIGNOFF PASS`` with 29 checks, drc, lvs, bench,
-  coverage and mutants among them, and the project's scan shift simulation,
-  reset check, hold-fix account (0.78% of the cell area, 1,242 cells) and the
-  read-back of every hand-off view pass on it. The project's clock check
-  fails on the ``scan_clk`` insertion of 3.564 ns at ss, and ``make signoff``
-  stops with an error on that. Sign-off's drc and lvs read the labelled GDS of
-  the hand-off (``signoff/aal5_sar.toml``), the file that goes to the chip.
-* The worst clock-pin slew at tt is 139 ps, within sign-off's 150 ps by 11 ps.
+  their port slack lies within 0.21 ns of the flat timing.
+* ``signoff-5`` gave ``SIGNOFF PASS`` with 29 checks, drc, lvs, bench,
+  coverage and mutants among them, and the project's floorplan check, scan
+  shift simulation, reset check, clock check, hold-fix account (0.50% of the
+  cell area, 677 cells) and the read-back of every hand-off view pass on it.
+  ``make signoff`` ended without error. Sign-off's drc and lvs read the
+  labelled GDS of the hand-off (``signoff/aal5_sar.toml``), the file that goes
+  to the chip.
+* The worst clock-pin slew at tt is 133 ps, within sign-off's 150 ps by 17 ps.
   A chip that loads the block's clock pins more heavily than the constraints'
   ``buf_8`` drivers assume should check it again.
 * DRC and LVS take the macros as black boxes, and the density rules were not
@@ -584,10 +621,10 @@ The following checks are open, were not run, or must be repeated at the chip:
 * The macro views limit the slew at the address and mask pins to 0.04 ns,
   which no cell meets. The layout and the constraints hold these pins to
   0.5 ns instead, as `Constraints`, section Derates and limits, explains.
-  Sign-off holds 212 macro pins to that limit, and the worst is 0.383 ns at
-  ss in ``signoff-4``.
+  Sign-off holds 212 macro pins to that limit, and the worst is 0.389 ns at
+  ss in ``signoff-5``.
 * The equivalence checks compare with ``scan_en`` low and leave out the
   eight ``scan_out`` pins, which the scan shift simulation covers. Against
-  the RTL, 12 of 41,729 compare points rest on 64 random runs of 20,000
-  cycles rather than a proof in ``signoff-4``. Three mutants survive the testbench with no
-  visible effect (``tb/README.rst``).
+  the RTL, 16 of 41,729 compare points rest on 64 random runs of
+  20,000 cycles rather than a proof in ``signoff-5``. Three mutants survive
+  the testbench with no visible effect (``tb/README.rst``).
