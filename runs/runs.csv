@@ -53,3 +53,4 @@ scan-t24,2026-12-21,83621f4,final,+1.076,0.00,+0.058,,,,,T20 with the delay cell
 scan-t25,2026-12-21,83621f4,final,+1.076,0.00,+0.058,,,,,T24's scripts as committed from the floorplan on; final DEF equal to T24's; runs/clock_tree_1.3.rst
 scan-t26,2026-12-21,275c34d,final,+1.075,0.00,+0.058,,,,,delay cells in front of a clock buffer keep clkbuf_2 and the slowest chain buffer goes first: scan_clk 3.321 ns and core_clk 2.837 ns at ss; packet tree 2.420 ns; runs/clock_tree_1.3.rst
 signoff-5,2026-12-21,275c34d,signoff,+1.076,0.00,+0.053,0,0,762830,63007,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own scripts pass: scan_clk insertion in shift 3.321 ns at ss (1.901 tt and 1.289 ff) skew 0.302; core 2.837 ns; shift window 0.155; hold account 0.50%; clock power 18.06 mW; final DEF equal to scan-t26; runs/release_1.3.rst
+release-1.3,2026-12-21,275c34d,signoff,+1.076,0.00,+0.053,0,0,762830,63007,signoff run --release on the build of signoff-5; SIGNOFF PASS 30 checks and record within 2% of runs/signoff.csv; runs/release_1.3.rst
