@@ -50,7 +50,8 @@ ci: model-test function rx-depth detailed_place flow-check equivalence early
 # The whole sign-off, from synthesis to the hand-off views, then the command
 # with --record and the project's own scripts on the same layout. Every step
 # runs even when one before it fails, and the target fails if any did.
-SIGNOFF_CHECKS = flow-check check-scan-shift check-reset-x check-clock-tree check-hold-account handoff-check cell-count
+SIGNOFF_CHECKS = flow-check check-scan-shift check-reset-x check-clock-tree check-hold-account handoff-check cell-count \
+  trunk-layers power-classes
 FINAL_SPEF_DIR = build/checks/final_parasitics
 
 signoff: final handoff

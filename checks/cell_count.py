@@ -6,10 +6,10 @@ import os
 import re
 import sys
 
-CLASSES = ["logic", "scan", "tie cells", "port buffers", "placement and repair buffers", "clock tree", "hold cells",
+CLASSES = ["logic", "rebuilt logic", "scan", "tie cells", "port buffers", "placement and repair buffers", "clock tree", "hold cells",
            "delay cells", "antenna buffers", "antenna diodes", "well taps", "other"]
 APART = ["fill and decaps", "macros"]
-REPAIR_KINDS = ["rebuffer", "split", "load_slew", "max_cap", "max_length", "wire", "gain", "clone"]
+REPAIR_KINDS = ["fanout", "rebuffer", "split", "load_slew", "max_cap", "max_length", "wire", "gain", "clone"]
 CLOCK_PREFIXES = ("clkbuf_", "clkload", "clkinv_", "scan_clk_", "core_trunk_", "core_tap_", "core_leaf_", "core_group_",
                   "core_pad_")
 GATE_COPY = re.compile(r"_copy_\d+$")
@@ -132,6 +132,8 @@ def classify(name, master, synthesized, blocks):
         return "antenna diodes"
     if name in synthesized:
         return "logic"
+    if name.startswith("remap"):
+        return "rebuilt logic"
     if name.startswith("scan_out_gate"):
         return "scan"
     if "__conb" in master:

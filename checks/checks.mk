@@ -72,6 +72,23 @@ cell-count: $(FLOW_MACRO_LEFS)
 	$(PYTHON) checks/cell_count.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --def $(CELL_COUNT_DEFS) \
 	  --trace $(FLOW_BUILD)/7_detailed_place.def --out $(CHECKS_BUILD)/cell_count
 
+# The clock trunk and branch nets on met1 and met2 beyond their pins' reach,
+# net by net, from the final DEF. Beyond a few um the router has left the
+# trunk layers.
+TRUNK_LOW_LIMIT ?= 10
+.PHONY: trunk-layers power-classes
+
+trunk-layers: $(FLOW_MACRO_LEFS)
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) checks/trunk_layers.py --def $(FLOW_BUILD)/final.def --lefs $(FLOW_LEFS) --limit $(TRUNK_LOW_LIMIT) \
+	  --out $(CHECKS_BUILD)/trunk_layers.tsv
+
+# power of the workload window by class, from a sign-off run's own figures
+POWER_RUN ?= build/signoff/aal5_sar
+
+power-classes: $(FLOW_MACRO_LEFS)
+	$(PYTHON) checks/power_classes.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --run $(POWER_RUN)
+
 # stage by stage trace of each clock's latest paths at ss, on the final
 # layout as the clock-tree check reads it, or with TRACE_STAGE on a flow stage
 # with the flow's own wires (the balancing's global-route estimates at

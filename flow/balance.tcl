@@ -328,13 +328,11 @@ if {$removed > 0 || $swap} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $build/reports/drc_balance.rpt -verbose 1
+  route_in_detail $build/reports/drc_balance.rpt
   for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas $diode_cell -ratio_margin $antenna_margin
     detailed_placement
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-      -output_drc $build/reports/drc_balance.rpt -verbose 1
+    route_in_detail $build/reports/drc_balance.rpt
   }
   foreach name $placed {
     set inst [[block] findInst $name]

@@ -2,8 +2,14 @@ source $::env(FLOW_SETTINGS)
 set build $::env(FLOW_BUILD)
 
 set repair_design_options {}
-if {[info exists ::env(FLOW_REPAIR_HOOK)] && $::env(FLOW_REPAIR_HOOK) ne ""} {
-  source $::env(FLOW_REPAIR_HOOK)
+set setup_repair_options {}
+proc route_options {} {
+  return {}
+}
+foreach hook {FLOW_REPAIR_HOOK FLOW_ROUTE_HOOK} {
+  if {[info exists ::env($hook)] && $::env($hook) ne ""} {
+    source $::env($hook)
+  }
 }
 set_thread_count $::env(FLOW_THREADS)
 
@@ -308,7 +314,96 @@ proc hold_ports_again {held} {
   }
 }
 
+# Drivers of nets over the slew target are sized up before any buffering,
+# from the earliest arrival on, because a sharper edge upstream also mends the
+# nets behind it. Repair then buffers only the nets that sizing leaves.
+proc net_over_slew {net target} {
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin slew_max] > $target} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc size_for_slew {target} {
+  set held [lift_held_ports]
+  set drivers [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set over 0
+    foreach iterm [$net getITerms] {
+      set pin [sta::db_to_sta_pin $iterm]
+      if {[$iterm isOutputSignal]} {
+        set driver $pin
+      }
+      if {!$over && [get_property $pin slew_max] > $target} {
+        set over 1
+      }
+    }
+    if {$over && $driver ne ""} {
+      dict set drivers [get_full_name $driver] [get_property $driver arrival_max_rise]
+    }
+  }
+
+  set sized 0
+  set left 0
+  foreach {name arrival} [lsort -real -stride 2 -index 1 [dict get $drivers]] {
+    set driver [get_pins $name]
+    set net [get_nets -of_objects $driver]
+    if {![net_over_slew $net $target]} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set inst [[block] findInst [get_full_name $cell]]
+    if {[$inst isDoNotTouch] || [regexp {__(clk|s?dlclkp)} $master] || ![regexp {^(\w+?)_(\d+)$} $master -> family drive]} {
+      incr left
+      continue
+    }
+    set sizes {}
+    foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+      if {[regexp "^${family}_(\\d+)\$" [get_name $lib_cell] -> size] && $size > $drive} {
+        lappend sizes [list $size [get_name $lib_cell]]
+      }
+    }
+    # a larger input must not push the net ahead of it over the target
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      set input [get_nets -quiet -of_objects $pin]
+      if {$input ne "" && ![net_over_slew $input $target]} {
+        lappend inputs $input
+      }
+    }
+    set mended 0
+    foreach size [lsort -integer -index 0 -unique $sizes] {
+      replace_cell $cell [lindex $size 1]
+      if {[llength [lmap input $inputs {expr {[net_over_slew $input $target] ? 1 : [continue]}}]]} {
+        break
+      }
+      if {![net_over_slew $net $target]} {
+        set mended 1
+        break
+      }
+    }
+    if {$mended} {
+      incr sized
+    } else {
+      replace_cell $cell $master
+      incr left
+    }
+  }
+  hold_ports_again $held
+  puts "slew sizing: [dict size $drivers] drivers over $target ns, $sized sized up, $left left to repair"
+  return $sized
+}
+
 proc repair_held_design {args} {
+  # a larger driver loads the net ahead of it, so sizing is repeated
+  for {set pass 0} {$pass < 3 && [size_for_slew $::sizing_slew_target] > 0} {incr pass} {}
   set held [lift_held_ports]
   repair_design {*}$::repair_design_options {*}$args
   hold_ports_again $held
@@ -437,4 +532,21 @@ proc balance_scan_branches {roots update} {
     }
   }
   return $added
+}
+
+# nets on the clock trunk rule: the core trunk and the scan_clk branches
+proc trunk_nets {} {
+  set names {}
+  foreach net [[block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "core_trunk"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc route_in_detail {report} {
+  detailed_route -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end] \
+    -output_drc $report -verbose 1 {*}[route_options]
 }

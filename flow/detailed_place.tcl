@@ -3,6 +3,7 @@ load_stage 6_scan_stitch
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_padding
+source flow/fanout_tree.tcl
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in the functional constraints, and would

@@ -3,16 +3,14 @@ load_clocked_stage 10_global_route $::env(FLOW_SDC)
 
 file mkdir $build/reports
 set violations $build/reports/drc_route.rpt
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-  -output_drc $violations -verbose 1
+route_in_detail $violations
 
 # A net rerouted by the router can break an antenna rule again, so the check
 # is repeated until it is clean, with a diode and a route each time.
 for {set round 0} {$round < 3 && [check_antennas -report_file $build/reports/antenna_detail.txt] > 0} {incr round} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
   detailed_placement
-  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $violations -verbose 1
+  route_in_detail $violations
 }
 
 set handle [open $violations]

@@ -98,7 +98,7 @@ if {$setup < 0 || $hold < 0 || [llength $crossings] > 0 || $limits > 0 || $sprea
   }
   repair_held_design -slew_margin $slew_margin
   if {$setup < 0 && $mode eq "func"} {
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin 0 {*}$setup_repair_options
   }
   repair_timing -hold -hold_margin $hold_margin
   foreach inst [[block] getInsts] {
@@ -139,13 +139,11 @@ if {$setup < 0 || $hold < 0 || [llength $crossings] > 0 || $limits > 0 || $sprea
   global_route -end_incremental
   puts "eco $mode: [dict size $touched] nets routed again"
 
-  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $build/reports/drc_eco_$mode.rpt -verbose 1
+  route_in_detail $build/reports/drc_eco_$mode.rpt
   for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas $diode_cell -ratio_margin $antenna_margin
     detailed_placement
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-      -output_drc $build/reports/drc_eco_$mode.rpt -verbose 1
+    route_in_detail $build/reports/drc_eco_$mode.rpt
   }
   dict for {name figures} $placed {
     set inst [[block] findInst $name]

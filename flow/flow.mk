@@ -18,7 +18,7 @@ FLOW_MACRO_LIBS = $(SRAMS:%=$(FLOW_BUILD)/views/%_TT_1p8V_25C.lib)
 FLOW_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_MACRO_LEFS)
 FLOW_LIBS = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(FLOW_MACRO_LIBS)
 FLOW_RC = $(PLATFORM_DIR)/setRC.tcl
-FLOW_COMMON = flow/common.tcl $(FLOW_REPAIR_HOOK) $(FLOW_SETTINGS) $(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_SDC)
+FLOW_COMMON = flow/common.tcl $(FLOW_REPAIR_HOOK) $(FLOW_ROUTE_HOOK) $(FLOW_SETTINGS) $(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_SDC)
 
 # corners from the clock tree on, slow first; the RAMs have a typical view only
 RCX_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -115,7 +115,7 @@ $(FLOW_BUILD)/scan_stitch.sum: $(FLOW_BUILD)/5_global_place.def flow/scan_stitch
 $(FLOW_BUILD)/6_scan_stitch.def: $(FLOW_BUILD)/scan_stitch.sum
 	$(call run_stage,scan_stitch,flow/scan_stitch.tcl)
 
-$(FLOW_BUILD)/detailed_place.sum: $(FLOW_BUILD)/6_scan_stitch.def flow/detailed_place.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/detailed_place.sum: $(FLOW_BUILD)/6_scan_stitch.def flow/detailed_place.tcl flow/fanout_tree.tcl $(FLOW_COMMON) FORCE
 	$(checksum)
 
 $(FLOW_BUILD)/7_detailed_place.def: $(FLOW_BUILD)/detailed_place.sum

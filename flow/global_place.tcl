@@ -13,7 +13,10 @@ foreach port {LO HI} {
   repair_tie_fanout $tie_library/$tie_cell/$port
 }
 
-set timing_driven [expr {$place_timing_driven ? "-timing_driven" : ""}]
+set timing_driven {}
+if {$place_timing_driven} {
+  set timing_driven [list -timing_driven -keep_resize_below_overflow $place_keep_resize]
+}
 global_placement {*}$timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

@@ -45,7 +45,7 @@ puts "global route: [overflow $report] gcell edges over capacity before repair"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_held_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 file delete -force $report

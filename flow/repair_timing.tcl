@@ -11,7 +11,7 @@ set_padding
 # repaired too, since they switch in shift.
 if {$mode eq "func"} {
   repair_held_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

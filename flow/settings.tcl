@@ -91,6 +91,22 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 set place_density 0.25
 set place_timing_driven 1
 
+# Timing-driven placement weights the critical nets but keeps none of its
+# trial buffers, so that the repair after placement buffers only what a limit
+# or a path needs.
+set place_keep_resize 0
+
+# Nets with more sinks than this get a buffer tree by place before repair:
+# groups of at most so many sinks within a span in um, level by level.
+set fanout_tree_sinks 1000
+set fanout_tree_root_cell sky130_fd_sc_hd__buf_16
+set fanout_tree_levels {
+  {32 200 sky130_fd_sc_hd__buf_16}
+  {8 600 sky130_fd_sc_hd__buf_16}
+  {6 1200 sky130_fd_sc_hd__buf_16}
+  {4 2400 sky130_fd_sc_hd__buf_16}
+}
+
 # clock tree
 set clock_trunk_layers {met3 met4}
 set clock_max_skew 0.4
@@ -170,8 +186,10 @@ set crossing_hold_margin 0.05
 set crossing_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
 
 # Repair after routing keeps a fifth of every slew limit in hand, for the
-# wires that the ECO's own routing lengthens.
+# wires that the ECO's own routing lengthens. Sizing ahead of each repair
+# aims at the same 0.4 ns, so that the later repairs find those nets done.
 set slew_margin 20
+set sizing_slew_target 0.4
 
 # Every cell keeps a site of room on each side, which leaves the router free
 # tracks where the channel meets the columns. A tie cell beside some cells
