@@ -22,6 +22,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(TOOL_THREADS)
 STA_RUN = $(PNR_RUN)
 export FLOW_CTS_HOOK = tools/cts_options.tcl
 export FLOW_REPAIR_HOOK = tools/repair_options.tcl
+export FLOW_ROUTE_HOOK = tools/route_options.tcl
 
 # simulation, with the caller's files, top and seed
 SIM_RUN = $(SIM) sim --threads $(TOOL_THREADS)
