@@ -54,3 +54,16 @@ scan-t25,2026-12-21,83621f4,final,+1.076,0.00,+0.058,,,,,T24's scripts as commit
 scan-t26,2026-12-21,275c34d,final,+1.075,0.00,+0.058,,,,,delay cells in front of a clock buffer keep clkbuf_2 and the slowest chain buffer goes first: scan_clk 3.321 ns and core_clk 2.837 ns at ss; packet tree 2.420 ns; runs/clock_tree_1.3.rst
 signoff-5,2026-12-21,275c34d,signoff,+1.076,0.00,+0.053,0,0,762830,63007,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own scripts pass: scan_clk insertion in shift 3.321 ns at ss (1.901 tt and 1.289 ff) skew 0.302; core 2.837 ns; shift window 0.155; hold account 0.50%; clock power 18.06 mW; final DEF equal to scan-t26; runs/release_1.3.rst
 release-1.3,2026-12-21,275c34d,signoff,+1.076,0.00,+0.053,0,0,762830,63007,signoff run --release on the build of signoff-5; SIGNOFF PASS 30 checks and record within 2% of runs/signoff.csv; runs/release_1.3.rst
+area-a1,2026-12-21,-,final,+1.447,0.00,+0.089,,0,726622,,placement's virtual repair not kept; 18681 placement and repair buffers; build lost with the machine; runs/area_1.4.rst
+area-a2,2026-12-21,-,final,+0.625,0.00,+0.088,,0,747169,,a1 and no buffering asked of the setup repair after the clock tree; it sized up about 18000 cells instead; 14153 buffers; runs/area_1.4.rst
+area-a4,2026-12-21,-,final,+1.487,0.00,+0.094,,0,730817,,a2 with fanout trees and power recovery; 19372 buffers; runs/area_1.4.rst
+area-a5,2026-12-21,-,final,+1.544,0.00,+0.093,,0,735224,,fanout trees and a setup repair sequence that the repair ignored; 19691 buffers; runs/area_1.4.rst
+area-a6,2026-12-21,-,global_route,,,,6,,,,a5 at placement density 0.45: global route 6 edges short of tracks; about 600 fewer buffers at placement; runs/area_1.4.rst
+area-a7,2026-12-21,-,final,+0.205,0.00,+0.093,,0,690535,,a1 with fanout trees and the setup repair's few-cells option; 15233 buffers; runs/area_1.4.rst
+area-a8,2026-12-21,-,final,+0.153,0.00,+0.090,,0,699207,,a7 with one pass of sizing on failing drivers; 13439 buffers; runs/area_1.4.rst
+area-a9,2026-12-21,-,final,,,,,0,703262,,a7 with three passes of sizing on every net over 0.4 ns; 9140 buffers; logic 537000 um2; final report not read; runs/area_1.4.rst
+area-a10,2026-12-21,-,final,+0.373,0.00,+0.056,0,0,686307,46971,a9 without sizes that push the input net over 0.4 ns; 10067 buffers; 103.2 mW; scan_clk 3.313 ns; hold account 0.53%; runs/area_1.4.rst
+area-a11,2026-12-21,e4dd7cb,final,+0.373,0.00,+0.056,0,0,686307,46971,a10's scripts as committed; final DEF equal to a10's; runs/area_1.4.rst
+area-a10-t6,2026-12-21,e4dd7cb,final,+0.373,0.00,+0.056,0,0,686307,46971,a10 at six threads from the floorplan; final DEF equal to a10's; runs/area_1.4.rst
+area-a10-t4,2026-12-21,e4dd7cb,final,+0.373,0.00,+0.056,0,0,686307,46971,a10 at four threads from the floorplan; final DEF equal to a10's; runs/area_1.4.rst
+area-a10-seed,2026-12-21,e4dd7cb,final,+0.322,0.00,+0.022,0,0,683370,46487,a10 with the detailed router's seed set: scan_clk 3.273 ns (0.040 from a10) from core_trunk_50_net 87 um shorter; 10007 buffers; runs/area_1.4.rst
