@@ -8,9 +8,9 @@ place-d48-0.30-80,2026-12-20,ea017a7,global route,+0.928,0.00,,37,,,,80 um gaps 
 place-d48-nontd,2026-12-20,ea017a7,detailed place,-0.606,,,,,534439,39164,no timing-driven placement; runs/first_placement.rst
 place-d56-80-td,2026-12-20,2f95f73,detailed place,+0.967,0.00,,27,,651913,53176,80 um gaps; timing-driven placement kept; runs/placement_80um.rst
 place-d56-80-notd,2026-12-20,2f95f73,global route,-0.476,-4.771,,2325,,582491,42752,no timing-driven placement: channel east end overflows; runs/placement_80um.rst
-cts-stock,2026-12-20,472c425,clock tree,,,,,,,,core insertion 4.63-4.97 ns ss estimate, skew 0.34; runs/clock_tree.rst
-cts-gate-copies,2026-12-20,472c425,clock tree,,,,,,,,2085 gate copies: core insertion 4.74-5.01 ns, skew 0.27; runs/clock_tree.rst
-cts-own-trunk,2026-12-20,472c425,clock tree,,,,,,,,H-tree trunk: core insertion 3.65-4.57 ns, skew 0.93; runs/clock_tree.rst
+cts-stock,2026-12-20,472c425,clock tree,,,,,,,,core insertion 4.63-4.97 ns ss estimate; skew 0.34; runs/clock_tree.rst
+cts-gate-copies,2026-12-20,472c425,clock tree,,,,,,,,2085 gate copies: core insertion 4.74-5.01 ns; skew 0.27; runs/clock_tree.rst
+cts-own-trunk,2026-12-20,472c425,clock tree,,,,,,,,H-tree trunk: core insertion 3.65-4.57 ns; skew 0.93; runs/clock_tree.rst
 route-after-tree,2026-12-20,472c425,global route,,,,1549,,,,reserve 20% density 0.30: east end and gap 3-4; runs/routing_congestion.rst
 route-fifo-fence,2026-12-20,472c425,global route,,,,15481,,,,FIFO entries held in the columns; runs/routing_congestion.rst
 route-channel-549,2026-12-20,472c425,global route,,,,2220,,,,channel 549 um and 100 um gaps; runs/routing_congestion.rst
@@ -24,7 +24,7 @@ cts-4,2026-12-20,e3c5a7c,cts,,,,,,,,designed core trunk and FIFO regions; core 4
 layout-5,2026-12-20,60c7d6e,final,+1.179,0.00,+0.093,0,0,739806,61688,stock core tree; held nets repaired and routed stages extracted as at sign-off; 2 gcell edges over the adjusted capacity and none short of tracks; sign-off slack electrical clocks pass; core 4.667 ns skew 0.429 at ss; runs/closure.rst
 layout-6,2026-12-20,4831299,final,+1.415,0.00,+0.043,0,0,746725,61276,designed core tree and one tie cell a load; sign-off slack electrical clocks and 18 other checks pass; core 4.522 ns skew 0.483 at ss; power 99.7 mW; runs/closure.rst
 signoff-2,2026-12-20,bed3aa2,signoff,+1.415,0.00,+0.043,0,0,746725,61276,make signoff from a clean checkout; SIGNOFF PASS 29 checks; own clock-tree check fails on core insertion 4.522 ns at ss; runs/closure.rst
-release-1.0,2026-12-20,bed3aa2,signoff,+1.415,0.00,+0.043,0,0,746725,61276,signoff run --release on the build of signoff-2; SIGNOFF PASS 30 checks, record within 2% of runs/signoff.csv; own clock-tree check fails on core insertion; runs/release_1.0.rst
+release-1.0,2026-12-20,bed3aa2,signoff,+1.415,0.00,+0.043,0,0,746725,61276,signoff run --release on the build of signoff-2; SIGNOFF PASS 30 checks; record within 2% of runs/signoff.csv; own clock-tree check fails on core insertion; runs/release_1.0.rst
 tree-n1,2026-12-20,2665183,final,+1.865,0.00,+0.088,,,,,core_clk on the north edge and mux2i_4 root and clock-inverter trunk to 21 branch points and 78 taps; core 2.906 ns skew 0.334 at ss; sign-off with --only: electrical (6 slew misses on tree nets) and clocks (865 clock pins over 0.15 ns at tt) fail; runs/clock_tree_1.1.rst
 tree-n4,2026-12-20,8bf59ea,final,+1.262,0.00,+0.091,,,768710,,leaves sized for sharp edges; core 3.066 ns skew 0.395 at ss; 19 sign-off checks pass with --only; hand-off read-back fails on the model's input hold at ss (0.31 ns from flat); runs/clock_tree_1.1.rst
 tree-n5,2026-12-20,701b8cc,final,+1.597,0.00,+0.044,1,0,,,other trees with the builder's own cells; core 3.071 ns skew 0.377 at ss; pkt 2.72-2.85 ns; hand-off read-back passes 13 of 13; runs/clock_tree_1.1.rst
