@@ -262,6 +262,10 @@ def main():
     parser.add_argument("--trace", default="", help="layout whose repair buffers are traced to their nets")
     parser.add_argument("--top", type=int, default=15)
     parser.add_argument("--out", default="")
+    parser.add_argument("--max-buffers", type=int, default=None,
+                        help="placement and repair buffers allowed in the last layout")
+    parser.add_argument("--max-area", type=float, default=None,
+                        help="um2 of standard cells without taps allowed in the last layout")
     args = parser.parse_args()
 
     try:
@@ -352,9 +356,27 @@ def main():
             os.makedirs(args.out, exist_ok=True)
             with open(os.path.join(args.out, "report.txt"), "w") as handle:
                 handle.write(text + "\n")
+
+        # the last layout against the release's limits, taps left out
+        label, cells, area = columns[-1]
+        buffers = cells["placement and repair buffers"]
+        placed = sum(area[name] for name in CLASSES if name != "well taps")
+        summary = f"{label}: {buffers} placement and repair buffers, {placed:.0f} um2 of cells without taps"
+        misses = []
+        if args.max_buffers is not None and buffers > args.max_buffers:
+            misses.append(f"buffers over {args.max_buffers}")
+        if args.max_area is not None and placed > args.max_area:
+            misses.append(f"area over {args.max_area:.0f} um2")
+        if misses:
+            print(f"CHECK cell_count FAIL {summary}; {', '.join(misses)}")
+            return 1
+        if args.max_buffers is not None or args.max_area is not None:
+            limits = [f"{args.max_buffers} buffers" if args.max_buffers is not None else "",
+                      f"{args.max_area:.0f} um2" if args.max_area is not None else ""]
+            print(f"CHECK cell_count PASS {summary} (limits {', '.join(limit for limit in limits if limit)})")
         return 0
     except Failed as error:
-        print(f"cell count failed: {error}")
+        print(f"CHECK cell_count FAIL {error}")
         return 1
 
 

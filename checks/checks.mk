@@ -66,28 +66,36 @@ check-hold-account: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
 # cells and area by class, from synthesis to the final layout, and the nets
 # that took the placement's buffers
 CELL_COUNT_DEFS ?= $(wildcard $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/final.def)
+# the release's limits on the final layout, taps left out of the area
+MAX_REPAIR_BUFFERS ?= 13000
+MAX_CELL_AREA ?= 700000
 .PHONY: cell-count
 
 cell-count: $(FLOW_MACRO_LEFS)
 	$(PYTHON) checks/cell_count.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --def $(CELL_COUNT_DEFS) \
-	  --trace $(FLOW_BUILD)/7_detailed_place.def --out $(CHECKS_BUILD)/cell_count
+	  --trace $(FLOW_BUILD)/7_detailed_place.def --out $(CHECKS_BUILD)/cell_count \
+	  --max-buffers $(MAX_REPAIR_BUFFERS) --max-area $(MAX_CELL_AREA)
 
 # The clock trunk and branch nets on met1 and met2 beyond their pins' reach,
 # net by net, from the final DEF. Beyond a few um the router has left the
 # trunk layers.
 TRUNK_LOW_LIMIT ?= 10
+TRUNK_LOW_TOTAL ?= 50
 .PHONY: trunk-layers power-classes
 
 trunk-layers: $(FLOW_MACRO_LEFS)
 	@mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) checks/trunk_layers.py --def $(FLOW_BUILD)/final.def --lefs $(FLOW_LEFS) --limit $(TRUNK_LOW_LIMIT) \
-	  --out $(CHECKS_BUILD)/trunk_layers.tsv
+	  --total-limit $(TRUNK_LOW_TOTAL) --out $(CHECKS_BUILD)/trunk_layers.tsv
 
 # power of the workload window by class, from a sign-off run's own figures
 POWER_RUN ?= build/signoff/aal5_sar
+# under release 1.3's power
+MAX_POWER_MW ?= 105.5
 
 power-classes: $(FLOW_MACRO_LEFS)
-	$(PYTHON) checks/power_classes.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --run $(POWER_RUN)
+	$(PYTHON) checks/power_classes.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --run $(POWER_RUN) \
+	  --max-total $(MAX_POWER_MW)
 
 # stage by stage trace of each clock's latest paths at ss, on the final
 # layout as the clock-tree check reads it, or with TRACE_STAGE on a flow stage

@@ -11,12 +11,18 @@ DOMAINS = {"core_clk": "core", "cell_clk": "cell", "pkt_clk": "pkt", "reg_clk": 
 SKEW_LIMIT = 0.6
 INSERTION_LIMIT = 3.5
 SHIFT_LIMIT = 0.4
+# the specification's slew limit at registers' clock pins, at the typical
+# corner; the clock gates' pins are reported beside it
+SLEW_CORNER = "tt_025C_1v80"
+SLEW_LIMIT = 0.150
 
 
 def read_report(path):
     parasitics = ""
     sources = {}
     sinks = []
+    slews = {}
+    gate_slews = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -29,11 +35,40 @@ def read_report(path):
                 derated = None if fields[5] == "-" else float(fields[5])
                 sinks.append({"clock": fields[1], "pin": fields[2], "master": fields[3], "arrival": arrival,
                               "derated": derated})
+            elif fields[0] in ("slew", "gate_slew") and len(fields) == 3:
+                table = slews if fields[0] == "slew" else gate_slews
+                table[fields[1]] = None if fields[2] == "-" else float(fields[2])
             else:
                 raise Failed(f"{path}:{number} cannot be read")
-    if not parasitics or not sinks:
-        raise Failed(f"{path} has no header or no clock pins")
-    return parasitics, sources, sinks
+    if not parasitics or not sinks or not slews:
+        raise Failed(f"{path} has no header, no clock pins or no clock-pin slews")
+    missing = [sink["pin"] for sink in sinks if sink["pin"] not in slews]
+    if missing:
+        raise Failed(f"{path}: {len(missing)} clock pins without a slew, first {missing[0]}")
+    if not gate_slews:
+        raise Failed(f"{path} has no clock gate's slew")
+    return parasitics, sources, sinks, (slews, gate_slews)
+
+
+def clock_slews(corner, mode, slews, result):
+    if corner != SLEW_CORNER:
+        return
+    slews, gate_slews = slews
+    timed = {pin: slew for pin, slew in slews.items() if slew is not None}
+    gates = {pin: slew for pin, slew in gate_slews.items() if slew is not None}
+    if not timed or not gates:
+        raise Failed(f"{corner} {mode}: no register or clock gate has a clock-pin slew")
+    gate = max(gates, key=gates.get)
+    result["gate_slew"] = max(result["gate_slew"], gates[gate])
+    pin = max(timed, key=timed.get)
+    if timed[pin] > result["slew"]:
+        result["slew"], result["slew_pin"] = timed[pin], pin
+    over = [name for name, slew in timed.items() if slew > SLEW_LIMIT]
+    if over:
+        result["faults"].append(f"{corner} {mode}: {len(over)} clock pins over {SLEW_LIMIT * 1e3:.0f} ps of slew, "
+                                f"worst {pin} {timed[pin] * 1e3:.1f} ps")
+    result["slew_lines"].append(f"{corner:14} {mode:5} {'regs':5} {len(timed):6} {timed[pin] * 1e3:7.1f}  {pin}")
+    result["slew_lines"].append(f"{corner:14} {mode:5} {'gates':5} {len(gates):6} {gates[gate] * 1e3:7.1f}  {gate}")
 
 
 def is_macro(sink):
@@ -58,8 +93,9 @@ def measure_tree(corner, name, pins, source, result):
 
 
 def functional_trees(corner, report, result):
-    parasitics, sources, sinks = report
+    parasitics, sources, sinks, slews = report
     result["parasitics"] = parasitics
+    clock_slews(corner, "func", slews, result)
 
     # port 1 of every macro is held deselected with its clock tied low
     unclocked = [sink["pin"] for sink in sinks if sink["arrival"] is None and not sink["pin"].endswith("/clk1")]
@@ -86,7 +122,8 @@ def functional_trees(corner, report, result):
 
 
 def shift_arrivals(corner, report, domain_of, result):
-    _, sources, sinks = report
+    _, sources, sinks, slews = report
+    clock_slews(corner, "shift", slews, result)
     if "scan_clk" not in sources:
         raise Failed(f"{corner}: the shift constraints define no clock scan_clk")
 
@@ -139,7 +176,8 @@ def main():
         results = {}
         for corner in CORNERS:
             result = {"lines": [], "shift_tree_lines": [], "shift_lines": [], "faults": [], "skew": 0.0,
-                      "insertion": 0.0, "shift": 0.0, "shift_skew": 0.0, "shift_insertion": 0.0}
+                      "insertion": 0.0, "shift": 0.0, "shift_skew": 0.0, "shift_insertion": 0.0,
+                      "slew": 0.0, "slew_pin": "", "slew_lines": [], "gate_slew": 0.0}
             domain_of = functional_trees(corner, read_report(reports["func", corner]), result)
             shift_arrivals(corner, read_report(reports["shift", corner]), domain_of, result)
             results[corner] = result
@@ -159,6 +197,10 @@ def main():
         lines.append(f"{'corner':14} {'tree':5} {'regs':>6} {'least':>7} {'most':>7}")
         for corner in CORNERS:
             lines += results[corner]["shift_lines"]
+        lines += ["", f"clock-pin slew of registers and macros (limit {SLEW_LIMIT * 1e3:.0f} ps), and of the clock gates (ps)",
+                  f"{'corner':14} {'mode':5} {'pins':5} {'count':>6} {'worst':>7}  pin"]
+        for corner in CORNERS:
+            lines += results[corner]["slew_lines"]
         lines += ["", "parasitics: " + "; ".join(f"{corner} {results[corner]['parasitics']}" for corner in CORNERS)]
         faults = [fault for corner in CORNERS for fault in results[corner]["faults"]]
         with open(os.path.join(args.out, "report.txt"), "w") as handle:
@@ -170,8 +212,11 @@ def main():
         shift = max(result["shift"] for result in results.values())
         shift_insertion = max(result["shift_insertion"] for result in results.values())
         shift_skew = max(result["shift_skew"] for result in results.values())
+        slew = results[SLEW_CORNER]["slew"]
+        gate_slew = results[SLEW_CORNER]["gate_slew"]
         figures = (f"worst skew {skew:.3f} ns, insertion {insertion:.3f} ns, shift arrival {shift:.3f} ns from the core "
-                   f"mean, scan_clk insertion {shift_insertion:.3f} ns, skew {shift_skew:.3f} ns")
+                   f"mean, scan_clk insertion {shift_insertion:.3f} ns, skew {shift_skew:.3f} ns, clock-pin slew "
+                   f"{slew * 1e3:.1f} ps at tt (clock gates {gate_slew * 1e3:.1f} ps)")
         if faults:
             raise Failed(f"{figures}; {len(faults)} faults")
         print(f"CHECK clock_tree PASS {figures} ({os.path.basename(args.layout)})")

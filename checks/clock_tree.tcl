@@ -33,4 +33,19 @@ foreach pin $register_clocks {
     puts $out "sink\t[join $clocks ,]\t[get_full_name $pin]\t$master\t[get_property $pin arrival_max_rise]\t$derated([get_full_name $pin])"
   }
 }
+
+# clock-pin slew at every register and macro, and at the clock gates
+set registers [dict create]
+foreach pin $register_clocks {
+  dict set registers [get_full_name $pin] 1
+}
+set clock_pins [dict create]
+foreach pin [concat $register_clocks [get_pins -hierarchical */CLK]] {
+  dict set clock_pins [get_full_name $pin] $pin
+}
+dict for {name pin} $clock_pins {
+  set slew [get_property $pin slew_max]
+  set kind [expr {[dict exists $registers $name] ? "slew" : "gate_slew"}]
+  puts $out "$kind\t$name\t[expr {$slew eq "" ? "-" : $slew}]"
+}
 close $out

@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--run", required=True, help="sign-off run folder of the block")
+    parser.add_argument("--max-total", type=float, required=True, help="mW allowed in the workload window")
     args = parser.parse_args()
 
     path = os.path.join(args.run, "power", "instances.tsv")
@@ -73,7 +74,7 @@ def main():
         if abs(listed - total) > 1e-3 * total:
             raise cell_count.Failed(f"the classes add up to {listed * 1e3:.2f} mW, sign-off gives {total * 1e3:.2f} mW")
     except (cell_count.Failed, ValueError, KeyError) as error:
-        print(f"power classes: {error}")
+        print(f"CHECK power_classes FAIL {error}")
         return 1
 
     print(f"{'class':38} {'cells':>7} {'dynamic mW':>11} {'leakage mW':>11} {'total mW':>9}")
@@ -85,6 +86,11 @@ def main():
     print(f"{'all':38} {sum(count.values()):7} {total_dynamic * 1e3:11.3f} {total_leakage * 1e3:11.4f} "
           f"{(total_dynamic + total_leakage) * 1e3:9.3f}")
     print("Clock gates count with the clock tree; the macros' figure is sign-off's stated power.")
+    total = (total_dynamic + total_leakage) * 1e3
+    if total >= args.max_total:
+        print(f"CHECK power_classes FAIL {total:.2f} mW in the workload window, not under {args.max_total:g} mW")
+        return 1
+    print(f"CHECK power_classes PASS {total:.2f} mW in the workload window, under {args.max_total:g} mW")
     return 0
 
 

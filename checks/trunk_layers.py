@@ -61,6 +61,8 @@ def read_def(path, rule):
     nets = {}
     section = None
     net = None
+    declared = None
+    ended = set()
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -69,7 +71,9 @@ def read_def(path, rule):
                 section = "components"
             elif line.startswith("NETS"):
                 section = "nets"
+                declared = int(line.split()[1])
             elif line.startswith("END "):
+                ended.add(line.split()[1])
                 section = None
             elif section == "components":
                 match = COMPONENT.match(line)
@@ -100,6 +104,10 @@ def read_def(path, rule):
                     net = None
     if units is None or not components or not nets:
         raise Failed(f"{path}: no units, components or nets")
+    if not {"COMPONENTS", "NETS", "DESIGN"} <= ended:
+        raise Failed(f"{path} ends before END {' and END '.join(sorted({'COMPONENTS', 'NETS', 'DESIGN'} - ended))}")
+    if declared != len(nets):
+        raise Failed(f"{path}: {len(nets)} nets read of the {declared} that NETS declares")
     chosen = {name: net for name, net in nets.items() if net["rule"] == rule}
     if not chosen:
         raise Failed(f"{path}: no net has the rule {rule}")
@@ -127,7 +135,8 @@ def main():
     parser.add_argument("--rule", default="core_trunk")
     parser.add_argument("--low-layers", nargs="+", default=["met1", "met2"])
     parser.add_argument("--reach", type=float, default=10.0)
-    parser.add_argument("--limit", type=float, default=None)
+    parser.add_argument("--limit", type=float, required=True, help="um on the low layers allowed to any net")
+    parser.add_argument("--total-limit", type=float, required=True, help="um on the low layers allowed to all nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -168,10 +177,10 @@ def main():
     total_low = sum(row[3] for row in rows)
     summary = (f"{len(rows)} nets on rule {args.rule}, {total_low:.1f} um on {'/'.join(args.low_layers)} beyond "
                f"{args.reach:g} um of their pins, worst {worst[0]} {worst[3]:.1f} um of {worst[1]:.1f} um")
-    if args.limit is not None and worst[3] > args.limit:
-        print(f"CHECK trunk_layers FAIL {summary} (limit {args.limit:g} um)")
+    if worst[3] > args.limit or total_low > args.total_limit:
+        print(f"CHECK trunk_layers FAIL {summary} (limits {args.limit:g} um a net, {args.total_limit:g} um in all)")
         return 1
-    print(f"CHECK trunk_layers {'PASS' if args.limit is not None else 'REPORT'} {summary}")
+    print(f"CHECK trunk_layers PASS {summary}")
     return 0
 
 
