@@ -326,6 +326,18 @@ proc net_over_slew {net target} {
   return 0
 }
 
+# Clock gates and latches keep their cells, and so do the synchronizers'
+# stages. A register's clock pin loads its tree within 0.05 fF at every size,
+# so registers are sized after the tree too.
+proc keeps_cell {inst} {
+  foreach pin {GCLK GATE GATE_N} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      return 1
+    }
+  }
+  return [regexp {\.(first|second)_stage} [$inst getName]]
+}
+
 proc size_for_slew {target} {
   set held [lift_held_ports]
   set drivers [dict create]
@@ -360,7 +372,7 @@ proc size_for_slew {target} {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     set inst [[block] findInst [get_full_name $cell]]
-    if {[$inst isDoNotTouch] || [regexp {__(clk|s?dlclkp)} $master] || ![regexp {^(\w+?)_(\d+)$} $master -> family drive]} {
+    if {[$inst isDoNotTouch] || [keeps_cell $inst] || ![regexp {^(\w+?)_(\d+)$} $master -> family drive]} {
       incr left
       continue
     }

@@ -1,8 +1,3 @@
-# Buffer trees for the nets with the most sinks, built by place: the sinks are
-# cut into compact groups, each driven by a buffer at its centre, and the
-# buffers are grouped again the same way until one buffer beside the driver
-# drives the top level.
-
 proc split_places {items count span} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
@@ -27,6 +22,22 @@ proc centre {items} {
     set y [expr {$y + [lindex $item 1]}]
   }
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# A group's centre can fall on a macro or in a fenced region, from which the
+# legalizer would move the buffer far, so the buffer takes the place of the
+# member nearest the centre.
+proc nearest {items place} {
+  lassign $place x y
+  set best ""
+  foreach item $items {
+    set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+    if {$best eq "" || $distance < $closest} {
+      set best [lrange $item 0 1]
+      set closest $distance
+    }
+  }
+  return $best
 }
 
 proc driver_place {net} {
@@ -68,7 +79,7 @@ proc build_fanout_tree {net} {
     lassign $limits count span master
     set inputs {}
     foreach group [split_places $items $count [um $span]] {
-      set input [add_tree_buffer $master $net $group [centre $group]]
+      set input [add_tree_buffer $master $net $group [nearest $group [centre $group]]]
       lappend inputs [concat [lrange [$input getAvgXY] 1 2] $input]
     }
     set items $inputs
