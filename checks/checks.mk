@@ -160,3 +160,21 @@ tree-floor: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
 	  --lefs $(FLOW_LEFS) --liberty $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --liberty-tt $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --macro-libs $(FLOW_MACRO_LIBS) \
 	  --rules $(FLOW_RCX_ss) --out $(CHECKS_BUILD)/clock_floor/tree_floor.txt
+
+# Placement and repair buffers of a routed layout by what needs them: the slew
+# and capacitance limits on each net at its placed length, setup at ss, or a
+# designed tree for a high-fanout net, against a wire model fitted to the
+# layout's extracted nets. It reads the layout's final DEF and ss extraction
+# and never builds them.
+BUFFER_FLOOR_LAYOUT ?= $(FLOW_BUILD)
+BUFFER_FLOOR_OUT ?= build/buffer_floor
+.PHONY: buffer-floor
+
+buffer-floor: TOOL_THREADS = 1
+buffer-floor:
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) checks/buffer_floor.py run --layout $(BUFFER_FLOOR_LAYOUT) \
+	  --pnr "$(STA_RUN)" --lefs $(FLOW_LEFS:$(FLOW_BUILD)/%=$(BUFFER_FLOOR_LAYOUT)/%) --cell-libs $(KIT_LIB_DIR) \
+	  --liberty $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --macro-libs $(FLOW_MACRO_LIBS:$(FLOW_BUILD)/%=$(BUFFER_FLOOR_LAYOUT)/%) \
+	  --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC) --rc $(FLOW_RC) --settings $(FLOW_SETTINGS) \
+	  --out $(BUFFER_FLOOR_OUT)

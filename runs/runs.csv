@@ -67,3 +67,4 @@ area-a11,2026-12-21,e4dd7cb,final,+0.373,0.00,+0.056,0,0,686307,46971,a10's scri
 area-a10-t6,2026-12-21,e4dd7cb,final,+0.373,0.00,+0.056,0,0,686307,46971,a10 at six threads from the floorplan; final DEF equal to a10's; runs/area_1.4.rst
 area-a10-t4,2026-12-21,e4dd7cb,final,+0.373,0.00,+0.056,0,0,686307,46971,a10 at four threads from the floorplan; final DEF equal to a10's; runs/area_1.4.rst
 area-a10-seed,2026-12-21,e4dd7cb,final,+0.322,0.00,+0.022,0,0,683370,46487,a10 with the detailed router's seed set: scan_clk 3.273 ns (0.040 from a10) from core_trunk_50_net 87 um shorter; 10007 buffers; runs/area_1.4.rst
+buffer-floor-1.3,2026-12-21,275c34d,analysis,,,,,,,,make buffer-floor on the rebuilt release 1.3 layout: 6179 of 26109 placement and repair buffers needed at the 0.5 ns limit (8467 at the flow's 0.4 ns aim); 20064 needed by nothing; runs/buffer_floor.rst
