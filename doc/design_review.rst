@@ -322,3 +322,225 @@ H3   minor    ``make gate-enables`` and ``make             Fixed. Both run their
               threads.
 H4   minor    The trial record still held a placeholder.   Fixed.                                         --
 ==== ======== ============================================ ============================================== =====================================
+
+Area and power recovery of release 1.4
+--------------------------------------
+
+The changes from release 1.3 to trial a10 (commits ``e4bf245`` to
+``f0d120a``) were reviewed before the closing run, by a reviewer with no part
+in them, on the requirements, the plan, the scripts, the draft of the buffer
+floor, the trials a10, a10-seed and a11 and the rebuilt release 1.3. Trial
+a10 met the three targets of the release (10,067 placement and repair
+buffers, 686,307 um2 without taps, 103.21 mW), and a partial sign-off run on
+a11, whose final DEF equals a10's, passed slack, electrical, clocks, routing,
+antenna and IR drop. Found sound: the order of the sizing passes and their
+rejection of a size that pushes an input net over the target, hold in every
+mode and corner, recovery and removal on the reset tree, ``scan_en`` in
+shift (setup +27.64 ns, hold +3.26 ns at ss), skew, insertion and the shift
+window, and the trunk nets' 3.8 um on met1 and met2. No limit, derate,
+uncertainty or port budget was loosened. The fixes were built in trials a12
+to a14 (``runs/area_1.4.rst``).
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix or reason for none                         covering test or run
+==== ======== ============================================ ============================================== =====================================
+I1   blocker  The second route draw fails its bound. With  Fixed. The trunk and branch nets are routed    Trials a13 and a14 each against a
+              the detailed router's seed set (trial        first (the router's -first_nets,               seeded draw (runs/area_1.4.rst):
+              a10-seed, runs/area_1.4.rst), scan_clk's     tools/route_options.tcl) within their          scan_clk 3.277 against 3.274 ns and
+              shift insertion at ss moved from 3.313 to    met3-met4 range, so they take the straight     3.240 against 3.242 ns, at most 0.003
+              3.273 ns, 0.040 ns against the 0.03 ns       tracks before the signal nets.                 ns apart.
+              allowed. core_trunk_50_net, 1,150 um between
+              its pins, is routed 1,335 um in a10 and
+              1,248 um in the seed draw, because the trunk
+              rule needs three met4 tracks side by side
+              and the free ones depend on the order in
+              which the router takes the nets. The same
+              draw moved hold in shift at ff from +0.113
+              to +0.022 ns and in reg_clk at ff from
+              +0.149 to +0.034 ns. The repeats at four,
+              six and eight threads are bit-identical
+              (cmp), so they show only that the flow is
+              deterministic. The record leaves the miss
+              open.
+I2   major    None of this release's three targets is      Fixed. make cell-count fails over 13,000       Both fail on release 1.3 (26,109
+              checked by a script that can fail.           placement and repair buffers or 700,000 um2    buffers, 762,830 um2, 105.50 mW) and
+              cell_count.py and power_classes.py only      without taps, make power-classes at 105.5 mW   pass on a10 and a14.
+              print tables, and power-classes in make      or more, and both run in make signoff.
+              signoff passes at any power. A rebuild with
+              26,109 buffers, 762,830 um2 or 105.6 mW
+              would pass make signoff. The a10 margins are
+              small: 686,307 um2 leaves 13,693 um2 (2.0%)
+              under 700,000 um2, and 103.207 mW leaves 2.3
+              mW.
+I3   major    The upper levels of the fanout trees are     Not fixed in this release. The trees stay as   Cell count's net table of the closing
+              built over the limits. On the placement      built by place and the repair finishes their   run: buffers on scan_en and the core
+              estimates as built (a timing session before  upper levels; the buffer floor's designed      reset.
+              legalization and repair), the leaves and the trees are the measure of what is left (539
+              600 um level stay under 0.38 ns. Of the 34   buffers for scan_en). Listed in the README.
+              buffers of the 1,200 um and 2,400 um levels
+              and the roots, 17 drive nets over the 0.4 ns
+              target and 5 over the 0.5 ns limit, and both
+              roots reach 2.116 ns. Repair then added 388
+              buffers behind the trees at detailed
+              placement (331 on scan_en, 57 on _02329_),
+              resized 200 of the 846 buf_16 (78 to buf_2,
+              45 to clkbuf_1) and put 341 buffers behind
+              leaves that met the target as built. The
+              final layout has about 715 repair buffers
+              behind tree buffers. The 646 buf_16 that
+              remain take 17,782 um2, more than the 13,693
+              um2 left under the area target. The buffer
+              floor on release 1.3 builds the scan_en tree
+              from 539 cells, mostly buf_8. As built, 31
+              tree buffers drive one load and 48 drive
+              two.
+I4   major    trunk_layers.py passes a truncated layout.   Fixed. The check fails when END COMPONENTS,    Fails on the DEFs cut at 30% and 90%
+              With a10's final DEF cut at 30% and at 60%   END NETS or END DESIGN is missing, when the    and on one with a changed NETS count;
+              of its NETS section, it reads 99 of the 106  nets read differ from the NETS count, and      passes a14, fails release 1.3.
+              trunk nets and prints PASS (exit 0), because needs both --limit and --total-limit.
+              it checks neither the NETS count nor END
+              NETS. Without --limit it prints REPORT and
+              exits 0, so a call that drops the limit
+              cannot fail.
+I5   major    The buffer floor of release 1.3              The floor stays at the constraints' 0.5 ns     runs/buffer_floor.rst, table of
+              (runs/buffer_floor.rst, not yet committed)   limit, which the class rule defines, and the   cases.
+              gives 6,179 as the floor with every tree     record now states that the flow's 0.4 ns aim
+              designed to the 0.5 ns limit itself (worst   gives 8,467 and why the stage check's 95th
+              modeled slew 0.44 to 0.50 ns), while the     percentile makes that the floor a flow can be
+              flow's sizing and repair aim at 0.4 ns. At   held to. The option named was dropped from the
+              0.4 ns its own table gives 8,467, 37% more,  script.
+              and the record says that its sensitivity
+              cases ran with the stage check's bound
+              lifted, because the check failed with C 30%
+              higher (mean +0.074 ns). Near the limit the
+              model's stage error has a 95th percentile of
+              0.086 ns, against the 0.06 ns bound of the
+              other rows, and the check passes only
+              because that row's bound is on the mean
+              (+0.022 ns). A tree designed to 0.50 ns in
+              the model can therefore reach about 0.59 ns
+              in the timer.
+I6   minor    The clock pin of                             The specification's 150 ps limit holds at      make check-clock-tree: a14 registers
+              u_csr_port.hold_gate.gate_cell (sdlclkp_4)   registers' clock pins (the locked clock slew   135.1 ps, gates 128.3 ps.
+              sees 160 ps of slew at tt on a10 and on the  limit), so no fix was made to the gate. The
+              seeded draw, in both modes. Release 1.3's    clock-tree check now holds every register and
+              worst clock-gate pin gave 134 ps in the same macro clock pin to 150 ps at tt and reports
+              session. Sign-off's clocks check passes a11  the clock gates' worst beside it. A trial that
+              at 133.31 ps because it reads the 13,627     put the other trees' 114 gates at their
+              register clock pins only, so no check reads  registers (a12) broke the reg tree's skew
+              the clock gates' pins. Timing-driven         (0.646 ns) and the shift window (0.441 ns) and
+              placement without its kept buffers moved     was dropped.
+              this reg_clk gate to (1718, 1784), in the
+              gap between banks 1 and 2 and 250 um south
+              of the north band (release 1.3 (1017,
+              1972)). The tree builder's leaf net
+              clknet_leaf_1__01035_ (buf_16 driver) grew
+              from 495 um to 817 um, 232 um of it on met1.
+I7   minor    The run record does not say what sign-off    Fixed in the record, which lists the sign-off  The closing run's verdict.
+              has and has not checked on the candidate     checks run on the trials. The closing run runs
+              layout. Sign-off ran power on a10 (103.21    every check.
+              mW) and, after the record was committed,
+              antenna, placement, electrical, slack
+              (+0.374 ns), routing, clocks and IR drop
+              (0.55%) on a11, whose final DEF equals
+              a10's, and all passed. DRC, LVS, equivalence
+              of the final netlist, structure, crossings,
+              grid and the release bars were not run. The
+              equivalence run (build/a10_equiv.log) read
+              7_detailed_place.v, and later stages resized
+              2,295 cells from the tree repair to global
+              route and 427 in the shift ECO.
+I8   minor    Tree buffers are put at their group's centre Fixed. Each tree buffer takes the place of its Trial a14 (runs/area_1.4.rst).
+              with no regard to macros or regions. 18 of   group's member nearest the group's centre.
+              846 land on a macro and 17 inside the
+              EXCLUSIVE DMA regions. Legalization moves
+              the 18 by 55 to 273 um (detailed placement:
+              max displacement 287.2 um), away from the
+              group that they serve. The root goes to the
+              port's pin on the die edge, outside the
+              rows.
+I9   minor    Global route on a10 ends with 7 gcell edges  The record states the edges and their places.  Global route log of the closing run.
+              over the adjusted capacity (release 1.3:     Trial a14 ends global route with one edge over
+              none), and 1.6% of the die is above 100%     the adjusted capacity and none short of
+              (0.5%). The tightest area, 118% at (993.6,   tracks.
+              1035.0) to (1021.2, 1062.6) um, lies in the
+              80 um gap between banks 3 and 4, the case of
+              row L1, whose covering run showed zero
+              overflow. The sources of those edges include
+              the tree nets fanout175_net and
+              fanout769_net, and 7 tree buffers stand in
+              the bank gaps. Detailed routing is clean,
+              but the ECO's reroutes land in the same gap.
+              runs/area_1.4.rst gives the place but not
+              the link to L1 or to the trees.
+I10  minor    size_for_slew skips cells by their names     Fixed. Sizing keeps clock gates, latches and   Trials a13 and a14.
+              (__clk, __dlclkp), not by the nets that they the synchronizers' stages by their pins and
+              drive. Data cells with clock names are never names, not by cell names. Registers are still
+              sized and go to buffering instead: 80 tree   sized after the tree, since a register's clock
+              buffers that repair turned into clkbuf_1 to  pin loads it within 0.05 fF at every size;
+              clkbuf_8, the repair's own clkbuf cells      holding them (a13) left 58 limit misses to the
+              (load_slew121742 clkbuf_8 on the worst path) ECO.
+              and the clkinv cells that repair put on
+              logic (_32445_ clkinv_2 on the worst path).
+              Logic cells on clock nets (the tree
+              builder's buf_16 clkbuf_leaf_*, the root
+              muxes) rest only on their net's CLOCK type.
+              It also sizes flip-flops, synchronizer first
+              stages included
+              (u_cell_scheduler.done_sync.first_stage[0]
+              sdfrtp_1 to sdfrtp_4), and after the trees
+              are balanced (12 flip-flops in the shift
+              ECO), so clock-pin loads change after
+              balancing.
+I11  minor    Setup at ss fell from +1.076 to +0.373 ns    The record states the margin. On a14 setup at  Sign-off slack of the closing run.
+              (+0.374 ns in sign-off on a11, +0.322 ns on  ss is +0.213 ns and its seeded draw +0.238 ns.
+              the seed draw)
+              (u_timeout_scanner.tick_count[0] to
+              u_buffer_manager.free_count[8]). The launch
+              clock arrives 0.29 ns after the capture
+              clock, and three repair buffers on the
+              spread net behind _18756_ take 1.02 ns. The
+              ECO repairs any setup miss. The setup repair
+              after the tree is a no-op with the
+              -few_cells option (-0.651 ns on 11 endpoints
+              left), so setup rests on the global-route
+              repair, which starts at -1.320 ns on 34
+              endpoints.
+I12  minor    After the trunk fix the router still warns   Fixed in part. The check has a total limit of  make trunk-layers on a14: 0.4 um in
+              at every route that core_trunk_76_net misses 50 um beside 10 um a net. The taper length was all.
+              the layers of its rule (DRT-9860), and the   not added.
+              trunk rule's taper grew from 1.9 um on 5
+              nets to 58.9 um. trunk_layers.py passes
+              core_trunk_76_net at 3.6 um against its
+              limit of 10 um for each net, so the 106 nets
+              could carry about 1,060 um on met1 and met2
+              beyond their pins without a failure. The
+              check reads layers only, not the
+              default-width taper.
+I13  minor    The records state figures that were not read Fixed. tools/README.rst gives the 53 resizes;  --
+              back. tools/README.rst and commit e4dd7cb    the record marks a1 to a9 as read from reports
+              give about 140 resizes at global route, but  since lost; the equivalence check of a10 read
+              a10's log shows 53 resized and one pin swap. the placed netlist of the committed scripts,
+              The trials a1 to a9 rest on figures whose    equal to a11's.
+              reports no longer exist. The floorplan check
+              of a10 is reported as passed, but build/
+              keeps no log of it. build/a10 holds two
+              runs, because stages 1 to 7 were rebuilt at
+              14:33 with the committed settings after its
+              final layout (14:22), so its
+              detailed_place.log is not the one behind
+              a10's final layout (the rebuilt stage equals
+              a11's).
+I14  minor    The documents still describe release 1.3.    Fixed with the release's documents.            --
+              doc/floorplan.rst says scan_en reaches its
+              loads through the tree that design repair
+              builds at detailed placement, and its
+              Routing section describes neither the sizing
+              passes, nor the trees by place, nor the
+              trunk layers held at detailed routing.
+              runs/buffer_floor.rst, which area_1.4.rst
+              cites, is not yet committed.
+I15  minor    flow/fanout_tree.tcl opened with a four-line Fixed. The summary was dropped.                --
+              summary of its steps. No tool name stands
+              outside tools/ (git grep).
+==== ======== ============================================ ============================================== =====================================
