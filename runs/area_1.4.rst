@@ -28,8 +28,8 @@ arrival on, mends the nets behind them too. ``size_for_slew`` in
 driver of a signal net with a pin over 0.4 ns (the same fifth of the 0.5 ns
 limit that the repair after routing keeps in hand), tries the larger cells of
 its family, and keeps the smallest that brings the net under 0.4 ns, unless
-the larger input pushes the net ahead of it over. Clock cells, clock gates
-and fixed cells are left alone.
+the larger input pushes the net ahead of it over. Clock gates, latches, the
+synchronizers' stages and fixed cells keep their cells.
 
 The setup repair's default first sizes up every cell on a failing path (about
 18,000 cells at global route) and then buffers. With its ``-few_cells`` option
@@ -41,9 +41,13 @@ The repair's own trees for ``scan_en`` (14,020 sinks) and the core reset
 (1,957 sinks) took 1,665 and 385 buffers. ``flow/fanout_tree.tcl`` builds
 them by place before the repair instead: the sinks are cut in halves along
 the longer side until a group holds at most 32 sinks within 200 um, each
-group gets a ``buf_16`` at its centre, and the buffers are grouped the same
+group gets a ``buf_16`` at the member nearest its centre, and the buffers are
+grouped the same
 way (8 within 600 um, 6 within 1,200 um, 4 within 2,400 um) up to one
-``buf_16`` beside the driver.
+``buf_16`` beside the driver. The upper levels come out over the slew
+target, and the repair finishes them (331 buffers on ``scan_en`` and 57 on
+the reset in a10). The buffer floor's designed tree for ``scan_en`` has 539
+buffers in 9 levels, so these trees are not yet as small as they can be.
 
 Trials
 ------
@@ -84,6 +88,16 @@ a10  a9, but no size that pushes its input net   10,067   686,307   +0.373   +0.
      over 0.4 ns
 a11  a10's scripts as committed (e4bf245,        10,067   686,307   +0.373   +0.056   final DEF equal to a10's
      e4dd7cb)
+a12  a11, trunks routed first, tree buffers at  10,816   688,772   +0.390   +0.092   reg tree skew 0.646 ns and shift
+     a member of their group, sizing keeps                                            window 0.441 ns: dropped
+     gates and synchronizers, and the other
+     trees' 114 gates at their registers
+a13  a12 without moving the gates, registers     10,734   688,748   +0.446   +0.101   58 limit misses left to the ECO;
+     not sized once the tree is built                                                 its seeded draw ended at -0.067 ns
+a14  a13 with registers sized after the tree     10,097   686,742   +0.213   +0.101   all targets met; 102.41 mW
+     too (ee20917, 1cfaf27)
+a15  a14 with the tree builder's skew limit at   10,097   686,742   +0.213   +0.101   figures equal to a14's
+     0.2 ns
 ==== =========================================== ======== ========= ======== ======== =====================================
 
 Trial a3 was stopped at placement and left no figures. The final report of
@@ -163,8 +177,9 @@ met2 at their default width, and the router takes the global route's layers
 as a guide rather than a rule. Where the trunks run side by side, the wide
 met3 track costs it more than the default-width met1 beside it. Each detailed
 route now gives the nets of the trunk rule the layers met3 to met4 before it
-starts (``route_options`` in ``tools/route_options.tcl``), and the nets still
-reach their pins on the lower layers.
+starts and routes them first (``route_options`` in
+``tools/route_options.tcl``), and the nets still reach their pins on the
+lower layers.
 
 ``make trunk-layers`` (``checks/trunk_layers.py``) measures each net of the
 trunk rule on met1 and met2 beyond 10 um of its pins in the final DEF and
@@ -199,27 +214,105 @@ The flow run again at six threads (from the floorplan, and once from the
 detailed route of a10) and at four threads gave final DEFs equal to a10's
 byte for byte, so a draw at another thread count moves ``scan_clk``'s shift
 insertion by 0.000 ns. The router's results do not depend on its thread
-count. To draw the routes anew, a trial ran the same scripts with the
-detailed router's optimization seed set (``-or_seed 11``, trial a10-seed):
+count. To draw the routes anew, each trial below also ran with the detailed
+router's optimization seed set (``-or_seed 11``, trials a10-seed, a13-seed,
+a14-seed):
 
-========================= ========== ==========
-figure at ss              a10        a10-seed
-========================= ========== ==========
-``scan_clk`` insertion    3.313 ns   3.273 ns
-core insertion            2.822 ns   2.784 ns
-worst skew                0.393 ns   0.360 ns
-shift window              0.228 ns   0.192 ns
-trunk nets on met1/met2   3.8 um     0.6 um
-setup at ss               +0.373 ns  +0.322 ns
-========================= ========== ==========
+========================= ========== ========== ========== ========== ========== ==========
+figure at ss              a10        a10-seed   a13        a13-seed   a14        a14-seed
+========================= ========== ========== ========== ========== ========== ==========
+``scan_clk`` insertion    3.313 ns   3.273 ns   3.277 ns   3.274 ns   3.240 ns   3.242 ns
+core insertion            2.822 ns   2.784 ns   2.756 ns   2.758 ns   2.741 ns   2.743 ns
+shift window              0.228 ns   0.192 ns   0.338 ns   0.333 ns   0.385 ns   0.385 ns
+trunk nets on met1/met2   3.8 um     0.6 um     2.2 um     1.3 um     0.4 um     0.4 um
+setup at ss               +0.373 ns  +0.322 ns  +0.446 ns  -0.067 ns  +0.213 ns  +0.238 ns
+========================= ========== ========== ========== ========== ========== ==========
 
-The insertion moved by 0.040 ns, more than the 0.03 ns asked for. The trace
-of both latest paths (``make clock-trace``) differs in one net,
+On a10 the insertion moved by 0.040 ns, more than the 0.03 ns asked for. The
+trace of both latest paths (``make clock-trace``) differs in one net,
 ``core_trunk_50_net``, which runs from the north edge at x = 1,394 um to
-``core_trunk_51`` at (1,006, 1,327) um: 1,335 um in a10 and 1,248 um in the seeded draw, against
-1,150 um between its pins. Both draws hold it on met3 and met4; a10's detours
-round other nets' met4 wires at x = 1,053 um, y = 1,472 to 1,550 um. The wide
-rule needs three met4 tracks side by side, and which ones are free depends on
-the order in which the router takes the nets. This is open: the layer range
-holds the trunks off met1 and met2, but not to their shortest path. Both
-draws keep the insertion within 3.5 ns, by 0.187 and 0.227 ns.
+``core_trunk_51`` at (1,006, 1,327) um: 1,335 um in a10 and 1,248 um in the
+seeded draw, against 1,150 um between its pins. Both draws hold it on met3
+and met4, and a10's detours round other nets' met4 wires at x = 1,053 um,
+y = 1,472 to 1,550 um. The wide rule needs three met4 tracks side by side,
+and which ones are free depended on the order in which the router took the
+nets. The trunk and branch nets are now routed first (the router's
+``-first_nets``, ``tools/route_options.tcl``), and from a13 on the two draws
+of each trial give the same insertion within 0.003 ns.
+
+Trial a13's seeded draw missed setup by 0.067 ns. Its functional ECO found
++0.442 ns and 62 slew and load misses, buffered them, routed 1,616 nets
+again, and the longer routes cost the path from ``u_buffer_manager.phase[4]``
+to ``u_buffer_manager.phy_used[26]`` 0.5 ns. Those misses came from registers
+that a13 no longer sized once the tree was built. With them sized again (a14)
+the ECO counts 56 slew and load misses on a14, of which a timing report
+before the ECO lists 4 slew misses of at most 0.05 ns, and ends at +0.213 ns,
+its seeded draw at +0.238 ns. The ECO does not time setup again after its own routes; sign-off
+does.
+
+Trial a14
+---------
+
+Trial a14 is the committed scripts at ``1cfaf27``. Against release 1.3, from
+the cell count, sign-off's power check (``make power-classes``) and the
+clock-tree check:
+
+.. code-block:: text
+
+   class                           release 1.3          a14
+                                   cells  area um2      cells  area um2
+   logic                           30705  515031.5      30900  516536.6
+   placement and repair buffers    26109  176983.5      10097  100141.0
+   clock tree                       4609   62088.3       3930   60189.0
+   port buffers                      409    2796.4        435    2292.2
+   hold cells                        551    2581.2        954    3993.8
+   delay cells                       126    1257.5        100     996.0
+   antenna buffers and diodes        335    1460.1        466    1934.4
+   scan gates and tie cells          163     631.8        169     659.4
+   standard cells without taps     63007  762830.4      47051  686742.5
+
+   power, workload window (mW)     release 1.3    a14
+   logic                                 6.761    7.148
+   placement and repair buffers          8.787    6.602
+   clock tree                           18.032   16.682
+   port, hold, delay and antenna         0.911    0.962
+   macros                               71.011   71.017
+   all                                 105.501  102.411
+   of it leakage                         0.145    0.145
+
+   CHECK clock_tree PASS worst skew 0.403 ns, insertion 2.741 ns, shift arrival 0.385 ns from the core mean,
+     scan_clk insertion 3.240 ns, skew 0.569 ns, clock-pin slew 135.1 ps at tt (clock gates 128.3 ps)
+
+The fanout trees took 854 buffers, and the repair added 9,063 ``load_slew``
+and 179 ``max_cap`` buffers by the end of the flow. Global route ended with
+one gcell edge over the adjusted capacity and none short of tracks, and
+detailed routing with no violation. The trunk and branch nets hold 0.4 um on
+met1 and met2 beyond their pins, on ``core_trunk_77_net``.
+
+Every limit of the clock-tree check is met, with less in hand than in
+release 1.3. The reg tree's skew rose to 0.403 ns at ss (0.098 ns), and so
+did the shift window, to 0.385 ns against 0.4 ns (0.155 ns), and the skew of
+``scan_clk`` in shift to 0.569 ns against 0.6 ns (0.302 ns). Six registers
+of the reg tree that no gate drives (the ``core_status_sync`` stages,
+``host_state``, ``csr_ack`` and the register reset's synchronizer) end at
+1.884 ns, and the registers behind ``u_csr_port.hold_gate`` at 2.287 ns. The
+tree builder balances the ungated registers against the gates' clock pins,
+not against the registers behind the gates, so the gate's delay and its own
+tree remain as skew, and in shift the early branch sets the window. A limit
+of 0.2 ns on the builder's skew (a15) gave the same layout. Holding the
+placement's gates at their registers (a12) made the skew worse. This is
+listed as open.
+
+The setup margin at ss fell from +1.076 ns to +0.213 ns. The setup repair
+with ``-few_cells`` stops at the flow's 0.05 ns margin, and nothing buys slack
+with area after it.
+
+Sign-off on the trials
+----------------------
+
+Sign-off ran its power check on a10 (103.21 mW) and a14 (102.41 mW), and
+its slack, electrical, clocks, IR drop, antenna, routing and placement checks
+on a11, whose final DEF equals a10's; all passed. The equivalence of a10's
+placed netlist with the RTL passed, and so did the floorplan check. DRC,
+LVS, the equivalence of the final netlist, the crossings, the grid and the
+release bars ran only in the closing run.

@@ -68,3 +68,9 @@ area-a10-t6,2026-12-21,e4dd7cb,final,+0.373,0.00,+0.056,0,0,686307,46971,a10 at 
 area-a10-t4,2026-12-21,e4dd7cb,final,+0.373,0.00,+0.056,0,0,686307,46971,a10 at four threads from the floorplan; final DEF equal to a10's; runs/area_1.4.rst
 area-a10-seed,2026-12-21,e4dd7cb,final,+0.322,0.00,+0.022,0,0,683370,46487,a10 with the detailed router's seed set: scan_clk 3.273 ns (0.040 from a10) from core_trunk_50_net 87 um shorter; 10007 buffers; runs/area_1.4.rst
 buffer-floor-1.3,2026-12-21,275c34d,analysis,,,,,,,,make buffer-floor on the rebuilt release 1.3 layout: 6179 of 26109 placement and repair buffers needed at the 0.5 ns limit (8467 at the flow's 0.4 ns aim); 20064 needed by nothing; runs/buffer_floor.rst
+area-a12,2026-12-21,-,final,+0.390,0.00,+0.092,0,0,688772,47752,trunks routed first; tree buffers at a group member; sizing keeps gates and synchronizers; other trees' 114 gates at their registers: reg tree skew 0.646 ns and shift window 0.441 ns; dropped; runs/area_1.4.rst
+area-a13,2026-12-21,-,final,+0.446,0.00,+0.101,0,0,688748,,a12 without moving the gates and registers not sized after the tree: 58 limit misses left to the ECO; scan_clk 3.277 ns; runs/area_1.4.rst
+area-a13-seed,2026-12-21,-,final,-0.067,,+0.101,0,0,688763,,a13 with the router's seed set: scan_clk 3.274 ns; the ECO's reroute of 1616 nets cost one path 0.5 ns; runs/area_1.4.rst
+area-a14,2026-12-21,1cfaf27,final,+0.213,0.00,+0.101,0,0,686742,47051,a13 with registers sized after the tree: 10097 buffers; 102.41 mW; scan_clk 3.240 ns skew 0.569; shift window 0.385; reg tree skew 0.403; runs/area_1.4.rst
+area-a14-seed,2026-12-21,1cfaf27,final,+0.238,0.00,+0.101,0,0,686706,,a14 with the router's seed set: scan_clk 3.242 ns (0.002 from a14); runs/area_1.4.rst
+area-a15,2026-12-21,-,final,+0.213,0.00,+0.101,0,0,686742,47051,a14 with the tree builder's skew limit at 0.2 ns: figures equal to a14's; runs/area_1.4.rst
