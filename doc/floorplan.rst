@@ -307,8 +307,17 @@ In shift, ``scan_clk`` drives every tree through the A1 input of its root
 multiplexer, from a branch of its own to each root (see `Scan clock`_). Every
 branch cell is kept out of repair.
 
-``scan_en`` reaches every scan flip-flop and clock gate through the buffer
-tree that design repair builds at detailed placement.
+``scan_en`` reaches every scan flip-flop and clock gate through a buffer tree
+built by place at detailed placement (``flow/fanout_tree.tcl``), as does
+every other net of more than 1,000 sinks, which is the core reset after its
+test-mode multiplexer. The sinks are cut in halves across the longer side of
+their box until a group has at most 32 sinks within 200 um, each group gets a
+``buf_16`` at the member nearest its centre, and the buffers are grouped in
+the same way (8 within 600 um, 6 within 1,200 um, 4 within 2,400 um) up to a
+``buf_16`` beside the driver. Design repair then finishes the upper levels,
+whose wires are over the slew target. ``scan_en`` is constant in the
+functional mode and has some 25 ns of setup slack in shift, so only the slew
+and capacitance limits bind its tree.
 
 Core clock tree
 ---------------
@@ -1267,6 +1276,18 @@ model before calibration, which ``flow/clock_floor.py`` and
 Routing
 -------
 
+Timing-driven global placement weights the critical nets but keeps none of
+its trial buffers (``place_keep_resize``), so that design repair buffers only
+the nets that need it. Ahead of every buffering repair, the drivers of nets
+with a pin over 0.4 ns of slew are sized up within their family, earliest
+arrival first, to the smallest size that brings the net under 0.4 ns without
+pushing the net ahead of it over. Clock gates, latches and the
+synchronizers' stages keep their cells. The setup repair changes only the
+cells that the worst paths need. These steps brought the placement and repair
+buffers from 26,109 in release 1.3 to about 10,100 (``runs/area_1.4.rst``),
+against a floor of 6,179 on release 1.3's placement
+(``runs/buffer_floor.rst``).
+
 Signals and clocks are routed on met1 to met4. Every layer keeps 5% of its
 tracks in reserve for detailed routing. At the kit's usual 20% the channel's
 east end and the gap between banks 3 and 4 overflowed by about 1,750 tracks
@@ -1301,6 +1322,15 @@ cells, 9.6% of the cell area.
 Repair runs with the case analysis of ``test_mode``, ``scan_en`` and the scan
 inputs lifted, and every load of a tie cell has a tie cell of its own, because
 the flow's timer gives a constant net no slew and sign-off's does.
+
+The nets of the trunk rule, the core trunk and the ``scan_clk`` branches, are
+held to met3 and met4 at every detailed route and routed before the other
+nets, with only their way into each pin below. Otherwise the router lays a
+trunk partly on met1 in the top row, where the rule keeps the default width,
+and a trunk's length follows the order in which the router takes the nets
+(``runs/area_1.4.rst``, Clock trunks on their layers). ``make trunk-layers``
+fails on more than 10 um of any such net on met1 or met2 beyond 10 um of its
+pins, or 50 um in all.
 
 Fill cells take every free site after routing. The routed stages are then
 extracted by the open timer's extractor with the kit's max, nominal and min
@@ -1448,8 +1478,8 @@ chains      eight chains from ``scan_in[i]`` to ``scan_out[i]``, each on one dom
 Layout results
 --------------
 
-These figures come from the closing run of release 1.3, ``make signoff`` from
-a clean checkout of commit 275c34d (run ``signoff-5``), and from the stage
+These figures come from the closing run of release 1.4, ``make signoff`` from
+a clean checkout of commit 1cfaf27 (run ``signoff-6``), and from the stage
 reports of its layout flow.
 
 .. figure:: images/routed.png
@@ -1463,52 +1493,54 @@ reports of its layout flow.
 stage             cells       area (um2)    note
 ================= =========== ============= ================================
 synthesis         30,902      410,304       before the scan swap
-detailed place    55,842      663,344       timing-driven placement, repair
-clock tree        60,960      731,238       port buffers, the four trees,
-                                            scan branches
-global route      62,611      763,694       after repair on the routes
-final             63,007      762,830       after the balance stage and the
+detailed place    39,876      599,296       fanout trees, sizing, repair
+clock tree        45,137      672,241       port buffers, the four trees,
+                                            scan branches, repair
+global route      46,015      683,352       after repair on the routes
+final             47,051      686,742       after the balance stage and the
                                             ECO, without taps and fill
 ================= =========== ============= ================================
 
-The final utilization with taps is 50%. Global routing ends with no gcell
-edge over the adjusted capacity, detailed routing with no violation of the
-router's checker, and no net breaks an antenna rule. Hold cells and delay
-cells outside the trees take 3,839 um2, 0.50% of the cell area (``make
-check-hold-account``).
+The final utilization with taps is 49%. Global routing ends with one gcell
+edge over the adjusted capacity and none short of tracks, detailed routing
+with no violation of the router's checker, and no net breaks an antenna
+rule. Hold cells and delay cells outside the trees take 4,990 um2,
+0.73% of the cell area (``make check-hold-account``).
 
 Timing is from the wires extracted with each corner's rules, one corner a
 session, with the constraints' 5% derate and propagated clocks. The flow's
-final report gives these figures, and sign-off's timing of the same layout
-gives the same worst slacks within 5 ps, but for the functional setup at tt
-and ff (11 and 12 ps).
+final report gives these figures.
 
 ======== ====== =========== ================= ================= =================
 clock    mode   period (ns) setup WNS ss (ns) hold WNS tt (ns)  hold WNS ff (ns)
 ======== ====== =========== ================= ================= =================
-core_clk func   12.86       +1.075            +0.227            +0.123
-cell_clk func   20.0        +6.748            +0.307            +0.162
-pkt_clk  func   16.0        +4.115            +0.279            +0.140
-reg_clk  func   40.0        +18.509           +0.278            +0.153
-scan_clk shift  50.0        +20.875           +0.227            +0.109
+core_clk func   12.86       +0.213            +0.238            +0.129
+cell_clk func   20.0        +6.045            +0.283            +0.145
+pkt_clk  func   16.0        +2.544            +0.244            +0.136
+reg_clk  func   40.0        +19.234           +0.279            +0.149
+scan_clk shift  50.0        +21.610           +0.223            +0.128
 ======== ====== =========== ================= ================= =================
 
-Removal is +0.058 ns at ff in the flow's report and +0.053 ns at sign-off, at
-a clear pin of ``u_rx_fifo``.
+Removal is +0.101 ns at ff in the flow's report.
 
 ======== =============== =============== =============== ===================
 tree     skew ss (ns)    insertion ss    insertion tt    shift window, ss
                          (ns)            (ns)            (ns)
 ======== =============== =============== =============== ===================
-core     0.302           2.837           1.611           0.155
-cell     0.066           1.868           1.043           0.048
-pkt      0.168           2.420           1.340           0.095
-reg      0.098           2.285           1.246           0.050
-scan_clk 0.302           3.321           1.901           --
+core     0.338           2.741           1.531           0.184
+cell     0.043           1.771           0.990           0.044
+pkt      0.150           2.277           1.257           0.119
+reg      0.403           2.287           1.240           0.385
+scan_clk 0.569           3.240           1.825           --
 ======== =============== =============== =============== ===================
+
+The reg tree's six registers that no gate drives end 0.40 ns before those
+behind ``u_csr_port.hold_gate``, because the tree builder balances them
+against the gate's clock pin, and in shift that early branch sets the
+window, 0.015 ns inside its limit (``runs/area_1.4.rst``, Trial a14).
 
 Every tree meets its skew and insertion limits at every corner in both modes,
 macro clock pins included, and every register's ``scan_clk`` arrival lies
-within 0.155 ns of the core tree's mean. The sign-off command passes every
-check on this layout (``runs/release_1.3.rst``). Every figure that rests on
+within 0.385 ns of the core tree's mean. The sign-off command passes every
+check on this layout (``runs/release_1.4.rst``). Every figure that rests on
 the macros' typical-only views is an estimate.

@@ -5,29 +5,35 @@ Integration
 sky130hd, with five clocks, four resets, eight scan chains and one supply
 pair. ``make handoff`` writes its views to ``build/handoff`` (GDS, LEF,
 netlist, Liberty and SPEF per corner, the constraints of both modes and the
-pin order), as `Floorplan`, section Flow, lists them. Release 1.3 is built
-from commit 275c34d, and the README gives its figures. It is signed off. Its
+pin order), as `Floorplan`, section Flow, lists them. Release 1.4 is built
+from commit 1cfaf27, and the README gives its figures. It is signed off. Its
 closing run gave ``SIGNOFF PASS``, and the project's own checks pass on it,
 the clock check with ``scan_clk`` in shift included (see `Scan clock`).
 
-Release 1.3 differs from release 1.2 only in its clock trees (`Floorplan`,
-sections Core clock tree and Balancing on the routed layout). The RTL, the
-pin places, the constraints and the scan chains are those of release 1.2.
-Only the reference registers that the hand-off constraints name were picked
-again on the new layout (see `Hand-off constraints`).
+Release 1.4 differs from release 1.3 in placement and repair only.
+Timing-driven placement keeps none of its trial buffers, ``scan_en`` and the
+core reset get buffer trees built by place, drivers are sized up ahead of
+each buffering repair, the setup repair changes only the cells that the worst
+paths need, and the nets of the clock trunks are held to met3 and met4 and
+routed first (`Floorplan`, section Routing, and ``runs/area_1.4.rst``). The
+RTL, the pin places and the constraints are those of release 1.3. The scan
+chains keep their ports, domains and flip-flops, but they are stitched again
+by place, so the lengths of the four core chains changed (see `Test`). The
+reference registers that the hand-off constraints name were also picked again
+on the new layout (see `Hand-off constraints`).
 
-Figures that depend on the layout come from the closing run of release 1.3,
+Figures that depend on the layout come from the closing run of release 1.4,
 named as in ``runs/runs.csv``:
 
 ========== ===============================================================
 run        what it is
 ========== ===============================================================
-signoff-5  the closing run, ``make signoff`` from a clean checkout of
-           commit 275c34d at eight threads, with one whole sign-off run and
+signoff-6  the closing run, ``make signoff`` from a clean checkout of
+           commit 1cfaf27 at eight threads, with one whole sign-off run and
            the project's own checks
 ========== ===============================================================
 
-The run column of each table names ``signoff-5``.
+The run column of each table names ``signoff-6``.
 
 Pins
 ----
@@ -41,22 +47,22 @@ offsets are measured along the edge from the die's south-west corner.
 edge  group, in order                           layer offset (um)        pitch   pins run
                                                                          (um)
 ===== ========================================= ===== ================== ======= ==== =========
-west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-5
-west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-5
-west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-5
-east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-5
-east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-5
-east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-5
-north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    47   signoff-5
+west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-6
+west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-6
+west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-6
+east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-6
+east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-6
+east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-6
+north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    47   signoff-6
       ``csr_addr``, ``csr_rdata``, ``csr_req``
-north ``core_clk``                              met2  1,418.87                   1    signoff-5
-north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-5
-north ``scan_clk``                              met2  2,300.23                   1    signoff-5
-north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-5
-south ``core_rst_n``, ``test_mode``,            met2  1,346.19-1,395.87  2.76    19   signoff-5
+north ``core_clk``                              met2  1,418.87                   1    signoff-6
+north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-6
+north ``scan_clk``                              met2  2,300.23                   1    signoff-6
+north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-6
+south ``core_rst_n``, ``test_mode``,            met2  1,346.19-1,395.87  2.76    19   signoff-6
       ``scan_en``, ``scan_in[7:0]``,
       ``scan_out[7:0]``
-south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-5
+south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-6
 ===== ========================================= ===== ================== ======= ==== =========
 
 The pitch is the mean step, rounded to the routing tracks. Single steps of
@@ -140,25 +146,30 @@ clock    corner first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
 ======== ====== ======== ========= ======== ========= ========= =========== ========
-core_clk ss     2.535    2.682     2.837    0.302     2.979     2.616-2.820 signoff-5
-core_clk tt     1.402    1.488     1.611    0.209     1.692     1.463-1.611 signoff-5
-core_clk ff     0.942    1.003     1.093    0.150     1.147     0.975-1.084 signoff-5
-cell_clk ss     1.803    1.837     1.868    0.066     1.962                 signoff-5
-cell_clk tt     0.992    1.018     1.043    0.052     1.095                 signoff-5
-cell_clk ff     0.666    0.688     0.714    0.048     0.750                 signoff-5
-pkt_clk  ss     2.252    2.353     2.420    0.168     2.541                 signoff-5
-pkt_clk  tt     1.271    1.312     1.340    0.069     1.407                 signoff-5
-pkt_clk  ff     0.861    0.887     0.917    0.056     0.963                 signoff-5
-reg_clk  ss     2.187    2.215     2.285    0.098     2.400                 signoff-5
-reg_clk  tt     1.181    1.204     1.246    0.065     1.308                 signoff-5
-reg_clk  ff     0.776    0.792     0.824    0.049     0.865                 signoff-5
+core_clk ss     2.403    2.557     2.741    0.338     2.878     2.476-2.603 signoff-6
+core_clk tt     1.335    1.419     1.531    0.197     1.608     1.375-1.460 signoff-6
+core_clk ff     0.896    0.960     1.037    0.141     1.089     0.929-0.994 signoff-6
+cell_clk ss     1.729    1.746     1.771    0.043     1.860                 signoff-6
+cell_clk tt     0.935    0.957     0.990    0.055     1.039                 signoff-6
+cell_clk ff     0.622    0.641     0.669    0.047     0.702                 signoff-6
+pkt_clk  ss     2.127    2.218     2.277    0.150     2.391                 signoff-6
+pkt_clk  tt     1.185    1.220     1.257    0.071     1.319                 signoff-6
+pkt_clk  ff     0.797    0.820     0.847    0.050     0.889                 signoff-6
+reg_clk  ss     1.884    2.210     2.287    0.403     2.401                 signoff-6
+reg_clk  tt     1.033    1.197     1.240    0.207     1.302                 signoff-6
+reg_clk  ff     0.681    0.788     0.819    0.138     0.860                 signoff-6
 ======== ====== ======== ========= ======== ========= ========= =========== ========
 
 Every functional tree meets the skew limit of 0.6 ns, macro clock pins
 included, and the insertion limit of 3.5 ns at every corner. The
-``core_clk`` tree's latest arrival is 2.837 ns at ss (3.061 ns in release
-1.2). No port is timed against ``core_clk`` in the functional mode, so its
-latency moves no port budget. The SRAM views are typical only, so the
+``core_clk`` tree's latest arrival is 2.741 ns at ss (2.837 ns in release
+1.3). No port is timed against ``core_clk`` in the functional mode, so its
+latency moves no port budget. The reg tree's skew rose to 0.403 ns at ss
+(0.098 ns in release 1.3). Its six registers that no clock gate drives (the
+``core_status_sync`` stages, ``host_state``, ``csr_ack`` and the register
+reset's synchronizer) arrive first, because the tree builder balances them
+against the clock pin of ``u_csr_port.hold_gate`` rather than against the
+registers behind that gate (``runs/area_1.4.rst``, Trial a14). The SRAM views are typical only, so the
 arrivals at the macro clock pins are estimates.
 
 The Liberty views of the hand-off hold the latency of each tree as the
@@ -168,24 +179,23 @@ For a rising edge at zero input slew they read as follows:
 ======== ============= ============= ============= =========
 clock    ss (ns)       tt (ns)       ff (ns)       run
 ======== ============= ============= ============= =========
-core_clk 2.489-2.791   1.377-1.586   0.926-1.076   signoff-5
-cell_clk 1.763-1.828   0.970-1.022   0.652-0.700   signoff-5
-pkt_clk  2.212-2.381   1.249-1.319   0.847-0.903   signoff-5
-reg_clk  2.160-2.259   1.167-1.232   0.767-0.816   signoff-5
+core_clk 2.356-2.693   1.309-1.505   0.879-1.020   signoff-6
+cell_clk 1.689-1.732   0.913-0.968   0.608-0.655   signoff-6
+pkt_clk  2.088-2.238   1.164-1.235   0.783-0.833   signoff-6
+reg_clk  1.856-2.259   1.019-1.225   0.672-0.810   signoff-6
 ======== ============= ============= ============= =========
 
 The models are written from constraints without the ``buf_8`` drivers that
 the clock check assumes at the clock pins. Each arc lies under the check's
 first or last arrival by an amount that depends only on the clock and the
-corner, 0.008 to 0.046 ns. The chip's timer adds its own driver and slew.
+corner, 0.009 to 0.048 ns. The chip's timer adds its own driver and slew.
 
-Sign-off's clocks check of ``signoff-5`` passes. The mean arrivals in its
+Sign-off's clocks check of ``signoff-6`` passes. The mean arrivals in its
 report (the ``clock_arrival`` figures, which `Port timing` uses) agree with
-the means above within 2 ps for ``cell_clk``, ``pkt_clk`` and ``reg_clk``.
-Sign-off's timer puts every ``core_clk`` register 4 to 6 ps later than the
-clock check does, and its ``core_clk`` means lie 5 to 6 ps above those of the
-table. Its worst clock slew is 133 ps at tt, against its limit of 150 ps,
-at a register of the packet-out FIFO in the core tree.
+the means above within 2 ps for ``cell_clk``, ``pkt_clk`` and ``reg_clk``,
+and its ``core_clk`` means lie 6 to 7 ps above those of the table. Its worst
+clock slew is 135 ps at tt, against its limit of 150 ps, at a register of the
+packet-out FIFO in the core tree.
 
 Scan clock
 ~~~~~~~~~~
@@ -213,46 +223,50 @@ corner sinks    first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
 ====== ======== ======== ========= ======== ========= ========= =========== =========
-ss     13,637   3.019    3.169     3.321    0.302     3.487     3.100-3.304 signoff-5
-tt     13,637   1.692    1.781     1.901    0.209     1.996     1.753-1.901 signoff-5
-ff     13,637   1.134    1.203     1.289    0.155     1.353     1.171-1.280 signoff-5
+ss     13,637   2.671    3.050     3.240    0.569     3.402     2.975-3.102 signoff-6
+tt     13,637   1.482    1.706     1.825    0.343     1.916     1.668-1.754 signoff-6
+ff     13,637   0.987    1.154     1.239    0.251     1.300     1.131-1.196 signoff-6
 ====== ======== ======== ========= ======== ========= ========= =========== =========
 
 ====== ====== ========== ============ ============ ========
 tree   corner registers  window,      window,      run
                          least (ns)   most (ns)
 ====== ====== ========== ============ ============ ========
-core   ss     8,776      -0.147       +0.155       signoff-5
-cell   ss     1,310      -0.018       +0.048       signoff-5
-pkt    ss     3,453      -0.095       +0.073       signoff-5
-reg    ss     88         -0.049       +0.050       signoff-5
-core   tt     8,776      -0.086       +0.119       signoff-5
-cell   tt     1,310      +0.003       +0.055       signoff-5
-pkt    tt     3,453      -0.041       +0.029       signoff-5
-reg    tt     88         -0.065       0.000        signoff-5
-core   ff     8,776      -0.061       +0.089       signoff-5
-cell   ff     1,310      +0.006       +0.054       signoff-5
-pkt    ff     3,453      -0.023       +0.033       signoff-5
-reg    ff     88         -0.066       -0.017       signoff-5
+core   ss     8,776      -0.154       +0.184       signoff-6
+cell   ss     1,310      +0.002       +0.044       signoff-6
+pkt    ss     3,453      -0.119       +0.031       signoff-6
+reg    ss     88         -0.385       +0.018       signoff-6
+core   tt     8,776      -0.084       +0.112       signoff-6
+cell   tt     1,310      -0.004       +0.052       signoff-6
+pkt    tt     3,453      -0.068       +0.003       signoff-6
+reg    tt     88         -0.230       -0.024       signoff-6
+core   ff     8,776      -0.063       +0.077       signoff-6
+cell   ff     1,310      -0.007       +0.040       signoff-6
+pkt    ff     3,453      -0.054       -0.004       signoff-6
+reg    ff     88         -0.174       -0.036       signoff-6
 ====== ====== ========== ============ ============ ========
 
-At ss the insertion is 3.321 ns, within the specification's limit of 3.5 ns
-by 0.179 ns, and at tt (1.901 ns) and ff (1.289 ns) it meets the limit too.
-The skew (0.302 ns at most) and the window (0.155 ns at most) meet their
+At ss the insertion is 3.240 ns, within the specification's limit of 3.5 ns
+by 0.260 ns, and at tt (1.825 ns) and ff (1.239 ns) it meets the limit too.
+The skew (0.569 ns at most) and the window (0.385 ns at most) meet their
 limits at every corner, and the project's clock check passes on
-``signoff-5``. The core tree's latest registers still set the insertion. In
-release 1.2 it was 3.564 ns at ss (``signoff-4``), and in release 1.1, with
-the pin on the south edge, 7.786 ns (``signoff-3``). The floors of the
+``signoff-6``. The core tree's latest registers still set the insertion, and
+the reg tree's ungated registers set the skew and the window, 0.031 ns and
+0.015 ns inside their limits at ss. In release 1.3 the insertion was
+3.321 ns at ss with 0.302 ns of skew and a window of 0.155 ns
+(``signoff-5``), in release 1.2 3.564 ns (``signoff-4``), and in release 1.1,
+with the pin on the south edge, 7.786 ns (``signoff-3``). The floors of the
 structures that were tried are given in `Floorplan`, sections Floor of the
 shift insertion and Calibrated floors, and the trials of release 1.3 in
 ``runs/clock_tree_1.3.rst``.
 
-In ``signoff-5`` sign-off puts the mean ``scan_clk`` arrival over the 13,627
-registers at 3.165 ns (ss), 1.777 ns (tt) and 1.199 ns (ff), within 4 ps of
-the clock check's mean over registers and macros, and its latest register
-0.151 ns after that mean at ss. The chip should balance the ``scan_clk`` pin
-as one sink with this mean. The latest arrival under the late derate is
-3.487 ns at ss.
+In ``signoff-6`` sign-off puts the mean ``scan_clk`` arrival over the 13,627
+registers at 3.048 ns (ss), 1.703 ns (tt) and 1.151 ns (ff), within 3 ps of
+the clock check's mean over registers and macros, and the register farthest
+from that mean 0.378 ns before it at ss (a stage of ``core_status_sync`` in
+the reg tree). The chip should balance the ``scan_clk`` pin
+as one sink with this mean. The clock check's latest arrival under the late
+derate is 3.402 ns at ss in ``signoff-6``.
 
 Port timing
 -----------
@@ -272,11 +286,11 @@ and counted in the budget.
 ports                        clock     input (ns) output (ns) left in block  mean arrival (ns),    run
                                                               in, out (ns)   ss, tt, ff
 ============================ ========= ========== =========== ============== ===================== ========
-``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.835, 1.018, 0.688   signoff-5
-``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.352, 1.311, 0.887   signoff-5
-``dma_in_data``              pkt_clk   7.0                    8.52           2.352, 1.311, 0.887   signoff-5
-``dma_out_data``             pkt_clk              7.0         8.52           2.352, 1.311, 0.887   signoff-5
-``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.214, 1.204, 0.792   signoff-5
+``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.745, 0.957, 0.641   signoff-6
+``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.217, 1.220, 0.820   signoff-6
+``dma_in_data``              pkt_clk   7.0                    8.52           2.217, 1.220, 0.820   signoff-6
+``dma_out_data``             pkt_clk              7.0         8.52           2.217, 1.220, 0.820   signoff-6
+``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.209, 1.197, 0.788   signoff-6
 ============================ ========= ========== =========== ============== ===================== ========
 
 The time left in the block is the period less the budget and the setup
@@ -293,11 +307,11 @@ pin.
 ports                        input setup  input hold   output setup output hold  run
                              (ns)         (ns)         (ns)         (ns)
 ============================ ============ ============ ============ ============ ========
-``utp_*``                    +8.357       +0.286       +7.495       +0.307       signoff-5
-``pkt_in_*``, ``pkt_out_*``  +5.523       +0.140       +5.709       +0.298       signoff-5
-``dma_in_data``              +5.744       +0.261                                 signoff-5
-``dma_out_data``                                       +7.143       +0.279       signoff-5
-``csr_*``                    +18.508      +0.153       +20.058      +0.375       signoff-5
+``utp_*``                    +8.263       +0.255       +7.432       +0.268       signoff-6
+``pkt_in_*``, ``pkt_out_*``  +4.547       +0.183       +5.521       +0.325       signoff-6
+``dma_in_data``              +6.424       +0.135                                 signoff-6
+``dma_out_data``                                       +7.108       +0.307       signoff-6
+``csr_*``                    +19.233      +0.149       +20.768      +0.336       signoff-6
 ============================ ============ ============ ============ ============ ========
 
 The worst input setup of the packet group that sign-off reports is at
@@ -306,7 +320,7 @@ registers of ``u_pkt_out_port.out_word``, behind ``pkt_out_ready``, have worse
 paths from inside the block (from the pointer synchronizer of the packet-out
 FIFO), and sign-off's endpoint reports do not show the input's own paths to
 them. The read-back's flat timing of the hand-off netlist and constraints
-puts the worst input setup of the block at ss at +5.460 ns.
+puts the worst input setup of the block at ss at +4.546 ns in ``signoff-6``.
 
 The clock arrivals at the port registers stay close to the mean, as
 sign-off's clocks check measures them (the largest distance of a port
@@ -315,10 +329,10 @@ register's clock arrival from the mean, at ss):
 ========= ================ ========== ========
 clock     port registers   skew (ns)  run
 ========= ================ ========== ========
-cell_clk  56               0.018      signoff-5
-pkt_clk   472              0.102      signoff-5
-reg_clk   80               0.071      signoff-5
-scan_clk  13,627 (shift)   0.151      signoff-5
+cell_clk  56               0.014      signoff-6
+pkt_clk   472              0.091      signoff-6
+reg_clk   80               0.326      signoff-6
+scan_clk  13,627 (shift)   0.378      signoff-6
 ========= ================ ========== ========
 
 Hand-off constraints
@@ -341,20 +355,23 @@ corner only.
 clock    reference pin                                                  from the mean (ps), run
                                                                         ss, tt, ff
 ======== ============================================================== =================== =========
-cell_clk ``u_rx_fifo.gen_entry[37].word[2]$_DFF_P_/CLK``                -2, -1, +2          signoff-5
-pkt_clk  ``u_pkt_in_fifo.gen_entry[13].word[31]$_DFF_P_/CLK``           +1, -1, -1          signoff-5
-reg_clk  ``u_reg_reset.first_stage$_DFF_PN0_/CLK``                      -1, +3, -9          signoff-5
-scan_clk ``u_pkt_in_fifo.gen_entry[29].word[4]$_DFF_P_/CLK``            +1, -1, +1          signoff-5
+cell_clk ``u_rx_fifo.gen_entry[52].word[7]$_DFF_P_/CLK``                0, 0, 0             signoff-6
+pkt_clk  ``u_pkt_in_fifo.gen_entry[16].word[51]$_DFF_P_/CLK``           +1, -1, 0           signoff-6
+reg_clk  ``u_csr_port.csr_rdata[8]$_DFF_P_/CLK``                        +29, +4, -3         signoff-6
+scan_clk ``u_tx_fifo.gen_entry[53].word[10]$_DFF_P_/CLK``               -1, -1, +1          signoff-6
 ======== ============================================================== =================== =========
 
-The pins were picked on the final layout of ``signoff-5`` (release 1.3), and
-the header of each file lists them again with these distances. Sign-off picks
+The pins were picked on the final layout of ``signoff-6`` (release 1.4), and
+the header of each file lists them again with these distances. No register
+of the reg tree lies within 29 ps of its mean at ss, because the six ungated
+registers arrive about 0.33 ns before the others and pull the mean below
+them (see `Clocks`). Sign-off picks
 its register at each corner on its own, so it may name another one. On the
 netlist with the hand-off SPEF, the flat timing of the read-back under the
 hand-off constraints (`Sign-off checks`, section Hand-off read-back) gives
 sign-off's worst output slacks and worst input hold within 2 ps at every
 corner, and its worst input setup within 2 ps at tt and ff. At ss the
-read-back's worst input setup, +5.460 ns, lies below the +5.523 ns that
+read-back's worst input setup, +4.546 ns, lies below the +5.523 ns that
 sign-off reports, whose endpoint reports leave out the input paths behind
 ``pkt_out_ready`` (see above).
 
@@ -373,29 +390,33 @@ mode  corner setup, flow  setup,       hold, flow   hold,        run
              (ns)         sign-off     (ns)         sign-off
                           (ns)                      (ns)
 ===== ====== ============ ============ ============ ============ =========
-func  ss     +1.075       +1.076       +0.267       +0.265       signoff-5
-func  tt     +4.337       +4.348       +0.113       +0.113       signoff-5
-func  ff     +4.774       +4.786       +0.058       +0.053       signoff-5
-shift ss     +20.875      +20.871      +0.495       +0.495       signoff-5
-shift tt     +21.826      +21.823      +0.227       +0.227       signoff-5
-shift ff     +22.251      +22.249      +0.109       +0.106       signoff-5
+func  ss     +0.213       +0.213       +0.386       +0.386       signoff-6
+func  tt     +4.736       +4.746       +0.185       +0.185       signoff-6
+func  ff     +5.047       +5.058       +0.101       +0.100       signoff-6
+shift ss     +21.610      +21.609      +0.488       +0.487       signoff-6
+shift tt     +22.245      +22.243      +0.223       +0.215       signoff-6
+shift ff     +22.540      +22.538      +0.128       +0.119       signoff-6
 ===== ====== ============ ============ ============ ============ =========
 
-The two differ by more than 5 ps only in functional setup at tt (11 ps) and
-ff (12 ps). Both timers find the worst path at the same endpoint, the read of
-the receive ctx B RAM (``u_buffer_manager.g_ram[2]``) into ``capture[30]``.
-It is launched on the falling edge at the macro's ``clk0`` and captured on
-the next rising edge, and both give it the same data arrival. The flow's
-timer credits less clock reconvergence pessimism on the part of the core tree
-that launch and capture share (0.03 ns at tt and 0.02 ns at ff in its report,
-against 0.039 ns and 0.030 ns in sign-off's), and its slack is the lower by
-that much. At ss the worst path, from ``u_segmenter.in_first`` to
-``u_segmenter.packet_crc[14]``, is launched and captured on rising edges, and
-the two agree within 1 ps. That slack is 1.09 ns lower than in release 1.2
-(+2.166 ns in ``signoff-4``), and on this path the launching register's clock
-arrives 0.37 ns after the capturing register's. In the functional mode at ff
-both timers find the worst hold at the same removal check, at the clear pin
-of ``u_rx_fifo.rd_peer_flush_done``.
+The two differ by more than 2 ps only in functional setup at tt (10 ps) and
+ff (11 ps), and in shift hold at tt (8 ps) and ff (9 ps). In ``signoff-6``
+the worst functional setup at tt and ff is the read of payload bank 1
+(``u_payload_buffer.g_bank[1]``) into ``u_payload_buffer.bank_q[140]``. It is
+launched on the falling edge at the macro's ``clk0`` and captured on the next
+rising edge, and the flow's timer credits 0.02 ns of clock reconvergence
+pessimism at tt and 0.01 ns at ff on the part of the core tree that launch
+and capture share. Sign-off's worst shift hold at tt and ff is the input
+``dma_in_data[40]`` into ``u_dma_pipe.north_stage[40]``, an input path whose
+difference was not traced. At ss the worst setup path runs from
+``u_timeout_scanner.tick_count[0]`` through two adder chains to
+``u_buffer_manager.free_count[8]``, launched and captured on rising edges,
+and the launching register's clock arrives 0.35 ns after the capturing
+register's. That slack is 0.863 ns lower than in release 1.3 (+1.076 ns at
+sign-off in ``signoff-5``), because the setup repair now stops at the flow's
+margin of 0.05 ns and nothing buys slack with area after it
+(``runs/area_1.4.rst``, Trial a14). In the functional mode at ss and ff the
+worst hold is the removal check at the clear pin of
+``u_pkt_in_fifo.rd_peer_flush_done``.
 
 Output ports are also read differently, though none sets a figure of the
 table. On an output delay with ``-reference_pin``, the flow's timer takes the
@@ -403,10 +424,11 @@ reference register's clock latency from the capture side of the check (late
 for hold, early for setup) and gives common-path credit, while sign-off takes
 it from the other side without credit. The final report lists no output
 path, and a session of the flow's timer on the same final layout, parasitics
-and constraints reads at ss hold +0.787 ns at ``dma_out_data[50]``, where
-sign-off reads +0.934 ns, and setup +7.367 ns at ``utp_tx_data[11]``, where
-sign-off reads +7.495 ns. The flow's figures are the lower ones, and a port
-that meets its budget in the flow meets it at sign-off.
+and constraints read in ``signoff-5`` at ss hold +0.787 ns at
+``dma_out_data[50]``, where sign-off read +0.934 ns, and setup +7.367 ns at
+``utp_tx_data[11]``, where sign-off read +7.495 ns. The flow's figures were
+the lower ones, and a port that meets its budget in the flow meets it at
+sign-off. This comparison was not repeated on ``signoff-6``.
 
 DMA pass-through
 ~~~~~~~~~~~~~~~~
@@ -419,10 +441,10 @@ undefined until two edges have passed after power-up. The first stage
 pins, and the second (``u_dma_pipe.south_stage``) in a region of the same
 depth over the south pins, both from x = 2,616.48 um to 3,013.92 um. The
 path between them crosses about 2.04 mm of the die within one ``pkt_clk``
-cycle and has no timing exception. Its worst setup slack is +11.012 ns at ss
-and its worst hold slack +0.537 ns at ff in ``signoff-5``. One ``pkt_clk``
+cycle and has no timing exception. Its worst setup slack is +9.340 ns at ss
+and its worst hold slack +0.648 ns at ff in ``signoff-6``. One ``pkt_clk``
 tree from the east edge reaches both stages, and their registers are among
-the 472 port registers within 0.102 ns of the mean above.
+the 472 port registers within 0.091 ns of the mean above.
 
 Resets
 ------
@@ -490,23 +512,26 @@ In shift every chain is clocked by ``scan_clk`` through its domain's tree.
 ===== ================ ================= ====== ========== ============================== ========
 chain scan_in          scan_out          domain flip-flops clock in shift                 run
 ===== ================ ================= ====== ========== ============================== ========
-0     ``scan_in[0]``   ``scan_out[0]``   core   2,203      ``scan_clk`` through core tree signoff-5
-1     ``scan_in[1]``   ``scan_out[1]``   core   2,181      ``scan_clk`` through core tree signoff-5
-2     ``scan_in[2]``   ``scan_out[2]``   core   2,166      ``scan_clk`` through core tree signoff-5
-3     ``scan_in[3]``   ``scan_out[3]``   core   2,226      ``scan_clk`` through core tree signoff-5
-4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-5
-5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-5
-6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-5
-7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-5
+0     ``scan_in[0]``   ``scan_out[0]``   core   2,185      ``scan_clk`` through core tree signoff-6
+1     ``scan_in[1]``   ``scan_out[1]``   core   2,189      ``scan_clk`` through core tree signoff-6
+2     ``scan_in[2]``   ``scan_out[2]``   core   2,184      ``scan_clk`` through core tree signoff-6
+3     ``scan_in[3]``   ``scan_out[3]``   core   2,218      ``scan_clk`` through core tree signoff-6
+4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-6
+5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-6
+6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-6
+7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-6
 ===== ================ ================= ====== ========== ============================== ========
 
 The chains hold 13,627 flip-flops. The order of each chain is
-``scan_chains.txt`` in the layout's build folder. The longest chain needs
-2,226 shift cycles, 111 us at 50 ns. The worst hold in sign-off's shift
-timing of ``signoff-5`` is +0.495 ns at ss, +0.227 ns at tt and +0.106 ns at
-ff, and the flow's own final report reads the same within 3 ps (`Flow and
-sign-off timing`). At ff that path comes from the input ``pkt_in_data[10]``,
-and the worst scan data pin of a chain has +0.125 ns.
+``scan_chains.txt`` in the layout's build folder. The chains are stitched
+by place after the first global placement, so the split of the core domain's
+8,776 flip-flops over chains 0 to 3 follows the placement (2,203, 2,181,
+2,166 and 2,226 in release 1.3). The longest chain needs 2,218 shift cycles,
+111 us at 50 ns. The worst hold in sign-off's shift
+timing of ``signoff-6`` is +0.487 ns at ss, +0.215 ns at tt and +0.119 ns at
+ff, and the flow's own final report reads it within 9 ps (`Flow and
+sign-off timing`). At tt and ff that path comes from the input
+``dma_in_data[40]``, and the worst scan data pin of a chain has +0.129 ns.
 
 The macros are deselected while ``test_mode`` is high, so shift never writes
 a RAM, although ``scan_clk`` reaches their ``clk0`` pins. They are outside the
@@ -534,11 +559,11 @@ Each pin is 3.20 um wide, and k runs from 0 to 20. The supply pins are the
 ================================ =============== ========== ==========
 result                           value           limit      run
 ================================ =============== ========== ==========
-static IR drop, ``VDD``          0.54% (9.7 mV)  3%         signoff-5
-static IR drop, ``VSS``          0.51% (9.2 mV)  3%         signoff-5
-total power, tt                  105.5 mW                   signoff-5
-of which the macros              71.0 mW                    signoff-5
-of which the clock network       18.1 mW                    signoff-5
+static IR drop, ``VDD``          0.53% (9.6 mV)  3%         signoff-6
+static IR drop, ``VSS``          0.51% (9.3 mV)  3%         signoff-6
+total power, tt                  102.4 mW                   signoff-6
+of which the macros              71.0 mW                    signoff-6
+of which the clock network       16.7 mW                    signoff-6
 ================================ =============== ========== ==========
 
 The power is that of the testbench run ``workload`` from 90,791 ns to
@@ -546,11 +571,11 @@ The power is that of the testbench run ``workload`` from 90,791 ns to
 offered back to back on eight VCs with all 64 calendar slots enabled, so the
 block carries one cell each way per 48 core cycles, and the DMA bus takes a
 new random word at every ``pkt_clk`` edge. The activity comes from a
-simulation without cell delays, so glitch power is not counted. The clock
-network takes 0.8 mW less than in release 1.2 (18.9 mW in ``signoff-4``).
-Split by kind of cell with ``flow/clock_power.py``, the core tree's delay cells
-take 0.72 mW less and its taps 0.52 mW less, and its trunk and hubs 0.53 mW
-more. The drop was computed with the grid fed at all 42 strap ends of each
+simulation without cell delays, so glitch power is not counted. By class of
+cell (``make power-classes``), logic takes 7.15 mW, the placement and repair
+buffers 6.60 mW (8.79 mW in release 1.3, ``signoff-5``), the clock trees
+with their gates 16.68 mW (18.03 mW), the port, hold, delay and antenna
+cells 0.96 mW, and leakage 0.14 mW, almost all of it in the macros. The drop was computed with the grid fed at all 42 strap ends of each
 net. The chip's own drop to those strap ends adds to it, and both levels
 share the limit of 3%.
 
@@ -591,8 +616,9 @@ and the IR drop that it causes.
 The following checks are open, were not run, or must be repeated at the chip:
 
 * Hold at the macro inputs rests on the typical view's hold times, which the
-  10% derate does not scale. The worst at ff is +0.136 ns at ``din0[28]`` of
-  the receive ctx B RAM (``u_buffer_manager.g_ram[2]``) in ``signoff-5``.
+  10% derate does not scale. The worst at ff in the hold-fix account is
+  +0.150 ns at the inputs of payload bank 5 (``u_payload_buffer.g_bank[5]``)
+  in ``signoff-6`` (+0.136 ns at the receive ctx B RAM in ``signoff-5``).
   The chip must check hold at every macro pin again with a fast view of the
   macros.
 * The Liberty views of the hand-off are written from the functional
@@ -604,15 +630,18 @@ The following checks are open, were not run, or must be repeated at the chip:
   times the block by its Liberty models must give the port budgets against
   the clock alone, with ideal clocks, since the models' arcs already hold
   the block's clock latency. The read-back times the models that way, and
-  their port slack lies within 0.21 ns of the flat timing.
-* ``signoff-5`` gave ``SIGNOFF PASS`` with 29 checks, drc, lvs, bench,
+  their port slack lies within 0.20 ns of the flat timing.
+* ``signoff-6`` gave ``SIGNOFF PASS`` with 28 checks, drc, lvs, bench,
   coverage and mutants among them, and the project's floorplan check, scan
-  shift simulation, reset check, clock check, hold-fix account (0.50% of the
-  cell area, 677 cells) and the read-back of every hand-off view pass on it.
+  shift simulation, reset check, clock check, hold-fix account (0.73% of the
+  cell area, 1,054 cells), read-back of every hand-off view, cell count,
+  trunk-layer check and power classes pass on it. Its lock check had no
+  locked limits to read in that checkout, and the release run on the same
+  build compared them (``runs/release_1.4.rst``).
   ``make signoff`` ended without error. Sign-off's drc and lvs read the
   labelled GDS of the hand-off (``signoff/aal5_sar.toml``), the file that goes
   to the chip.
-* The worst clock-pin slew at tt is 133 ps, within sign-off's 150 ps by 17 ps.
+* The worst clock-pin slew at tt is 135 ps, within sign-off's 150 ps by 15 ps.
   A chip that loads the block's clock pins more heavily than the constraints'
   ``buf_8`` drivers assume should check it again.
 * DRC and LVS take the macros as black boxes, and the density rules were not
@@ -621,10 +650,10 @@ The following checks are open, were not run, or must be repeated at the chip:
 * The macro views limit the slew at the address and mask pins to 0.04 ns,
   which no cell meets. The layout and the constraints hold these pins to
   0.5 ns instead, as `Constraints`, section Derates and limits, explains.
-  Sign-off holds 212 macro pins to that limit, and the worst is 0.389 ns at
-  ss in ``signoff-5``.
+  Sign-off holds these macro pins to that limit, and the worst is 0.395 ns
+  at ss in ``signoff-6``.
 * The equivalence checks compare with ``scan_en`` low and leave out the
   eight ``scan_out`` pins, which the scan shift simulation covers. Against
-  the RTL, 16 of 41,729 compare points rest on 64 random runs of
-  20,000 cycles rather than a proof in ``signoff-5``. Three mutants survive
+  the RTL, 15 of 41,729 compare points rest on 64 random runs of
+  20,000 cycles rather than a proof in ``signoff-6``. Three mutants survive
   the testbench with no visible effect (``tb/README.rst``).
