@@ -74,3 +74,5 @@ area-a13-seed,2026-12-21,-,final,-0.067,,+0.101,0,0,688763,,a13 with the router'
 area-a14,2026-12-21,1cfaf27,final,+0.213,0.00,+0.101,0,0,686742,47051,a13 with registers sized after the tree: 10097 buffers; 102.41 mW; scan_clk 3.240 ns skew 0.569; shift window 0.385; reg tree skew 0.403; runs/area_1.4.rst
 area-a14-seed,2026-12-21,1cfaf27,final,+0.238,0.00,+0.101,0,0,686706,,a14 with the router's seed set: scan_clk 3.242 ns (0.002 from a14); runs/area_1.4.rst
 area-a15,2026-12-21,-,final,+0.213,0.00,+0.101,0,0,686742,47051,a14 with the tree builder's skew limit at 0.2 ns: figures equal to a14's; runs/area_1.4.rst
+signoff-6,2026-12-21,1cfaf27,signoff,+0.213,0.00,+0.100,0,0,686742,47051,make signoff from a clean checkout; SIGNOFF PASS 28 checks (lock not readable in that checkout); own scripts pass: 10097 placement and repair buffers; 102.41 mW; scan_clk 3.240 ns skew 0.569; shift window 0.385; hold account 0.73%; trunk nets 0.4 um on met1/met2; final DEF equal to area-a14; runs/release_1.4.rst
+release-1.4,2026-12-21,1cfaf27,signoff,+0.213,0.00,+0.100,0,0,686742,47051,signoff run --release on the build of signoff-6; SIGNOFF PASS 30 checks; lock passed; record within 2% of runs/signoff.csv; runs/release_1.4.rst
