@@ -107,6 +107,7 @@ TRACE_COUNT ?= 3
 
 clock-trace: $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
 	$(PYTHON) flow/clock_trace.py --def "$(CLOCK_DEF)" --pnr "$(STA_RUN)" --count $(TRACE_COUNT) \
+	  $(if $(TRACE_EARLIEST),--earliest $(TRACE_EARLIEST)) $(if $(TRACE_CLOCKS),--clocks $(TRACE_CLOCKS)) \
 	  $(if $(TRACE_STAGE),--stage $(TRACE_STAGE)) \
 	  --lefs $(FLOW_LEFS) --cell-libs $(KIT_LIB_DIR) --macro-libs $(FLOW_MACRO_LIBS) \
 	  --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC) --rc $(FLOW_RC) --rules $(EXTRACTION_RULES) \

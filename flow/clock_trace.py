@@ -21,13 +21,21 @@ def main():
     add_arguments(parser)
     parser.add_argument("--corner", default="ss_100C_1v60")
     parser.add_argument("--count", type=int, default=3)
+    parser.add_argument("--earliest", type=int, default=0, help="earliest sinks to trace as well")
+    parser.add_argument("--clocks", default="", help="comma-separated clocks to trace (all by default)")
     parser.add_argument("--stage", default="", help="flow stage to trace with the flow's wires instead")
     args = parser.parse_args()
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_trace.tcl")
     os.makedirs(args.out, exist_ok=True)
     try:
+        wanted = [name for name in args.clocks.split(",") if name]
+        unknown = [name for name in wanted if name not in [clock for _, clock in TRACES]]
+        if unknown:
+            raise Failed(f"no trace for clocks {', '.join(unknown)}")
         for mode, clock in TRACES:
-            extra = {"TRACE_CLOCK": clock, "TRACE_COUNT": str(args.count)}
+            if wanted and clock not in wanted:
+                continue
+            extra = {"TRACE_CLOCK": clock, "TRACE_COUNT": str(args.count), "TRACE_EARLIEST": str(args.earliest)}
             if args.stage:
                 report = os.path.join(args.out, f"{mode}_{clock}.txt")
                 log = report + ".log"

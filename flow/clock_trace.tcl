@@ -1,5 +1,6 @@
-# Stage by stage trace of a clock's latest paths on a layout: for each of the
-# latest register or macro clock pins of TRACE_CLOCK, every cell from the pin
+# Stage by stage trace of a clock's latest and earliest paths on a layout: for
+# each of the TRACE_COUNT latest and TRACE_EARLIEST earliest register or macro
+# clock pins of TRACE_CLOCK, every cell from the pin
 # back to the clock port with its arrival, delay, output slew, fanout and
 # routed wire. Runs on a final layout in a layout session
 # (checks/load_layout.tcl), or on a flow stage (TRACE_STAGE) with the flow's
@@ -25,13 +26,14 @@ if {[info exists ::env(TRACE_STAGE)] && $::env(TRACE_STAGE) ne ""} {
 
 set clock_name $::env(TRACE_CLOCK)
 set count [expr {[info exists ::env(TRACE_COUNT)] ? $::env(TRACE_COUNT) : 3}]
+set earliest [expr {[info exists ::env(TRACE_EARLIEST)] ? $::env(TRACE_EARLIEST) : 0}]
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
 
 proc inverting {master} {
-  return [regexp {(inv|mux2i)_[0-9]+$} $master]
+  return [regexp {(inv|invlp|mux2i)_[0-9]+$} $master]
 }
 
 proc edge_value {pin property edge} {
@@ -82,9 +84,15 @@ set sinks [lsort -real -decreasing -index 0 $sinks]
 set out [open $::env(CHECK_REPORT) w]
 puts $out "# trace of $clock_name, mode $mode, corner $corner, parasitics $parasitics, [llength $sinks] sinks"
 puts $out [format "# earliest %.3f ns, latest %.3f ns" [lindex $sinks end 0] [lindex $sinks 0 0]]
-foreach sink [lrange $sinks 0 [expr {$count - 1}]] {
+set traced [lrange $sinks 0 [expr {$count - 1}]]
+if {$earliest > 0} {
+  set first [expr {max($count, [llength $sinks] - $earliest)}]
+  set traced [concat $traced [lreverse [lrange $sinks $first end]]]
+}
+foreach sink $traced {
   lassign $sink latest pin
-  puts $out [format "\nsink %s at %.3f ns" [get_full_name $pin] $latest]
+  set rank [expr {[lsearch -exact -index 1 $sinks $pin] < $count ? "latest" : "earliest"}]
+  puts $out [format "\nsink %s at %.3f ns (%s)" [get_full_name $pin] $latest $rank]
   puts $out [format "%-44s %-28s %4s %8s %8s %7s %7s %5s %8s" instance cell edge input output delay slew loads wire_um]
   set edge rise
   set iterm [sta::sta_to_db_pin $pin]
