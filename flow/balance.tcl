@@ -191,105 +191,181 @@ dict for {leaf figure} $figures {
 set after [tcl::mathfunc::max {*}[lmap {leaf figure} $figures {lindex $figure 0}]]
 puts [format "balance: %d delay cells removed, latest leaf %.3f ns as predicted" $removed $after]
 
-# The tree builder's trees balance their branches with chains of buffers
-# that each drive one tree cell, and the weakest of them can end up driving a
-# long wire. Chain buffers come out in the same way where the extracted
-# routes show their branch late.
-proc is_chain_buffer {inst} {
-  if {![is_tree_cell $inst] || [regexp {inv_[0-9]+$} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set loads [lmap iterm [[output_net $inst] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  return [expr {[llength $loads] == 1 && [is_tree_cell [lindex $loads 0]]}]
+# The tree builder balances the other trees on its own wire model, and the
+# extracted routes leave their branches up to 0.1 ns apart. Its cells are
+# sized again on the extracted routes, one at a time, each time the size that
+# narrows the tree's spread most without making its latest register later or
+# its worst slew worse. Taking a chain buffer out would also count a buffer
+# that every register sits below, which moves nothing, so cells are only
+# sized here.
+proc is_stage_cell {inst} {
+  return [regexp {__(clk)?(buf|inv|invlp|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
-proc direct_middle {inst} {
-  set arrivals {}
-  foreach iterm [[output_net $inst] getITerms] {
-    set sink [$iterm getInst]
-    if {[$iterm isInputSignal] && ([is_flop $sink] || [[$sink getMaster] isBlock])} {
-      set value [arrival $iterm]
-      if {$value ne "" && $value < 1e9} {
-        lappend arrivals $value
-      }
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+proc stage_masters {inst} {
+  set name [[$inst getMaster] getName]
+  set kind [expr {[regexp {inv(lp)?_[0-9]+$} $name] ? $::balance_inverter_cells : $::balance_buffer_cells}]
+  return [lmap cell $kind {expr {"sky130_fd_sc_hd__$cell" eq $name ? [continue] : "sky130_fd_sc_hd__$cell"}}]
 }
 
+proc worst_slew {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# latest and earliest clock pin below a leaf driver, from its output's
+# arrival and the wires behind it
+proc leaf_span {leaf} {
+  set output [sta::db_to_sta_pin [lindex [dict get $::leaf_sinks $leaf] 0]]
+  set base [get_property $output arrival_max_rise]
+  lassign [dict get $::leaf_offsets $leaf] early late
+  return [list [expr {$base + $early}] [expr {$base + $late}]]
+}
+
+proc measure_offsets {leaf} {
+  lassign [dict get $::leaf_sinks $leaf] output sinks
+  set base [get_property [sta::db_to_sta_pin $output] arrival_max_rise]
+  set values [lmap iterm $sinks {expr {[get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] - $base}}]
+  dict set ::leaf_offsets $leaf [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc tree_span {} {
+  set early 1e9
+  set late -1e9
+  foreach leaf [dict keys $::leaf_sinks] {
+    lassign [leaf_span $leaf] first last
+    set early [expr {min($early, $first)}]
+    set late [expr {max($late, $last)}]
+  }
+  return [list $early $late]
+}
+
+# output slews of a cell and of the cell that drives it
+proc local_slew {inst} {
+  set worst [worst_slew [lindex [dict get $::stage_outputs $inst] 0]]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set worst [expr {max($worst, [worst_slew $driver])}]
+  }
+  return $worst
+}
+
+set resized {}
 foreach {domain root} $clock_roots {
   if {$domain eq "core"} {
     continue
   }
   set mux [root_mux $root]
 
-  # leaf drivers with the chain buffers above each, nearest first
-  set drivers [dict create]
-  set chains [dict create]
+  # leaf drivers with their clock pins, and the stage cells above each
+  set leaf_sinks [dict create]
+  set leaf_offsets [dict create]
+  set stage_outputs [dict create]
+  set above [dict create]
   foreach net [tree_nets $mux 1] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
     set inst [$driver getInst]
-    set value [direct_middle $inst]
-    if {$value eq ""} {
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && ([is_flop [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]) ? $iterm : [continue]}}]
+    if {[llength $sinks] == 0 || ![is_stage_cell $inst]} {
       continue
     }
-    set above {}
-    set cell [driver_of [input_pin $inst]]
+    dict set leaf_sinks $inst [list $driver $sinks]
+    measure_offsets $inst
+    set cell $inst
     while {$cell ne "" && $cell ne $mux} {
-      if {[is_chain_buffer $cell]} {
-        lappend above $cell
+      if {[is_stage_cell $cell] && [$cell findITerm A] ne "NULL"} {
+        dict lappend above $cell $inst
+        dict set stage_outputs $cell [list [[output_net $cell] getFirstOutput]]
       }
-      set cell [driver_of [input_pin $cell]]
-    }
-    set delays [lmap cell $above {pad_delay $cell}]
-    dict set drivers $inst [list $value [expr {[llength $delays] ? [::tcl::mathop::+ {*}$delays] : 0.0}]]
-    foreach cell $above delay $delays {
-      dict lappend chains $cell $inst
-      dict set chain_delay $cell $delay
+      set input [expr {[$cell findITerm A] ne "NULL" ? [$cell findITerm A] : [$cell findITerm CLK]}]
+      if {$input eq "NULL"} {
+        break
+      }
+      set cell [driver_of $input]
     }
   }
-  if {[dict size $drivers] == 0} {
+  if {[dict size $leaf_sinks] == 0} {
     error "no register below the $domain root"
   }
-  set target [tcl::mathfunc::max {*}[lmap {inst figure} $drivers {expr {[lindex $figure 0] - [lindex $figure 1]}}]]
-  set latest [tcl::mathfunc::max {*}[lmap {inst figure} $drivers {lindex $figure 0}]]
 
-  # A chain buffer goes when every leaf below it stays within half its delay
-  # of the target, the buffers nearest the leaves first and, of a chain
-  # above the same leaves, the slowest first, which is the weak buffer whose
-  # wire placement can stretch.
-  set taken 0
-  set order [lmap cell [dict keys $chains] {list $cell [llength [dict get $chains $cell]] [dict get $chain_delay $cell]}]
-  set order [lsort -real -decreasing -index 2 $order]
-  foreach cell [lmap item [lsort -integer -increasing -index 1 $order] {lindex $item 0}] {
-    set below [dict get $chains $cell]
-    set delay [dict get $chain_delay $cell]
-    set earliest [tcl::mathfunc::min {*}[lmap inst $below {lindex [dict get $drivers $inst] 0}]]
-    if {$earliest - $target < $delay / 2} {
-      continue
+  # a cell above every leaf moves them all alike
+  set leaves [dict size $leaf_sinks]
+  set knobs [lmap cell [dict keys $above] {expr {[llength [lsort -unique [dict get $above $cell]]] < $leaves ? $cell : [continue]}}]
+  set slew_limit [tcl::mathfunc::max {*}[lmap cell [dict keys $stage_outputs] {local_slew $cell}]]
+  lassign [tree_span] early latest
+  set start_early $early
+  set start_latest $latest
+  set steps 0
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    set spread [expr {$latest - $early}]
+    set best ""
+
+    # only a cell above the latest leaf and not the earliest, or the other
+    # way round, can narrow the spread
+    set last ""
+    set first ""
+    foreach leaf [dict keys $leaf_sinks] {
+      lassign [leaf_span $leaf] leaf_early leaf_late
+      if {$leaf_late >= $latest} {
+        set last $leaf
+      }
+      if {$leaf_early <= $early} {
+        set first $leaf
+      }
     }
-    lappend doomed $cell
-    incr taken
-    incr removed
-    foreach inst $below {
-      dict set drivers $inst [lreplace [dict get $drivers $inst] 0 0 [expr {[lindex [dict get $drivers $inst] 0] - $delay}]]
+    set candidates {}
+    foreach cell $knobs {
+      set below [dict get $above $cell]
+      if {([lsearch -exact $below $last] >= 0) != ([lsearch -exact $below $first] >= 0)} {
+        lappend candidates $cell
+      }
     }
+    foreach cell $candidates {
+      set original [$cell getMaster]
+      foreach master [stage_masters $cell] {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        if {[dict exists $leaf_sinks $cell]} {
+          measure_offsets $cell
+        }
+        lassign [tree_span] new_early new_latest
+        set new_spread [expr {$new_latest - $new_early}]
+        if {$new_latest <= $start_latest + 0.001 && $new_spread < $spread - $balance_skew_step
+            && [local_slew $cell] <= $slew_limit && ($best eq "" || $new_spread < [lindex $best 2])} {
+          set best [list $cell $master $new_spread]
+        }
+        $cell swapMaster $original
+        if {[dict exists $leaf_sinks $cell]} {
+          measure_offsets $cell
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best cell master
+    set from [[$cell getMaster] getName]
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    if {[dict exists $leaf_sinks $cell]} {
+      measure_offsets $cell
+    }
+    lappend resized $cell
+    incr steps
+    lassign [tree_span] early latest
+    puts [format "balance: %s tree %s %s to %s, spread %.3f ns, latest %.3f ns" $domain [$cell getName] \
+      [regsub {^sky130_fd_sc_hd__} $from ""] [regsub {^sky130_fd_sc_hd__} $master ""] [expr {$latest - $early}] $latest]
   }
-  set now [tcl::mathfunc::max {*}[lmap {inst figure} $drivers {lindex $figure 0}]]
-  puts [format "balance: %s tree latest %.3f ns, latest without chain buffers %.3f ns, %d chain buffers removed, %.3f ns as predicted" \
-    $domain $latest $target $taken $now]
+  puts [format "balance: %s tree spread %.3f to %.3f ns, latest %.3f to %.3f ns, %d cells sized" $domain \
+    [expr {$start_latest - $start_early}] [expr {$latest - $early}] $start_latest $latest $steps]
 }
+set resized [lsort -unique $resized]
 
 # Only the removed cells' nets are routed again, and the rest of the layout
 # stays where it is.
 set swap [expr {[info exists core_pad_swap_cell] && $core_pad_swap_cell ne ""}]
-if {$removed > 0 || $swap} {
+if {$removed > 0 || $swap || [llength $resized] > 0} {
   remove_fillers
   set placed {}
   foreach inst [[block] getInsts] {
@@ -300,6 +376,19 @@ if {$removed > 0 || $swap} {
   }
   global_route -start_incremental
   set rerouted [lmap pad $doomed {remove_pad $pad}]
+
+  # sized tree cells find their sites again, the rest stays
+  foreach inst $resized {
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend rerouted [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $resized] > 0} {
+    detailed_placement
+  }
 
   # The delay cells that stay are swapped to a weaker clock buffer, which
   # takes about a third less energy for the same delay into their small

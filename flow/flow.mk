@@ -160,6 +160,7 @@ $(FLOW_BUILD)/12_fill.def: $(FLOW_BUILD)/fill.sum
 # 1 to 5% slower (runs/timer_correlation.rst). The three corners run side by
 # side.
 EXTRACT_RUN ?= openroad -no_init -exit -threads 1
+export EXTRACT_RUN
 EXTRACT_STAGES = 12_fill 12_balance 13_eco_shift final
 
 define extract_stage
@@ -188,14 +189,18 @@ $(FLOW_BUILD)/12_balance.def: $(FLOW_BUILD)/balance.sum
 	$(call run_stage,balance,flow/balance.tcl)
 
 # The ECO repairs what extraction shows on the routed design, in each mode,
-# and copies the layout through when there is nothing to repair.
-$(FLOW_BUILD)/eco_shift.sum: $(FLOW_BUILD)/12_balance.def $(FLOW_BUILD)/parasitics/12_balance.done flow/eco.tcl $(FLOW_CLOCKED) FORCE
+# and copies the layout through when there is nothing to repair. It extracts
+# and times each round of its own routes as the extraction above does, and
+# fails when setup or hold is still negative after the last round.
+FLOW_ECO_INPUTS = flow/eco.tcl flow/extract.tcl $(FLOW_RCX_ss) $(FLOW_RCX_tt) $(FLOW_RCX_ff) $(FLOW_CLOCKED)
+
+$(FLOW_BUILD)/eco_shift.sum: $(FLOW_BUILD)/12_balance.def $(FLOW_BUILD)/parasitics/12_balance.done $(FLOW_ECO_INPUTS) FORCE
 	$(checksum)
 
 $(FLOW_BUILD)/13_eco_shift.def: $(FLOW_BUILD)/eco_shift.sum
 	$(call run_stage,eco_shift,flow/eco.tcl,FLOW_ECO_MODE=shift FLOW_ECO_FROM=12_balance FLOW_ECO_TO=13_eco_shift)
 
-$(FLOW_BUILD)/eco.sum: $(FLOW_BUILD)/13_eco_shift.def $(FLOW_BUILD)/parasitics/13_eco_shift.done flow/eco.tcl $(FLOW_CLOCKED) FORCE
+$(FLOW_BUILD)/eco.sum: $(FLOW_BUILD)/13_eco_shift.def $(FLOW_BUILD)/parasitics/13_eco_shift.done $(FLOW_ECO_INPUTS) FORCE
 	$(checksum)
 
 $(FLOW_BUILD)/13_eco.def: $(FLOW_BUILD)/eco.sum

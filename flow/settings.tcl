@@ -157,6 +157,12 @@ set core_pad_swap_load 0.005
 set core_pad_delay 0.2
 set core_pad_driver sky130_fd_sc_hd__clkbuf_8
 set core_pad_load 0.01
+# The other trees' cells are sized on the extracted routes, each step
+# narrowing a tree's spread by at least balance_skew_step ns.
+set balance_buffer_cells {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 bufbuf_8 bufbuf_16}
+set balance_inverter_cells {clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 clkinvlp_2 clkinvlp_4 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16}
+set balance_skew_step 0.003
+set balance_rounds 40
 # The packet and cell roots pass both their clocks some 0.09 ns sooner at
 # drive 8, which those trees need in shift, where they come last after their
 # long branches.
@@ -177,6 +183,13 @@ set shift_mean_tolerance 0.1
 # stands for the wires that detailed routing adds to the shortest paths
 set setup_margin 0.05
 set hold_margin 0.05
+
+# Each ECO round is extracted and timed again at every corner. A stage whose
+# last round still leaves a negative setup or hold slack fails.
+set eco_rounds 3
+# On extracted routes the ECO sizes and buffers only the nets over 95% of the
+# slew limit, to the repairs' 80%, and the rest keep their drivers and wires.
+set eco_slew_margin 5
 
 # In shift, a path from one tree to another sees the difference of two long
 # scan_clk branches. With the routed stages extracted as sign-off extracts

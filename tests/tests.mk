@@ -44,3 +44,44 @@ rx-depth:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The functional ECO must fail, and print its worst paths, where its rounds
+# cannot meet setup. It runs on a copy of the built 13_eco_shift whose
+# constraints put core_clk at ECO_CHECK_PERIOD, far below what the core logic
+# reaches at ss.
+ECO_CHECK_BUILD := build/eco_check
+ECO_CHECK_PERIOD ?= 10.0
+ECO_CHECK_LOG = $(ECO_CHECK_BUILD)/logs/eco_func.log
+
+.PHONY: eco-check
+
+eco-check: $(FLOW_BUILD)/13_eco_shift.def $(FLOW_BUILD)/parasitics/13_eco_shift.done
+	rm -rf $(ECO_CHECK_BUILD)
+	mkdir -p $(ECO_CHECK_BUILD)/parasitics $(ECO_CHECK_BUILD)/logs $(ECO_CHECK_BUILD)/constraints
+	ln -s $(abspath $(FLOW_BUILD))/13_eco_shift.odb $(ECO_CHECK_BUILD)/13_eco_shift.odb
+	for corner in $(FLOW_CORNERS); do \
+	  ln -s $(abspath $(FLOW_BUILD))/parasitics/13_eco_shift_$$corner.spef $(ECO_CHECK_BUILD)/parasitics/; \
+	done
+	cp constraints/aal5_sar.common.sdc $(ECO_CHECK_BUILD)/constraints/
+	sed 's/^create_clock -name core_clk -period [0-9.]*/create_clock -name core_clk -period $(ECO_CHECK_PERIOD)/' \
+	  $(FLOW_SDC) > $(ECO_CHECK_BUILD)/constraints/aal5_sar.func.sdc
+	grep -q '^create_clock -name core_clk -period $(ECO_CHECK_PERIOD) ' $(ECO_CHECK_BUILD)/constraints/aal5_sar.func.sdc
+	@echo "eco-check: functional ECO on 13_eco_shift with core_clk at $(ECO_CHECK_PERIOD) ns"
+	@start=$$(date +%s); \
+	if FLOW_BUILD=$(ECO_CHECK_BUILD) FLOW_SDC=$(ECO_CHECK_BUILD)/constraints/aal5_sar.func.sdc \
+	    FLOW_ECO_MODE=func FLOW_ECO_FROM=13_eco_shift FLOW_ECO_TO=13_eco \
+	    $(PNR_RUN) flow/eco.tcl > $(ECO_CHECK_LOG) 2>&1; then \
+	  grep '^eco func' $(ECO_CHECK_LOG); \
+	  echo "eco-check: FAIL, the ECO met timing at $(ECO_CHECK_PERIOD) ns ($(ECO_CHECK_LOG))"; exit 1; \
+	fi; \
+	echo "eco-check: the ECO stopped after $$(( $$(date +%s) - start )) s"; \
+	grep '^eco func' $(ECO_CHECK_LOG); \
+	grep -A3 '^Startpoint' $(ECO_CHECK_LOG) | head -8; \
+	grep -B2 'slack (VIOLATED)' $(ECO_CHECK_LOG) | head -6; \
+	tail -1 $(ECO_CHECK_LOG); \
+	if grep -q '^eco func: after [0-9]* rounds setup' $(ECO_CHECK_LOG) && \
+	   grep -q 'slack (VIOLATED)' $(ECO_CHECK_LOG) && test -s $(ECO_CHECK_BUILD)/reports/eco_func_paths.txt; then \
+	  echo "eco-check: pass, the ECO failed on setup with its worst paths"; \
+	else \
+	  echo "eco-check: FAIL, the ECO failed without its setup paths ($(ECO_CHECK_LOG))"; exit 1; \
+	fi
