@@ -7,7 +7,7 @@ import re
 import sys
 
 CLASSES = ["logic", "rebuilt logic", "scan", "tie cells", "port buffers", "placement and repair buffers", "clock tree", "hold cells",
-           "delay cells", "antenna buffers", "antenna diodes", "well taps", "other"]
+           "delay cells", "antenna buffers", "antenna diodes", "spare cells", "well taps", "other"]
 APART = ["fill and decaps", "macros"]
 REPAIR_KINDS = ["fanout", "rebuffer", "split", "load_slew", "max_cap", "max_length", "wire", "gain", "clone"]
 CLOCK_PREFIXES = ("clkbuf_", "clkload", "clkinv_", "scan_clk_", "core_trunk_", "core_tap_", "core_leaf_", "core_group_",
@@ -17,8 +17,10 @@ HOLD_PREFIXES = ("hold", "crossing_hold")
 PORT_BUFFER = re.compile(r"^(input\d+|output\d+|port_buffer\S*)$")
 ANTENNA_BUFFER = re.compile(r"^(antbuf|antload)\d*$")
 DELAY_CELL = re.compile(r"__(dlygate|dlymetal|clkdlybuf)")
+SPARE = re.compile(r"^spare_")
 SYNTH_INSTANCE = re.compile(r"^\s+(sky130_\w+)\s+(\\\S+|[\w$.\[\]]+)\s*\(")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PLACE = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 class Failed(Exception):
@@ -76,15 +78,21 @@ def read_netlist(path):
     return cells
 
 
-def read_def(path, with_nets):
+def read_def(path, with_nets, places=None):
+    """Components and, if asked, the nets' pins; fills places, if given, with
+    each placed component's origin in um."""
     if not os.path.exists(path):
         raise Failed(f"{path} is missing")
     components = {}
     nets = {}
     section = None
     statement = []
+    units = 1000.0
     with open(path) as handle:
         for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS "):
+                units = float(line.split()[3])
+                continue
             if line.startswith("COMPONENTS "):
                 section = "components"
                 continue
@@ -106,6 +114,9 @@ def read_def(path, with_nets):
                 continue
             if section == "components":
                 components[plain(words[1])] = words[2]
+                place = PLACE.search(text)
+                if places is not None and place:
+                    places[plain(words[1])] = (int(place.group(1)) / units, int(place.group(2)) / units)
             else:
                 head = text.split(" + ", 1)[0]
                 nets[plain(words[1])] = [(plain(instance), plain(pin)) for instance, pin in CONNECTION.findall(head)]
@@ -130,6 +141,8 @@ def classify(name, master, synthesized, blocks):
         return "well taps"
     if "__diode" in master:
         return "antenna diodes"
+    if SPARE.match(name):
+        return "spare cells"
     if name in synthesized:
         return "logic"
     if name.startswith("remap"):
@@ -254,6 +267,57 @@ def module_near(instance, output_net, loads, depth=30):
     return None
 
 
+def read_spares(path):
+    if not os.path.exists(path):
+        raise Failed(f"{path} is missing")
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 5:
+                raise Failed(f"{path}:{number} cannot be read")
+            group, name, master, x, y = words
+            spares[name] = (group, master, float(x), float(y))
+    if not spares:
+        raise Failed(f"{path} lists no spare cell")
+    return spares
+
+
+def check_spares(label, spares, components, nets, places, outputs, inputs):
+    """Each listed spare as the spare stage left it: the same master, every
+    input on its group's tie net and no output on a net. Gives the misses and
+    the moves from where the stage put each cell, in um."""
+    misses = []
+    pins = collections.defaultdict(dict)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance in spares:
+                pins[instance][pin] = net
+    for name, (group, master, _, _) in sorted(spares.items()):
+        if name not in components:
+            misses.append(f"{name} is missing")
+            continue
+        if components[name] != master:
+            misses.append(f"{name} is {components[name]}, not {master}")
+            continue
+        tie = f"{group}_tie"
+        for pin in outputs[master]:
+            if pin in pins[name] and (name, pin) != (tie, "LO"):
+                misses.append(f"{name}/{pin} drives {pins[name][pin]}")
+        for pin in sorted(inputs[master]):
+            net = pins[name].get(pin)
+            if net is None or (tie, "LO") not in nets[net] or any(
+                    instance not in spares for instance, _ in nets[net] if instance != "PIN"):
+                misses.append(f"{name}/{pin} is not on the tie net of {group}")
+    unlisted = sorted(name for name in components if SPARE.match(name) and name not in spares)
+    misses += [f"{name} is not a listed spare cell" for name in unlisted]
+    moves = [abs(places[name][0] - x) + abs(places[name][1] - y)
+             for name, (_, _, x, y) in spares.items() if name in places]
+    return [f"{label}: {miss}" for miss in misses], moves
+
+
 def main():
     parser = argparse.ArgumentParser(description="cell count and area by class, and where the repair buffers went")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
@@ -266,6 +330,9 @@ def main():
                         help="placement and repair buffers allowed in the last layout")
     parser.add_argument("--max-area", type=float, default=None,
                         help="um2 of standard cells without taps allowed in the last layout")
+    parser.add_argument("--spares", default="", help="spare cells as the spare stage placed them")
+    parser.add_argument("--max-spare-move", type=float, default=None,
+                        help="um that a spare cell may lie from where the spare stage put it")
     args = parser.parse_args()
 
     try:
@@ -284,14 +351,27 @@ def main():
         kinds_by_layout = {}
         others = collections.Counter()
         lines = []
+        spares = read_spares(args.spares) if args.spares else {}
+        spare_misses = []
         for path in args.layouts:
-            components, _ = read_def(path, False)
+            places = {}
+            components, nets = read_def(path, bool(spares), places)
             cells, area, kinds, layout_others, missing = count(components, synthesized, sizes, blocks)
             label = os.path.splitext(os.path.basename(path))[0]
             columns.append((label, cells, area))
             kinds_by_layout[label] = kinds
             others.update(layout_others)
             lines.append(f"{label}: {missing} synthesized cells are no longer in the layout")
+            if spares:
+                misses, moves = check_spares(label, spares, components, nets, places, outputs, inputs)
+                spare_misses += misses
+                if args.max_spare_move is not None and max(moves, default=0) > args.max_spare_move:
+                    spare_misses.append(f"{label}: a spare cell lies {max(moves):.1f} um from its place, "
+                                        f"over {args.max_spare_move:g} um")
+                groups = len({group for group, _, _, _ in spares.values()})
+                lines.append(f"{label}: {len(spares)} spare cells in {groups} groups, {len(misses)} changed, "
+                             f"moved {sum(moves) / max(len(moves), 1):.1f} um on average and "
+                             f"{max(moves, default=0):.1f} um at most from their places")
 
         header = f"{'class':30}" + "".join(f" {label:>20}" for label, _, _ in columns)
         table = [header, f"{'':30}" + f" {'cells':>8} {'area um2':>11}" * len(columns)]
@@ -362,11 +442,17 @@ def main():
         buffers = cells["placement and repair buffers"]
         placed = sum(area[name] for name in CLASSES if name != "well taps")
         summary = f"{label}: {buffers} placement and repair buffers, {placed:.0f} um2 of cells without taps"
+        if cells["spare cells"]:
+            summary += f" ({area['spare cells']:.0f} um2 of them spare cells)"
         misses = []
         if args.max_buffers is not None and buffers > args.max_buffers:
             misses.append(f"buffers over {args.max_buffers}")
         if args.max_area is not None and placed > args.max_area:
             misses.append(f"area over {args.max_area:.0f} um2")
+        for miss in spare_misses[:10]:
+            print(f"spare cell: {miss}")
+        if spare_misses:
+            misses.append(f"{len(spare_misses)} spare cell faults")
         if misses:
             print(f"CHECK cell_count FAIL {summary}; {', '.join(misses)}")
             return 1

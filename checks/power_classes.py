@@ -14,6 +14,7 @@ GROUPS = [
     ("clock tree", ("clock tree",)),
     ("port, hold, delay and antenna cells", ("port buffers", "hold cells", "delay cells", "antenna buffers",
                                              "antenna diodes")),
+    ("spare cells", ("spare cells",)),
     ("macros", ("macros",)),
     ("fill, decaps and taps", ("fill and decaps", "well taps")),
 ]
@@ -86,6 +87,9 @@ def main():
     print(f"{'all':38} {sum(count.values()):7} {total_dynamic * 1e3:11.3f} {total_leakage * 1e3:11.4f} "
           f"{(total_dynamic + total_leakage) * 1e3:9.3f}")
     print("Clock gates count with the clock tree; the macros' figure is sign-off's stated power.")
+    if count["spare cells"]:
+        print(f"The {count['spare cells']} spare cells take {leakage['spare cells'] * 1e9:.2f} nW of leakage and "
+              f"{dynamic['spare cells'] * 1e9:.2f} nW of dynamic power.")
     total = (total_dynamic + total_leakage) * 1e3
     if total >= args.max_total:
         print(f"CHECK power_classes FAIL {total:.2f} mW in the workload window, not under {args.max_total:g} mW")

@@ -1348,6 +1348,84 @@ layouts from the kit, and with the port shapes of the top cell copied from
 the pin datatype (16) to the drawing datatype (20), which the DRC deck reads
 as metal.
 
+Spare cells
+-----------
+
+The layout carries spare gates, so that a functional fix can be made in the
+metal layers alone. The spare stage (``flow/spares.tcl``) adds them to the
+global placement once the scan chains are stitched, and detailed placement
+legalises them with the other cells. They come in groups of ten gates and
+one tie cell.
+
+====================================== ========= ===========
+cell                                   per group area (um2)
+====================================== ========= ===========
+``inv_2``                              2         3.75 each
+``nand2_2``, ``nor2_2``, ``or2_2``     1 each    6.26 each
+``and2_2``                             1         7.51
+``xor2_1``, ``a21oi_2``, ``o21ai_2``   1 each    8.76 each
+``mux2_2``                             1         11.26
+``conb_1`` (tie)                       1         3.75
+group                                  11        75.07
+====================================== ========= ===========
+
+A fix in this design is most often one more term in a control signal, such
+as an enable, a clear or a reset held under a second condition, so each
+group has two-input gates of both polarities and two inverters. The
+multiplexer takes a value from another source, the exclusive OR compares a
+bit, and the AOI and OAI cells form an enable from three terms in one level.
+At drive 2 a spare can drive about 300 um of new wire within the 0.5 ns slew
+limit at ss. There are no spare flip-flops (see below).
+
+The core is divided into a grid of 12 by 8 regions of about 262 um square.
+Every region that holds at least 100 logic cells in the global placement
+gets groups in proportion to its logic cells, 64 groups in all, with the
+largest remainders rounded up and at least one group a region. Within a
+region, the cells are cut in halves along the longer side until there is
+one part a group, and each group goes to the cell nearest its part's mean.
+Only cells outside the macros' keep-outs and the placement regions mark a
+place. Another 22 groups are placed the same way at the registers of the
+units where a fix is most likely, found by instance name.
+
+==================== ============================================== ======
+unit                 registers                                      groups
+==================== ============================================== ======
+``u_rx_fifo``        read pointer and ``write_pointer_sync``        2
+``u_rx_fifo``        write pointer and ``read_pointer_sync``        2
+``u_rx_fifo``        flush and peer-reset registers of both sides   2
+``u_reassembly``     every register                                 4
+``u_segmenter``      every register                                 4
+``u_cell_scheduler`` every register                                 4
+``u_csr_port``       every register                                 4
+==================== ============================================== ======
+
+The receive FIFO's flush and peer-reset registers lie up to 500 um east of
+its pointers, next to the reset synchronizers, and so get groups of their
+own.
+
+The gates of a group stand in one row beside the tie cell, with the padding
+of `Routing`_ between them, and every input is tied to the tie cell's low
+output. Outputs are left open. The cells and the tie nets are set
+``dont_touch`` once the supplies are connected, since the database refuses a
+new connection on such a cell. The slew sizing skips them, and design
+repair, the timing repairs, the fanout trees (a tie net has 21 loads) and
+the ECO leave them as they are. The stage writes every spare cell with its
+place to ``build/flow/spare_cells.txt``.
+
+``make cell-count`` counts the spares as a class of their own, inside the
+limit of 700,000 um2 and outside the 13,000 placement and repair buffers. It
+fails when a listed spare cell is missing or has another master, when an
+input is off its group's tie net or an output is on a net, and when a cell
+lies more than 50 um from where the spare stage put it. ``make
+power-classes`` gives their power as a class. The 86 groups take 6,456 um2,
+under 1% of the cell area, and 2.8 nW of leakage (``runs/spare_cells.rst``).
+
+A spare flip-flop would need a clock. Held with ``dont_touch`` on a clock
+net, it stops the tree builder, which has to move its clock pin to a leaf
+buffer (ODB-0370). Left free, it is a scan flip-flop off every chain, which
+the floorplan check fails, or a plain flip-flop, which breaks full scan. A
+fix that needs a new register therefore needs a new placement.
+
 Flow
 ----
 
@@ -1367,6 +1445,8 @@ global_place     global_place.tcl               5_global_place               a c
                                                                              illegal macro, an open supply pin
 scan_stitch      scan_stitch.tcl                6_scan_stitch,               a flip-flop outside the four domains,
                                                 scan_chains.txt              an unconstrained endpoint
+spares           spares.tcl                     6_spares, spare_cells.txt    a unit's pattern that matches no
+                                                                             register, an open supply
 detailed_place   detailed_place.tcl             7_detailed_place             an illegal placement, an open supply,
                                                                              an unconstrained endpoint
 cts              cts.tcl, core_tree.tcl,        8_cts_tree, 8_cts,           an illegal placement, an open supply

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 6_scan_stitch
+load_stage 6_spares
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_padding

@@ -34,7 +34,7 @@ FLOW_CLOCKED = $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_LIBS_tt) $(FLOW_LIBS_ff)
 export FLOW_BUILD FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_SETTINGS FLOW_LEFS FLOW_LIBS FLOW_RC
 export FLOW_CORNERS FLOW_LIBS_ss FLOW_LIBS_tt FLOW_LIBS_ff FLOW_RCX_ss FLOW_RCX_tt FLOW_RCX_ff
 
-FLOW_STAGES = floorplan pins scan_swap pdn global_place scan_stitch detailed_place cts cts_repair \
+FLOW_STAGES = floorplan pins scan_swap pdn global_place scan_stitch spares detailed_place cts cts_repair \
   global_route detailed_route fill balance eco final
 .PRECIOUS: $(FLOW_BUILD)/reports/%.sum
 .PHONY: flow layout handoff layout-image clock-image $(FLOW_STAGES) flow-check flow-image flow-congestion FORCE
@@ -115,7 +115,14 @@ $(FLOW_BUILD)/scan_stitch.sum: $(FLOW_BUILD)/5_global_place.def flow/scan_stitch
 $(FLOW_BUILD)/6_scan_stitch.def: $(FLOW_BUILD)/scan_stitch.sum
 	$(call run_stage,scan_stitch,flow/scan_stitch.tcl)
 
-$(FLOW_BUILD)/detailed_place.sum: $(FLOW_BUILD)/6_scan_stitch.def flow/detailed_place.tcl flow/fanout_tree.tcl $(FLOW_COMMON) FORCE
+# spare gates for metal-only fixes, held from every later repair
+$(FLOW_BUILD)/spares.sum: $(FLOW_BUILD)/6_scan_stitch.def flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(checksum)
+
+$(FLOW_BUILD)/6_spares.def: $(FLOW_BUILD)/spares.sum
+	$(call run_stage,spares,flow/spares.tcl)
+
+$(FLOW_BUILD)/detailed_place.sum: $(FLOW_BUILD)/6_spares.def flow/detailed_place.tcl flow/fanout_tree.tcl $(FLOW_COMMON) FORCE
 	$(checksum)
 
 $(FLOW_BUILD)/7_detailed_place.def: $(FLOW_BUILD)/detailed_place.sum
@@ -252,6 +259,7 @@ scan_swap: $(FLOW_BUILD)/3_scan_swap.def
 pdn: $(FLOW_BUILD)/4_pdn.def
 global_place: $(FLOW_BUILD)/5_global_place.def
 scan_stitch: $(FLOW_BUILD)/6_scan_stitch.def
+spares: $(FLOW_BUILD)/6_spares.def
 detailed_place: $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/reports/7_detailed_place.txt
 cts: $(FLOW_BUILD)/8_cts.def $(FLOW_BUILD)/reports/8_cts.txt
 cts_repair: $(FLOW_BUILD)/9_cts_repair.def $(FLOW_BUILD)/reports/9_cts_repair.txt

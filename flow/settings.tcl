@@ -215,3 +215,28 @@ set held_ports {test_mode scan_en scan_in[*]}
 
 # scan
 set scan_chains {core 4 pkt 2 cell 1 reg 1}
+
+# spare cells
+# Each group holds these gates and one tie cell, whose low output holds all
+# their inputs. A region of the grid gets groups in proportion to its logic
+# cells, and at least one from spare_region_min cells on.
+set spare_kinds {
+  sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+  sky130_fd_sc_hd__and2_2 sky130_fd_sc_hd__or2_2 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__mux2_2
+  sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2
+}
+set spare_grid {12 8}
+set spare_groups 64
+set spare_region_min 100
+# More groups go to the registers of these units: label, instance pattern,
+# groups. The receive FIFO's flush and peer-reset registers stand apart from
+# its pointers, up to 500 um east of them, and get groups of their own.
+set spare_units {
+  rx_fifo_read {^u_rx_fifo\.(rd_(index|lap|code)|write_pointer_sync)} 2
+  rx_fifo_write {^u_rx_fifo\.(wr_(index|lap|code)|read_pointer_sync)} 2
+  rx_fifo_flush {^u_rx_fifo\.(rd_flush_pending|rd_peer_|wr_peer_|read_peer_reset|write_peer_reset|read_flush_done_sync)} 2
+  reassembly {^u_reassembly\.} 4
+  segmenter {^u_segmenter\.} 4
+  cell_scheduler {^u_cell_scheduler\.} 4
+  csr_port {^u_csr_port\.} 4
+}
