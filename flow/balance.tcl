@@ -194,24 +194,10 @@ puts [format "balance: %d delay cells removed, latest leaf %.3f ns as predicted"
 # The tree builder balances the other trees on its own wire model, and the
 # extracted routes leave their branches up to 0.1 ns apart. Its cells are
 # sized again on the extracted routes, one at a time, each time the size that
-# narrows the tree's spread most without making its latest register later or
-# its worst slew worse. Taking a chain buffer out would also count a buffer
-# that every register sits below, which moves nothing, so cells are only
-# sized here.
-proc is_stage_cell {inst} {
-  return [regexp {__(clk)?(buf|inv|invlp|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]
-}
-
-proc stage_masters {inst} {
-  set name [[$inst getMaster] getName]
-  set kind [expr {[regexp {inv(lp)?_[0-9]+$} $name] ? $::balance_inverter_cells : $::balance_buffer_cells}]
-  return [lmap cell $kind {expr {"sky130_fd_sc_hd__$cell" eq $name ? [continue] : "sky130_fd_sc_hd__$cell"}}]
-}
-
-proc worst_slew {iterm} {
-  set pin [sta::db_to_sta_pin $iterm]
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
+# narrows the tree's spread most without making its latest register later,
+# or a slew that it touches worse than it was and than balance_slew_aim.
+# Taking a chain buffer out would also count a buffer that every register
+# sits below, which moves nothing, so cells are only sized here.
 
 # latest and earliest clock pin below a leaf driver, from its output's
 # arrival and the wires behind it
@@ -238,16 +224,6 @@ proc tree_span {} {
     set late [expr {max($late, $last)}]
   }
   return [list $early $late]
-}
-
-# output slews of a cell and of the cell that drives it
-proc local_slew {inst} {
-  set worst [worst_slew [lindex [dict get $::stage_outputs $inst] 0]]
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    set worst [expr {max($worst, [worst_slew $driver])}]
-  }
-  return $worst
 }
 
 set resized {}
@@ -294,7 +270,6 @@ foreach {domain root} $clock_roots {
   # a cell above every leaf moves them all alike
   set leaves [dict size $leaf_sinks]
   set knobs [lmap cell [dict keys $above] {expr {[llength [lsort -unique [dict get $above $cell]]] < $leaves ? $cell : [continue]}}]
-  set slew_limit [tcl::mathfunc::max {*}[lmap cell [dict keys $stage_outputs] {local_slew $cell}]]
   lassign [tree_span] early latest
   set start_early $early
   set start_latest $latest
@@ -325,6 +300,7 @@ foreach {domain root} $clock_roots {
     }
     foreach cell $candidates {
       set original [$cell getMaster]
+      set slew_limit [expr {max([local_slew $cell], $balance_slew_aim)}]
       foreach master [stage_masters $cell] {
         $cell swapMaster [[ord::get_db] findMaster $master]
         if {[dict exists $leaf_sinks $cell]} {

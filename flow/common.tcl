@@ -457,10 +457,171 @@ proc shift_means {roots} {
   return $result
 }
 
+# Buffers and inverters of the trees that the tree builder builds, and the
+# other sizes of the same polarity that they may take on extracted routes.
+proc is_stage_cell {inst} {
+  return [regexp {__(clk)?(buf|inv|invlp|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc stage_masters {inst} {
+  set name [[$inst getMaster] getName]
+  set kind [expr {[regexp {inv(lp)?_[0-9]+$} $name] ? $::balance_inverter_cells : $::balance_buffer_cells}]
+  return [lmap cell $kind {expr {"sky130_fd_sc_hd__$cell" eq $name ? [continue] : "sky130_fd_sc_hd__$cell"}}]
+}
+
+proc worst_slew {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# output slews of a cell and of the cell that drives it
+proc local_slew {inst} {
+  set worst [worst_slew [[output_net $inst] getFirstOutput]]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set worst [expr {max($worst, [worst_slew $driver])}]
+  }
+  return $worst
+}
+
+# arrival mean and spread of a tree's registers
+proc register_spread {sinks} {
+  set values [lmap iterm $sinks {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
+  return [list [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+# A tree whose registers arrive in shift after the core tree's mean by more
+# than half the delay of a level of buffers that every register passes, right
+# below the last cell that they all share, gives that level back. Its loads
+# move to that cell's net, which the caller routes again, so every register
+# moves alike. Returns the cells taken out.
+proc drop_tree_level {mux target mean} {
+  set sinks [lmap iterm [tree_sinks $mux] {expr {[is_flop [$iterm getInst]] ? $iterm : [continue]}}]
+  set shared $mux
+  while {1} {
+    set loads [lmap iterm [[output_net $shared] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] != 1 || ![is_stage_cell [lindex $loads 0]]} {
+      break
+    }
+    set shared [lindex $loads 0]
+  }
+  set delays {}
+  foreach cell $loads {
+    if {![is_stage_cell $cell] || [regexp {inv(lp)?_[0-9]+$} [[$cell getMaster] getName]] || [$cell isDoNotTouch]} {
+      return {}
+    }
+    set input [sta::db_to_sta_pin [$cell findITerm A]]
+    set output [sta::db_to_sta_pin [[output_net $cell] getFirstOutput]]
+    lappend delays [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+  }
+  if {[llength $loads] == 0 || $mean - $target <= [tcl::mathfunc::min {*}$delays] / 2} {
+    return {}
+  }
+  set net [output_net $shared]
+  set taken {}
+  foreach cell $loads {
+    set output [output_net $cell]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lappend taken -[$cell getName]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return $taken
+}
+
+# A tree whose registers arrive in shift after the core tree's mean, with no
+# delay cell left to give back, has its upper cells sized for speed: a cell
+# above a tenth or more of its registers, or every cell of a level below a
+# cell that all its registers share, which moves them all alike. Each step
+# takes the size that brings the mean nearest the target without widening
+# the tree's spread by more than balance_skew_step, or making a slew that it
+# touches worse than it was and than balance_slew_aim.
+# Returns the sizes taken.
+proc hasten_tree {mux target update} {
+  set sinks [lmap iterm [tree_sinks $mux] {expr {[is_flop [$iterm getInst]] ? $iterm : [continue]}}]
+  set count [dict create]
+  foreach iterm $sinks {
+    set cell [[[$iterm getNet] getFirstOutput] getInst]
+    while {$cell ne $mux} {
+      dict incr count $cell
+      set input [expr {[$cell findITerm A] ne "NULL" ? [$cell findITerm A] : [$cell findITerm CLK]}]
+      if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        break
+      }
+      set cell [[[$input getNet] getFirstOutput] getInst]
+    }
+  }
+  set groups {}
+  dict for {cell below} $count {
+    if {![is_stage_cell $cell] || [$cell findITerm A] eq "NULL" || [$cell isDoNotTouch]} {
+      continue
+    }
+    if {$below * 10 >= [llength $sinks]} {
+      lappend groups [list $cell]
+    }
+    if {$below == [llength $sinks]} {
+      set level [lmap iterm [[output_net $cell] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+      set masters [lsort -unique [lmap inst $level {[$inst getMaster] getName}]]
+      if {[llength $level] > 1 && [llength $masters] == 1 && [is_stage_cell [lindex $level 0]]} {
+        lappend groups $level
+      }
+    }
+  }
+  lassign [register_spread $sinks] mean spread
+  set widest [expr {$spread + $::balance_skew_step}]
+  set taken {}
+  for {set round 0} {$round < $::balance_rounds && $mean - $target > $::balance_skew_step} {incr round} {
+    set best ""
+    foreach group $groups {
+      set original [[lindex $group 0] getMaster]
+      set slew_limit [expr {max([tcl::mathfunc::max {*}[lmap cell $group {local_slew $cell}]], $::balance_slew_aim)}]
+      foreach master [stage_masters [lindex $group 0]] {
+        foreach cell $group {
+          $cell swapMaster [[ord::get_db] findMaster $master]
+        }
+        eval $update
+        lassign [register_spread $sinks] new_mean new_spread
+        set miss [expr {abs($new_mean - $target)}]
+        set slew [tcl::mathfunc::max {*}[lmap cell $group {local_slew $cell}]]
+        if {$new_mean < $mean - $::balance_skew_step && $new_spread <= $widest && $slew <= $slew_limit
+            && ($best eq "" || $miss < [lindex $best 2])} {
+          set best [list $group $master $miss]
+        }
+        foreach cell $group {
+          $cell swapMaster $original
+        }
+        eval $update
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best group master
+    foreach cell $group {
+      lappend taken "[$cell getName] [regsub {^sky130_fd_sc_hd__} [[$cell getMaster] getName] {}]>[regsub {^sky130_fd_sc_hd__} $master {}]"
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    eval $update
+    lassign [register_spread $sinks] mean spread
+  }
+  return $taken
+}
+
 # Delay cells go in front of the A1 pin of each root whose registers arrive in
 # shift before the core tree's mean: coarse ones while they do not pass it,
 # then fine ones until at most half a fine step is left either way. The core
-# tree takes none, since its latest registers set the shift insertion. A branch's cells
+# tree takes none, since its latest registers set the shift insertion. A
+# branch that arrives late with no delay cell to give back takes a level of
+# buffers out of its tree, then sizes the tree's upper cells. A branch's cells
 # leave the other trees as they are, so each branch is settled on its own.
 # The parasitics are brought up to date by the given command after each cell,
 # and the branches are then left to no repair.
@@ -508,6 +669,12 @@ proc balance_scan_branches {roots update} {
         odb::dbWire_destroy [$input getWire]
       }
       set mean $now
+    }
+    if {$mean - $target > $::shift_mean_tolerance / 2} {
+      lappend masters {*}[drop_tree_level $mux $target $mean]
+      eval $update
+      lappend masters {*}[hasten_tree $mux $target $update]
+      set mean [dict get [shift_means [dict create $domain $mux]] $domain]
     }
     foreach master $::scan_branch_delays {
       set fine [expr {$master eq [lindex $::scan_branch_delays end]}]

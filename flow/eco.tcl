@@ -149,7 +149,7 @@ for {set round 0} {1} {incr round} {
   global_route -start_incremental
   if {$spread > $shift_mean_tolerance} {
     dict for {domain masters} [balance_scan_branches $roots {}] {
-      puts "eco shift: scan_clk branch $domain delay cells added (-removed): $masters"
+      puts "eco shift: scan_clk branch $domain cells added (-removed): $masters"
     }
   }
   if {$mode eq "shift"} {

@@ -173,7 +173,7 @@ estimate_parasitics -placement
 
 set added [balance_scan_branches $roots {estimate_parasitics -placement}]
 dict for {domain masters} $added {
-  puts "scan_clk branch $domain delay cells: [llength $masters] ($masters)"
+  puts "scan_clk branch $domain cells added (-removed): [llength $masters] ($masters)"
 }
 
 dict for {domain mean} [shift_means $roots] {

@@ -162,6 +162,7 @@ set core_pad_load 0.01
 set balance_buffer_cells {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 bufbuf_8 bufbuf_16}
 set balance_inverter_cells {clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 clkinvlp_2 clkinvlp_4 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16}
 set balance_skew_step 0.003
+set balance_slew_aim 0.2
 set balance_rounds 40
 # The packet and cell roots pass both their clocks some 0.09 ns sooner at
 # drive 8, which those trees need in shift, where they come last after their
