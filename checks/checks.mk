@@ -95,8 +95,8 @@ trunk-layers: $(FLOW_MACRO_LEFS)
 
 # power of the workload window by class, from a sign-off run's own figures
 POWER_RUN ?= build/signoff/aal5_sar
-# under release 1.3's power
-MAX_POWER_MW ?= 105.5
+# the power that release 1.5 must stay under
+MAX_POWER_MW ?= 103.0
 
 power-classes: $(FLOW_MACRO_LEFS)
 	$(PYTHON) checks/power_classes.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --run $(POWER_RUN) \
