@@ -76,3 +76,16 @@ area-a14-seed,2026-12-21,1cfaf27,final,+0.238,0.00,+0.101,0,0,686706,,a14 with t
 area-a15,2026-12-21,-,final,+0.213,0.00,+0.101,0,0,686742,47051,a14 with the tree builder's skew limit at 0.2 ns: figures equal to a14's; runs/area_1.4.rst
 signoff-6,2026-12-21,1cfaf27,signoff,+0.213,0.00,+0.100,0,0,686742,47051,make signoff from a clean checkout; SIGNOFF PASS 28 checks (lock not readable in that checkout); own scripts pass: 10097 placement and repair buffers; 102.41 mW; scan_clk 3.240 ns skew 0.569; shift window 0.385; hold account 0.73%; trunk nets 0.4 um on met1/met2; final DEF equal to area-a14; runs/release_1.4.rst
 release-1.4,2026-12-21,1cfaf27,signoff,+0.213,0.00,+0.100,0,0,686742,47051,signoff run --release on the build of signoff-6; SIGNOFF PASS 30 checks; lock passed; record within 2% of runs/signoff.csv; runs/release_1.4.rst
+reg-b1,2026-12-21,-,final,+0.176,0.00,+0.101,,,,,release 1.4's 12_fill with the balance stage sizing the other trees: reg tree skew 0.403 -> 0.062; scan_clk skew 0.337; shift window 0.184; runs/reg_tree.rst
+reg-b2,2026-12-21,2601a35,final,+0.176,0.00,+0.101,,,,,whole flow with the new balance stage: final DEF equal to reg-b1; runs/reg_tree.rst
+reg-b2-seed,2026-12-21,2601a35,final,+0.235,0.00,,,,,,reg-b2 with the router's seed set; runs/reg_tree.rst
+eco-b3,2026-12-21,2601a35,final,+0.334,0.00,+0.101,,,,,reg-b2's 12_balance with the ECO that reroutes only changed cells' nets and keeps nets under 95% of the slew limit: 1071 and 270 nets routed again; scan_clk 3.252 ns; runs/eco_timing.rst
+eco-b3-seed,2026-12-21,2601a35,final,+0.332,0.00,,,,,,eco-b3 on reg-b2-seed's 12_balance with the router's seed set; runs/eco_timing.rst
+spares-s0,2026-12-21,-,final,,,+0.092,,,,,84 spare groups on a14's scripts; nearest spare 174 um from the receive FIFO's peer-reset gate: runs/spare_cells.rst
+spares-s1,2026-12-21,-,final,+0.351,0.00,+0.045,0,0,691637,47823,86 spare groups (6456 um2) on a14's scripts; sign-off structure, equiv, placement, electrical, routing, lvs, power, slack, clocks, constrained passed; runs/spare_cells.rst
+late-b4,2026-12-21,61eaad7,final,+0.338,0.00,+0.047,,0,,,spares with the new balance and ECO: packet tree 0.24 ns late in shift; shift window 0.293; scan_clk skew 0.443 insertion 3.340; runs/reg_tree.rst
+late-b5,2026-12-21,-,cts,,,,,,,,b4 with the other trees built from clock cells only: packet tree 2.455-2.551 ns at the tree stage (b4 2.364-2.419): dropped; runs/reg_tree.rst
+late-b6,2026-12-21,-,final,,,,,,,,b4's 12_balance with the shift ECO taking out the packet tree's buf_12 level: shift window 0.180; scan_clk skew 0.332 insertion 3.228; runs/reg_tree.rst
+late-b7,2026-12-21,f8451c3,final,+0.351,0.00,+0.091,1,0,691032,47968,all scripts of release 1.5: reg tree skew 0.054; scan_clk skew 0.337 insertion 3.218; shift window 0.183; 10043 buffers; 102.38 mW; sign-off slack clocks electrical structure crossings constrained placement routing antenna power passed; runs/reg_tree.rst
+late-b7-seed,2026-12-21,f8451c3,final,+0.349,0.00,,,0,,,late-b7 with the router's seed set; runs/eco_timing.rst
+late-b8,2026-12-21,54c6c46,final,+0.351,0.00,+0.091,1,0,691032,47968,late-b7's scripts at four threads: final DEF equal to late-b7; make eco-check passed (the ECO failed at 10 ns); runs/eco_timing.rst
