@@ -313,6 +313,7 @@ def check_spares(label, spares, components, nets, places, outputs, inputs):
                 misses.append(f"{name}/{pin} is not on the tie net of {group}")
     unlisted = sorted(name for name in components if SPARE.match(name) and name not in spares)
     misses += [f"{name} is not a listed spare cell" for name in unlisted]
+    misses += [f"{name} is not placed" for name in sorted(spares) if name in components and name not in places]
     moves = [abs(places[name][0] - x) + abs(places[name][1] - y)
              for name, (_, _, x, y) in spares.items() if name in places]
     return [f"{label}: {miss}" for miss in misses], moves

@@ -335,7 +335,7 @@ def check_chains(design, masters, settings):
         for inst, pin in loads.get(net, []):
             if pin == "SCD" or scan_out_of(inst):
                 found.append(inst)
-            elif re.search(r"__(buf|clkbuf)_\d+$", components[inst]["master"]) and depth < 20:
+            elif re.search(r"__(buf|clkbuf|bufbuf)_\d+$", components[inst]["master"]) and depth < 20:
                 found += next_scan(pin_net[(inst, "X")], depth + 1)
         return found
 

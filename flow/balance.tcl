@@ -270,6 +270,7 @@ foreach {domain root} $clock_roots {
   # a cell above every leaf moves them all alike
   set leaves [dict size $leaf_sinks]
   set knobs [lmap cell [dict keys $above] {expr {[llength [lsort -unique [dict get $above $cell]]] < $leaves ? $cell : [continue]}}]
+
   lassign [tree_span] early latest
   set start_early $early
   set start_latest $latest

@@ -474,30 +474,38 @@ proc worst_slew {iterm} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
-# output slews of a cell and of the cell that drives it
-proc local_slew {inst} {
-  set worst [worst_slew [[output_net $inst] getFirstOutput]]
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    set worst [expr {max($worst, [worst_slew $driver])}]
+# worst slew at the loads of a net
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [worst_slew $iterm])}]
+    }
   }
   return $worst
 }
 
-# arrival mean and spread of a tree's registers
-proc register_spread {sinks} {
-  set values [lmap iterm $sinks {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
-  return [list [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}] \
-    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+proc load_slew {inst} {
+  return [net_load_slew [output_net $inst]]
+}
+
+proc load_slew_ahead {inst} {
+  return [net_load_slew [[$inst findITerm A] getNet]]
+}
+
+# worst slew at the loads of a cell and at those of the cell that drives it
+proc local_slew {inst} {
+  return [expr {max([load_slew $inst], [load_slew_ahead $inst])}]
 }
 
 # A tree whose registers arrive in shift after the core tree's mean by more
 # than half the delay of a level of buffers that every register passes, right
-# below the last cell that they all share, gives that level back. Its loads
-# move to that cell's net, which the caller routes again, so every register
-# moves alike. Returns the cells taken out.
+# below the last cell that they all share, gives that level back: each buffer
+# becomes a copy of the shared cell, driven from the shared cell's input, and
+# the shared cell goes. The stage count below the copies falls by one, every
+# register moves alike, and each copy drives only its buffer's old load.
+# Returns the cells taken out.
 proc drop_tree_level {mux target mean} {
-  set sinks [lmap iterm [tree_sinks $mux] {expr {[is_flop [$iterm getInst]] ? $iterm : [continue]}}]
   set shared $mux
   while {1} {
     set loads [lmap iterm [[output_net $shared] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
@@ -505,6 +513,9 @@ proc drop_tree_level {mux target mean} {
       break
     }
     set shared [lindex $loads 0]
+  }
+  if {$shared eq $mux || [$shared isDoNotTouch] || [llength $loads] == 0} {
+    return {}
   }
   set delays {}
   foreach cell $loads {
@@ -515,104 +526,39 @@ proc drop_tree_level {mux target mean} {
     set output [sta::db_to_sta_pin [[output_net $cell] getFirstOutput]]
     lappend delays [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
   }
-  if {[llength $loads] == 0 || $mean - $target <= [tcl::mathfunc::min {*}$delays] / 2} {
+  if {$mean - $target <= [tcl::mathfunc::min {*}$delays] / 2} {
     return {}
   }
-  set net [output_net $shared]
-  set taken {}
+  set source [[$shared findITerm A] getNet]
+  set master [$shared getMaster]
+  set taken [list -[$shared getName]]
   foreach cell $loads {
+    set name [$cell getName]
     set output [output_net $cell]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    lappend taken -[$cell getName]
+    set place [$cell getLocation]
+    lappend taken -$name
     odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  return $taken
-}
-
-# A tree whose registers arrive in shift after the core tree's mean, with no
-# delay cell left to give back, has its upper cells sized for speed: a cell
-# above a tenth or more of its registers, or every cell of a level below a
-# cell that all its registers share, which moves them all alike. Each step
-# takes the size that brings the mean nearest the target without widening
-# the tree's spread by more than balance_skew_step, or making a slew that it
-# touches worse than it was and than balance_slew_aim.
-# Returns the sizes taken.
-proc hasten_tree {mux target update} {
-  set sinks [lmap iterm [tree_sinks $mux] {expr {[is_flop [$iterm getInst]] ? $iterm : [continue]}}]
-  set count [dict create]
-  foreach iterm $sinks {
-    set cell [[[$iterm getNet] getFirstOutput] getInst]
-    while {$cell ne $mux} {
-      dict incr count $cell
-      set input [expr {[$cell findITerm A] ne "NULL" ? [$cell findITerm A] : [$cell findITerm CLK]}]
-      if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
-        break
-      }
-      set cell [[[$input getNet] getFirstOutput] getInst]
-    }
-  }
-  set groups {}
-  dict for {cell below} $count {
-    if {![is_stage_cell $cell] || [$cell findITerm A] eq "NULL" || [$cell isDoNotTouch]} {
-      continue
-    }
-    if {$below * 10 >= [llength $sinks]} {
-      lappend groups [list $cell]
-    }
-    if {$below == [llength $sinks]} {
-      set level [lmap iterm [[output_net $cell] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-      set masters [lsort -unique [lmap inst $level {[$inst getMaster] getName}]]
-      if {[llength $level] > 1 && [llength $masters] == 1 && [is_stage_cell [lindex $level 0]]} {
-        lappend groups $level
+    set copy [odb::dbInst_create [block] $master ${name}_lift]
+    [$copy findITerm A] connect $source
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $output
       }
     }
+    $copy setLocation {*}$place
+    $copy setPlacementStatus PLACED
+    lappend taken +[$copy getName]
+    if {[$output getWire] ne "NULL"} {
+      odb::dbWire_destroy [$output getWire]
+    }
   }
-  lassign [register_spread $sinks] mean spread
-  set widest [expr {$spread + $::balance_skew_step}]
-  set taken {}
-  for {set round 0} {$round < $::balance_rounds && $mean - $target > $::balance_skew_step} {incr round} {
-    set best ""
-    foreach group $groups {
-      set original [[lindex $group 0] getMaster]
-      set slew_limit [expr {max([tcl::mathfunc::max {*}[lmap cell $group {local_slew $cell}]], $::balance_slew_aim)}]
-      foreach master [stage_masters [lindex $group 0]] {
-        foreach cell $group {
-          $cell swapMaster [[ord::get_db] findMaster $master]
-        }
-        eval $update
-        lassign [register_spread $sinks] new_mean new_spread
-        set miss [expr {abs($new_mean - $target)}]
-        set slew [tcl::mathfunc::max {*}[lmap cell $group {local_slew $cell}]]
-        if {$new_mean < $mean - $::balance_skew_step && $new_spread <= $widest && $slew <= $slew_limit
-            && ($best eq "" || $miss < [lindex $best 2])} {
-          set best [list $group $master $miss]
-        }
-        foreach cell $group {
-          $cell swapMaster $original
-        }
-        eval $update
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    lassign $best group master
-    foreach cell $group {
-      lappend taken "[$cell getName] [regsub {^sky130_fd_sc_hd__} [[$cell getMaster] getName] {}]>[regsub {^sky130_fd_sc_hd__} $master {}]"
-      $cell swapMaster [[ord::get_db] findMaster $master]
-    }
-    eval $update
-    lassign [register_spread $sinks] mean spread
+  set dropped [output_net $shared]
+  odb::dbInst_destroy $shared
+  odb::dbNet_destroy $dropped
+  if {[$source getWire] ne "NULL"} {
+    odb::dbWire_destroy [$source getWire]
   }
+  global_connect
   return $taken
 }
 
@@ -621,7 +567,7 @@ proc hasten_tree {mux target update} {
 # then fine ones until at most half a fine step is left either way. The core
 # tree takes none, since its latest registers set the shift insertion. A
 # branch that arrives late with no delay cell to give back takes a level of
-# buffers out of its tree, then sizes the tree's upper cells. A branch's cells
+# buffers out of its tree. A branch's cells
 # leave the other trees as they are, so each branch is settled on its own.
 # The parasitics are brought up to date by the given command after each cell,
 # and the branches are then left to no repair.
@@ -673,7 +619,6 @@ proc balance_scan_branches {roots update} {
     if {$mean - $target > $::shift_mean_tolerance / 2} {
       lappend masters {*}[drop_tree_level $mux $target $mean]
       eval $update
-      lappend masters {*}[hasten_tree $mux $target $update]
       set mean [dict get [shift_means [dict create $domain $mux]] $domain]
     }
     foreach master $::scan_branch_delays {

@@ -6,6 +6,10 @@ load_clocked_stage $from $::env([expr {$mode eq "func" ? "FLOW_SDC" : "FLOW_SHIF
 
 file mkdir $build/reports $build/eco
 
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
 # slew and load violations at one corner, the held nets' among them
 proc corner_limits {corner} {
   set held [lift_held_ports]
@@ -51,7 +55,7 @@ proc crossing_ends {} {
 # Round 0 times the stage before on its parasitics, and every later round
 # the extracted routes of its own repair, at every corner. The first repair
 # mends whatever round 0 finds, and another follows while setup or hold is
-# negative, up to eco_rounds of them.
+# negative or a slew or load limit is missed, up to eco_rounds of them.
 set summary [open $build/reports/eco_$mode.txt w]
 puts $summary [format "%-6s %5s %-6s %9s %9s %7s %7s" mode round corner setup_ns hold_ns limits nets]
 set rerouted 0
@@ -85,7 +89,7 @@ for {set round 0} {1} {incr round} {
     puts "eco shift round $round: [llength $crossings] paths between trees with under $crossing_hold_margin ns of hold"
   }
 
-  set negative [expr {$setup < 0 || $hold < 0}]
+  set negative [expr {$setup < 0 || $hold < 0 || ($round > 0 && $limits > 0)}]
   if {$round > 0 && !$negative} {
     break
   }
@@ -94,8 +98,8 @@ for {set round 0} {1} {incr round} {
     break
   }
 
-  # Worst paths of every corner that still misses, in full in the report and
-  # once a path group in the log.
+  # Worst paths of every corner that still misses, and the nets over a limit,
+  # in full in the report and once a path group in the log.
   if {$round == $eco_rounds} {
     set paths $build/reports/eco_${mode}_paths.txt
     file delete $paths
@@ -113,10 +117,16 @@ for {set round 0} {1} {incr round} {
         lappend failures [format "%s %.3f ns at %s" $check $slack $corner]
       }
     }
+    if {$limits > 0} {
+      set held [lift_held_ports]
+      report_check_types -max_slew -max_capacitance -violators >> $paths
+      hold_ports_again $held
+      lappend failures "$limits slew and load violations"
+    }
     if {[llength $failures] > 0} {
       close $summary
       puts "eco $mode: after $round rounds [join $failures {, }]"
-      error "eco $mode: negative slack after $eco_rounds rounds, see $paths and $build/reports/eco_$mode.txt"
+      error "eco $mode: misses after $eco_rounds rounds, see $paths and $build/reports/eco_$mode.txt"
     }
     break
   }
@@ -141,9 +151,10 @@ for {set round 0} {1} {incr round} {
       lappend locked [$inst getName]
     }
   }
+  # A net's pins are compared one by one, since a pin swap keeps their count.
   set pins_before [dict create]
   foreach net [[block] getNets] {
-    dict set pins_before [$net getName] [llength [$net getITerms]]
+    dict set pins_before [$net getName] [net_pins $net]
   }
 
   global_route -start_incremental
@@ -193,6 +204,12 @@ for {set round 0} {1} {incr round} {
     repair_timing -setup -setup_margin 0 {*}$setup_repair_options
   }
   repair_timing -hold -hold_margin $hold_margin
+
+  # A hold cell is the weakest buffer, and at a port or a long wire it misses
+  # the slew limit, so the new cells are sized in the same round.
+  if {[limit_violations] > 0} {
+    repair_held_design -slew_margin $slew_margin
+  }
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name]} {
@@ -219,7 +236,7 @@ for {set round 0} {1} {incr round} {
   }
   foreach net [[block] getNets] {
     set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
       dict set touched $name $net
     }
   }

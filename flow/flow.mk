@@ -268,7 +268,7 @@ detailed_route: $(FLOW_BUILD)/11_detailed_route.def
 fill: $(FLOW_BUILD)/12_fill.def
 balance: $(FLOW_BUILD)/12_balance.def
 eco: $(FLOW_BUILD)/13_eco.def
-final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final.txt
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final.txt final-slack
 
 flow-check: $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/reports/7_detailed_place.txt
 	$(PYTHON) checks/floorplan_check.py --build $(FLOW_BUILD) --settings $(FLOW_SETTINGS) --lef $(FLOW_LEFS)
@@ -294,3 +294,16 @@ flow-congestion: $(FLOW_BUILD)/7_detailed_place.def
 include flow/handoff.mk
 
 FORCE:
+
+# The final layout must have no negative setup, hold, recovery or removal
+# slack in either mode at any corner, since the functional ECO can move cells
+# that only shift times.
+FINAL_REPORT ?= $(FLOW_BUILD)/reports/final.txt
+.PHONY: final-slack
+
+final-slack: $(FINAL_REPORT)
+	@awk '/^group/ { table = 1; next } table && NF == 0 { exit } \
+	  table { rows++; for (column = 5; column <= 8; column++) if ($$column != "-" && $$column + 0 < 0) { bad++; print "negative slack: " $$0 } } \
+	  END { if (rows == 0) { print "final-slack: no slack table in $<"; exit 1 } \
+	        if (bad) { print "final-slack: " bad " negative figures in $<"; exit 1 } \
+	        print "final-slack: " rows " groups, none negative" }' $<

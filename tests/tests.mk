@@ -46,16 +46,19 @@ rx-depth:
 	[ $$failed -eq 0 ]
 
 # The functional ECO must fail, and print its worst paths, where its rounds
-# cannot meet setup. It runs on a copy of the built 13_eco_shift whose
-# constraints put core_clk at ECO_CHECK_PERIOD, far below what the core logic
-# reaches at ss.
+# cannot meet setup. It runs on the built 13_eco_shift, which it does not
+# rebuild, with constraints that put core_clk at ECO_CHECK_PERIOD, far below
+# what the core logic reaches at ss.
 ECO_CHECK_BUILD := build/eco_check
 ECO_CHECK_PERIOD ?= 10.0
 ECO_CHECK_LOG = $(ECO_CHECK_BUILD)/logs/eco_func.log
 
 .PHONY: eco-check
 
-eco-check: $(FLOW_BUILD)/13_eco_shift.def $(FLOW_BUILD)/parasitics/13_eco_shift.done
+eco-check:
+	@for file in $(FLOW_BUILD)/13_eco_shift.odb $(FLOW_CORNERS:%=$(FLOW_BUILD)/parasitics/13_eco_shift_%.spef); do \
+	  test -s $$file || { echo "eco-check: $$file is missing, run the flow to eco_shift first"; exit 1; }; \
+	done
 	rm -rf $(ECO_CHECK_BUILD)
 	mkdir -p $(ECO_CHECK_BUILD)/parasitics $(ECO_CHECK_BUILD)/logs $(ECO_CHECK_BUILD)/constraints
 	ln -s $(abspath $(FLOW_BUILD))/13_eco_shift.odb $(ECO_CHECK_BUILD)/13_eco_shift.odb
