@@ -369,12 +369,27 @@ if {$removed > 0 || $swap || [llength $resized] > 0} {
 
   # The delay cells that stay are swapped to a weaker clock buffer, which
   # takes about a third less energy for the same delay into their small
-  # loads, and their nets are routed again.
+  # loads, and their nets are routed again. A cell above a register within
+  # core_pad_swap_slack of the core tree's latest keeps its size, since the
+  # weaker cell is slower and those registers set the insertion.
   if {$swap} {
     set weaker [[ord::get_db] findMaster $core_pad_swap_cell]
+    set latest_register [tcl::mathfunc::max {*}[lmap iterm [tree_sinks [root_mux [dict get $clock_roots core]]] {arrival $iterm}]]
     set count 0
+    set kept 0
     foreach inst [[block] getInsts] {
       if {[is_pad $inst] && [[$inst getMaster] getName] eq $core_pad_cell && [pad_load $inst] <= $core_pad_swap_load} {
+        set late 0
+        foreach iterm [tree_sinks $inst] {
+          if {[arrival $iterm] > $latest_register - $core_pad_swap_slack} {
+            set late 1
+            break
+          }
+        }
+        if {$late} {
+          incr kept
+          continue
+        }
         $inst setDoNotTouch 0
         $inst swapMaster $weaker
         incr count
@@ -385,7 +400,8 @@ if {$removed > 0 || $swap || [llength $resized] > 0} {
         }
       }
     }
-    puts "balance: $count delay cells swapped to $core_pad_swap_cell"
+    puts [format "balance: %d delay cells swapped to %s, %d kept above registers within %.3f ns of the latest (%.3f ns)" \
+      $count $core_pad_swap_cell $kept $core_pad_swap_slack $latest_register]
   }
   foreach name [lsort -unique $rerouted] {
     set net [[block] findNet $name]

@@ -151,9 +151,11 @@ set core_pad_cell sky130_fd_sc_hd__clkbuf_2
 # Once routed, the delay cells that drive no more than a delay cell or a gate
 # become clkbuf_1, which takes a quarter less power for the same delay into
 # those loads; into a clkbuf_16 it is 0.045 ns slower. A tree stage built with
-# clkbuf_1 came out 0.09 ns later on a new draw of the trunk's routes.
+# clkbuf_1 came out 0.09 ns later on a new draw of the trunk's routes. Those
+# above a register within core_pad_swap_slack ns of the latest stay clkbuf_2.
 set core_pad_swap_cell sky130_fd_sc_hd__clkbuf_1
 set core_pad_swap_load 0.005
+set core_pad_swap_slack 0.1
 set core_pad_delay 0.2
 set core_pad_driver sky130_fd_sc_hd__clkbuf_8
 set core_pad_load 0.01
