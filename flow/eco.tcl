@@ -54,8 +54,9 @@ proc crossing_ends {} {
 
 # Round 0 times the stage before on its parasitics, and every later round
 # the extracted routes of its own repair, at every corner. The first repair
-# mends whatever round 0 finds, and another follows while setup or hold is
-# negative or a slew or load limit is missed, up to eco_rounds of them.
+# mends whatever round 0 finds, hold under the flow's margin among it, and
+# another follows while setup or hold is negative or a slew or load limit is
+# missed, up to eco_rounds of them.
 set summary [open $build/reports/eco_$mode.txt w]
 puts $summary [format "%-6s %5s %-6s %9s %9s %7s %7s" mode round corner setup_ns hold_ns limits nets]
 set rerouted 0
@@ -93,7 +94,8 @@ for {set round 0} {1} {incr round} {
   if {$round > 0 && !$negative} {
     break
   }
-  if {$round == 0 && !$negative && [llength $crossings] == 0 && $limits == 0 && $spread <= $shift_mean_tolerance} {
+  if {$round == 0 && !$negative && $hold >= $hold_margin && [llength $crossings] == 0 && $limits == 0
+      && $spread <= $shift_mean_tolerance} {
     puts "eco $mode: nothing to repair"
     break
   }
