@@ -544,3 +544,82 @@ I15  minor    flow/fanout_tree.tcl opened with a four-line Fixed. The summary wa
               summary of its steps. No tool name stands
               outside tools/ (git grep).
 ==== ======== ============================================ ============================================== =====================================
+
+Reg tree, ECO timing and spare cells of release 1.5
+---------------------------------------------------
+
+The balance stage's sizing of the other trees, the removal of a late tree's
+buffer level, the ECO stage's own timing and the spare cells were reviewed
+before the closing run, by a reviewer with no part in them, on the
+requirements, the plan, the scripts, the run records and trials b7, b7-seed
+and b8 with their checks and partial sign-off runs, against release 1.4's
+layout. Found sound: polarity is kept by every size and removal, every sized
+or removed cell's nets are routed again, the ECO's loop is bounded and fails
+loudly on a negative slack and on a failed extraction, its setup repair keeps
+``-few_cells``, and the spares are tied, open, held, placed within 31.3 um of
+their places and proven equal by the equivalence check. The fixes were built
+in trial b10 (``runs/reg_tree.rst``, ``runs/eco_timing.rst``).
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix or reason for none                         covering test or run
+==== ======== ============================================ ============================================== =====================================
+V1   minor    Trial b7 ran a ``flow/common.tcl`` that was  The records name b8, which ran the committed   Trials b8 (equal to b7), b12 and
+              not committed (a comment later changed), and scripts and equals b7 byte for byte, and the   b12-seed, whose stage sums hold the
+              its seeded draw b7-seed is the only seeded   seeded draw b12-seed of the final scripts.     final scripts.
+              draw of those scripts.
+V2   major    Taking the packet tree's two ``buf_12`` out  Fixed. Each buffer of the level is replaced    Trial b10: the copies'
+              left its shared ``inv_16`` driving three     by a copy of the shared cell at its place,     loads at 0.217 ns on placement
+              ``clkinv_16`` at 0.461 ns of slew at ss      driven from the shared cell's input, and the   estimates; make check-clock-tree.
+              (0.291 ns at tt), the worst clock-cell input shared cell goes, so each copy drives only
+              on the layout (0.390 ns in release 1.4).     its buffer's old load.
+V3   major    Against release 1.4 the packet tree's        Listed as misses with their cause in the       make check-clock-tree of the closing
+              insertion rose 2.277 -> 2.369 ns, the cell   README and ``runs/release_1.5.rst``. The       run against release 1.4's.
+              tree's skew 0.043 -> 0.056 ns, the register  spares move the placement and the tree builder
+              clock-pin slew 135.1 -> 139.5 ps and the     draws the trees again. A pass that sized
+              clock gates' 128.3 -> 189.6 ps at tt         the driver of ``read_data_gate`` was tried and
+              (``u_csr_port.read_data_gate``), with the    took no size: every larger one slows the
+              spare cells in.                              ``inv_2`` net ahead of it past the aim. It was
+                                                           dropped.
+V4   major    The shift ECO's own hold repair put          Fixed. The ECO sizes its own hold cells in     ``reports/eco_shift.txt`` of b12 and
+              ``buf_1`` hold cells at the ``dma_out_data`` the same round, a round repeats on a slew   of the closing run: no slew or load
+              ports, at 0.50 to 0.55 ns, and the stage     or load miss too, and the stage fails on one   miss after round 1.
+              ended with 76 slew misses, mended only by    left after the last round.
+              the functional ECO.
+V5   minor    The functional ECO moves and sizes the shift Fixed. ``make final`` fails on a negative      ``make final-slack``, seen to fail on
+              ECO's hold cells without timing shift, and   figure in the final report, both modes at      a report with one negative slack.
+              nothing in the flow fails on a negative      every corner.
+              slack.
+V6   major    The ECO picks the nets to route again by     Fixed. Each net's pins are compared one by     The ECO's routed nets on b10, and
+              pin count, so a pin swap by the setup repair one, as instance and pin pairs.                sign-off's lvs of the closing run.
+              would leave both nets' wires on the wrong
+              pins.
+V7   minor    ``make eco-check`` was seen to fail (at      Run again on b10 at both periods. The target   make eco-check on b10 at 10 and
+              12.86 ns) only on an earlier ECO script,     now refuses a build without its input          12.86 ns.
+              and on a stale build it first reran the      instead of rebuilding it. Hold, shift and a
+              flow.                                        missing SPEF are not exercised, and are
+                                                           listed.
+V8   minor    The balance guard read slews at the driver   Fixed. The guard reads the slews at the loads  Balance log of b10.
+              pins, and three sizes on b7 made slews at    of the sized cell and of the cell ahead, and
+              registers worse (0.053 -> 0.084 ns at tt),   the record says that a slew may worsen up to
+              which the record denied.                     0.2 ns at ss.
+V9   minor    The size step for late trees never acted and It was dropped.                                --
+              judged sizes on stale parasitics in the ECO.
+V10  minor    The floorplan document still described the   Fixed in the floorplan document (Balancing on  --
+              chain-buffer removal and said that the shift the routed layout, Scan clock, Flow). This
+              correction never touches a functional tree,  review is the change's review.
+              and the flow table lacked the ECO's new
+              failures.
+V11  minor    The receive FIFO's flush sketch names nets   The sketch is redone on the closing layout     ``runs/spare_cells.rst`` against the
+              of trial s1; on b7 one of them is a          with signals named by their source. The        closing run's ``final.v``.
+              ``u_buffer_manager`` decode.                 Interface's reset rule covers every clock of
+              ``u_pkt_in_fifo`` keeps its write pointer    the FIFOs that a reset flushes, ``pkt_clk``
+              the same way with ``pkt_clk`` held through a too, and the sketch says so.
+              core reset.
+V12  minor    The spare check passed an unplaced spare,    Fixed: an unplaced spare is a fault, and the   cell_count.py on a DEF with one spare
+              and the floorplan check's chain trace did    trace follows ``bufbuf`` cells.                unplaced (fails), make flow-check on
+              not follow ``bufbuf`` cells.                                                                b10 (passes).
+V13  minor    ``runs/spare_cells.rst`` gave derated a14    Fixed: the figures are labelled, the power     --
+              figures unlabelled and an old power limit,   limit noted, and both records have a note of
+              and two records had no note of what was not  what was not checked.
+              checked.
+==== ======== ============================================ ============================================== =====================================
