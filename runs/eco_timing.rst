@@ -59,10 +59,18 @@ Fix
   new route.
 * Each round is extracted with the flow's own extraction script and rules,
   the three corners side by side, and timed at every corner in its mode.
-  While setup or hold is negative another round repairs on those parasitics,
-  up to ``eco_rounds`` (3). After the last, the stage writes its worst paths
-  to ``reports/eco_MODE_paths.txt`` and fails. Each round's slacks stand in
+  While setup or hold is negative or a slew or load limit is missed, another
+  round repairs on those parasitics, up to ``eco_rounds`` (3). After the
+  last, the stage writes its worst paths and the nets over a limit to
+  ``reports/eco_MODE_paths.txt`` and fails. Each round's slacks stand in
   ``reports/eco_MODE.txt``.
+* After the design review: the nets to route again are found by comparing
+  each net's pins one by one, so a pin swap of the setup repair is seen; the
+  ECO sizes its own hold cells in the same round; and a hold slack under the
+  flow's 0.05 ns margin starts a repair too, as a negative one did. ``make
+  final`` fails on a negative slack in either mode at any corner
+  (``final-slack``), since the functional pass can move the shift pass's
+  hold cells.
 
 ``make eco-check`` runs the functional ECO on a built ``13_eco_shift`` with
 ``core_clk`` at 10 ns, which the core logic cannot meet at ss, and passes only
@@ -81,7 +89,13 @@ six), in 149 s:
    eco-check: pass, the ECO failed on setup with its worst paths
 
 With ``ECO_CHECK_PERIOD=12.86`` (the real period) the target failed as it
-must, on trial a14: ``eco-check: FAIL, the ECO met timing at 12.86 ns``.
+must, on trial a14: ``eco-check: FAIL, the ECO met timing at 12.86 ns``. Both
+were run again on trial b10 with the scripts after the review: at 10 ns
+``eco-check: pass, the ECO failed on setup with its worst paths``, at 12.86 ns
+``eco-check: FAIL, the ECO met timing at 12.86 ns``. ``make final-slack`` was
+seen to fail on a copy of a final report with one slack made negative
+(``final-slack: 1 negative figures``) and on an empty one
+(``final-slack: no slack table``).
 
 On release 1.4's routed layout, with the balance stage of
 :doc:`reg_tree` (trial b3, and b3-seed with the router's seed set from the
@@ -114,3 +128,34 @@ Both draws of b7 end at setup not negative, and the setup repair keeps
 one-drive hold buffers that its own hold repair put at the ``dma_out_data``
 ports. A round repeats only on a negative slack, so the functional pass
 mends them, which is most of its 266 nets. That is left as it is and listed.
+
+Closing run
+-----------
+
+On the closing run ``signoff-7`` (commit 144dd9c, the layout of trial b12)
+the shift pass started on a hold of +0.016 ns at ff, under the margin, and
+the functional pass on +0.047 ns of removal at ff:
+
+.. code-block:: text
+
+   mode   round corner  setup_ns   hold_ns  limits    nets
+   shift      0 ff        22.550     0.016       0       0
+   shift      1 ff        22.551     0.133       0    1564
+   func       0 ss         0.298     0.228       0       0
+   func       0 ff         5.057     0.047       0       0
+   func       1 ss         0.298     0.320       0      16
+   func       1 ff         5.057     0.094       0      16
+
+Sign-off's setup at ss on that layout is +0.299 ns, and on the seeded draw of
+the same scripts (trial b12-seed) the flow's final report gives +0.320 ns.
+
+Not checked
+-----------
+
+``make eco-check`` exercises a setup failure of the functional pass only. A
+hold failure, a failing shift pass and an extraction that writes no SPEF were
+not run through the stage; the last was tried only on the extraction
+pipeline alone, with a bad rules file. A pin swap was not seen in any run, so
+the pin-by-pin comparison has not yet met one. The ECO's own extraction was
+compared with the flow's on trial a14 (equal but for the date line), not on
+later trials.

@@ -143,39 +143,76 @@ attempt change                                          result
 
 The third is kept (``drop_tree_level`` in ``flow/common.tcl``). It runs
 wherever the scan branches are balanced: at the tree stage on placement
-estimates, where it took the two ``buf_12`` out on trial b7, and in the shift
-ECO on the extracted routes, which then found the trees within 0.090 ns of
-the core tree's mean. The size step of the first attempt stays after it for a
-tree that is still late. On trial b7, all of this release's scripts from the
-floorplan on:
+estimates, and in the shift ECO on the extracted routes. On trial b7 it took
+the two ``buf_12`` out at the tree stage, and the shift ECO then found every
+tree within 0.090 ns of the core tree's mean.
+
+The design review found the cost: with the level gone, the shared ``inv_16``
+drove three ``clkinv_16`` over about 1.1 mm, at 0.461 ns of slew at ss
+(0.291 ns at tt), the slowest clock-cell input on the layout (0.390 ns in
+release 1.4). Since trial b10 each buffer of the level is replaced by a copy
+of the shared cell at the buffer's place, driven from the shared cell's
+input, and the shared cell goes. Each copy drives only its buffer's old load,
+so the stage count falls by one without the long net: on b10's placement
+estimates the copies' loads see 0.217 ns at ss and the packet tree's shift
+mean lands 0.009 ns from the core tree's. The size step of the first attempt
+never acted and was dropped.
+
+On b10 the shift window then came to 0.205 ns, set by the core tree's own
+latest registers, 0.205 ns after its mean. Every one of the core registers
+within 0.08 ns of the latest sat behind a delay cell that the balance stage
+had swapped to ``clkbuf_1``, which is about 0.045 ns slower than the
+``clkbuf_2`` it replaces. Since trial b11 a delay cell above a register
+within 0.1 ns of the core tree's latest keeps ``clkbuf_2``
+(``core_pad_swap_slack``):
 
 .. code-block:: text
 
-   scan_clk branch pkt cells added (-removed): 2 (-clkbuf_4_0_0__00942_ -clkbuf_4_1_0__00942_)
-   balance: reg tree spread 0.123 to 0.044 ns, latest 2.244 to 2.239 ns, 3 cells sized
-   CHECK clock_tree PASS worst skew 0.337 ns, insertion 2.717 ns, shift arrival 0.183 ns from the core mean,
-     scan_clk insertion 3.218 ns, skew 0.337 ns, clock-pin slew 139.5 ps at tt (clock gates 189.6 ps) (final.def)
+   scan_clk branch pkt cells added (-removed): 5 (-clkbuf_3_0_0__00942_ -clkbuf_4_0_0__00942_
+     +clkbuf_4_0_0__00942__lift -clkbuf_4_1_0__00942_ +clkbuf_4_1_0__00942__lift)
+   balance: reg tree spread 0.119 to 0.033 ns, latest 2.244 to 2.234 ns, 4 cells sized
+   balance: 1208 delay cells swapped to sky130_fd_sc_hd__clkbuf_1, 87 kept above registers within 0.100 ns
+     of the latest (2.718 ns)
+   CHECK clock_tree PASS worst skew 0.314 ns, insertion 2.717 ns, shift arrival 0.184 ns from the core mean,
+     scan_clk insertion 3.237 ns, skew 0.314 ns, clock-pin slew 139.4 ps at tt (clock gates 188.4 ps) (final.def)
 
-=============================== =========== ========= ========= =========
-figure at ss                    release 1.4 trial b1  trial b4  trial b7
-=============================== =========== ========= ========= =========
-reg tree skew                   0.403 ns    0.062 ns  0.050 ns  0.054 ns
-packet tree skew                0.150 ns    0.098 ns  0.124 ns  0.126 ns
-cell tree skew                  0.043 ns    0.043 ns  0.055 ns  0.056 ns
-packet tree insertion           2.277 ns    2.271 ns  2.524 ns  2.369 ns
-core insertion                  2.741 ns    2.741 ns  2.715 ns  2.717 ns
-``scan_clk`` skew in shift      0.569 ns    0.337 ns  0.443 ns  0.337 ns
-shift window                    0.385 ns    0.184 ns  0.293 ns  0.183 ns
-``scan_clk`` insertion in shift 3.240 ns    3.240 ns  3.340 ns  3.218 ns
-clock-pin slew at tt            135.1 ps    134.8 ps  139.3 ps  139.5 ps
-clock gates' clock-pin slew, tt 128.3 ps    128.3 ps  207.7 ps  189.6 ps
-=============================== =========== ========= ========= =========
+=============================== =========== ======== ======== ======== ======== ========
+figure at ss                    release 1.4 b1       b4       b7       b10      b11
+=============================== =========== ======== ======== ======== ======== ========
+reg tree skew                   0.403 ns    0.062    0.050    0.054    0.038    0.038
+packet tree skew                0.150 ns    0.098    0.124    0.126    0.123    0.123
+cell tree skew                  0.043 ns    0.043    0.055    0.056    0.055    0.055
+core tree skew                  0.338 ns    0.337    0.329    0.337    0.336    0.314
+packet tree insertion           2.277 ns    2.271    2.524    2.369    2.354    2.354
+core insertion                  2.741 ns    2.741    2.715    2.717    2.740    2.717
+``scan_clk`` skew in shift      0.569 ns    0.337    0.443    0.337    0.336    0.314
+shift window                    0.385 ns    0.184    0.293    0.183    0.205    0.184
+``scan_clk`` insertion in shift 3.240 ns    3.240    3.340    3.218    3.259    3.237
+clock-pin slew at tt            135.1 ps    134.8    139.3    139.5    139.3    139.4
+clock gates' clock-pin slew, tt 128.3 ps    128.3    207.7    189.6    188.4    188.4
+=============================== =========== ======== ======== ======== ======== ========
 
-Trial b1 is release 1.4's routed layout with the new balance stage. The
-packet tree's insertion stays 0.092 ns over release 1.4's and the cell tree's
-skew 0.013 ns over it, both far inside their limits. The worst register clock
-pin, in ``u_pkt_out_fifo.gen_entry[39]`` behind a core gate copy that drives
-its registers itself, reads 4.4 ps more than in release 1.4 with the spares
-beside it. The clock gate with the slowest clock pin is
+Trial b1 is release 1.4's routed layout with the new balance stage, b4 adds
+the spare cells and the new ECO, b7 the plain level removal, b10 the copies
+and b11 the kept delay cells. Three figures stay worse than release 1.4's
+with the spares in: the packet tree's insertion (2.354 against 2.277 ns), the
+cell tree's skew (0.055 against 0.043 ns) and the worst register clock pin
+(139.4 against 135.1 ps at tt, limit 150 ps), in ``u_pkt_out_fifo.gen_entry[39]``
+behind a core gate copy that drives its registers itself, a net that the
+spares' placement made longer. The clock gate with the slowest clock pin is
 ``u_csr_port.read_data_gate``, 958 um from the ``clkinv_8`` that the tree
-builder gave it (the limit covers registers and macros only).
+builder gave it, at 188.4 ps (the limit covers registers and macros). A pass
+that sized such a driver took no size on b10: every larger one slows the
+``inv_2`` net ahead of it past 0.2 ns at ss. It was dropped.
+
+Not checked
+-----------
+
+The traces of release 1.3 come from its rebuild on this machine, read with
+this release's constraints, which are release 1.3's. The trials b1 to b11
+were judged by the flow's reports and ``make check-clock-tree``; sign-off ran
+on b7 (slack, clocks, electrical, structure, crossings, constrained,
+placement, routing, antenna and power) and on the closing layout only. The
+effect of the copies on the packet tree's hold in the functional mode was
+read from the flow's final report (+0.325 ns at ss, +0.053 ns at ff on b11),
+not traced.

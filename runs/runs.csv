@@ -89,3 +89,12 @@ late-b6,2026-12-21,-,final,,,,,,,,b4's 12_balance with the shift ECO taking out 
 late-b7,2026-12-21,f8451c3,final,+0.351,0.00,+0.091,1,0,691032,47968,all scripts of release 1.5: reg tree skew 0.054; scan_clk skew 0.337 insertion 3.218; shift window 0.183; 10043 buffers; 102.38 mW; sign-off slack clocks electrical structure crossings constrained placement routing antenna power passed; runs/reg_tree.rst
 late-b7-seed,2026-12-21,f8451c3,final,+0.349,0.00,,,0,,,late-b7 with the router's seed set; runs/eco_timing.rst
 late-b8,2026-12-21,54c6c46,final,+0.351,0.00,+0.091,1,0,691032,47968,late-b7's scripts at four threads: final DEF equal to late-b7; make eco-check passed (the ECO failed at 10 ns); runs/eco_timing.rst
+late-b9,2026-12-21,-,final,,,,,,,,b8 with each dropped buffer replaced by a copy of the shared cell and a slew pass on every cell over 0.2 ns at ss: the pass sized about 170 cells and widened the cell and packet trees' spread: dropped; runs/reg_tree.rst
+late-b10,2026-12-21,-,final,+0.342,0.00,+0.015,,0,,,copies of the shared cell for a late tree's buffer level; shift window 0.205 (the core tree's own tail); scan_clk skew 0.336 insertion 3.259; clock gates 188.4 ps; eco-check passed at 10 ns and failed at 12.86 ns; runs/reg_tree.rst
+late-b10-seed,2026-12-21,-,final,+0.220,0.00,+0.047,,,,,late-b10 with the router's seed set: shift window 0.212; scan_clk 3.265 ns; runs/reg_tree.rst
+late-b11,2026-12-21,4dfdfd7,final,+0.339,0.00,+0.015,,0,,,delay cells above the core tree's latest registers keep clkbuf_2: core skew 0.314 insertion 2.717; scan_clk skew 0.314 insertion 3.237; shift window 0.184; both ECO passes found nothing (shift hold at ff +0.015); runs/reg_tree.rst
+late-b11-seed,2026-12-21,4dfdfd7,final,+0.217,0.00,+0.047,,,,,late-b11 with the router's seed set: scan_clk 3.241 ns skew 0.322; shift window 0.189; runs/reg_tree.rst
+late-b12,2026-12-21,144dd9c,final,+0.298,0.00,+0.094,,0,,,the ECO also repairs hold under the 0.05 ns margin: shift hold at ff +0.133; the scripts of the closing run; runs/eco_timing.rst
+late-b12-seed,2026-12-21,144dd9c,final,+0.320,0.00,+0.094,,,,,late-b12 with the router's seed set: scan_clk 3.241 ns skew 0.322; shift window 0.189; shift hold at ff +0.133; runs/eco_timing.rst
+signoff-7,2026-12-21,144dd9c,signoff,+0.299,0.00,+0.091,2,0,691685,47941,make signoff from a clean checkout where the locked limits could be read; SIGNOFF PASS 29 checks with the lock check; own scripts pass: reg tree skew 0.041; scan_clk skew 0.319 insertion 3.239; shift window 0.188; 10062 placement and repair buffers; 946 spare cells; 102.44 mW; hold account 0.68%; final DEF equal to late-b12; runs/release_1.5.rst
+release-1.5,2026-12-21,144dd9c,signoff,+0.299,0.00,+0.091,2,0,691685,47941,signoff run --release on the build of signoff-7; SIGNOFF PASS 30 checks; lock passed; record 22 of 22 within 2%; runs/release_1.5.rst

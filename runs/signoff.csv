@@ -6,16 +6,16 @@ aal5_sar,bench_rx_cycles_per_cell,48
 aal5_sar,bench_tx_cycles_per_cell,48
 aal5_sar,bench_workload_from_ns,90791
 aal5_sar,bench_workload_to_ns,130791
-aal5_sar,cell_area_um2,686742
+aal5_sar,cell_area_um2,691685
 aal5_sar,core_area_um2,6.59452e+06
 aal5_sar,die_area_um2,6.70583e+06
 aal5_sar,excepted_endpoints,1014
 aal5_sar,exceptions,18
-aal5_sar,hold_slack_ns,0.100007
+aal5_sar,hold_slack_ns,0.091086
 aal5_sar,max_delays_ns,12.86
 aal5_sar,period_ns,12.86
-aal5_sar,power_mw,102.411
-aal5_sar,setup_slack_ns,0.212654
+aal5_sar,power_mw,102.439
+aal5_sar,setup_slack_ns,0.299323
 aal5_sar,synth_cells,30902
-aal5_sar,timed_endpoints,76809
-aal5_sar,wire_length_um,5.0403e+06
+aal5_sar,timed_endpoints,76797
+aal5_sar,wire_length_um,5.04854e+06

@@ -68,7 +68,10 @@ Results
 
 Figures are from ``make cell-count``, the flow's final report on the
 extracted final layout and ``make power-classes`` on sign-off's power check
-of that layout. Hold is the worst over the clock groups in both modes at ff,
+of that layout. The flow's report gives the trees' skew and shift window with
+the late derate (0.403 and 0.385 ns without it on a14). The power check's
+limit was then release 1.3's 105.5 mW, and s1's 102.34 mW also meets release
+1.5's 103.0 mW. Hold is the worst over the clock groups in both modes at ff,
 and removal the worst ``async`` group at ff.
 
 ===================================== ============ ============
@@ -78,12 +81,12 @@ cells without taps, area              686,742 um2  691,637 um2
 of them spare cells                   --           6,456 um2
 placement and repair buffers          10,097       10,083
 clock tree cells                      3,930        3,952
-hold cells and delay cells            1,054        766
+hold cells (hold account)             1,054        766
 setup WNS at ss, core_clk             +0.213 ns    +0.351 ns
 hold WNS at ff                        +0.128 ns    +0.124 ns
 removal at ff                         +0.101 ns    +0.047 ns
-reg tree skew at ss                   0.423 ns     0.132 ns
-widest shift window at ss             0.404 ns     0.306 ns
+reg tree skew at ss, derated          0.423 ns     0.132 ns
+widest shift window at ss, derated    0.404 ns     0.306 ns
 power in the workload window          102.41 mW    102.34 mW
 ===================================== ============ ============
 
@@ -121,7 +124,7 @@ check                                       result
 ``make check-scan-shift`` on ``final.v``    PASS, 8 chains, 13,627 flip-flops
 ``make check-reset-x`` on ``final.v``       PASS, 27 control outputs known at 601 samples
 ``make cell-count``                         PASS, as above
-``make power-classes``                      PASS, 102.34 mW under 105.5 mW
+``make power-classes``                      PASS, 102.34 mW under 105.5 mW (then its limit)
 ``make flow-check``                         7 passed, 0 failed
 ``make trunk-layers``                       PASS, 3.0 um on met1/met2 beyond the pins
 ``make check-clock-tree``                   PASS, ``scan_clk`` insertion 3.338 ns, skew 0.440 ns
@@ -191,48 +194,64 @@ read side sees zero words once it leaves reset, and when cell_clk starts
 again ``wr_flushing`` is up before the reset is released, so the cell in
 flight is refused. Nothing else changes.
 
-================================== ========================================== ==================
+Nets are named below by what drives them, as the layout of trial b12 (the
+scripts of the closing run) has them; the repair buffers' net names change
+from one layout to the next.
+
+================================== ========================================== ================================
 register (RTL)                     instance                                   reset pin today
-================================== ========================================== ==================
-``u_rx_fifo.wr_index[5:0]``        ``u_rx_fifo.wr_index[i]$_DFFE_PP0P_``      ``net116982``,
-                                                                              bit 2 ``net116983``
-``u_rx_fifo.wr_lap``               ``u_rx_fifo.wr_lap$_DFFE_PP0P_``           ``net116982``
-``u_rx_fifo.wr_code[6:0]``         ``u_rx_fifo.wr_code[i]$_DFFE_PP0P_``       ``net116982``
-================================== ========================================== ==================
+================================== ========================================== ================================
+``u_rx_fifo.wr_index[5:0]``        ``u_rx_fifo.wr_index[i]$_DFFE_PP0P_``      the cell reset, through a
+                                                                              ``buf_6`` (bit 2: a ``buf_8``)
+``u_rx_fifo.wr_lap``               ``u_rx_fifo.wr_lap$_DFFE_PP0P_``           the same ``buf_6``
+``u_rx_fifo.wr_code[6:0]``         ``u_rx_fifo.wr_code[i]$_DFFE_PP0P_``       the same ``buf_6``
+================================== ========================================== ================================
 
-All 14 are ``sdfrtp`` cells within 106 um of the ``buf_6``
-``load_slew116982``, which drives the 13 on ``net116982`` and nothing else.
-Bit 2 shares the ``buf_8`` ``load_slew116983`` with 14 other loads. Both
-buffers take the cell reset from ``net116978`` (``buf_12``
-``load_slew116978``). Synthesis merged the test-mode multiplexer of
-``write_peer_reset`` into the ``o22ai_1`` ``_34778_``, whose output
-``_17908_`` is the inverse of ``wr_peer_released`` and drives only the D
-pin of ``wr_peer_in_reset``. An ``o22ai_1`` reaches the 0.5 ns limit at ss
-at about 0.012 pF, so the fix rebuilds the signal from the multiplexer's
-own inputs instead of loading ``_17908_``.
+All 14 are ``sdfrtp`` cells within 110 um of the ``buf_6`` that drives 13 of
+them and nothing else. Bit 2 hangs on a ``buf_8`` with 14 other loads. Both
+buffers take the cell reset from one ``buf_12``, which the cell reset
+synchronizer's multiplexer (``test_mode`` selects ``core_rst_n`` in shift)
+drives through a ``buf_6``. Synthesis merged the test-mode multiplexer of
+``write_peer_reset`` into an ``o22ai_1``, 20 um from
+``u_rx_fifo.write_peer_reset.second_stage``. Its inputs are that register's
+Q, ``core_rst_n`` at the end of its buffer chain from the port, ``test_mode``
+after 34 buffers and inverters from the port, and the complement of
+``test_mode``. Its output is the inverse of ``wr_peer_released`` and drives
+only the D pin of ``wr_peer_in_reset``. An ``o22ai_1`` reaches the 0.5 ns
+limit at ss at about 0.012 pF, so the fix rebuilds the signal from the same
+inputs instead of loading that output.
 
-==== ================================ =================================== ================================================
-step cell                             distance                            connections
-==== ================================ =================================== ================================================
-1    ``spare_rx_fifo_flush_1_mux2_0`` 36 um from                          A0 ``u_rx_fifo.write_peer_reset.second_stage``,
-                                      ``write_peer_reset.second_stage``   A1 ``net115391`` (``core_rst_n``),
-                                                                          S ``net124195`` (``test_mode``)
-2    ``spare_rx_fifo_flush_0_and2_0`` 131 um from ``load_slew116978``,    A step 1 (314 um of wire),
-                                      215 um from ``load_slew116982``     B ``net116978``
-3    ``load_slew116982``              existing                            A from ``net116978`` to step 2
-4    ``wr_index[2]``                  47 um from ``load_slew116982``      RESET_B from ``net116983`` to
-                                                                          ``net116982``
-==== ================================ =================================== ================================================
+==== ================================ ===================================== ================================================
+step cell                             distance                              connections
+==== ================================ ===================================== ================================================
+1    ``spare_rx_fifo_flush_1_mux2_0`` 33 um from                            A0 ``write_peer_reset.second_stage`` Q,
+                                      ``write_peer_reset.second_stage``     A1 ``core_rst_n`` (the net at the ``o22ai_1``),
+                                                                            S ``test_mode`` (the net at the ``o22ai_1``
+                                                                            that is not inverted)
+2    ``spare_rx_fifo_flush_0_and2_0`` 133 um from the cell reset's          A step 1 (314 um of wire),
+                                      ``buf_12``, 214 um from the ``buf_6`` B the cell reset (the ``buf_12``'s net)
+3    the ``buf_6``                    existing                              A moved from the ``buf_12``'s net to step 2
+4    ``wr_index[2]``                  47 um from the ``buf_6``              RESET_B moved from the ``buf_8`` to the
+                                                                            ``buf_6``
+==== ================================ ===================================== ================================================
 
-The pointer registers lie 233 to 328 um from the AND gate. The longest new
-wire is the 314 um from the multiplexer to the AND gate, about 0.055 pF,
-which the ``mux2_2`` drives in about 0.46 ns at ss by its table. That is
-inside sign-off's 0.5 ns but not the 0.4 ns that the flow's repairs aim at,
-and no spare inverter lies midway to split it, so the fix holds in metal
-alone only if the extracted slew confirms the table. The new reset path is
-timed as recovery and removal on cell_clk from ``u_cell_reset.second_stage``
-and ``write_peer_reset.second_stage``, and in shift ``test_mode`` passes
-``core_rst_n`` as the reset synchronizers do.
+The pointer registers lie 36 to 132 um from the spare group
+``spare_rx_fifo_write_0``, whose AND gate is 83 um from the ``buf_6``, but
+519 um from the multiplexer, so the gate of step 2 is the one between them.
+The longest new wire is the 314 um from the multiplexer to the AND gate,
+about 0.055 pF, which the ``mux2_2`` drives in about 0.46 ns at ss by its
+table. That is inside sign-off's 0.5 ns but not the 0.4 ns that the flow's
+repairs aim at, and no spare inverter lies midway to split it, so the fix
+holds in metal alone only if the extracted slew confirms the table. The new
+reset path is timed as recovery and removal on cell_clk from
+``u_cell_reset.second_stage`` and ``write_peer_reset.second_stage``, and in
+shift ``test_mode`` passes ``core_rst_n`` as the reset synchronizers do.
+
+``u_pkt_in_fifo`` takes its write side's peer reset from ``core_rst_n`` too,
+so ``pkt_clk`` held still through a core reset leaves its write pointer the
+same way. The Interface's rule (Resets), a reset that lasts two cycles of
+every clock of the FIFOs that it flushes, excludes both cases, and the sketch
+covers the receive FIFO alone, where the surviving mutant showed it.
 
 Such an ECO also needs the RTL change as a patch in ``eco/``, with the write
 pointer's reset in ``async_fifo`` taken from ``wr_rst_n`` and
