@@ -396,12 +396,21 @@ reads every leaf's middle arrival on the extracted routes at ss without
 derates. A leaf's floor is that arrival less its own delay cells, and the
 latest floor is the target. A tap then gives back a delay cell when every leaf
 below it stays within half the cell's delay of the target, and each leaf does
-the same with its own cells. The tree builder's cell, packet and register
-trees give back chain buffers (buffers that drive one tree cell and only
-balance a branch) by the same rule, against each tree's own target. The
-``clkbuf_2`` delay cells that stay are then swapped to ``clkbuf_1``, which
-takes about a third less energy for the same delay into their small loads,
-and only the nets of removed and swapped cells are routed again. A tree stage
+the same with its own cells. The ``clkbuf_2`` delay cells that stay are then
+swapped to ``clkbuf_1``, which takes about a third less energy for the same
+delay into their small loads.
+
+The tree builder balances the cell, packet and register trees on its own
+wire model, and their extracted routes leave the branches up to 0.2 ns
+apart. The same stage sizes their buffers and inverters again on the
+extracted routes. One step at a time, the size
+of the same polarity that narrows the tree's spread most is kept, by at least
+3 ps, from the cells above the latest leaf and not the earliest or the other
+way round, as long as the tree's latest register comes no later and no slew
+that the cell touches passes both its old value and 0.2 ns. A cell above
+every register is never tried, since it moves them all alike. Only the nets
+of removed, swapped and sized cells are routed again
+(``runs/reg_tree.rst``). A tree stage
 built with ``clkbuf_1`` drew other routes for the trunk and came out 0.09 ns
 later. The shift ECO that follows balances the ``scan_clk`` branches to the
 core tree's new mean.
@@ -694,7 +703,18 @@ cells in front of its A1 pin, ``clkdlybuf4s50_2`` while a whole one fits and
 core tree takes none, since its latest registers set the insertion. The trees
 are balanced on placement estimates when the branches are built, and settled
 on extracted wires in the ECO, which also takes delay cells back from a branch
-that the extracted wires put past the core tree. The functional paths carry none of this delay.
+that the extracted wires put past the core tree. The functional paths carry
+none of this delay.
+
+A tree that arrives later in shift than the core tree's mean, by more than
+half the delay of a level of buffers that all its registers pass right below
+the last cell they share, gives that level back, in the functional mode too:
+each buffer becomes a copy of the shared cell, driven from the shared cell's
+input, and the shared cell goes. Polarity and the number of stages above each
+copy's loads are kept but for the buffer, and every register moves alike. In
+release 1.5 this took the packet tree's two ``buf_12`` below ``clkbuf_3_0_0``
+out at the tree stage, which brought its shift mean from 0.2 ns after the
+core tree's to within 0.01 ns on placement estimates.
 
 Floor of the shift insertion
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1340,8 +1360,13 @@ mode. Where it finds a setup or hold miss, a path between trees with under
 0.05 ns of hold, a slew or load over its limit (the held nets' included), or
 trees whose shift arrivals lie more than 0.1 ns apart, it repairs them with
 only new and resized cells free to move, removes the wires of every net whose
-pins changed, routes those nets again and fills the rows again. Where it
-finds nothing it copies the layout through.
+pins changed, routes those nets again and fills the rows again. A net under
+95% of the slew limit keeps its driver and its wire. Each round is extracted
+as the routed stages are and timed at every corner in its mode, and another
+round follows while setup or hold is negative or a limit is missed, up to
+three; after the third the stage fails with its worst paths
+(``reports/eco_MODE_paths.txt``, ``runs/eco_timing.rst``). Where it finds
+nothing it copies the layout through.
 
 The GDS is the final DEF streamed by KLayout with the cells' and macros' own
 layouts from the kit, and with the port shapes of the top cell copied from
@@ -1459,7 +1484,9 @@ detailed_route   detailed_route.tcl             11_detailed_route,           an 
                                                 reports/drc_route.rpt
 fill             fill.tcl                       12_fill                      an illegal placement
 (extraction)     extract.tcl                    parasitics/STAGE_CORNER.spef an extraction that writes no SPEF
-eco              eco.tcl                        13_eco_shift, 13_eco         an illegal placement, an open supply
+eco              eco.tcl                        13_eco_shift, 13_eco,        an illegal placement, an open supply,
+                                                reports/eco_MODE.txt         a miss left after three rounds, a
+                                                                             failed extraction
 final            final.tcl, merge_gds.py        final.odb, final.def,        an illegal placement, an open supply
                                                 final.v, final.gds           or grid, a master without a layout
 layout           all stages to final
@@ -1558,8 +1585,8 @@ chains      eight chains from ``scan_in[i]`` to ``scan_out[i]``, each on one dom
 Layout results
 --------------
 
-These figures come from the closing run of release 1.4, ``make signoff`` from
-a clean checkout of commit 1cfaf27 (run ``signoff-6``), and from the stage
+These figures come from the closing run of release 1.5, ``make signoff`` from
+a clean checkout of commit 144dd9c (run ``signoff-7``), and from the stage
 reports of its layout flow.
 
 .. figure:: images/routed.png
@@ -1573,19 +1600,20 @@ reports of its layout flow.
 stage             cells       area (um2)    note
 ================= =========== ============= ================================
 synthesis         30,902      410,304       before the scan swap
-detailed place    39,876      599,296       fanout trees, sizing, repair
-clock tree        45,137      672,241       port buffers, the four trees,
+detailed place    40,812      605,638       spare cells, fanout trees,
+                                            sizing, repair
+clock tree        46,069      677,257       port buffers, the four trees,
                                             scan branches, repair
-global route      46,015      683,352       after repair on the routes
-final             47,051      686,742       after the balance stage and the
+global route      46,882      688,304       after repair on the routes
+final             47,941      691,685       after the balance stage and the
                                             ECO, without taps and fill
 ================= =========== ============= ================================
 
-The final utilization with taps is 49%. Global routing ends with one gcell
-edge over the adjusted capacity and none short of tracks, detailed routing
+The final utilization with taps is 49%. Global routing ends with two gcell
+edges over the adjusted capacity and none short of tracks, detailed routing
 with no violation of the router's checker, and no net breaks an antenna
-rule. Hold cells and delay cells outside the trees take 4,990 um2,
-0.73% of the cell area (``make check-hold-account``).
+rule. Hold cells and delay cells outside the trees take 4,680 um2,
+0.68% of the cell area (``make check-hold-account``).
 
 Timing is from the wires extracted with each corner's rules, one corner a
 session, with the constraints' 5% derate and propagated clocks. The flow's
@@ -1594,33 +1622,33 @@ final report gives these figures.
 ======== ====== =========== ================= ================= =================
 clock    mode   period (ns) setup WNS ss (ns) hold WNS tt (ns)  hold WNS ff (ns)
 ======== ====== =========== ================= ================= =================
-core_clk func   12.86       +0.213            +0.238            +0.129
-cell_clk func   20.0        +6.045            +0.283            +0.145
-pkt_clk  func   16.0        +2.544            +0.244            +0.136
-reg_clk  func   40.0        +19.234           +0.279            +0.149
-scan_clk shift  50.0        +21.610           +0.223            +0.128
+core_clk func   12.86       +0.298            +0.216            +0.133
+cell_clk func   20.0        +6.003            +0.277            +0.135
+pkt_clk  func   16.0        +2.441            +0.295            +0.163
+reg_clk  func   40.0        +17.929           +0.313            +0.172
+scan_clk shift  50.0        +21.652           +0.216            +0.133
 ======== ====== =========== ================= ================= =================
 
-Removal is +0.101 ns at ff in the flow's report.
+Removal is +0.094 ns at ff in the flow's report.
 
 ======== =============== =============== =============== ===================
 tree     skew ss (ns)    insertion ss    insertion tt    shift window, ss
                          (ns)            (ns)            (ns)
 ======== =============== =============== =============== ===================
-core     0.338           2.741           1.531           0.184
-cell     0.043           1.771           0.990           0.044
-pkt      0.150           2.277           1.257           0.119
-reg      0.403           2.287           1.240           0.385
-scan_clk 0.569           3.240           1.825           --
+core     0.319           2.722           1.523           0.188
+cell     0.055           1.719           0.954           0.035
+pkt      0.123           2.354           1.312           0.125
+reg      0.041           2.242           1.238           0.032
+scan_clk 0.319           3.239           1.827           --
 ======== =============== =============== =============== ===================
 
-The reg tree's six registers that no gate drives end 0.40 ns before those
-behind ``u_csr_port.hold_gate``, because the tree builder balances them
-against the gate's clock pin, and in shift that early branch sets the
-window, 0.015 ns inside its limit (``runs/area_1.4.rst``, Trial a14).
+The reg tree's skew is back under 0.15 ns, since the balance stage sizes the
+other trees' cells on the extracted routes instead of taking out chain
+buffers (``runs/reg_tree.rst``). The shift window is now the core tree's own
+latest registers, 0.188 ns after its mean.
 
 Every tree meets its skew and insertion limits at every corner in both modes,
 macro clock pins included, and every register's ``scan_clk`` arrival lies
-within 0.385 ns of the core tree's mean. The sign-off command passes every
-check on this layout (``runs/release_1.4.rst``). Every figure that rests on
+within 0.188 ns of the core tree's mean. The sign-off command passes every
+check on this layout (``runs/release_1.5.rst``). Every figure that rests on
 the macros' typical-only views is an estimate.

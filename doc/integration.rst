@@ -5,35 +5,34 @@ Integration
 sky130hd, with five clocks, four resets, eight scan chains and one supply
 pair. ``make handoff`` writes its views to ``build/handoff`` (GDS, LEF,
 netlist, Liberty and SPEF per corner, the constraints of both modes and the
-pin order), as `Floorplan`, section Flow, lists them. Release 1.4 is built
-from commit 1cfaf27, and the README gives its figures. It is signed off. Its
+pin order), as `Floorplan`, section Flow, lists them. Release 1.5 is built
+from commit 144dd9c, and the README gives its figures. It is signed off. Its
 closing run gave ``SIGNOFF PASS``, and the project's own checks pass on it,
 the clock check with ``scan_clk`` in shift included (see `Scan clock`).
 
-Release 1.4 differs from release 1.3 in placement and repair only.
-Timing-driven placement keeps none of its trial buffers, ``scan_en`` and the
-core reset get buffer trees built by place, drivers are sized up ahead of
-each buffering repair, the setup repair changes only the cells that the worst
-paths need, and the nets of the clock trunks are held to met3 and met4 and
-routed first (`Floorplan`, section Routing, and ``runs/area_1.4.rst``). The
-RTL, the pin places and the constraints are those of release 1.3. The scan
-chains keep their ports, domains and flip-flops, but they are stitched again
-by place, so the lengths of the four core chains changed (see `Test`). The
-reference registers that the hand-off constraints name were also picked again
-on the new layout (see `Hand-off constraints`).
+Release 1.5 differs from release 1.4 in the balancing of the clock trees,
+the ECO stage and 86 groups of spare gates (`Floorplan`, sections Balancing
+on the routed layout and Spare cells, and ``runs/release_1.5.rst``). The
+RTL, the pin places, the constraints and the scan chains' ports, domains and
+lengths are those of release 1.4. The spare cells have their inputs tied
+low and their outputs open, and appear in the netlist and the LEF's
+obstructions like any cell. The reference registers that the hand-off
+constraints name were picked again on the new layout (see `Hand-off
+constraints`).
 
-Figures that depend on the layout come from the closing run of release 1.4,
+Figures that depend on the layout come from the closing run of release 1.5,
 named as in ``runs/runs.csv``:
 
 ========== ===============================================================
 run        what it is
 ========== ===============================================================
-signoff-6  the closing run, ``make signoff`` from a clean checkout of
-           commit 1cfaf27 at eight threads, with one whole sign-off run and
+signoff-7  the closing run, ``make signoff`` from a clean checkout of
+           commit 144dd9c at eight threads, with one whole sign-off run and
            the project's own checks
 ========== ===============================================================
 
-The run column of each table names ``signoff-6``.
+The run column of each table names ``signoff-7``. The pin places are those
+of release 1.4, whose pin file ``signoff-7`` rebuilt byte for byte.
 
 Pins
 ----
@@ -47,22 +46,22 @@ offsets are measured along the edge from the die's south-west corner.
 edge  group, in order                           layer offset (um)        pitch   pins run
                                                                          (um)
 ===== ========================================= ===== ================== ======= ==== =========
-west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-6
-west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-6
-west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-6
-east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-6
-east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-6
-east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-6
-north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    47   signoff-6
+west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-7
+west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-7
+west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-7
+east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-7
+east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-7
+east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-7
+north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    47   signoff-7
       ``csr_addr``, ``csr_rdata``, ``csr_req``
-north ``core_clk``                              met2  1,418.87                   1    signoff-6
-north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-6
-north ``scan_clk``                              met2  2,300.23                   1    signoff-6
-north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-6
-south ``core_rst_n``, ``test_mode``,            met2  1,346.19-1,395.87  2.76    19   signoff-6
+north ``core_clk``                              met2  1,418.87                   1    signoff-7
+north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-7
+north ``scan_clk``                              met2  2,300.23                   1    signoff-7
+north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-7
+south ``core_rst_n``, ``test_mode``,            met2  1,346.19-1,395.87  2.76    19   signoff-7
       ``scan_en``, ``scan_in[7:0]``,
       ``scan_out[7:0]``
-south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-6
+south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-7
 ===== ========================================= ===== ================== ======= ==== =========
 
 The pitch is the mean step, rounded to the routing tracks. Single steps of
@@ -146,31 +145,29 @@ clock    corner first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
 ======== ====== ======== ========= ======== ========= ========= =========== ========
-core_clk ss     2.403    2.557     2.741    0.338     2.878     2.476-2.603 signoff-6
-core_clk tt     1.335    1.419     1.531    0.197     1.608     1.375-1.460 signoff-6
-core_clk ff     0.896    0.960     1.037    0.141     1.089     0.929-0.994 signoff-6
-cell_clk ss     1.729    1.746     1.771    0.043     1.860                 signoff-6
-cell_clk tt     0.935    0.957     0.990    0.055     1.039                 signoff-6
-cell_clk ff     0.622    0.641     0.669    0.047     0.702                 signoff-6
-pkt_clk  ss     2.127    2.218     2.277    0.150     2.391                 signoff-6
-pkt_clk  tt     1.185    1.220     1.257    0.071     1.319                 signoff-6
-pkt_clk  ff     0.797    0.820     0.847    0.050     0.889                 signoff-6
-reg_clk  ss     1.884    2.210     2.287    0.403     2.401                 signoff-6
-reg_clk  tt     1.033    1.197     1.240    0.207     1.302                 signoff-6
-reg_clk  ff     0.681    0.788     0.819    0.138     0.860                 signoff-6
+core_clk ss     2.403    2.534     2.722    0.319     2.858     2.428-2.626 signoff-7
+core_clk tt     1.333    1.405     1.523    0.190     1.599     1.342-1.495 signoff-7
+core_clk ff     0.886    0.950     1.030    0.144     1.082     0.896-1.018 signoff-7
+cell_clk ss     1.664    1.689     1.719    0.055     1.805                 signoff-7
+cell_clk tt     0.906    0.928     0.954    0.048     1.002                 signoff-7
+cell_clk ff     0.599    0.627     0.650    0.051     0.683                 signoff-7
+pkt_clk  ss     2.231    2.291     2.354    0.123     2.471                 signoff-7
+pkt_clk  tt     1.241    1.275     1.312    0.071     1.378                 signoff-7
+pkt_clk  ff     0.821    0.855     0.881    0.059     0.925                 signoff-7
+reg_clk  ss     2.201    2.218     2.242    0.041     2.354                 signoff-7
+reg_clk  tt     1.206    1.219     1.238    0.031     1.300                 signoff-7
+reg_clk  ff     0.795    0.805     0.815    0.020     0.856                 signoff-7
 ======== ====== ======== ========= ======== ========= ========= =========== ========
 
 Every functional tree meets the skew limit of 0.6 ns, macro clock pins
 included, and the insertion limit of 3.5 ns at every corner. The
-``core_clk`` tree's latest arrival is 2.741 ns at ss (2.837 ns in release
-1.3). No port is timed against ``core_clk`` in the functional mode, so its
-latency moves no port budget. The reg tree's skew rose to 0.403 ns at ss
-(0.098 ns in release 1.3). Its six registers that no clock gate drives (the
-``core_status_sync`` stages, ``host_state``, ``csr_ack`` and the register
-reset's synchronizer) arrive first, because the tree builder balances them
-against the clock pin of ``u_csr_port.hold_gate`` rather than against the
-registers behind that gate (``runs/area_1.4.rst``, Trial a14). The SRAM views are typical only, so the
-arrivals at the macro clock pins are estimates.
+``core_clk`` tree's latest arrival is 2.722 ns at ss (2.741 ns in release
+1.4). No port is timed against ``core_clk`` in the functional mode, so its
+latency moves no port budget. The reg tree's skew is 0.041 ns at ss (0.403 ns
+in release 1.4), since the balance stage sizes the tree builder's cells on
+the extracted routes (``runs/reg_tree.rst``). The packet tree arrives later
+than in release 1.4 (2.354 against 2.277 ns at ss). The SRAM views are
+typical only, so the arrivals at the macro clock pins are estimates.
 
 The Liberty views of the hand-off hold the latency of each tree as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin.
@@ -179,10 +176,10 @@ For a rising edge at zero input slew they read as follows:
 ======== ============= ============= ============= =========
 clock    ss (ns)       tt (ns)       ff (ns)       run
 ======== ============= ============= ============= =========
-core_clk 2.356-2.693   1.309-1.505   0.879-1.020   signoff-6
-cell_clk 1.689-1.732   0.913-0.968   0.608-0.655   signoff-6
-pkt_clk  2.088-2.238   1.164-1.235   0.783-0.833   signoff-6
-reg_clk  1.856-2.259   1.019-1.225   0.672-0.810   signoff-6
+core_clk 2.355-2.674   1.306-1.497   0.868-1.013   signoff-7
+cell_clk 1.626-1.681   0.885-0.933   0.585-0.637   signoff-7
+pkt_clk  2.192-2.315   1.220-1.291   0.807-0.867   signoff-7
+reg_clk  2.173-2.214   1.192-1.223   0.786-0.806   signoff-7
 ======== ============= ============= ============= =========
 
 The models are written from constraints without the ``buf_8`` drivers that
@@ -190,12 +187,11 @@ the clock check assumes at the clock pins. Each arc lies under the check's
 first or last arrival by an amount that depends only on the clock and the
 corner, 0.009 to 0.048 ns. The chip's timer adds its own driver and slew.
 
-Sign-off's clocks check of ``signoff-6`` passes. The mean arrivals in its
+Sign-off's clocks check of ``signoff-7`` passes. The mean arrivals in its
 report (the ``clock_arrival`` figures, which `Port timing` uses) agree with
-the means above within 2 ps for ``cell_clk``, ``pkt_clk`` and ``reg_clk``,
-and its ``core_clk`` means lie 6 to 7 ps above those of the table. Its worst
-clock slew is 135 ps at tt, against its limit of 150 ps, at a register of the
-packet-out FIFO in the core tree.
+the means above within 1 ps for ``cell_clk``, ``pkt_clk`` and ``reg_clk``.
+Its worst clock slew is 139.6 ps at tt, against its limit of 150 ps, at a
+register of the packet-out FIFO in the core tree.
 
 Scan clock
 ~~~~~~~~~~
@@ -223,50 +219,49 @@ corner sinks    first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
 ====== ======== ======== ========= ======== ========= ========= =========== =========
-ss     13,637   2.671    3.050     3.240    0.569     3.402     2.975-3.102 signoff-6
-tt     13,637   1.482    1.706     1.825    0.343     1.916     1.668-1.754 signoff-6
-ff     13,637   0.987    1.154     1.239    0.251     1.300     1.131-1.196 signoff-6
+ss     13,637   2.920    3.065     3.239    0.319     3.401     2.945-3.143 signoff-7
+tt     13,637   1.636    1.717     1.827    0.190     1.918     1.646-1.799 signoff-7
+ff     13,637   1.093    1.161     1.237    0.144     1.299     1.104-1.225 signoff-7
 ====== ======== ======== ========= ======== ========= ========= =========== =========
 
 ====== ====== ========== ============ ============ ========
 tree   corner registers  window,      window,      run
                          least (ns)   most (ns)
 ====== ====== ========== ============ ============ ========
-core   ss     8,776      -0.154       +0.184       signoff-6
-cell   ss     1,310      +0.002       +0.044       signoff-6
-pkt    ss     3,453      -0.119       +0.031       signoff-6
-reg    ss     88         -0.385       +0.018       signoff-6
-core   tt     8,776      -0.084       +0.112       signoff-6
-cell   tt     1,310      -0.004       +0.052       signoff-6
-pkt    tt     3,453      -0.068       +0.003       signoff-6
-reg    tt     88         -0.230       -0.024       signoff-6
-core   ff     8,776      -0.063       +0.077       signoff-6
-cell   ff     1,310      -0.007       +0.040       signoff-6
-pkt    ff     3,453      -0.054       -0.004       signoff-6
-reg    ff     88         -0.174       -0.036       signoff-6
+core   ss     8,776      -0.131       +0.188       signoff-7
+cell   ss     1,310      -0.035       +0.020       signoff-7
+pkt    ss     3,453      +0.002       +0.125       signoff-7
+reg    ss     88         -0.032       +0.009       signoff-7
+core   tt     8,776      -0.072       +0.118       signoff-7
+cell   tt     1,310      -0.013       +0.035       signoff-7
+pkt    tt     3,453      -0.002       +0.068       signoff-7
+reg    tt     88         -0.034       -0.003       signoff-7
+core   ff     8,776      -0.064       +0.080       signoff-7
+cell   ff     1,310      -0.019       +0.032       signoff-7
+pkt    ff     3,453      -0.022       +0.037       signoff-7
+reg    ff     88         -0.045       -0.024       signoff-7
 ====== ====== ========== ============ ============ ========
 
-At ss the insertion is 3.240 ns, within the specification's limit of 3.5 ns
-by 0.260 ns, and at tt (1.825 ns) and ff (1.239 ns) it meets the limit too.
-The skew (0.569 ns at most) and the window (0.385 ns at most) meet their
+At ss the insertion is 3.239 ns, within the specification's limit of 3.5 ns
+by 0.261 ns, and at tt (1.827 ns) and ff (1.237 ns) it meets the limit too.
+The skew (0.319 ns at most) and the window (0.188 ns at most) meet their
 limits at every corner, and the project's clock check passes on
-``signoff-6``. The core tree's latest registers still set the insertion, and
-the reg tree's ungated registers set the skew and the window, 0.031 ns and
-0.015 ns inside their limits at ss. In release 1.3 the insertion was
-3.321 ns at ss with 0.302 ns of skew and a window of 0.155 ns
-(``signoff-5``), in release 1.2 3.564 ns (``signoff-4``), and in release 1.1,
-with the pin on the south edge, 7.786 ns (``signoff-3``). The floors of the
-structures that were tried are given in `Floorplan`, sections Floor of the
-shift insertion and Calibrated floors, and the trials of release 1.3 in
-``runs/clock_tree_1.3.rst``.
+``signoff-7``. The core tree's own latest registers set the insertion and the
+window. In release 1.4 the insertion was 3.240 ns at ss with 0.569 ns of skew
+and a window of 0.385 ns, set by the reg tree's ungated registers
+(``signoff-6``), in release 1.3 3.321 ns (``signoff-5``), in release 1.2
+3.564 ns (``signoff-4``), and in release 1.1, with the pin on the south edge,
+7.786 ns (``signoff-3``). The floors of the structures that were tried are
+given in `Floorplan`, sections Floor of the shift insertion and Calibrated
+floors, and the trials of release 1.3 in ``runs/clock_tree_1.3.rst``.
 
-In ``signoff-6`` sign-off puts the mean ``scan_clk`` arrival over the 13,627
-registers at 3.048 ns (ss), 1.703 ns (tt) and 1.151 ns (ff), within 3 ps of
+In ``signoff-7`` sign-off puts the mean ``scan_clk`` arrival over the 13,627
+registers at 3.062 ns (ss), 1.714 ns (tt) and 1.157 ns (ff), within 3 ps of
 the clock check's mean over registers and macros, and the register farthest
-from that mean 0.378 ns before it at ss (a stage of ``core_status_sync`` in
-the reg tree). The chip should balance the ``scan_clk`` pin
-as one sink with this mean. The clock check's latest arrival under the late
-derate is 3.402 ns at ss in ``signoff-6``.
+from that mean 0.173 ns after it at ss (a capture register of
+``u_buffer_manager.g_ram[2]`` in the core tree). The chip should balance the
+``scan_clk`` pin as one sink with this mean. The clock check's latest arrival
+under the late derate is 3.401 ns at ss in ``signoff-7``.
 
 Port timing
 -----------
@@ -286,11 +281,11 @@ and counted in the budget.
 ports                        clock     input (ns) output (ns) left in block  mean arrival (ns),    run
                                                               in, out (ns)   ss, tt, ff
 ============================ ========= ========== =========== ============== ===================== ========
-``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.745, 0.957, 0.641   signoff-6
-``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.217, 1.220, 0.820   signoff-6
-``dma_in_data``              pkt_clk   7.0                    8.52           2.217, 1.220, 0.820   signoff-6
-``dma_out_data``             pkt_clk              7.0         8.52           2.217, 1.220, 0.820   signoff-6
-``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.209, 1.197, 0.788   signoff-6
+``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.688, 0.927, 0.627   signoff-7
+``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.290, 1.275, 0.855   signoff-7
+``dma_in_data``              pkt_clk   7.0                    8.52           2.290, 1.275, 0.855   signoff-7
+``dma_out_data``             pkt_clk              7.0         8.52           2.290, 1.275, 0.855   signoff-7
+``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.217, 1.219, 0.805   signoff-7
 ============================ ========= ========== =========== ============== ===================== ========
 
 The time left in the block is the period less the budget and the setup
@@ -307,11 +302,11 @@ pin.
 ports                        input setup  input hold   output setup output hold  run
                              (ns)         (ns)         (ns)         (ns)
 ============================ ============ ============ ============ ============ ========
-``utp_*``                    +8.263       +0.255       +7.432       +0.268       signoff-6
-``pkt_in_*``, ``pkt_out_*``  +4.547       +0.183       +5.521       +0.325       signoff-6
-``dma_in_data``              +6.424       +0.135                                 signoff-6
-``dma_out_data``                                       +7.108       +0.307       signoff-6
-``csr_*``                    +19.233      +0.149       +20.768      +0.336       signoff-6
+``utp_*``                    +8.286       +0.247       +7.415       +0.273       signoff-7
+``pkt_in_*``, ``pkt_out_*``  +3.935       +0.212       +5.661       +0.305       signoff-7
+``dma_in_data``              +6.050       +0.216                                 signoff-7
+``dma_out_data``                                       +7.122       +0.298       signoff-7
+``csr_*``                    +17.927      +0.172       +20.522      +0.314       signoff-7
 ============================ ============ ============ ============ ============ ========
 
 The worst input setup of the packet group that sign-off reports is at
@@ -320,7 +315,7 @@ registers of ``u_pkt_out_port.out_word``, behind ``pkt_out_ready``, have worse
 paths from inside the block (from the pointer synchronizer of the packet-out
 FIFO), and sign-off's endpoint reports do not show the input's own paths to
 them. The read-back's flat timing of the hand-off netlist and constraints
-puts the worst input setup of the block at ss at +4.546 ns in ``signoff-6``.
+puts the worst input setup of the block at ss at +3.93 ns in ``signoff-7``.
 
 The clock arrivals at the port registers stay close to the mean, as
 sign-off's clocks check measures them (the largest distance of a port
@@ -329,10 +324,10 @@ register's clock arrival from the mean, at ss):
 ========= ================ ========== ========
 clock     port registers   skew (ns)  run
 ========= ================ ========== ========
-cell_clk  56               0.014      signoff-6
-pkt_clk   472              0.091      signoff-6
-reg_clk   80               0.326      signoff-6
-scan_clk  13,627 (shift)   0.378      signoff-6
+cell_clk  56               0.021      signoff-7
+pkt_clk   472              0.049      signoff-7
+reg_clk   80               0.024      signoff-7
+scan_clk  13,627 (shift)   0.173      signoff-7
 ========= ================ ========== ========
 
 Hand-off constraints
@@ -355,25 +350,21 @@ corner only.
 clock    reference pin                                                  from the mean (ps), run
                                                                         ss, tt, ff
 ======== ============================================================== =================== =========
-cell_clk ``u_rx_fifo.gen_entry[52].word[7]$_DFF_P_/CLK``                0, 0, 0             signoff-6
-pkt_clk  ``u_pkt_in_fifo.gen_entry[16].word[51]$_DFF_P_/CLK``           +1, -1, 0           signoff-6
-reg_clk  ``u_csr_port.csr_rdata[8]$_DFF_P_/CLK``                        +29, +4, -3         signoff-6
-scan_clk ``u_tx_fifo.gen_entry[53].word[10]$_DFF_P_/CLK``               -1, -1, +1          signoff-6
+cell_clk ``u_tx_fifo.rd_peer_flush_done$_DFF_PP0_/CLK``                 +1, +1, 0           signoff-7
+pkt_clk  ``u_pkt_in_fifo.gen_entry[53].word[42]$_DFF_P_/CLK``           +1, +1, 0           signoff-7
+reg_clk  ``u_csr_port.csr_rdata[31]$_DFF_P_/CLK``                       0, +1, +5           signoff-7
+scan_clk ``u_tx_fifo.gen_entry[46].word[4]$_DFF_P_/CLK``                -1, 0, +1           signoff-7
 ======== ============================================================== =================== =========
 
-The pins were picked on the final layout of ``signoff-6`` (release 1.4), and
-the header of each file lists them again with these distances. No register
-of the reg tree lies within 29 ps of its mean at ss, because the six ungated
-registers arrive about 0.33 ns before the others and pull the mean below
-them (see `Clocks`). Sign-off picks
-its register at each corner on its own, so it may name another one. On the
-netlist with the hand-off SPEF, the flat timing of the read-back under the
-hand-off constraints (`Sign-off checks`, section Hand-off read-back) gives
-sign-off's worst output slacks and worst input hold within 2 ps at every
-corner, and its worst input setup within 2 ps at tt and ff. At ss the
-read-back's worst input setup, +4.546 ns, lies below the +5.523 ns that
-sign-off reports, whose endpoint reports leave out the input paths behind
-``pkt_out_ready`` (see above).
+The pins were picked on the final layout of ``signoff-7`` (release 1.5), and
+the header of each file lists them again with these distances. Sign-off
+picks its register at each corner on its own, so it may name another one. On
+the netlist with the hand-off SPEF, the flat timing of the read-back under the
+hand-off constraints (`Sign-off checks`, section Hand-off read-back) puts the
+worst input setup at ss at +3.93 ns, the +3.935 ns of sign-off's
+``pkt_in_valid`` path above; the read-back's Liberty views read 0.16 ns more
+at ss, 0.09 ns at tt and 0.07 ns at ff, and their output slacks lie within
+0.03 ns of the flat timing's (``build/handoff/readback.txt``).
 
 Flow and sign-off timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,33 +381,26 @@ mode  corner setup, flow  setup,       hold, flow   hold,        run
              (ns)         sign-off     (ns)         sign-off
                           (ns)                      (ns)
 ===== ====== ============ ============ ============ ============ =========
-func  ss     +0.213       +0.213       +0.386       +0.386       signoff-6
-func  tt     +4.736       +4.746       +0.185       +0.185       signoff-6
-func  ff     +5.047       +5.058       +0.101       +0.100       signoff-6
-shift ss     +21.610      +21.609      +0.488       +0.487       signoff-6
-shift tt     +22.245      +22.243      +0.223       +0.215       signoff-6
-shift ff     +22.540      +22.538      +0.128       +0.119       signoff-6
+func  ss     +0.298       +0.299       +0.320       +0.322       signoff-7
+func  tt     +4.763       +4.773       +0.171       +0.169       signoff-7
+func  ff     +5.057       +5.068       +0.094       +0.091       signoff-7
+shift ss     +21.652      +21.649      +0.465       +0.465       signoff-7
+shift tt     +22.276      +22.272      +0.216       +0.216       signoff-7
+shift ff     +22.551      +22.548      +0.133       +0.133       signoff-7
 ===== ====== ============ ============ ============ ============ =========
 
-The two differ by more than 2 ps only in functional setup at tt (10 ps) and
-ff (11 ps), and in shift hold at tt (8 ps) and ff (9 ps). In ``signoff-6``
-the worst functional setup at tt and ff is the read of payload bank 1
-(``u_payload_buffer.g_bank[1]``) into ``u_payload_buffer.bank_q[140]``. It is
-launched on the falling edge at the macro's ``clk0`` and captured on the next
-rising edge, and the flow's timer credits 0.02 ns of clock reconvergence
-pessimism at tt and 0.01 ns at ff on the part of the core tree that launch
-and capture share. Sign-off's worst shift hold at tt and ff is the input
-``dma_in_data[40]`` into ``u_dma_pipe.north_stage[40]``, an input path whose
-difference was not traced. At ss the worst setup path runs from
-``u_timeout_scanner.tick_count[0]`` through two adder chains to
-``u_buffer_manager.free_count[8]``, launched and captured on rising edges,
-and the launching register's clock arrives 0.35 ns after the capturing
-register's. That slack is 0.863 ns lower than in release 1.3 (+1.076 ns at
-sign-off in ``signoff-5``), because the setup repair now stops at the flow's
-margin of 0.05 ns and nothing buys slack with area after it
-(``runs/area_1.4.rst``, Trial a14). In the functional mode at ss and ff the
-worst hold is the removal check at the clear pin of
-``u_pkt_in_fifo.rd_peer_flush_done``.
+The two differ by more than 3 ps only in functional setup at tt and ff
+(10 and 11 ps). In ``signoff-7`` the worst functional setup at tt and ff is
+the read of payload bank 1 (``u_payload_buffer.g_bank[1]``) into
+``u_payload_buffer.bank_q[140]``. It is launched on the falling edge at the
+macro's ``clk0`` and captured on the next rising edge, and the flow's timer
+credits 0.01 to 0.02 ns of clock reconvergence pessimism on the part of the
+core tree that launch and capture share. At ss the worst setup path runs
+from ``u_timeout_scanner.tick_count[0]`` through two adder chains to
+``u_buffer_manager.free_count[8]``, launched and captured on rising edges.
+In the functional mode at ss the worst hold is the removal check at
+``u_csr_port.host_state[0]``, and at ff the removal check at the clear pin of
+``u_rx_fifo.rd_peer_flush_done``.
 
 Output ports are also read differently, though none sets a figure of the
 table. On an output delay with ``-reference_pin``, the flow's timer takes the
@@ -428,7 +412,7 @@ and constraints read in ``signoff-5`` at ss hold +0.787 ns at
 ``dma_out_data[50]``, where sign-off read +0.934 ns, and setup +7.367 ns at
 ``utp_tx_data[11]``, where sign-off read +7.495 ns. The flow's figures were
 the lower ones, and a port that meets its budget in the flow meets it at
-sign-off. This comparison was not repeated on ``signoff-6``.
+sign-off. This comparison was not repeated on ``signoff-6`` or ``signoff-7``.
 
 DMA pass-through
 ~~~~~~~~~~~~~~~~
@@ -441,10 +425,10 @@ undefined until two edges have passed after power-up. The first stage
 pins, and the second (``u_dma_pipe.south_stage``) in a region of the same
 depth over the south pins, both from x = 2,616.48 um to 3,013.92 um. The
 path between them crosses about 2.04 mm of the die within one ``pkt_clk``
-cycle and has no timing exception. Its worst setup slack is +9.340 ns at ss
-and its worst hold slack +0.648 ns at ff in ``signoff-6``. One ``pkt_clk``
+cycle and has no timing exception. Its worst setup slack is +9.220 ns at ss
+and its worst hold slack +0.610 ns at ff in ``signoff-7``. One ``pkt_clk``
 tree from the east edge reaches both stages, and their registers are among
-the 472 port registers within 0.091 ns of the mean above.
+the 472 port registers within 0.049 ns of the mean above.
 
 Resets
 ------
@@ -512,14 +496,14 @@ In shift every chain is clocked by ``scan_clk`` through its domain's tree.
 ===== ================ ================= ====== ========== ============================== ========
 chain scan_in          scan_out          domain flip-flops clock in shift                 run
 ===== ================ ================= ====== ========== ============================== ========
-0     ``scan_in[0]``   ``scan_out[0]``   core   2,185      ``scan_clk`` through core tree signoff-6
-1     ``scan_in[1]``   ``scan_out[1]``   core   2,189      ``scan_clk`` through core tree signoff-6
-2     ``scan_in[2]``   ``scan_out[2]``   core   2,184      ``scan_clk`` through core tree signoff-6
-3     ``scan_in[3]``   ``scan_out[3]``   core   2,218      ``scan_clk`` through core tree signoff-6
-4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-6
-5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-6
-6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-6
-7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-6
+0     ``scan_in[0]``   ``scan_out[0]``   core   2,185      ``scan_clk`` through core tree signoff-7
+1     ``scan_in[1]``   ``scan_out[1]``   core   2,189      ``scan_clk`` through core tree signoff-7
+2     ``scan_in[2]``   ``scan_out[2]``   core   2,184      ``scan_clk`` through core tree signoff-7
+3     ``scan_in[3]``   ``scan_out[3]``   core   2,218      ``scan_clk`` through core tree signoff-7
+4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-7
+5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-7
+6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-7
+7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-7
 ===== ================ ================= ====== ========== ============================== ========
 
 The chains hold 13,627 flip-flops. The order of each chain is
@@ -528,10 +512,10 @@ by place after the first global placement, so the split of the core domain's
 8,776 flip-flops over chains 0 to 3 follows the placement (2,203, 2,181,
 2,166 and 2,226 in release 1.3). The longest chain needs 2,218 shift cycles,
 111 us at 50 ns. The worst hold in sign-off's shift
-timing of ``signoff-6`` is +0.487 ns at ss, +0.215 ns at tt and +0.119 ns at
-ff, and the flow's own final report reads it within 9 ps (`Flow and
-sign-off timing`). At tt and ff that path comes from the input
-``dma_in_data[40]``, and the worst scan data pin of a chain has +0.129 ns.
+timing of ``signoff-7`` is +0.465 ns at ss, +0.216 ns at tt and +0.133 ns at
+ff, and the flow's own final report reads it within 1 ps (`Flow and
+sign-off timing`). At tt and ff that path runs into the ``din0`` pins of
+``u_buffer_manager.g_ram[2]``.
 
 The macros are deselected while ``test_mode`` is high, so shift never writes
 a RAM, although ``scan_clk`` reaches their ``clk0`` pins. They are outside the
@@ -559,11 +543,11 @@ Each pin is 3.20 um wide, and k runs from 0 to 20. The supply pins are the
 ================================ =============== ========== ==========
 result                           value           limit      run
 ================================ =============== ========== ==========
-static IR drop, ``VDD``          0.53% (9.6 mV)  3%         signoff-6
-static IR drop, ``VSS``          0.51% (9.3 mV)  3%         signoff-6
-total power, tt                  102.4 mW                   signoff-6
-of which the macros              71.0 mW                    signoff-6
-of which the clock network       16.7 mW                    signoff-6
+static IR drop, ``VDD``          0.54% (9.8 mV)  3%         signoff-7
+static IR drop, ``VSS``          0.52% (9.4 mV)  3%         signoff-7
+total power, tt                  102.4 mW                   signoff-7
+of which the macros              71.0 mW                    signoff-7
+of which the clock network       16.8 mW                    signoff-7
 ================================ =============== ========== ==========
 
 The power is that of the testbench run ``workload`` from 90,791 ns to
@@ -573,9 +557,10 @@ block carries one cell each way per 48 core cycles, and the DMA bus takes a
 new random word at every ``pkt_clk`` edge. The activity comes from a
 simulation without cell delays, so glitch power is not counted. By class of
 cell (``make power-classes``), logic takes 7.15 mW, the placement and repair
-buffers 6.60 mW (8.79 mW in release 1.3, ``signoff-5``), the clock trees
-with their gates 16.68 mW (18.03 mW), the port, hold, delay and antenna
-cells 0.96 mW, and leakage 0.14 mW, almost all of it in the macros. The drop was computed with the grid fed at all 42 strap ends of each
+buffers 6.59 mW (6.60 mW in release 1.4, ``signoff-6``), the clock trees
+with their gates 16.74 mW (16.68 mW), the port, hold, delay and antenna
+cells 0.94 mW, the spare cells 2.8 nW, and leakage 0.14 mW, almost all of it
+in the macros. The drop was computed with the grid fed at all 42 strap ends of each
 net. The chip's own drop to those strap ends adds to it, and both levels
 share the limit of 3%.
 
@@ -617,10 +602,9 @@ The following checks are open, were not run, or must be repeated at the chip:
 
 * Hold at the macro inputs rests on the typical view's hold times, which the
   10% derate does not scale. The worst at ff in the hold-fix account is
-  +0.150 ns at the inputs of payload bank 5 (``u_payload_buffer.g_bank[5]``)
-  in ``signoff-6`` (+0.136 ns at the receive ctx B RAM in ``signoff-5``).
-  The chip must check hold at every macro pin again with a fast view of the
-  macros.
+  +0.133 ns at the inputs of ``u_buffer_manager.g_ram[2]`` in ``signoff-7``
+  (+0.150 ns at payload bank 5 in ``signoff-6``). The chip must check hold at
+  every macro pin again with a fast view of the macros.
 * The Liberty views of the hand-off are written from the functional
   constraints only, so they hold no model of the shift mode. Shift timing at
   the chip needs the netlist and SPEF of the hand-off with
@@ -631,17 +615,16 @@ The following checks are open, were not run, or must be repeated at the chip:
   the clock alone, with ideal clocks, since the models' arcs already hold
   the block's clock latency. The read-back times the models that way, and
   their port slack lies within 0.20 ns of the flat timing.
-* ``signoff-6`` gave ``SIGNOFF PASS`` with 28 checks, drc, lvs, bench,
-  coverage and mutants among them, and the project's floorplan check, scan
-  shift simulation, reset check, clock check, hold-fix account (0.73% of the
-  cell area, 1,054 cells), read-back of every hand-off view, cell count,
-  trunk-layer check and power classes pass on it. Its lock check had no
-  locked limits to read in that checkout, and the release run on the same
-  build compared them (``runs/release_1.4.rst``).
-  ``make signoff`` ended without error. Sign-off's drc and lvs read the
-  labelled GDS of the hand-off (``signoff/aal5_sar.toml``), the file that goes
-  to the chip.
-* The worst clock-pin slew at tt is 135 ps, within sign-off's 150 ps by 15 ps.
+* ``signoff-7`` gave ``SIGNOFF PASS`` with 29 checks, the lock check, drc,
+  lvs, bench, coverage and mutants among them, and the project's floorplan
+  check, scan shift simulation, reset check, clock check, hold-fix account
+  (0.68% of the cell area, 958 cells), read-back of every hand-off view, cell
+  count, trunk-layer check and power classes pass on it. The release run on
+  the same build passed with the release bars (``runs/release_1.5.rst``).
+  Sign-off's drc and lvs read the labelled GDS of the hand-off
+  (``signoff/aal5_sar.toml``), the file that goes to the chip.
+* The worst clock-pin slew at tt is 140 ps, within sign-off's 150 ps by 10 ps,
+  and a clock gate's clock pin (``u_csr_port.read_data_gate``) sees 188 ps.
   A chip that loads the block's clock pins more heavily than the constraints'
   ``buf_8`` drivers assume should check it again.
 * DRC and LVS take the macros as black boxes, and the density rules were not
@@ -650,10 +633,10 @@ The following checks are open, were not run, or must be repeated at the chip:
 * The macro views limit the slew at the address and mask pins to 0.04 ns,
   which no cell meets. The layout and the constraints hold these pins to
   0.5 ns instead, as `Constraints`, section Derates and limits, explains.
-  Sign-off holds these macro pins to that limit, and the worst is 0.395 ns
-  at ss in ``signoff-6``.
+  Sign-off holds these macro pins to that limit, and the worst is 0.419 ns
+  at ss in ``signoff-7``.
 * The equivalence checks compare with ``scan_en`` low and leave out the
   eight ``scan_out`` pins, which the scan shift simulation covers. Against
-  the RTL, 15 of 41,729 compare points rest on 64 random runs of
-  20,000 cycles rather than a proof in ``signoff-6``. Three mutants survive
+  the RTL, 14 of 41,729 compare points rest on 64 random runs of
+  20,000 cycles rather than a proof in ``signoff-7``. Three mutants survive
   the testbench with no visible effect (``tb/README.rst``).
