@@ -558,7 +558,11 @@ or removed cell's nets are routed again, the ECO's loop is bounded and fails
 loudly on a negative slack and on a failed extraction, its setup repair keeps
 ``-few_cells``, and the spares are tied, open, held, placed within 31.3 um of
 their places and proven equal by the equivalence check. The fixes were built
-in trial b10 (``runs/reg_tree.rst``, ``runs/eco_timing.rst``).
+in trial b10 (``runs/reg_tree.rst``, ``runs/eco_timing.rst``). Two changes
+came after the review and were not reviewed: the core tree's delay cells
+above its latest registers keep ``clkbuf_2`` (trial b11), and a hold slack
+under the flow's margin starts an ECO repair (trial b12, the scripts of the
+closing run).
 
 ==== ======== ============================================ ============================================== =====================================
 id   severity failing case                                 fix or reason for none                         covering test or run
