@@ -41,8 +41,9 @@ south edge (7.786 ns in shift), and release 1.0 is commit bed3aa2 (tag
 `release-1.0`), whose core insertion at ss is 4.52 ns. Each is rebuilt by
 `git clone` of this repository, `git checkout` of its commit (or tag) and
 `make signoff` in that clean checkout, which builds every result from the
-committed files. Release 1.3's layout was rebuilt so on this machine in this
-release's work, and its traces stand in `runs/reg_tree.rst`.
+committed files. Release 1.3's layout was rebuilt from its commit on this
+machine (`make final` in a clean checkout), and its clock traces stand in
+`runs/reg_tree.rst` beside release 1.4's.
 
 <img src="doc/images/routed.png" alt="routed layout" width="600">
 
@@ -134,8 +135,12 @@ levels, and the repair finishes them. The trunk and branch nets of the clock
 trees hold to met3 and met4 and are routed first; a thread count of four,
 six or eight gives the same layout.
 
-Three mutants of the testbench's draw survive, each with its argument in
-`tb/README.rst`. RTL freeze is at commit 472c425.
+The design review of this release (`doc/design_review.rst`, V1 to V13) came
+before the last two changes, the kept `clkbuf_2` delay cells above the core
+tree's latest registers and the ECO's repair of hold under the flow's
+margin, which were not reviewed. Three mutants of the testbench's draw
+survive, each with its argument in `tb/README.rst`. RTL freeze is at commit
+472c425.
 
 ## Cells
 
