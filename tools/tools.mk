@@ -46,3 +46,9 @@ $(EQUIV_DIR)/passed: $(EQUIV_NETLIST)
 	$(EQUIV_JOB)
 	$(EQUIV_RUN)
 	touch $@
+
+# synthesis of the ECO's patched RTL copy, with the release's script and
+# settings; its netlist is the ECO's reference
+ECO_RTL_DIR ?= build/eco/rtl
+ECO_SYNTH_DIR ?= build/eco/synth
+ECO_SYNTH_RUN = $(SYNTH) tools/synth.tcl rtl=$(ECO_RTL_DIR) out=$(ECO_SYNTH_DIR) threads=$(TOOL_THREADS)
