@@ -423,9 +423,12 @@ Resets
 ------
 
 Each domain's reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. A reset pulse must be at least two cycles long
-in each clock of the FIFOs that it flushes (two core_clk cycles for cell_rst_n,
-for example). No port accepts a transfer while the logic
+synchronizer in its own domain. In release 1.5 a reset pulse must be at least
+two cycles long in each clock of the FIFOs that it flushes (two core_clk cycles
+for cell_rst_n, for example). Release 1.6 keeps that rule for cell_rst_n and
+pkt_rst_n. Its core_rst_n needs two core_clk cycles only, and cell_clk and
+pkt_clk may run at any rate or be held still through it (see Held interface
+clock below). No port accepts a transfer while the logic
 behind it, or the core, is in reset: utp_rx_enb_n stays high, pkt_in_ready and
 csr_ack stay low, utp_tx_enb_n stays high except to finish a cell already
 started, and pkt_out_valid stays low except for the closing beat below.
@@ -465,3 +468,38 @@ reg_rst_n        The register-side handshake is cleared and csr_ack goes low. An
                  but not acknowledged. The port accepts no new request until the
                  core has finished that access.
 ================ ==================================================================
+
+Held interface clock
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.6 cell_clk or pkt_clk can be held still through a core reset and
+resume at any time, during the reset, during the initialization pass or after
+it. The logic on that clock sees the reset at its first edges after the clock
+resumes, and these edges behave as the first edges after the assertion of
+core_rst_n do with the clock running. The effects of core_rst_n in the table
+then hold with these additions:
+
+* The receive FIFO and the packet-in FIFO are emptied when core_rst_n is
+  asserted, without an edge of their interface clock. The core finds both empty
+  when it leaves reset and reads only cells and packet words that enter them
+  after the clock has resumed. The cell being received when cell_clk stopped is
+  still taken in full from the PHY and discarded. A word that pkt_in accepts at
+  the first pkt_clk edge is lost with its packet.
+* The core writes to the transmit FIFO and the packet-out FIFO only after their
+  far side has been flushed and the core has seen it, three edges of the
+  resumed clock and two core_clk cycles later, or later while a transmit cell
+  is finished. Until then no cell is chosen for transmission and no frame is
+  read out, so both wait in their queues.
+* When cell_clk resumes, a cell that was being sent is finished from the FIFO.
+  At the first cell_clk edge the transmit side can also start the first cell
+  that was waiting in the FIFO, if its PHY had room, and send it in full. The
+  later cells of the FIFO are flushed.
+* When pkt_clk resumes, pkt_out can offer one more word from the packet-out
+  FIFO at the first pkt_clk edge. If the neighbour takes it and a frame is then
+  open, the closing beat follows, and a first word that the neighbour has not
+  taken is withdrawn.
+
+With both clocks running, release 1.6 behaves as release 1.5. Release 1.5
+needs its rule above: with cell_clk held through a core reset, the core reads
+old words of the receive FIFO again after its initialization pass, and with
+pkt_clk held it does the same with the packet-in FIFO.
