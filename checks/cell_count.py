@@ -285,11 +285,39 @@ def read_spares(path):
     return spares
 
 
-def check_spares(label, spares, components, nets, places, outputs, inputs):
+def read_spares_used(path):
+    """Spare cells that a metal change took, with the net of each pin, from
+    its change list."""
+    if not os.path.exists(path):
+        raise Failed(f"{path} is missing")
+    used = collections.defaultdict(dict)
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:2] != ["kind", "object"]:
+            raise Failed(f"{path} is not a change list")
+        for number, line in enumerate(handle, 2):
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 5:
+                raise Failed(f"{path}:{number} cannot be read")
+            kind, item, _, _, connection = words
+            if kind == "spare":
+                pin, _, net = connection.partition(" -> ")
+                used[item][pin] = net.replace("\\", "")
+            elif kind == "connect":
+                name, _, pin = item.partition("/")
+                used[name][pin] = connection.replace("\\", "")
+    if not used:
+        raise Failed(f"{path} uses no spare cell")
+    return used
+
+
+def check_spares(label, spares, components, nets, places, outputs, inputs, used=None):
     """Each listed spare as the spare stage left it: the same master, every
-    input on its group's tie net and no output on a net. Gives the misses and
-    the moves from where the stage put each cell, in um."""
-    misses = []
+    input on its group's tie net and no output on a net. A spare that a metal
+    change took has each pin on the net that its change list gives. Gives the
+    misses and the moves from where the stage put each cell, in um."""
+    used = used or {}
+    misses = [f"{name} of the change list is not a listed spare cell" for name in sorted(used) if name not in spares]
     pins = collections.defaultdict(dict)
     for net, connections in nets.items():
         for instance, pin in connections:
@@ -303,6 +331,16 @@ def check_spares(label, spares, components, nets, places, outputs, inputs):
             misses.append(f"{name} is {components[name]}, not {master}")
             continue
         tie = f"{group}_tie"
+        if name in used:
+            for pin in sorted(outputs[master] | inputs[master]):
+                net = pins[name].get(pin)
+                wanted = used[name].get(pin)
+                if wanted is None and net is not None and pin in inputs[master]:
+                    if (tie, "LO") not in nets[net]:
+                        misses.append(f"{name}/{pin} is on {net}, which the change list does not give")
+                elif wanted is not None and (net or "").replace("\\", "") != wanted:
+                    misses.append(f"{name}/{pin} is on {net}, not on {wanted} as the change list gives")
+            continue
         for pin in outputs[master]:
             if pin in pins[name] and (name, pin) != (tie, "LO"):
                 misses.append(f"{name}/{pin} drives {pins[name][pin]}")
@@ -332,6 +370,7 @@ def main():
     parser.add_argument("--max-area", type=float, default=None,
                         help="um2 of standard cells without taps allowed in the last layout")
     parser.add_argument("--spares", default="", help="spare cells as the spare stage placed them")
+    parser.add_argument("--spares-used", default="", help="change list of a metal change on the final layout")
     parser.add_argument("--max-spare-move", type=float, default=None,
                         help="um that a spare cell may lie from where the spare stage put it")
     args = parser.parse_args()
@@ -353,6 +392,7 @@ def main():
         others = collections.Counter()
         lines = []
         spares = read_spares(args.spares) if args.spares else {}
+        used = read_spares_used(args.spares_used) if args.spares_used else {}
         spare_misses = []
         for path in args.layouts:
             places = {}
@@ -364,13 +404,15 @@ def main():
             others.update(layout_others)
             lines.append(f"{label}: {missing} synthesized cells are no longer in the layout")
             if spares:
-                misses, moves = check_spares(label, spares, components, nets, places, outputs, inputs)
+                misses, moves = check_spares(label, spares, components, nets, places, outputs, inputs,
+                                             used if label == "final" else None)
                 spare_misses += misses
                 if args.max_spare_move is not None and max(moves, default=0) > args.max_spare_move:
                     spare_misses.append(f"{label}: a spare cell lies {max(moves):.1f} um from its place, "
                                         f"over {args.max_spare_move:g} um")
                 groups = len({group for group, _, _, _ in spares.values()})
-                lines.append(f"{label}: {len(spares)} spare cells in {groups} groups, {len(misses)} changed, "
+                taken = f", {len(used)} taken by the change list" if used and label == "final" else ""
+                lines.append(f"{label}: {len(spares)} spare cells in {groups} groups{taken}, {len(misses)} changed, "
                              f"moved {sum(moves) / max(len(moves), 1):.1f} um on average and "
                              f"{max(moves, default=0):.1f} um at most from their places")
 

@@ -70,7 +70,8 @@ CELL_COUNT_DEFS ?= $(wildcard $(FLOW_BUILD)/7_detailed_place.def $(FLOW_BUILD)/f
 MAX_REPAIR_BUFFERS ?= 13000
 MAX_CELL_AREA ?= 700000
 # Every spare cell keeps its master and its tie, and stays within this many
-# um of where the spare stage put it.
+# um of where the spare stage put it. A spare that a metal change took has
+# the connections of its change list instead.
 SPARE_CELLS ?= $(FLOW_BUILD)/spare_cells.txt
 MAX_SPARE_MOVE ?= 50
 .PHONY: cell-count
@@ -79,7 +80,7 @@ cell-count: $(FLOW_MACRO_LEFS)
 	$(PYTHON) checks/cell_count.py --netlist $(FLOW_NETLIST) --lefs $(FLOW_LEFS) --def $(CELL_COUNT_DEFS) \
 	  --trace $(FLOW_BUILD)/7_detailed_place.def --out $(CHECKS_BUILD)/cell_count \
 	  --max-buffers $(MAX_REPAIR_BUFFERS) --max-area $(MAX_CELL_AREA) \
-	  --spares $(SPARE_CELLS) --max-spare-move $(MAX_SPARE_MOVE)
+	  --spares $(SPARE_CELLS) --max-spare-move $(MAX_SPARE_MOVE) $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 # The clock trunk and branch nets on met1 and met2 beyond their pins' reach,
 # net by net, from the final DEF. Beyond a few um the router has left the

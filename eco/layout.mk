@@ -1,0 +1,45 @@
+# release 1.6: the patched RTL carried onto release 1.5's spare cells, in
+# metal alone, on the database that the flow rebuilds in $(FLOW_BUILD)
+
+ECO_LAYOUT ?= build/eco/layout
+ECO_HANDOFF ?= build/eco/handoff
+ECO_REGISTERS = $(shell grep -v '^\#' eco/registers.txt)
+ECO_KIT_LIB = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_STAGE_INPUTS = $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(FLOW_BUILD)/spare_cells.txt \
+  $(ECO_SYNTH_NETLIST) eco/registers.txt eco/metal_eco.py eco/netlogic.py eco/metal_eco.tcl eco/new_paths.tcl \
+  flow/report_timing.tcl flow/extract.tcl $(FLOW_RCX_ss) $(FLOW_RCX_tt) $(FLOW_RCX_ff) $(FLOW_CLOCKED)
+ECO_STAGE_ARGS = --start $(FLOW_BUILD)/final.v --start-odb $(FLOW_BUILD)/final.odb --def $(FLOW_BUILD)/final.def \
+  --reference $(ECO_SYNTH_NETLIST) --liberty $(ECO_KIT_LIB) --macro-lib $(FLOW_MACRO_LIBS) \
+  --lef $(FLOW_LEFS) --spares $(FLOW_BUILD)/spare_cells.txt --registers $(ECO_REGISTERS)
+# the layout folder as the flow's own make rules and the checks read it
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.def -o $(ECO_LAYOUT)/parasitics/final.done
+
+.PHONY: eco-diff eco-layout eco-handoff eco-checks
+
+# what differs between the frozen layout's netlist and the reference
+eco-diff: $(ECO_SYNTH_NETLIST) $(FLOW_MACRO_LIBS)
+	$(PYTHON) eco/metal_eco.py diff --start $(FLOW_BUILD)/final.v --reference $(ECO_SYNTH_NETLIST) \
+	  --liberty $(ECO_KIT_LIB) --macro-lib $(FLOW_MACRO_LIBS)
+
+$(ECO_LAYOUT)/stage.sum: $(ECO_STAGE_INPUTS) FORCE
+	$(checksum)
+
+# The stage changes and routes, extracts and times its result in both modes
+# at every corner, and takes other spares or wires where a new net misses a
+# limit. It fails rather than add, size or move a cell.
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/stage.sum
+	@mkdir -p $(ECO_LAYOUT)/logs
+	@echo "metal eco: $(PYTHON) eco/metal_eco.py stage"
+	$(PYTHON) eco/metal_eco.py stage $(ECO_STAGE_ARGS) --layout $(ECO_LAYOUT) \
+	  --pnr "$(PNR_RUN)" --sta "$(STA_RUN)" --extract "$(EXTRACT_RUN)" > $(ECO_LAYOUT)/logs/stage.log 2>&1 \
+	  || { grep -v '^wrote\|generated-by' $(ECO_LAYOUT)/logs/stage.log | tail -40; exit 1; }
+	@grep '^metal eco\|^  chosen\|^target' $(ECO_LAYOUT)/logs/stage.log
+	cp $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/spare_cells.txt $(FLOW_BUILD)/floorplan.json $(ECO_LAYOUT)/
+	ln -sf $(abspath $(FLOW_BUILD))/7_detailed_place.def $(ECO_LAYOUT)/7_detailed_place.def
+
+# the GDS, the flow's timing report and its slack check on the ECO's layout
+eco-layout: $(ECO_LAYOUT)/final.def
+	$(ECO_MAKE) $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/reports/final.txt final-slack
+
+eco-handoff: eco-layout
+	$(ECO_MAKE) HANDOFF_DIR=$(ECO_HANDOFF) handoff
