@@ -700,7 +700,7 @@ def main():
     parser.add_argument("--corners", nargs="*", default=["ss", "tt", "ff"])
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--attempts", type=int, default=6)
-    parser.add_argument("--slew-margin", type=float, default=10.0)
+    parser.add_argument("--slew-margin", type=float, default=2.0)
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
     return {"diff": command_diff, "plan": command_plan, "stage": command_stage}[args.command](args)
