@@ -600,6 +600,18 @@ module held_clock_tb;
     end
   end
 
+  // pkt_in takes no word while the core is in reset, which lasts until the
+  // initialization pass has ended. A transfer in flight when the clock
+  // stopped completes at the first edge.
+  function automatic bit in_pass();
+    return resume_in_pass && resume_ns > release_ns && $realtime < release_ns + 256.0 * period_ns;
+  endfunction
+
+  always @(posedge pkt_clk)
+    if (in_pass() && $realtime > resume_ns + 2.0 * pkt_half_ns && pkt_in_valid && pkt_in_ready)
+      fail($sformatf("pkt_in took a word %0.1f ns after pkt_clk resumed, %0.0f core cycles into the initialization pass",
+                     $realtime - resume_ns, ($realtime - release_ns) / period_ns));
+
   // hold points
   function automatic bit rx_quiet();
     return rx_phys.pending_all() == 0;
@@ -624,7 +636,9 @@ module held_clock_tb;
     tx_words = tx_phys.active ? tx_phys.word_index : -1;
     if (!source.idle() || source.accepted.size() > 0)
       return 0;
-    if (round == 1)
+    if (round == 4)
+      return rx_quiet() && tx_words >= 6 && tx_words <= 20;
+    if (mid_transfer)
       return rx_phys.pending_all() == 1 && rx_words >= 6 && rx_words <= 20 && tx_words >= 6 && tx_words <= 20 &&
              whole_cell_behind();
     return rx_quiet() && tx_words == 26 &&
@@ -634,7 +648,7 @@ module held_clock_tb;
   function automatic bit pkt_hold_point();
     if (!rx_quiet() || tx_phys.active)
       return 0;
-    if (round == 1)
+    if (mid_transfer)
       return source.busy && source.word_index >= 14 && source.word_index + 3 <= source.word_count &&
              sink.open && pkt_out_valid && pkt_out_ready && !pkt_out_last;
     return !sink.open && pkt_out_valid && pkt_out_first && !pkt_out_ready &&
@@ -669,6 +683,13 @@ module held_clock_tb;
 
   // a run stops after the round whose traffic did not drain
   bit stuck = 0;
+
+  // shape of the round: what is in flight, the length of the core reset, and
+  // whether the clock resumes during the initialization pass
+  bit mid_transfer = 1;
+  bit short_reset = 0;
+  bit resume_in_pass = 0;
+  real pass_resume_cycles = 100.0;
 
   task automatic drain(string what, real limit_ns = 200000.0);
     real start_ns;
@@ -720,6 +741,11 @@ module held_clock_tb;
       end
     end
 
+    // the short pulse is exactly two core_clk cycles long
+    if (short_reset) begin
+      @(posedge core_clk);
+      #(1.0);
+    end
     core_rst_n = 1'b0;
     reset_ns = $realtime;
     for (int vc = 0; vc < 256; vc++) begin
@@ -739,15 +765,20 @@ module held_clock_tb;
     optional_packet = -1;
     in_flight_finished = 0;
     old_cells_started = 0;
-    #(16.0 * period_ns);
-    @(posedge core_clk);
+    if (short_reset) begin
+      repeat (2)
+        @(posedge core_clk);
+    end else begin
+      #(16.0 * period_ns);
+      @(posedge core_clk);
+    end
     #(1.0);
     core_rst_n = 1'b1;
     release_ns = $realtime;
   endtask
 
-  // registers after the core reset, while the clock is still held
-  task automatic check_after_reset(bit full);
+  // registers once the initialization pass has ended
+  task automatic check_after_reset(bit full, bit rx_cell_cut = 0);
     expect_reg(REG_STATUS, 32'h0001_0100, "STATUS after the core reset");
     if ($realtime < release_ns + 256.0 * period_ns)
       fail("register access acknowledged before the initialization pass ended");
@@ -755,15 +786,19 @@ module held_clock_tb;
     for (int counter = 0; counter < NUM_COUNTERS; counter++) begin
       logic [31:0] value;
       string source_fifo;
+      string clock_state;
       host.read(REG_COUNTERS + 11'(counter), value);
+      clock_state = "held";
+      if (resume_in_pass)
+        clock_state = "resumed in the initialization pass";
       source_fifo = "";
       if (counter <= RX_DROP_RESET)
         source_fifo = ", the core took old words from the receive FIFO";
       else if (counter <= TX_DROP_RESET)
         source_fifo = ", the core took old words from the packet-in FIFO";
-      if (value != 0)
-        fail($sformatf("%s reads %0d with %s held after the core reset, expected 0%s", counter_name(counter),
-                       value, held_clock, source_fifo));
+      if (value != 0 && !(counter == RX_DROP_RESET && rx_cell_cut && value == 1))
+        fail($sformatf("%s reads %0d with %s %s after the core reset, expected 0%s", counter_name(counter),
+                       value, held_clock, clock_state, source_fifo));
     end
     expect_reg(REG_CONTROL, 0, "CONTROL after the core reset");
     expect_reg(REG_RX_USED, 0, "RX_USED after the core reset");
@@ -827,9 +862,16 @@ module held_clock_tb;
   // under it, fresh traffic after the release, and the checks
   task automatic cell_round(int number);
     round = number;
+    mid_transfer = number != 2;
+    short_reset = number == 3;
+    resume_in_pass = number == 3;
     round_name = "cell_clk held mid-cell";
     if (number == 2)
       round_name = "cell_clk held at a cell boundary";
+    if (number == 3)
+      round_name = "cell_clk held mid-cell, two-cycle reset, resumed in the initialization pass";
+    if (number == 4)
+      round_name = "cell_clk held mid-cell, a cell chosen for its PHY before its done toggle";
     for (int vc = 0; vc < 256; vc++)
       tx_old[vc] = {};
 
@@ -839,7 +881,12 @@ module held_clock_tb;
     if (stuck)
       end_run();
 
-    if (number == 1) begin
+    if (number == 4) begin
+      // In flight: a transmit cell between word 6 and word 20, receive idle
+      offer_traffic(0, 1, 2, 140);
+      cell_seek = 1;
+      wait_held(200000.0);
+    end else if (mid_transfer) begin
       // In flight: a single-cell frame from one PHY, offered as a transmit
       // cell starts, and that transmit cell. Both stop between word 6 and
       // word 20 of 27. The packet side is idle.
@@ -881,19 +928,26 @@ module held_clock_tb;
       fail("no transmit cell on the bus when cell_clk stopped");
 
     core_reset();
-    check_after_reset(number == 1);
-    configure();
-    offer_traffic(0, 1, 2, 140);
+    if (number == 4) begin
+      check_after_reset(0);
+      resume_after_choice(tx_phys.selected);
+    end else if (resume_in_pass) begin
+      #(pass_resume_cycles * period_ns - 1.0);
+      resume_cell_clk();
+      check_after_reset(0, 1);
+      configure();
+      offer_traffic(2, 4, 2, 140);
+    end else begin
+      check_after_reset(number == 1);
+      configure();
+      offer_traffic(0, 1, 2, 140);
 
-    // fresh receive cells are offered at the release, so that the block can
-    // select one in its first cycles
-    #(2000.0);
-    offer_traffic(2, 4, 0, 0);
-    cell_half_ns = 10.0;
-    resumed_edge_ns = {};
-    resume_ns = $realtime;
-    cell_held = 0;
-    $display("round %0d: cell_clk resumed at %0t", round, $realtime);
+      // fresh receive cells are offered at the release, so that the block can
+      // select one in its first cycles
+      #(2000.0);
+      offer_traffic(2, 4, 0, 0);
+      resume_cell_clk();
+    end
 
     drain("fresh traffic");
     if (in_flight_finished != 1)
@@ -901,9 +955,54 @@ module held_clock_tb;
                      in_flight_finished));
     if (cut_frames > 1)
       fail($sformatf("%0d frames on pkt_out cut by the core reset, at most one can be open", cut_frames));
-    check_round_end(number == 1);
+    for (int phy = 0; phy < 4; phy++)
+      tx_phys.line_mode[phy] = 0;
+    tx_phys.line_capacity = 4;
+    tx_phys.line_prefill = 3;
+    check_round_end(number == 1 || number == 3);
     $display("round %0d: done, %0d frames and %0d transmit cells checked so far, %0d errors", round,
              frames_checked, cells_checked, total_errors());
+  endtask
+
+  // Every calendar slot names the VC of the PHY of the cell on the bus, so the
+  // scheduler chooses that PHY once a cell time, and cell_clk resumes on a
+  // whole number of cell times after core_rst_n rose. The first choice then
+  // comes after the transmit FIFO has left its flush and two core cycles
+  // before the finished cell's done toggle, which clears the PHY's busy bit
+  // early. That PHY takes cells at its line rate into a buffer of two, so
+  // that a second cell chosen on stale room finds it full.
+  int toggle_offset_cycles = 0;
+
+  task automatic resume_after_choice(int phy);
+    real cycles;
+    configure();
+    tx_phys.line_capacity = 2;
+    tx_phys.line_prefill = 1;
+    tx_phys.held[phy] = 0;
+    tx_phys.line_running[phy] = 0;
+    tx_phys.line_mode[phy] = 1;
+    for (int slot = 0; slot < 64; slot++)
+      host.write(TABLE_CALENDAR + 11'(slot), {23'h0, 1'b1, 8'(tx_vc(phy))});
+    for (int turn = 0; turn < 6; turn++)
+      void'(offer_packet(phy, $urandom_range(40, 1)));
+    for (int turn = 0; turn < 2; turn++)
+      void'(offer_packet(phy, $urandom_range(140, 41)));
+    while (!source.idle() || source.accepted.size() > 0)
+      #(20.0);
+    #(2.0 * cell_time_ns);
+    cycles = 48.0 * ($ceil(($realtime - release_ns) / period_ns / 48.0) + 1.0) + real'(toggle_offset_cycles);
+    #(release_ns + cycles * period_ns - $realtime);
+    offer_traffic(2, 4, 0, 0);
+    resume_cell_clk();
+  endtask
+
+  task automatic resume_cell_clk();
+    cell_half_ns = 10.0;
+    resumed_edge_ns = {};
+    resume_ns = $realtime;
+    cell_held = 0;
+    $display("round %0d: cell_clk resumed at %0t, %0.0f core cycles after core_rst_n rose", round, $realtime,
+             (resume_ns - release_ns) / period_ns);
   endtask
 
   task automatic pkt_round(int number);
@@ -911,11 +1010,18 @@ module held_clock_tb;
     int first_in_flight;
     tx_packet packet;
     round = number;
+    mid_transfer = number == 1 || number == 4;
+    short_reset = number == 4;
+    resume_in_pass = number >= 4;
     round_name = "pkt_clk held mid-packet";
     if (number == 2)
       round_name = "pkt_clk held before a first word";
     if (number == 3)
       round_name = "pkt_clk held before a first word, taken late";
+    if (number == 4)
+      round_name = "pkt_clk held mid-packet, two-cycle reset, resumed in the initialization pass";
+    if (number == 5)
+      round_name = "pkt_clk held before a first word, resumed in the initialization pass";
     for (int vc = 0; vc < 256; vc++)
       tx_old[vc] = {};
 
@@ -924,7 +1030,7 @@ module held_clock_tb;
     if (stuck)
       end_run();
 
-    if (number == 1) begin
+    if (mid_transfer) begin
       // In flight: a packet of 40 words into pkt_in, between its 15th word
       // and its last three, and a frame of five cells on pkt_out, with a word
       // offered and pkt_out_ready high. UTOPIA is idle in both directions,
@@ -983,10 +1089,14 @@ module held_clock_tb;
     // whole.
     core_reset();
     optional_packet = first_in_flight;
-    check_after_reset(number == 1);
-    configure();
-    offer_traffic(2, 4, 2, 140);
-    #(2000.0);
+    if (resume_in_pass) begin
+      #(pass_resume_cycles * period_ns - 1.0);
+    end else begin
+      check_after_reset(number == 1);
+      configure();
+      offer_traffic(2, 4, 2, 140);
+      #(2000.0);
+    end
 
     out_open = sink.open;
     out_word_at_hold = pkt_out_valid && pkt_out_ready;
@@ -1001,12 +1111,18 @@ module held_clock_tb;
     resumed_edge_ns = {};
     resume_ns = $realtime;
     pkt_held = 0;
-    $display("round %0d: pkt_clk resumed at %0t", round, $realtime);
+    $display("round %0d: pkt_clk resumed at %0t, %0.0f core cycles after core_rst_n rose", round, $realtime,
+             (resume_ns - release_ns) / period_ns);
     if (number == 3) begin
       repeat (2)
         @(posedge pkt_clk);
       #(1.0);
       sink.ready_percent = 100;
+    end
+    if (resume_in_pass) begin
+      check_after_reset(0);
+      configure();
+      offer_traffic(2, 4, 2, 140);
     end
 
     drain("fresh traffic");
@@ -1020,8 +1136,8 @@ module held_clock_tb;
     if (!strict_first_edge && cut_frames != (out_closed ? 1 : 0))
       fail($sformatf("%0d frames on pkt_out cut by the core reset, expected %0d, one for each closing beat", cut_frames,
                      out_closed));
-    if (packets_lost != (number == 1 ? 1 : 0))
-      fail($sformatf("%0d packets lost to the core reset, expected %0d", packets_lost, number == 1 ? 1 : 0));
+    if (packets_lost != (mid_transfer ? 1 : 0))
+      fail($sformatf("%0d packets lost to the core reset, expected %0d", packets_lost, mid_transfer ? 1 : 0));
     check_round_end(0);
     $display("round %0d: done, %0d frames and %0d transmit cells checked so far, %0d errors", round,
              frames_checked, cells_checked, total_errors());
@@ -1063,6 +1179,7 @@ module held_clock_tb;
     void'($value$plusargs("hold=%s", held_clock));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("round=%d", only_round));
+    void'($value$plusargs("toggle_offset=%d", toggle_offset_cycles));
     strict_first_edge = $test$plusargs("strict_first_edge");
     void'($urandom(seed));
     if (held_clock != "cell_clk" && held_clock != "pkt_clk") begin
@@ -1093,7 +1210,7 @@ module held_clock_tb;
     expect_reg(REG_STATUS, 32'h0001_0100, "STATUS after power-up");
     configure();
 
-    for (int number = 1; number <= (held_clock == "pkt_clk" ? 3 : 2); number++)
+    for (int number = 1; number <= (held_clock == "pkt_clk" ? 5 : 4); number++)
       if (only_round == 0 || only_round == number) begin
         if (held_clock == "cell_clk")
           cell_round(number);

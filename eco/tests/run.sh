@@ -25,7 +25,9 @@ declare -A symptom=(
 declare -A listed=(
   [cell_clk]="round 2 (.*): transmit cell on VC [0-9]* started at edge 3, [0-9.]* ns after cell_clk resumed, is cell 1 of the [0-9]* left from before the core reset$"
   [pkt_clk]="round 1 (.*): pkt_out sent a word of the frame open before the core reset at edge 2 after pkt_clk resumed (last 0, error 0)$
-round 2 (.*): pkt_out started frame [0-9]* of VC [0-9]*, queued before the core reset, after the reset and cut it (4 bytes, error 1)$"
+round 2 (.*): pkt_out started frame [0-9]* of VC [0-9]*, queued before the core reset, after the reset and cut it (4 bytes, error 1)$
+round 4 (.*): pkt_out sent a word of the frame open before the core reset at edge 2 after pkt_clk resumed (last 0, error 0)$
+round 5 (.*): pkt_out started frame [0-9]* of VC [0-9]*, queued before the core reset, after the reset and cut it (4 bytes, error 1)$"
 )
 
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
