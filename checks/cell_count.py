@@ -291,6 +291,7 @@ def read_spares_used(path):
     if not os.path.exists(path):
         raise Failed(f"{path} is missing")
     used = collections.defaultdict(dict)
+    ties = []
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header[:2] != ["kind", "object"]:
@@ -306,6 +307,12 @@ def read_spares_used(path):
             elif kind == "connect":
                 name, _, pin = item.partition("/")
                 used[name][pin] = connection.replace("\\", "")
+            elif kind == "tie_off":
+                ties.append((number, item))
+    for number, item in ties:
+        name, _, pin = item.partition("/")
+        if pin not in used.get(name, {}):
+            raise Failed(f"{path}:{number} takes {item} off its tie but connects it to nothing")
     if not used:
         raise Failed(f"{path} uses no spare cell")
     return used
@@ -335,8 +342,10 @@ def check_spares(label, spares, components, nets, places, outputs, inputs, used=
             for pin in sorted(outputs[master] | inputs[master]):
                 net = pins[name].get(pin)
                 wanted = used[name].get(pin)
-                if wanted is None and net is not None and pin in inputs[master]:
-                    if (tie, "LO") not in nets[net]:
+                if wanted is None and pin in inputs[master]:
+                    if net is None:
+                        misses.append(f"{name}/{pin} is open, and the change list gives it no net")
+                    elif (tie, "LO") not in nets[net]:
                         misses.append(f"{name}/{pin} is on {net}, which the change list does not give")
                 elif wanted is not None and (net or "").replace("\\", "") != wanted:
                     misses.append(f"{name}/{pin} is on {net}, not on {wanted} as the change list gives")

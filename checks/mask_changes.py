@@ -259,13 +259,16 @@ def compare(args):
         difference = region_before ^ region_after
 
         # A deep NOT of a whole layer takes some twenty times as long as its
-        # XOR, so each side is cut to the shapes that overlap the difference.
+        # XOR, so each piece of the difference is split by the later layout's
+        # shapes within its own box: what they cover was added.
         if not difference.is_empty():
             difference.flatten()
             difference = difference.merged()
-            near = lambda layout, top, layer: db.Region(db.RecursiveShapeIterator(layout, top, layer, difference, True))
-            removed_area = (difference & near(before, before_top, layer_before)).area() * dbu * dbu
-            added_area = (difference & near(after, after_top, layer_after)).area() * dbu * dbu
+            for polygon in difference.each():
+                local = db.Region(db.RecursiveShapeIterator(after, after_top, layer_after, polygon.bbox(), False))
+                covered = (db.Region(polygon) & local).area()
+                added_area += covered * dbu * dbu
+                removed_area += (polygon.area() - covered) * dbu * dbu
             polygons = difference.count()
             box = difference.bbox().to_dtype(dbu)
         texts_removed, texts_added, examples = texts.layer(key)

@@ -39,9 +39,15 @@ $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/stage.sum
 	cp $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/spare_cells.txt $(FLOW_BUILD)/floorplan.json $(ECO_LAYOUT)/
 	ln -sf $(abspath $(FLOW_BUILD))/7_detailed_place.def $(ECO_LAYOUT)/7_detailed_place.def
 
-# the GDS, the flow's timing report and its slack check on the ECO's layout
+# The GDS, the flow's timing report and its slack check on the ECO's layout.
+# The GDS merge needs the macros' run-time LEF views, which its own rule
+# does not name, or it places them as empty macros of no size.
+ECO_VIEWS = $(SRAMS:%=$(ECO_LAYOUT)/views/%.lef) $(SRAMS:%=$(ECO_LAYOUT)/views/%_TT_1p8V_25C.lib)
+
 eco-layout: $(ECO_LAYOUT)/final.def
+	$(ECO_MAKE) $(ECO_VIEWS)
 	$(ECO_MAKE) $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/reports/final.txt final-slack
+	@! grep -q "Macro not found" $(ECO_LAYOUT)/logs/gds.log || { grep "Macro not found" $(ECO_LAYOUT)/logs/gds.log; exit 1; }
 
 eco-handoff: eco-layout
 	$(ECO_MAKE) HANDOFF_DIR=$(ECO_HANDOFF) handoff

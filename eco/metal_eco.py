@@ -152,10 +152,10 @@ def functional_solutions(evaluator, cells, kinds, leaves, target, depth):
             gate = (master, dict(zip(inputs, choice)))
             if value == target:
                 solutions.append([gate])
-            level.setdefault(value, gate)
+            level.setdefault(value, []).append(gate)
     if depth < 2:
         return solutions
-    inner = list(level.items())
+    inner = [(value, gate) for value, gates in level.items() for gate in gates[:8]]
     for master in kinds:
         output, inputs, function = gate_function(cells, master)
         for position, pin in enumerate(inputs):
@@ -165,6 +165,10 @@ def functional_solutions(evaluator, cells, kinds, leaves, target, depth):
                 choices = [choice + [leaf] for choice in choices for leaf in range(len(leaves))]
             for value, gate in inner:
                 for choice in choices:
+                    # A signal that reaches the output by two paths can
+                    # glitch it, which a clear or preset pin must never see.
+                    if set(choice) & set(gate[1].values()):
+                        continue
                     values = {other: leaves[leaf] for other, leaf in zip(others, choice)}
                     values[pin] = value
                     if evaluator.apply(None, None, values, function) == target:
@@ -352,15 +356,22 @@ def command_plan(args):
                 inverters.setdefault(spare["group"], []).append(spare)
         pairs = [members[:2] for members in inverters.values() if len(members) >= 2]
 
+        # Stacked gates drive a wire less far than inverters and buffered
+        # gates of the same size.
+        def reach_of(master):
+            kind = master.split("__")[-1].rsplit("_", 1)[0]
+            scale = {"nand2": 0.5, "nor2": 0.35, "a21oi": 0.35, "o21ai": 0.35, "xor2": 0.35}.get(kind, 1.0)
+            return args.reach_per_drive * scale * drive_strength(master)
+
         def wire_cost(master, length, pins=1):
-            allowed = args.reach_per_drive * drive_strength(master) - args.pin_length * pins
+            allowed = reach_of(master) - args.pin_length * pins
             return length + args.slew_penalty * max(0.0, length - allowed)
 
         def tap_cost(net, length):
             driver = start.driver[net]
             master = "port_4" if driver[0] in ("<port>", "<assign>") else start.instances[driver[0]][0]
             slew, limit = slews.get(net, (None, None))
-            if slew is None or limit - slew < args.min_headroom:
+            if slew is None or limit - slew < args.min_headroom * max(1.0, 2.0 / drive_strength(master)):
                 return float("inf")
             allowed = args.tap_per_drive * drive_strength(master)
             return length + args.slew_penalty * max(0.0, length - allowed)
@@ -424,8 +435,25 @@ def command_plan(args):
                         options.append((total, [inner_gate, root_gate], None))
         options.sort(key=lambda option: option[0])
 
-        # A new wire too long for its driver is split by a pair of spare
+        # A new wire too long for its driver is split by pairs of spare
         # inverters of one group, where that costs less.
+        def split_segment(master, place, sinks, taken, depth=0):
+            plain = wire_cost(master, span([place] + sinks), len(sinks))
+            best = (plain, [])
+            if depth >= args.repeater_pairs:
+                return best
+            for first, second in pairs:
+                if first["name"] in taken or second["name"] in taken:
+                    continue
+                head = wire_cost(master, distance(place, first["place"])) + 2 * gate_cost(second["master"])
+                if head >= best[0]:
+                    continue
+                rest, chain = split_segment(second["master"], second["place"], sinks,
+                                            taken | {first["name"], second["name"]}, depth + 1)
+                if head + rest < best[0]:
+                    best = (head + rest, [first, second] + chain)
+            return best
+
         def with_repeaters(option):
             cost, gates, existing = option
             if not gates:
@@ -437,15 +465,7 @@ def command_plan(args):
                 last = index == len(gates) - 1
                 sinks = loads if last else [gates[index + 1]["spare"]["place"]]
                 master = gate["spare"]["master"]
-                plain = wire_cost(master, span([gate["spare"]["place"]] + sinks), len(sinks))
-                best = None
-                for first, second in pairs:
-                    if first["name"] in taken or second["name"] in taken:
-                        continue
-                    split = wire_cost(master, distance(gate["spare"]["place"], first["place"])) \
-                        + wire_cost(second["master"], span([second["place"]] + sinks), len(sinks)) + 2 * gate_cost(second["master"])
-                    if split < plain and (best is None or split < best[0]):
-                        best = (split, first, second)
+                segment, chain = split_segment(master, gate["spare"]["place"], sinks, taken)
                 inputs = dict(gate["inputs"])
                 for pin, item in inputs.items():
                     if item[0] == "gate":
@@ -453,14 +473,10 @@ def command_plan(args):
                     else:
                         total += item[1][0]
                 result.append({"spare": gate["spare"], "inputs": inputs})
-                total += gate_cost(master)
-                if best is None:
-                    total += plain
-                    continue
-                total += best[0]
-                taken |= {best[1]["name"], best[2]["name"]}
-                result.append({"spare": best[1], "inputs": {"A": ("gate", len(result) - 1)}})
-                result.append({"spare": best[2], "inputs": {"A": ("gate", len(result) - 1)}})
+                total += gate_cost(master) + segment
+                for inverter in chain:
+                    taken.add(inverter["name"])
+                    result.append({"spare": inverter, "inputs": {"A": ("gate", len(result) - 1)}})
             return (total, result, existing)
 
         options = sorted((with_repeaters(option) for option in options[:args.repeater_options]), key=lambda option: option[0])
@@ -515,6 +531,32 @@ def parallel(jobs):
     return [(process.wait(), log) for process, log in running]
 
 
+def def_nets(path):
+    """Each net's DEF text, pins and wires, by name."""
+    nets = {}
+    inside = False
+    name = None
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                name = text.split()[1]
+                lines = []
+            lines.append(text)
+            if text.endswith(";") and name:
+                nets[name] = "\n".join(lines)
+                name = None
+    return nets
+
+
 def timing_tables(layout):
     rows = []
     for path in sorted((layout / "reports" / "final").glob("timing_*.txt")):
@@ -552,6 +594,20 @@ def command_stage(args):
         run(args.pnr.split() + ["eco/metal_eco.tcl"], logs / "metal_eco.log", environment)
         print(open(logs / "metal_eco.log").read().count("\n"), "lines of the change's log;",
               [line for line in open(logs / "metal_eco.log") if line.startswith("metal eco:")][-1].strip())
+
+        # The router may move wires of a net beside a new route to clear a
+        # spacing fault. Every net whose wires differ from the start's joins
+        # the change list.
+        listed = {line.split("\t")[1] for line in open(layout / "change_list.tsv").read().splitlines()[1:]
+                  if line.split("\t")[0] in ("new_net", "reroute")}
+        before, after = def_nets(args.def_file), def_nets(str(layout / "final.def"))
+        moved = sorted(net for net in after if net in before and before[net] != after[net] and net not in listed)
+        with open(layout / "change_list.tsv", "a") as handle:
+            for net in moved:
+                if before[net].split("+")[0] != after[net].split("+")[0]:
+                    fail(f"{net} has other pins than at the start but is not in the change list")
+                handle.write(f"reroute\t{net}\t-\t-\twires moved by the router beside a new route\n")
+        print(f"metal eco: {len(moved)} more nets with wires moved by the router: {' '.join(moved) or 'none'}")
 
         # the result's wires, extracted as the flow extracts its stages
         (layout / "parasitics").mkdir(exist_ok=True)
@@ -646,8 +702,51 @@ def command_stage(args):
         for key, why in changed[:20]:
             print(f"still differs: {key[0]} {key[1]} ({why})")
         fail(f"{len(changed)} points of the changed layout differ from the reference")
-    print(f"metal eco: the layout equals the reference at every compared point; {len(new_rows)} rows of new-net timing")
+    print(f"metal eco: the layout equals the reference at every compared point on {WIDTH} random vectors; "
+          f"{len(new_rows)} rows of new-net timing")
+
+    check_test_mode(final, layout / "plan.json")
     return 0
+
+
+def check_test_mode(netlist, plan_path):
+    """In test mode every changed pin must follow the input ports alone, so
+    that scan capture can clear and release it."""
+    plan = json.load(open(plan_path))
+    for group in plan["groups"]:
+        for instance, pin in group["pins"]:
+            net = netlist.instances[instance][1][pin]
+            for scan in (0, 1):
+                free = controlled_by_registers(netlist, net, {"test_mode": None, "scan_en": scan})
+                if free:
+                    fail(f"with test_mode high and scan_en {scan}, {instance}/{pin} depends on {', '.join(free[:3])}")
+    print("metal eco: with test_mode high every changed pin depends on input ports alone, in shift and capture")
+
+
+def command_test_mode(args):
+    cells = read_cells(args)
+    check_test_mode(netlogic.Netlist(args.start, cells), args.plan)
+    return 0
+
+
+def controlled_by_registers(netlist, net, held):
+    """Registers whose value changes a net with the given ports held (None
+    holds a port high)."""
+    random.seed(2)
+    cut_values = {}
+    mask = (1 << WIDTH) - 1
+    fixed = {port: mask if value is None else 0 for port, value in held.items()}
+    base = netlogic.Evaluator(netlist, WIDTH, cut_values, fixed)
+    value = base.net(net)
+    found = []
+    for key in list(cut_values):
+        if key[0] != "register":
+            continue
+        flipped = dict(cut_values)
+        flipped[key] ^= mask
+        if netlogic.Evaluator(netlist, WIDTH, flipped, fixed).net(net) != value:
+            found.append(key[1])
+    return found
 
 
 def command_diff(args):
@@ -668,9 +767,9 @@ def command_diff(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["diff", "plan", "stage"])
+    parser.add_argument("command", choices=["diff", "plan", "stage", "test-mode"])
     parser.add_argument("--start", required=True)
-    parser.add_argument("--reference", required=True)
+    parser.add_argument("--reference")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--macro-lib", nargs="*", default=[])
     parser.add_argument("--hold", nargs="*", default=["scan_en"])
@@ -686,7 +785,8 @@ def main():
     parser.add_argument("--tap-per-drive", type=float, default=30.0)
     parser.add_argument("--pin-length", type=float, default=15.0)
     parser.add_argument("--min-headroom", type=float, default=0.12)
-    parser.add_argument("--repeater-options", type=int, default=200)
+    parser.add_argument("--repeater-options", type=int, default=60)
+    parser.add_argument("--repeater-pairs", type=int, default=2)
     parser.add_argument("--slews")
     parser.add_argument("--slew-penalty", type=float, default=10.0)
     parser.add_argument("--gate-cost", type=float, default=20.0)
@@ -703,7 +803,7 @@ def main():
     parser.add_argument("--slew-margin", type=float, default=2.0)
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
-    return {"diff": command_diff, "plan": command_plan, "stage": command_stage}[args.command](args)
+    return {"diff": command_diff, "plan": command_plan, "stage": command_stage, "test-mode": command_test_mode}[args.command](args)
 
 
 if __name__ == "__main__":

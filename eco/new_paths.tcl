@@ -15,12 +15,13 @@ set ::clock_tree_built 1
 read_constraints $::env([expr {$mode eq "func" ? "FLOW_SDC" : "FLOW_SHIFT_SDC"}])
 
 # The nets that the change made or routed again, with the worst path through
-# each, late and early, and their slew and load against the limits.
-set held [lift_held_ports]
+# each, late and early, under the mode's case analysis, and their slew
+# against the limit with the analysis lifted, as sign-off checks slews.
 set out [open $build/reports/new_paths_${mode}_$corner.tsv w]
 puts $out [join {mode corner net driver pins setup_ns hold_ns slew_ns slew_limit_ns} "\t"]
 set changes [open $build/change_list.tsv]
 gets $changes
+set rows {}
 while {[gets $changes line] >= 0} {
   lassign [split $line "\t"] kind name
   if {$kind ni {new_net reroute}} {
@@ -35,6 +36,12 @@ while {[gets $changes line] >= 0} {
     set path [lindex [find_timing_paths -through $net -path_delay $delay] 0]
     lappend figures [expr {$path eq "" ? "-" : [format %.3f [get_property $path slack]]}]
   }
+  lappend rows $name $net $figures
+}
+close $changes
+
+set held [lift_held_ports]
+foreach {name net figures} $rows {
   set slew 0.0
   set driver -
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -46,6 +53,5 @@ while {[gets $changes line] >= 0} {
   puts $out [join [list $mode $corner $name $driver [llength [get_pins -quiet -of_objects $net]] {*}$figures \
     [format %.3f $slew] [format %.3f [sta::max_slew_check_limit]]] "\t"]
 }
-close $changes
 close $out
 hold_ports_again $held

@@ -27,7 +27,7 @@ start = "$start"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["via4", "met5"]
 
-# the late change's targets; the change list has 28 nets made or routed again
+# the late change's targets; the change list has 35 nets made or routed again
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 35
 
 [[mode]]
 name = "func"
