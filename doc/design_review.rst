@@ -627,3 +627,84 @@ V13  minor    ``runs/spare_cells.rst`` gave derated a14    Fixed: the figures ar
               and two records had no note of what was not  what was not checked.
               checked.
 ==== ======== ============================================ ============================================== =====================================
+
+Metal ECO of release 1.6
+------------------------
+
+The metal ECO of release 1.6 was reviewed before its closing run by a
+reviewer with no part in it, on the requirements, the analysis of the four
+FIFOs in ``runs/eco_1.6.rst``, the patch and its copy, the directed tests,
+the ECO stage with its outputs on a trial ECO layout, a trial of the record's
+generated tables and the ECO's sign-off configuration. Found sound: the patch
+clears the write code of the receive and packet-in FIFOs at the peer reset,
+and only the read side's synchronizer reads that code, which the same reset
+holds. The transmit and packet-out FIFOs are rightly left as they are, since
+their far side reads only words that the core wrote before the reset, in
+order, and the core writes nothing until it has seen the flush, and the
+argument against an asynchronous status change holds. The patch applies
+without offset or fuzz, or the copy fails. The trial's final DEF and
+release 1.5's differ in the nets of the change list and in no component, pin
+or special net. The new clears are released by registers on their capture
+clocks and timed there as recovery and removal. The directed tests fail on
+release 1.5's RTL and its layout netlist, pass on the patched RTL and on the
+ECO's netlist, and also fail on a copy whose clear is released straight from
+core_rst_n.
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix                                            covering test or run
+==== ======== ============================================ ============================================== =====================================
+W1   major    With pkt_clk or cell_clk resumed while       Release 1.6's rule lets a held clock resume    The rounds of W2, which resume during
+              core_rst_n is still low, pkt_in takes one    only once core_rst_n is released, during or    the pass and after it and check that
+              word at the first edge, and the receive side after the initialization pass (Interface,      pkt_in takes no word from the second
+              takes a whole cell from the PHY, although no Resets and Held interface clock). A resume     edge until the pass ends. A resume
+              port may accept a transfer while the core is during the reset is outside the rule, and the  during the reset is not run, and the
+              in reset. Release 1.5's RTL does the same,   Interface says what the ports then do.         tests' README lists it.
+              but its rule forbids the hold.
+W2   major    Every directed round resumed the clock after Fixed. The cell run gains a round with a       ``make eco-tests`` (patched RTL) and
+              the initialization pass, none used the       two-cycle core_rst_n resumed 100 core cycles   ``make eco-tests-netlist`` on the
+              core_rst_n of two core_clk cycles that the   into the pass and a round in which a cell is   resynthesized netlist, the ECO's
+              Interface allows, and the finished old       chosen for the old cell's PHY before that      final netlist and release 1.5's
+              transmit cell whose done toggle reaches the  cell's done toggle arrives. The packet run     (fails). Each new check was seen to
+              core after the flush was argued but never    gains a two-cycle round and a boundary round   fail on a copy made to break it
+              run.                                         resumed during the pass.                       (``eco/tests/README.rst``).
+W3   major    The stage's comparison and its closing check The stage's comparison is a search for the     Sign-off's equiv of the closing run,
+              use the same 512 random vectors. 1,267 gate  changed points, and the record calls it that.  which proves the ECO's final netlist
+              outputs of the reference hold one value on   The proof that the ECO's final netlist equals  equal to the reference netlist and
+              all of them (a CRC residue compare among     the reference is sign-off's equiv, which       fails on any undecided point. The
+              them), and a reference with that compare cut fails on an undecided point.                   project's own equivalence job on the
+              gives the same differing points.                                                            final netlist against the patched RTL
+                                                                                                          ended inconclusive after 19 minutes
+                                                                                                          (no reset named), and is listed.
+W4   minor    The clear of ``u_pkt_in_fifo.wr_code`` was   Fixed. The stage takes only gate trees in      The stage's plan of the closing run
+              built as pkt reset AND NOT (pkt reset AND    which each signal enters once. The trial's     (``runs/eco_1.6.rst``, Change list).
+              NOT released), one signal reaching the AND   tree is no longer among its choices.
+              by two paths, which gives a release pulse
+              of about 0.8 ns on the seven RESET_B pins
+              when the pkt reset rises while the core is
+              in reset.
+W5   minor    ``eco/new_paths.tcl`` lifted the case        Fixed. Slacks are taken under each mode's      The new-path table of the closing run.
+              analysis of the test ports before timing, so case analysis, which is lifted for the slews
+              its func figures were test-mode paths.       alone.
+W6   minor    ``make check-reset-x`` and ``make            The stage checks that with test_mode high,     ``metal_eco.py test-mode`` on the
+              check-scan-shift`` cannot fail on the        and scan_en low or high, every changed clear   ECO's netlist (passes), and on a copy
+              test-mode control of the new clears: one     follows the input ports alone, by flipping     with A0 of the receive FIFO's spare
+              ties test_mode low, the other holds every    each register in its cone.                     multiplexer moved to the register
+              reset high.                                                                                 ``write_peer_reset.second_stage``
+                                                                                                          (fails on that register).
+W7   minor    ``cell_count.py --spares-used`` passed a     Fixed. An input of a taken spare that the      ``make cell-count`` on a copy of the
+              taken spare with an open input and did not   change list gives no net must lie on its       ECO's final DEF with input B of
+              read the ``tie_off`` rows.                   group's tie net, an open one fails, and a      ``spare_rx_fifo_read_1_and2_0`` off
+                                                           ``tie_off`` row without its connection fails.  its net (fails on that pin), and on
+                                                                                                          the ECO's layout (passes).
+W8   minor    ``runs/eco_1.6.rst`` still said that tests,  Fixed in the record of the closing run, which  --
+              netlists and layout were unchecked and       takes the generated tables and the mask change
+              lacked the change list, the new-path timing, list. The bound on rerouted nets is the count
+              the spares left and the steps to repeat the  of the change list, checked against it in the
+              ECO. The configuration cited a section that  record.
+              did not exist.
+W9   minor    The mask check allows every layer from li1   Listed. The record gives each changed layer    ``make mask-changes`` of the closing
+              to met4 to differ, so it agrees with         with its area and places, which agree with the run.
+              [frozen] by construction and would pass a    router's layers of the change list's nets. A
+              change on any of them.                       rule that li1 may differ only under a new
+                                                           contact is not written.
+==== ======== ============================================ ============================================== =====================================

@@ -427,8 +427,9 @@ synchronizer in its own domain. In release 1.5 a reset pulse must be at least
 two cycles long in each clock of the FIFOs that it flushes (two core_clk cycles
 for cell_rst_n, for example). Release 1.6 keeps that rule for cell_rst_n and
 pkt_rst_n. Its core_rst_n needs two core_clk cycles only, and cell_clk and
-pkt_clk may run at any rate or be held still through it (see Held interface
-clock below). No port accepts a transfer while the logic
+pkt_clk may run at any rate through it, or be held still from before its
+assertion until after its release (see Held interface clock below). No port
+accepts a transfer while the logic
 behind it, or the core, is in reset: utp_rx_enb_n stays high, pkt_in_ready and
 csr_ack stay low, utp_tx_enb_n stays high except to finish a cell already
 started, and pkt_out_valid stays low except for the closing beat below.
@@ -473,10 +474,10 @@ Held interface clock
 ~~~~~~~~~~~~~~~~~~~~
 
 In release 1.6 cell_clk or pkt_clk can be held still through a core reset and
-resume at any time, during the reset, during the initialization pass or after
-it. The logic on that clock sees the reset at its first edges after the clock
-resumes, and these edges behave as the first edges after the assertion of
-core_rst_n do with the clock running. The effects of core_rst_n in the table
+resume once core_rst_n has been released, during the initialization pass or
+after it. The logic on that clock sees the reset at its first edges after the
+clock resumes, and these edges behave as the first edges after the assertion
+of core_rst_n do with the clock running. The effects of core_rst_n in the table
 then hold with these additions:
 
 * The receive FIFO and the packet-in FIFO are emptied when core_rst_n is
@@ -498,6 +499,11 @@ then hold with these additions:
   FIFO at the first pkt_clk edge. If the neighbour takes it and a frame is then
   open, the closing beat follows, and a first word that the neighbour has not
   taken is withdrawn.
+
+A clock that resumes while core_rst_n is still low is outside this rule. Its
+port then finishes the transfer that it had begun or offered before the hold,
+a receive cell taken in full from the PHY or one word on pkt_in, although the
+core is in reset.
 
 With both clocks running, release 1.6 behaves as release 1.5. Release 1.5
 needs its rule above: with cell_clk held through a core reset, the core reads
