@@ -16,7 +16,7 @@ ECO_STAGE_ARGS = --start $(FLOW_BUILD)/final.v --start-odb $(FLOW_BUILD)/final.o
 # the layout folder as the flow's own make rules and the checks read it
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.def -o $(ECO_LAYOUT)/parasitics/final.done
 
-.PHONY: eco-diff eco-layout eco-handoff eco-checks
+.PHONY: eco-diff eco-layout eco-handoff eco-images
 
 # what differs between the frozen layout's netlist and the reference
 eco-diff: $(ECO_SYNTH_NETLIST) $(FLOW_MACRO_LIBS)
@@ -80,3 +80,9 @@ eco-stage-faults: $(ECO_SYNTH_NETLIST) $(FLOW_BUILD)/final.def
 	  fi; \
 	done; \
 	exit $$status
+
+# pictures of the ECO's layout: the routed design, and the change alone
+eco-images: $(ECO_LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$< FLOW_IMAGE=doc/images/routed_1.6.png \
+	  $(LAYOUT_VIEWER) flow/routed_image.tcl > $(ECO_LAYOUT)/logs/routed_image.log 2>&1
+	$(KLAYOUT_PYTHON) eco/eco_image.py $< $(ECO_LAYOUT)/change_list.tsv "$(FLOW_LEFS)" doc/images/eco_1.6.png
