@@ -1451,6 +1451,28 @@ buffer (ODB-0370). Left free, it is a scan flip-flop off every chain, which
 the floorplan check fails, or a plain flip-flop, which breaks full scan. A
 fix that needs a new register therefore needs a new placement.
 
+Metal ECO of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 uses 16 of the spare gates to clear the write code of the
+receive and packet-in FIFOs at the peer reset (``runs/eco_1.6.rst``). The
+change is made on release 1.5's final database by ``make eco-layout``, which
+keeps every cell, its place and orientation, the fill, the clock trees, the
+pins and the outline, and routes only the nets whose pins changed. The spare
+groups of ``u_rx_fifo`` carry the receive FIFO's clear from the peer reset
+synchronizer to the write code registers 500 um to the west, through the
+groups of regions r4c1 and r4c2. The packet-in FIFO has no groups of its own,
+and its clear goes from a ``u_segmenter`` group beside the synchronizer to
+the registers 650 um to the east through the groups of r4c8, r4c9, r3c9 and
+r3c10. Each long wire is split by a pair of spare inverters, so that no new
+net comes near the slew limit, and every other spare is left tied. The
+change's masks are mcon and met1 to met4 with their vias, and ``make
+mask-changes`` lists their differences from release 1.5's GDS.
+
+``make cell-count`` checks a taken spare against the ECO's change list
+(``build/eco/layout/change_list.tsv``): each of its pins must lie on the net
+that the list gives, or on its group's tie net, and an open input fails.
+
 Flow
 ----
 

@@ -3,12 +3,23 @@ Integration
 
 ``aal5_sar`` is delivered as one hard block of 3,164.80 um by 2,118.88 um in
 sky130hd, with five clocks, four resets, eight scan chains and one supply
-pair. ``make handoff`` writes its views to ``build/handoff`` (GDS, LEF,
-netlist, Liberty and SPEF per corner, the constraints of both modes and the
-pin order), as `Floorplan`, section Flow, lists them. Release 1.5 is built
-from commit 144dd9c, and the README gives its figures. It is signed off. Its
-closing run gave ``SIGNOFF PASS``, and the project's own checks pass on it,
-the clock check with ``scan_clk`` in shift included (see `Scan clock`).
+pair. Release 1.6 is release 1.5's layout with a change in metal alone
+(``runs/release_1.6.rst``): ``make signoff`` rebuilds release 1.5's layout,
+carries the change onto it and writes the hand-off views of the result to
+``build/eco/handoff`` (GDS, LEF, netlist, Liberty and SPEF per corner, the
+constraints of both modes and the pin order), as ``make handoff`` writes
+release 1.5's to ``build/handoff``. Release 1.6 is built from commit
+2d328da and signed off in its closing run ``signoff-8``. Its pins, pin
+order, outline, clock trees and constraints are release 1.5's, and its
+LEF differs only in the obstructions on met2, met3 and met4. The hand-off
+constraints of shift name ``u_tx_fifo.gen_entry[46].word[0]`` as the
+reference register of the ``scan_clk`` port budgets, where release 1.5's
+name ``word[4]`` of the same entry. Both lie within 1 ps of the mean
+arrival at every corner. The only
+change at the ports is the rule for a held ``cell_clk`` or ``pkt_clk`` (see
+`Resets`). The tables below give release 1.5's figures from ``signoff-7``.
+Those of ``signoff-8`` equal them but for 1 to 2 ps in the shift recovery
+and removal group and 2 ps on the packet tree's first arrival at ff.
 
 Release 1.5 differs from release 1.4 in the balancing of the clock trees,
 the ECO stage and 86 groups of spare gates (`Floorplan`, sections Balancing
@@ -457,11 +468,22 @@ reset          domain   minimum width  effect when asserted alone
                                        acknowledged.
 ============== ======== ============== ======================================================
 
-A pulse must last at least two cycles of each clock of the FIFOs that it
-flushes, which gives the widths above (two ``cell_clk`` cycles for
-``core_rst_n`` and ``cell_rst_n``, two ``pkt_clk`` cycles for ``pkt_rst_n``).
-``reg_rst_n`` flushes no FIFO, and the testbench holds it low for three
-``reg_clk`` edges.
+In release 1.5 a pulse must last at least two cycles of each clock of the
+FIFOs that it flushes, which gives the widths above (two ``cell_clk`` cycles
+for ``core_rst_n`` and ``cell_rst_n``, two ``pkt_clk`` cycles for
+``pkt_rst_n``). ``reg_rst_n`` flushes no FIFO, and the testbench holds it low
+for three ``reg_clk`` edges.
+
+Release 1.6 keeps that rule for ``cell_rst_n`` and ``pkt_rst_n``. Its
+``core_rst_n`` needs two ``core_clk`` cycles (25.7 ns), and ``cell_clk`` and
+``pkt_clk`` may run through it or be held still from before its assertion
+until after its release, as a UTOPIA PHY does whose line is down. A held
+clock must resume only once ``core_rst_n`` is high again, during the
+initialization pass or after it. The receive and packet-in FIFOs are then
+empty when the core leaves reset, and the first edges of the resumed clock
+behave as those after a core reset with the clock running (`Interface`,
+section Held interface clock). Release 1.6 is release 1.5's layout with this
+change made in metal on 16 of its spare gates (``runs/eco_1.6.rst``).
 
 At power-up the four resets should be asserted together with every clock
 running and held for at least three ``reg_clk`` cycles (120 ns). The block

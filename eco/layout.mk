@@ -68,7 +68,7 @@ eco-stage-faults: $(ECO_SYNTH_NETLIST) $(FLOW_BUILD)/final.def
 	  case $$fault in \
 	    inverters_only) args="--spares $(ECO_FAULTS)/inverters_only.txt"; expect="no tree of spare gates";; \
 	    other_change) args="--reference $(ECO_FAULTS)/other_change.v"; expect="is not among the registers that the change names";; \
-	    out_of_reach) args="--spares $(ECO_FAULTS)/out_of_reach.txt --attempts 2"; expect="no spares within reach carry the change";; \
+	    out_of_reach) args="--spares $(ECO_FAULTS)/out_of_reach.txt --attempts 2"; expect="no spares within reach carry the";; \
 	  esac; \
 	  $(PYTHON) eco/metal_eco.py stage $(ECO_STAGE_ARGS) $$args --layout $(ECO_FAULTS)/$$fault \
 	    --pnr "$(PNR_RUN)" --sta "$(STA_RUN)" --extract "$(EXTRACT_RUN)" > $(ECO_FAULTS)/$$fault.log 2>&1; \

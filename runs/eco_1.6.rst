@@ -336,5 +336,199 @@ registers carry the suffix ``$_DFFE_PN0P_`` in place of ``$_DFFE_PP0P_``,
 because synthesis names the mapped register after the polarity of its
 clear net. Every other instance name is unchanged.
 
-Not checked here: the directed tests with a held clock, the netlists, and
-the layout.
+Directed tests
+--------------
+
+``eco/tests`` holds one directed test per held clock, on the locked
+testbench's models (``eco/tests/README.rst``). Each holds its clock still
+across a core reset with traffic in flight, releases it and checks every
+word, cell and count after, in four rounds for cell_clk and five for
+pkt_clk, two of them with a core reset of two core_clk cycles and a clock
+resumed during the initialization pass. ``make eco-tests`` runs both on
+``rtl/``, where each must fail with the old words read again, and on the
+patched copy, where each must pass. The checks of the first edges after the
+resume as the Interface (Held interface clock) allows them are the default.
+The stricter checks that allow no old cell or word at all stay as an option,
+and on the patched copy they fail as listed:
+
+.. code-block:: text
+
+   cell_clk on rtl/: fails as expected ... RX_DROP_OFF reads 1 with cell_clk held after the core reset, expected 0, the core took old words from the receive FIFO
+   pkt_clk on rtl/: fails as expected ... TX_DROP_OFF reads 2 with pkt_clk held after the core reset, expected 0, the core took old words from the packet-in FIFO
+   cell_clk on build/eco/rtl: pass as expected
+   pkt_clk on build/eco/rtl: pass as expected
+   cell_clk strict first-edge check on patched RTL: fails as listed in runs/eco_1.6.rst: ... transmit cell on VC 204 started at edge 3, 50.0 ns after cell_clk resumed, is cell 1 of the 4 left from before the core reset
+   pkt_clk strict first-edge check on patched RTL: fails as listed in runs/eco_1.6.rst: ... pkt_out sent a word of the frame open before the core reset at edge 2 after pkt_clk resumed (last 0, error 0) (and 3 more listed)
+   eco-tests: pass, four outcomes as expected and the strict first-edge checks as listed
+
+``make eco-tests-netlist`` runs the default checks on a netlist with the
+kit's cell models. It passes on the resynthesized netlist and on the ECO's
+final netlist, and fails on release 1.5's synthesized and final netlists.
+
+Metal ECO stage
+---------------
+
+``make eco-layout`` runs ``eco/metal_eco.py stage`` on release 1.5's final
+database, which the flow rebuilds in ``build/flow`` and ``make
+start-check`` compares with the closing run ``signoff-7`` (final DEF, SHA-256
+``6b3dfbeb...``, eight threads). The stage works in these steps:
+
+1. Both netlists are evaluated on 512 random vectors of every register,
+   memory output and input port, with scan_en low, and every register's
+   next state, clear and preset, every clock gate's enable, every memory
+   input and every output port is compared. The points that differ must all
+   be registers named in ``eco/registers.txt``, and each of them must differ
+   on a pin that both masters have, or the stage fails. The comparison only
+   finds the changed points: the proof of the result is sign-off's equiv.
+2. For each new signal, buffers whose every load takes it are driven whole
+   and the other pins move one by one. Existing nets that carry a signal of
+   the reference's cone are found by value, never by name, and only nets
+   with slew room at ss may take a new load. Trees of one or two spare gates
+   that give the signal, each signal entering once so that no clear can
+   glitch, are placed on the free spares by an estimate of wire length
+   against each gate's drive, and a long new wire takes up to two pairs of
+   spare inverters of one group.
+3. ``eco/metal_eco.tcl`` takes the spare inputs off their ties, connects
+   them, moves the pins, and destroys the wires of every net whose pins
+   changed. The router routes those nets again and keeps every other wire.
+   It fails on a cell that was added, removed, resized or moved, on a
+   routing fault and on an antenna fault, since a diode would be a cell.
+   Nets whose wires the router moved beside a new route join the change
+   list.
+4. The result is extracted with the flow's rules at ss, tt and ff and timed
+   by the flow's own report in both modes at every corner, recovery and
+   removal included, with its slew and load limits. ``eco/new_paths.tcl``
+   times each new or rerouted net under the mode's case analysis. A new net
+   over 98% of the slew limit, or an existing one that gained slew over it,
+   sends the stage back to step 2 without that spare or that net, up to six
+   times, and the stage fails with the worst paths after the last.
+5. The changed netlist must equal the reference at every compared point,
+   and with test_mode high, scan_en low or high, every changed clear must
+   follow the input ports alone.
+
+``flow/eco.tcl``, the timing ECO, adds and sizes cells and is not run on the
+ECO: the stage may only take other spares or wires. ``make
+eco-stage-faults`` shows it failing on three bad inputs:
+
+.. code-block:: text
+
+   eco-stage-faults: inverters_only fails as it must: metal eco: no tree of spare gates gives the signal of u_rx_fifo.wr_code[0]$_DFFE_PP0P_/RESET_B
+   eco-stage-faults: other_change fails as it must: metal eco: u_buffer_manager.g_ram[0].u_ram.macro csb0 differs but is not among the registers that the change names
+   eco-stage-faults: out_of_reach fails as it must: metal eco: no spares within reach carry the signal of u_rx_fifo.wr_code[0]$_DFFE_PP0P_/RESET_B (0 placements)
+
+With the spares beyond reach the first attempt routed a tree from the
+manager band, missed the slew limit on its new nets and on the nets that it
+loaded, and the second found no placement without them.
+
+The test-mode step failed on a copy of the ECO's netlist with input A0 of the
+receive FIFO's spare multiplexer moved from core_rst_n to the synchronizer's
+register:
+
+.. code-block:: text
+
+   metal eco: with test_mode high and scan_en 0, u_rx_fifo.wr_code[0]$_DFFE_PP0P_/RESET_B depends on u_rx_fifo.write_peer_reset.second_stage
+
+Earlier trials of the stage took a stacked gate for the long wire and missed
+the slew limit (an ``o21ai_2`` at 1.24 ns over 280 um), and once built the
+packet-in clear as pkt reset AND NOT (pkt reset AND NOT released), which can
+pulse the clear's release for about 0.8 ns. The stage now rates stacked
+gates at a third of an inverter's reach and refuses a tree that takes a
+signal twice (``doc/design_review.rst``, W4).
+
+.. include:: eco_1.6_tables.rst
+
+Sign-off of the ECO
+-------------------
+
+The closing run ``signoff-8`` (``make signoff`` from a clean checkout of
+commit 2d328da, eight threads, 37 minutes) rebuilt release 1.5's layout,
+whose final DEF equals that of ``signoff-7`` byte for byte (``make
+start-check``: ``final.def: OK``), ran the stage, and signed off
+``signoff/aal5_sar_eco.toml``:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 213 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=35
+   PASS  equiv        6 of 6 items passed, 152 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS aal5_sar_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check holds ports, clock trees, base layers (every cell and fill
+cell in its place), pins, pin order and outline to release 1.5's final DEF,
+and the layers via4 and met5, which the change does not use. The check
+holds each layer that it names to its start, so naming the layers that the
+change uses fails it on the new shapes (seen on a trial with mcon to met4
+named, ``layer/mcon: 22 changes`` and the like). li1 is not named, because
+each new contact into a spare's pin is a via with an li1 pad, which the check
+counts as a change of li1. The goals hold the four cell counts to zero and
+the rerouted nets to the 35 of the change list.
+
+Mask changes
+------------
+
+``make mask-changes`` compares release 1.5's hand-off GDS (rebuilt in the
+same run) with the ECO's, layer by layer on the flattened layouts. The
+base layers (wells, diffusion, poly, contacts to li1, implants), li1, via4,
+met5, the pin and label layers and the markers are unchanged. A mask order
+for release 1.6 therefore takes eight masks, mcon and met1 to met4 with
+their vias. The li1 pads of the new contacts lie inside the li1 of the
+cells' pins, so the li1 mask does not change. Areas are in um2:
+
+=========== ======= ======= ======= ======== =====================================
+layer       GDS     removed added   polygons bounding box (um)
+=========== ======= ======= ======= ======== =====================================
+mcon        67/44   0.64    1.10    60       (183.7, 986.1) (2781.5, 1210.0)
+met1        68/20   63.06   195.49  206      (133.9, 963.6) (3092.9, 1252.2)
+via         68/44   1.62    3.67    235      (134.0, 963.7) (3092.4, 1252.1)
+met2        69/20   46.51   132.59  173      (134.0, 963.6) (3092.5, 1252.2)
+via2        69/44   1.04    2.44    87       (136.3, 980.1) (3092.5, 1223.8)
+met3        70/20   333.27  423.85  56       (136.2, 980.1) (3092.5, 1223.8)
+via3        70/44   0.56    0.64    30       (692.6, 1008.0) (3089.3, 1161.9)
+met4        71/20   5.21    47.97   16       (692.5, 1007.9) (3089.4, 1161.9)
+=========== ======= ======= ======= ======== =====================================
+
+.. code-block:: text
+
+   CHECK mask_changes PASS 53 layers compared in 208 s, differing: mcon.drawing 67/44, met1.drawing 68/20, via.drawing 68/44, met2.drawing 69/20, via2.drawing 69/44, met3.drawing 70/20, via3.drawing 70/44, met4.drawing 71/20
+
+The changed layers are the router's layers of the change list's nets and
+the contacts at the pins of the spare cells and moved pins, and they agree
+with the frozen check, which finds via4 and met5 unchanged. The check would
+pass any change on li1 to met4. A rule that li1 may differ only under a new
+contact is not written (``doc/design_review.rst``, W9).
+
+The hand-off LEF differs from release 1.5's in its obstructions on met2,
+met3 and met4 only, where the rerouted nets' wires lie. Size, pins, their
+shapes and antenna figures, and the li1, met1 and met5 obstructions are the
+same:
+
+.. code-block:: text
+
+   met2        5416 /5416      5019217.0788 /5019353.0377   differs
+   met3        3569 /3567      5205325.4295 /5205306.5526   differs
+   met4        1827 /1827      5083786.7911 /5083648.1133   differs
+   LEF differs: OBS met2, met3, met4
+
+Steps to repeat the ECO
+-----------------------
+
+From a checkout of the release commit, with the locked limits readable:
+
+1. ``make final`` rebuilds release 1.5's layout in ``build/flow`` at eight
+   threads, and ``make start-check`` confirms it is the database of
+   ``signoff-7``.
+2. ``make eco-rtl eco-synth`` patches a copy of ``rtl/`` in
+   ``build/eco/rtl`` and synthesizes it with release 1.5's script into
+   ``build/eco/synth/aal5_sar.v``, the reference.
+3. ``make eco-diff`` lists the points that differ, ``make eco-layout`` runs
+   the stage into ``build/eco/layout`` with its GDS and final timing report,
+   and ``make eco-handoff`` writes the hand-off views to
+   ``build/eco/handoff``.
+4. ``make signoff`` does all of this and then signs off
+   ``signoff/aal5_sar_eco.toml`` with ``--record`` and runs the project's
+   own checks on the ECO's layout, the directed tests on its netlist, the
+   mask change list and the LEF comparison.
+5. ``python3 eco/eco_record.py --layout build/eco/layout --spares
+   build/flow/spare_cells.txt --out runs/eco_1.6_tables.rst`` writes the
+   tables above.

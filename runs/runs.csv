@@ -98,3 +98,7 @@ late-b12,2026-12-21,144dd9c,final,+0.298,0.00,+0.094,,0,,,the ECO also repairs h
 late-b12-seed,2026-12-21,144dd9c,final,+0.320,0.00,+0.094,,,,,late-b12 with the router's seed set: scan_clk 3.241 ns skew 0.322; shift window 0.189; shift hold at ff +0.133; runs/eco_timing.rst
 signoff-7,2026-12-21,144dd9c,signoff,+0.299,0.00,+0.091,2,0,691685,47941,make signoff from a clean checkout where the locked limits could be read; SIGNOFF PASS 29 checks with the lock check; own scripts pass: reg tree skew 0.041; scan_clk skew 0.319 insertion 3.239; shift window 0.188; 10062 placement and repair buffers; 946 spare cells; 102.44 mW; hold account 0.68%; final DEF equal to late-b12; runs/release_1.5.rst
 release-1.5,2026-12-21,144dd9c,signoff,+0.299,0.00,+0.091,2,0,691685,47941,signoff run --release on the build of signoff-7; SIGNOFF PASS 30 checks; lock passed; record 22 of 22 within 2%; runs/release_1.5.rst
+eco-trial-1,2026-12-22,b1a2d14,eco,,,,,,,,first ECO stage on release 1.5's layout: 12 spares and 28 nets; its hand-off GDS placed the macros as empty LEF macros (views made after the GDS merge) and sign-off's LVS failed on it; runs/eco_1.6.rst
+eco-trial-2,2026-12-22,19e21c3,eco,,,,,,,,stage after review: 16 spares; 35 nets of which one moved by the router; passed at its first attempt; flow's final-slack none negative; runs/eco_1.6.rst
+signoff-8,2026-12-22,2d328da,signoff,+0.299,0.00,+0.091,2,0,691685,47941,make signoff from a clean checkout where the locked limits could be read; release 1.5's final DEF equal to signoff-7's; SIGNOFF PASS aal5_sar_eco 30 checks with the frozen check (0 cells added removed resized moved; 35 nets rerouted) and the lock check; own scripts pass; mask changes mcon met1-met4 and vias; 102.44 mW; runs/release_1.6.rst
+release-1.6,2026-12-22,2d328da,signoff,+0.299,0.00,+0.091,2,0,691685,47941,signoff run signoff/aal5_sar_eco.toml --release on the build of signoff-8; SIGNOFF PASS 31 checks; lock passed; record 22 of 22 within 2%; runs/release_1.6.rst

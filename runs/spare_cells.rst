@@ -259,6 +259,11 @@ pointer's reset in ``async_fifo`` taken from ``wr_rst_n`` and
 three FIFOs as they are), a testbench run with cell_clk held through a core
 reset, and its own sign-off configuration. None of that is built here.
 
+Release 1.6 makes the fix in another form (``runs/eco_1.6.rst``). Only the
+write code takes the new clear, in both the receive and the packet-in FIFO,
+so the ``buf_6`` of step 3 keeps its input, and the clears are carried from
+each synchronizer to the write code over spare gates and inverter pairs.
+
 Not checked
 -----------
 
