@@ -11,6 +11,10 @@ rebuilds release 1.5's database, checks it against the closing run of
 release 1.5, carries the change onto 16 spare gates and signs off
 ``signoff/aal5_sar_eco.toml``.
 
+Commits after 2d328da change only records, pictures, the pictures' make
+target and the message that one case of ``make eco-stage-faults`` expects,
+none of them an input of the layout.
+
 Runs
 ----
 

@@ -150,7 +150,11 @@ flow's report and sign-off's worst hold or removal +0.091 ns. The timing
 ECO's failure check (`make eco-check`) exercises a setup failure of the
 functional pass only, and the timing ECO is not run on release 1.6, whose
 stage may only take other spares or wires. Three mutants of the testbench's
-draw survive, each with its argument in `tb/README.rst`. RTL freeze is at
+draw survive, each with its argument in `tb/README.rst`. Mutant 21 (the
+transmit FIFO's read-side peer reset one `cell_clk` edge early) rested on
+release 1.5's rule against a held `cell_clk`; it also survives the directed
+held-clock tests, and with a held clock it can lose a cell only if its one
+early cycle covers the scheduler's slot check, which no run has hit. RTL freeze is at
 commit 472c425.
 
 ## Cells
