@@ -15,6 +15,8 @@ MASK_FROZEN = $(shell python3 -c 'import tomllib, sys; print(" ".join(tomllib.lo
 MASK_LAYERS ?= $(subst $(eval) ,$(comma),$(filter-out $(MASK_FROZEN),$(MASK_METALS)))
 comma := ,
 MASK_TOP ?=
+# li1 may change only under a new contact, where its pad lands on a cell pin
+MASK_ONLY_UNDER ?= li1.drawing:mcon.drawing
 MASK_OUT ?= $(CHECKS_BUILD)/mask_changes/mask_changes.rst
 MASK_THREADS ?= 4
 LEF_BEFORE ?= $(HANDOFF_DIR)/aal5_sar.lef
@@ -26,7 +28,7 @@ mask-changes:
 	@test -n "$(MASK_FROZEN)" || { echo "mask-changes: $(MASK_CONFIG) names no [frozen] layers"; exit 1; }
 	$(KLAYOUT_PYTHON) checks/mask_changes.py --before $(MASK_BEFORE) --after $(MASK_AFTER) \
 	  --layers-allowed "$(MASK_LAYERS)" $(if $(MASK_TOP),--top $(MASK_TOP)) --threads $(MASK_THREADS) \
-	  --out $(MASK_OUT) --json $(basename $(MASK_OUT)).json
+	  --only-under $(MASK_ONLY_UNDER) --out $(MASK_OUT) --json $(basename $(MASK_OUT)).json
 
 lef-changes:
 	@test -n "$(LEF_AFTER)" || { echo "lef-changes: set LEF_AFTER to the changed layout's LEF"; exit 1; }

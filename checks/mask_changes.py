@@ -225,6 +225,7 @@ def compare(args):
     if abs(before.dbu - after.dbu) > 1e-12:
         raise Failed(f"database units differ: {before.dbu} and {after.dbu} um")
     dbu = before.dbu
+    args.dbu = dbu
 
     keys = set()
     for layout in (before, after):
@@ -278,7 +279,8 @@ def compare(args):
                      "polygons": polygons, "bbox_um": None if box is None else [box.left, box.bottom, box.right, box.top],
                      "texts_removed": texts_removed, "texts_added": texts_added, "text_examples": examples,
                      "differs": box is not None or texts_removed > 0 or texts_added > 0,
-                     "allowed": key in allowed, "box": box})
+                     "allowed": key in allowed, "box": box,
+                     "region": db.Region(list(difference.each())) if box is not None else db.Region()})
     return rows, before_top.name, map_path
 
 
@@ -292,6 +294,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out")
     parser.add_argument("--json")
+    parser.add_argument("--only-under", default="", help="LAYER:COVER,... layers that may differ only under COVER")
+    parser.add_argument("--under-margin", type=float, default=0.2, help="um around COVER's difference")
     args = parser.parse_args()
 
     start = time.time()
@@ -315,6 +319,20 @@ def main():
 
     differing = [row for row in rows if row["differs"]]
     outside = [row for row in differing if not row["allowed"]]
+
+    # A layer that may change only under another one, such as li1 under a
+    # new contact, must differ nowhere else.
+    strays = []
+    for pair in filter(None, args.only_under.split(",")):
+        layer, _, cover = pair.partition(":")
+        found = {row["name"]: row for row in rows}
+        if layer not in found or cover not in found:
+            print(f"CHECK mask_changes FAIL --only-under names {pair}, which is not a layer of the two files")
+            return 1
+        stray = found[layer]["region"] - found[cover]["region"].sized(round(args.under_margin / args.dbu))
+        if not stray.is_empty():
+            box = stray.bbox().to_dtype(args.dbu)
+            strays.append(f"{layer} differs away from {cover} at {format_box(box)}")
     if args.out:
         os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
         with open(args.out, "w") as handle:
@@ -324,7 +342,8 @@ def main():
         with open(args.json, "w") as handle:
             json.dump({"before": args.before, "after": args.after, "top": top, "layer_map": map_path,
                        "layers_allowed": args.layers_allowed,
-                       "layers": [{key: value for key, value in row.items() if key != "box"} for row in rows],
+                       "layers": [{key: value for key, value in row.items() if key not in ("box", "region")}
+                                  for row in rows],
                        "differing": [row["name"] for row in differing],
                        "outside_allowed": [row["name"] for row in outside],
                        "verdict": "FAIL" if outside else "PASS"}, handle, indent=1)
@@ -335,6 +354,9 @@ def main():
     if outside:
         named = ", ".join(f"{row['name']} {row['layer']}/{row['datatype']} ({row['class']})" for row in outside)
         print(f"CHECK mask_changes FAIL layers outside the allowed list differ: {named}")
+        return 1
+    if strays:
+        print(f"CHECK mask_changes FAIL {'; '.join(strays)}")
         return 1
     print(f"CHECK mask_changes PASS {len(rows)} layers compared in {seconds:.0f} s, differing: {changed}")
     return 0

@@ -702,9 +702,10 @@ W8   minor    ``runs/eco_1.6.rst`` still said that tests,  Fixed in the record o
               the spares left and the steps to repeat the  of the change list, checked against it in the
               ECO. The configuration cited a section that  record.
               did not exist.
-W9   minor    The mask check allows every layer from li1   Listed. The record gives each changed layer    ``make mask-changes`` of the closing
-              to met4 to differ, so it agrees with         with its area and places, which agree with the run.
-              [frozen] by construction and would pass a    router's layers of the change list's nets. A
-              change on any of them.                       rule that li1 may differ only under a new
-                                                           contact is not written.
+W9   minor    The mask check allows every layer from li1   Fixed after the closing run: li1 may differ    ``make mask-changes`` on the closing
+              to met4 to differ, so it agrees with         only within 0.2 um of a change of mcon, where  run's two hand-off GDS files (passes,
+              [frozen] by construction and would pass a    a new contact's pad lands on a cell pin. The   li1 unchanged) and on a copy of the
+              change on any of them.                       record gives each changed layer with its area  ECO's with an li1 rectangle at
+                                                           and places, which agree with the router's      (100, 100) um (fails: ``li1.drawing
+                                                           layers of the change list's nets.              differs away from mcon.drawing``).
 ==== ======== ============================================ ============================================== =====================================

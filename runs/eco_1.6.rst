@@ -494,9 +494,17 @@ met4        71/20   5.21    47.97   16       (692.5, 1007.9) (3089.4, 1161.9)
 
 The changed layers are the router's layers of the change list's nets and
 the contacts at the pins of the spare cells and moved pins, and they agree
-with the frozen check, which finds via4 and met5 unchanged. The check would
-pass any change on li1 to met4. A rule that li1 may differ only under a new
-contact is not written (``doc/design_review.rst``, W9).
+with the frozen check, which finds via4 and met5 unchanged. The check allows
+any change on mcon to met4. Since the closing run it also holds li1 to
+differ only within 0.2 um of a change of mcon (``doc/design_review.rst``,
+W9). Run afterwards on the closing run's two hand-off GDS files it passes
+(``CHECK mask_changes PASS 53 layers compared in 230 s``, the same layers),
+and on a copy of the ECO's GDS with an li1 rectangle added at (100, 100) um
+it fails:
+
+.. code-block:: text
+
+   CHECK mask_changes FAIL li1.drawing differs away from mcon.drawing at (100.000, 100.000) (101.000, 100.500)
 
 The hand-off LEF differs from release 1.5's in its obstructions on met2,
 met3 and met4 only, where the rerouted nets' wires lie. Size, pins, their

@@ -134,8 +134,9 @@ The ECO stage finds the changed logic by comparing the netlists on 512
 random vectors, which can miss a difference seen on few values; the proof of
 the result is sign-off's equiv against the reference netlist, and the
 project's own equivalence job on the final netlist ended inconclusive. The
-mask change list allows any change on li1 to met4, without a rule that li1
-may change only under a new contact. The stage's slew estimate is coarse:
+mask change list allows any change on mcon to met4, and li1 only within
+0.2 um of a change of mcon; that li1 rule was added after the closing run
+and run on its GDS files. The stage's slew estimate is coarse:
 trials took a stacked gate for a long wire (1.24 ns of slew) until it rated
 such gates at a third of an inverter's reach, and the timing sessions after
 routing are what hold each new net under 98% of the limit.
