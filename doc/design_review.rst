@@ -673,8 +673,10 @@ W3   major    The stage's comparison and its closing check The stage's compariso
               all of them (a CRC residue compare among     the reference is sign-off's equiv, which       fails on any undecided point. The
               them), and a reference with that compare cut fails on an undecided point.                   project's own equivalence job on the
               gives the same differing points.                                                            final netlist against the patched RTL
-                                                                                                          ended inconclusive after 19 minutes
-                                                                                                          (no reset named), and is listed.
+                                                                                                          ended inconclusive after 16 minutes,
+                                                                                                          finding no relation between the
+                                                                                                          registers without a named reset, and
+                                                                                                          is listed.
 W4   minor    The clear of ``u_pkt_in_fifo.wr_code`` was   Fixed. The stage takes only gate trees in      The stage's plan of the closing run
               built as pkt reset AND NOT (pkt reset AND    which each signal enters once. The trial's     (``runs/eco_1.6.rst``, Change list).
               NOT released), one signal reaching the AND   tree is no longer among its choices.

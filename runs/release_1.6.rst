@@ -165,8 +165,9 @@ Not checked
 -----------
 
 The project's own equivalence job on the ECO's final netlist against the
-patched RTL ended inconclusive, so the proof is sign-off's equiv against the
-reference netlist. The directed tests do not resume a held clock during the
+patched RTL ended inconclusive after 16 minutes: it found no relation between
+the registers and asks for a reset to be named, which its job file does not
+do. The proof is sign-off's equiv against the reference netlist. The directed tests do not resume a held clock during the
 core reset, which release 1.6's rule excludes. The hand-off Liberty views
 model the functional mode only, and the SRAM views are typical only, as in
 release 1.5.
