@@ -1452,7 +1452,7 @@ the floorplan check fails, or a plain flip-flop, which breaks full scan. A
 fix that needs a new register therefore needs a new placement.
 
 Metal ECO of release 1.6
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.6 uses 16 of the spare gates to clear the write code of the
 receive and packet-in FIFOs at the peer reset (``runs/eco_1.6.rst``). The
