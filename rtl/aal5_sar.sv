@@ -132,20 +132,41 @@ module aal5_sar #(
   );
 
   // core ready into the port domains
+  // Each copy is also cleared at once by core_rst_n, through a reset released
+  // in the copy's own domain, so a port sees the core leave ready without an
+  // edge of its clock. core_ready is low from the assertion until the end of
+  // the initialization pass, so the copy's flops are low when that reset is
+  // released.
   logic core_ready;
   logic core_ready_cell;
   logic core_ready_pkt;
+  logic core_released_cell;
+  logic core_released_pkt;
+
+  reset_sync u_core_reset_cell (
+    .clk(cell_clock),
+    .arst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_released_cell)
+  );
+
+  reset_sync u_core_reset_pkt (
+    .clk(pkt_clock),
+    .arst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_released_pkt)
+  );
 
   sync_2ff u_core_ready_cell_sync (
     .clk(cell_clock),
-    .rst_n(cell_reset_n),
+    .rst_n(cell_reset_n && core_released_cell),
     .d(core_ready),
     .q(core_ready_cell)
   );
 
   sync_2ff u_core_ready_pkt_sync (
     .clk(pkt_clock),
-    .rst_n(pkt_reset_n),
+    .rst_n(pkt_reset_n && core_released_pkt),
     .d(core_ready),
     .q(core_ready_pkt)
   );
@@ -180,7 +201,8 @@ module aal5_sar #(
 
   async_fifo #(
     .WIDTH(20),
-    .DEPTH(FIFO_DEPTH)
+    .DEPTH(FIFO_DEPTH),
+    .PEER_CLEARS_WRITE_CODE(1'b1)
   ) u_rx_fifo (
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -288,7 +310,8 @@ module aal5_sar #(
 
   async_fifo #(
     .WIDTH(52),
-    .DEPTH(FIFO_DEPTH)
+    .DEPTH(FIFO_DEPTH),
+    .PEER_CLEARS_WRITE_CODE(1'b1)
   ) u_pkt_in_fifo (
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -933,6 +956,8 @@ module aal5_sar #(
     .reg_rst_n(reg_reset_n),
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
+    .core_peer_rst_n(core_rst_n),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .csr_req(csr_req),
     .csr_write(csr_write),

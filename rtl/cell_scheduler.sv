@@ -83,6 +83,8 @@ module cell_scheduler #(
   logic [31:0][15:0] cell_words;
 
   logic              pushing;
+  logic              word_taken;
+  logic              word_load;
   logic [4:0]        word_count;
   logic [15:0]       vci;
   logic [15:0]       header_first;
@@ -156,7 +158,7 @@ module cell_scheduler #(
       sending <= 1'b0;
     end else begin
       if (phase == PHASE_CHECK) begin
-        ready <= core_ready && tx_enable && entry_enable && room_synced[entry_phy] && !busy[entry_phy] && (wr_free >= COUNT_WIDTH'(CELL_WORDS)) && !wr_flushing;
+        ready <= core_ready && tx_enable && entry_enable && room_synced[entry_phy] && !busy[entry_phy] && !pushing && !wr_en && !wr_flushing;
       end
       if (phase == PHASE_CHOOSE) begin
         sending <= choose;
@@ -249,7 +251,17 @@ module cell_scheduler #(
   assign cell_words[31:27] = '0;
   assign cell_word = cell_words[word_count];
 
-  // A cell cut by a flush is not resumed, so the FIFO never holds a runt.
+  // The cell's words enter the FIFO as room appears, like the receive side
+  // takes them out, so a cell is chosen while the one before it is still
+  // leaving on UTOPIA. A word is offered on wr_en and wr_data until the FIFO
+  // takes it (wr_free not zero), and the next one is loaded at that edge.
+  // The slot check waits for the last word, because the cell rows are
+  // loaded again at the slot's return. utopia_tx still starts a cell only
+  // with all 27 words in the FIFO. A cell cut by a flush is not resumed, so
+  // the FIFO never holds a runt.
+  assign word_taken = wr_en && (wr_free != '0);
+  assign word_load = pushing && (!wr_en || word_taken);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pushing <= 1'b0;
@@ -262,18 +274,18 @@ module cell_scheduler #(
       pushing <= 1'b1;
       word_count <= 5'd0;
       wr_en <= 1'b0;
-    end else begin
-      wr_en <= pushing;
-      if (pushing) begin
-        word_count <= word_count + 5'd1;
-        pushing <= (word_count != CELL_WORDS - 5'd1);
-      end
+    end else if (word_load) begin
+      wr_en <= 1'b1;
+      word_count <= word_count + 5'd1;
+      pushing <= (word_count != CELL_WORDS - 5'd1);
+    end else if (word_taken) begin
+      wr_en <= 1'b0;
     end
   end
 
   clock_gate word_gate (
     .clk(clk),
-    .enable(pushing),
+    .enable(word_load),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );

@@ -3,6 +3,8 @@ module csr_port (
   input  logic              reg_rst_n,
   input  logic              core_clk,
   input  logic              core_rst_n,
+  input  logic              core_peer_rst_n,
+  input  logic              test_mode,
   input  logic              scan_en,
 
   input  logic              csr_req,
@@ -88,21 +90,19 @@ module csr_port (
   localparam logic [5:0] PHASE_WRITE = 6'd44;
 
   typedef enum logic [1:0] {
-    HOST_IDLE,
-    HOST_WAIT,
-    HOST_DONE
-  } host_state_t;
-
-  typedef enum logic [1:0] {
     ACCESS_IDLE,
     ACCESS_WAIT,
     ACCESS_ACTIVE,
     ACCESS_DONE
   } access_state_t;
 
-  host_state_t           host_state;
   logic                  request;
+  logic                  done;
+  logic                  host_idle;
+  logic                  host_wait;
   logic                  issue;
+  logic                  core_released;
+  logic                  status_rst_n;
   logic [10:0]           hold_addr;
   logic [31:0]           hold_wdata;
   logic                  hold_write;
@@ -148,22 +148,45 @@ module csr_port (
   logic [31:0][15:0]     counters;
 
   // host side
-  // The hold registers are not reset, because the core may still be taking
-  // them when a register-domain reset arrives.
+  // The core's status is also cleared at once by the core reset, through a
+  // reset released in reg_clk, so an acknowledge or readiness that the reset
+  // has cleared in the core is never taken from the synchronizer. The core
+  // status is low from the assertion until the end of the initialization
+  // pass, so the synchronizer's flops are low when that reset is released.
+  reset_sync core_peer_reset (
+    .clk(reg_clk),
+    .arst_n(core_peer_rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_released)
+  );
+
+  assign status_rst_n = reg_rst_n && core_released;
+
   sync_2ff #(
     .WIDTH(3)
   ) core_status_sync (
     .clk(reg_clk),
-    .rst_n(reg_rst_n),
+    .rst_n(status_rst_n),
     .d({core_ready, access_busy, access_ack}),
     .q({ready_synced, busy_synced, ack_synced})
   );
 
-  assign issue = (host_state == HOST_IDLE) && csr_req && ready_synced && !busy_synced && !ack_synced;
+  // The handshake is held in two flops, request and done (csr_ack), and every
+  // step changes one of them: idle (0,0), wait (1,0), acknowledged (1,1),
+  // done (0,1). The synchronized status, which the core reset clears without
+  // a reg_clk edge, decides only the step out of idle (request) and the step
+  // out of wait (done), so each decision is taken by one flop and the two
+  // flops never disagree about an access.
+  assign host_idle = !request && !done;
+  assign host_wait = request && !done;
+  assign issue = host_idle && csr_req && ready_synced && !busy_synced && !ack_synced;
 
+  // The hold registers load at every edge of idle with a request, so the
+  // access that request starts always carries the values of the edge that
+  // raised it. The core reads them only while request is high.
   clock_gate hold_gate (
     .clk(reg_clk),
-    .enable(issue),
+    .enable(host_idle && csr_req),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
@@ -176,39 +199,29 @@ module csr_port (
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      host_state <= HOST_IDLE;
       request <= 1'b0;
-      csr_ack <= 1'b0;
+      done <= 1'b0;
     end else begin
-      case (host_state)
-        HOST_IDLE: begin
-          if (issue) begin
-            host_state <= HOST_WAIT;
-            request <= 1'b1;
-          end
-        end
-        HOST_WAIT: begin
-          if (ack_synced) begin
-            host_state <= HOST_DONE;
-            request <= 1'b0;
-            csr_ack <= ready_synced;
-          end
-        end
-        default: begin
-          if (!csr_req) begin
-            host_state <= HOST_IDLE;
-            csr_ack <= 1'b0;
-          end else begin
-            csr_ack <= ready_synced;
-          end
-        end
-      endcase
+      if (host_idle) begin
+        request <= issue;
+      end else if (done) begin
+        request <= 1'b0;
+      end
+      if (host_wait) begin
+        done <= ack_synced && ready_synced;
+      end else if (!request && !csr_req) begin
+        done <= 1'b0;
+      end
     end
   end
 
+  assign csr_ack = done;
+
+  // Read data loads at every edge of wait, so its last load is the one at
+  // the edge that raises done. The core holds it from before its acknowledge.
   clock_gate read_data_gate (
     .clk(reg_clk),
-    .enable((host_state == HOST_WAIT) && ack_synced),
+    .enable(host_wait),
     .test_enable(scan_en),
     .gated_clk(read_data_clk)
   );
@@ -217,7 +230,6 @@ module csr_port (
     csr_rdata <= read_data;
   end
 
-  // core side
   sync_2ff request_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),

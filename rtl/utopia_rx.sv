@@ -49,6 +49,7 @@ module utopia_rx #(
   logic        word_soc;
   logic        word_prty;
   logic        cell_kept;
+  logic        ready;
 
   logic [1:0]  candidate;
   logic        candidate_found;
@@ -77,7 +78,19 @@ module utopia_rx #(
   // FIFO, so a back-to-back cell is only selected when both fit.
   assign room = {1'b0, wr_free} >= 7'(CELL_WORDS) + 7'(words_owed);
   assign cell_end = (state == TRANSFER) && (enable_count == 5'(CELL_WORDS));
-  assign select = ((state == POLL) || cell_end) && candidate_found && room && core_ready;
+  assign select = ((state == POLL) || cell_end) && candidate_found && room && ready;
+
+  // The core reset clears core_ready without an edge of clk, so it is taken
+  // by this one flop, and everything else here sees it at an edge. A PHY
+  // whose address went out at the edge that took the reset is not enabled:
+  // the select step falls back to polling.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= core_ready;
+    end
+  end
 
   // cell sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,9 +110,13 @@ module utopia_rx #(
           end
         end
         SELECT: begin
-          state <= TRANSFER;
-          enable_n <= 1'b0;
-          enable_count <= 5'd1;
+          if (ready) begin
+            state <= TRANSFER;
+            enable_n <= 1'b0;
+            enable_count <= 5'd1;
+          end else begin
+            state <= POLL;
+          end
         end
         default: begin
           if (cell_end) begin
@@ -155,7 +172,7 @@ module utopia_rx #(
     if (!rst_n) begin
       words_owed <= '0;
     end else begin
-      words_owed <= words_owed + ((state == SELECT) ? 6'(CELL_WORDS) : 6'd0) - (word_valid ? 6'd1 : 6'd0);
+      words_owed <= words_owed + (((state == SELECT) && ready) ? 6'(CELL_WORDS) : 6'd0) - (word_valid ? 6'd1 : 6'd0);
     end
   end
 
@@ -193,7 +210,7 @@ module utopia_rx #(
   // The core's readiness is judged once a cell, at its first word, so the FIFO
   // holds whole cells only. A flush refuses the rest of the cell as well.
   assign word_error = !(^{word_data, word_prty}) || (word_soc != word_first);
-  assign word_kept = (word_first ? core_ready : cell_kept) && !wr_flushing;
+  assign word_kept = (word_first ? ready : cell_kept) && !wr_flushing;
   assign wr_en = word_valid && word_kept;
   assign wr_data = {word_error, word_first, word_phy, word_data};
 
