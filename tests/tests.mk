@@ -1,38 +1,40 @@
-# receive rate at the smallest and the largest accepted FIFO depth; kept out of
-# the sign-off bench because it overrides the FIFO_DEPTH parameter
+# cell rate each way at the smallest and the largest accepted FIFO depth; kept
+# out of the sign-off bench because it overrides the FIFO_DEPTH parameter
 
-RX_DEPTHS := 32 56
-RX_DEPTH_BUILD := build/rx_depth
-RX_DEPTH_THREADS ?= 4
-# Without C++ optimization the design builds in about 15 s instead of nearly
-# five minutes, and each run still takes only a few seconds.
-RX_DEPTH_OPT ?= -O0
-RX_DEPTH_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-RX_DEPTH_RTL = $(wildcard rtl/*.sv)
-RX_DEPTH_FILES = $(RX_DEPTH_CELLS)/primitives.v $(RX_DEPTH_CELLS)/sky130_fd_sc_hd.v $(RX_DEPTH_RTL) \
+FIFO_TEST_DEPTHS := 32 56
+FIFO_TEST_BUILD := build/fifo_depth
+FIFO_TEST_THREADS ?= 4
+# Without C++ optimization the design builds in about 30 s instead of nearly
+# five minutes, and a run takes under a minute.
+FIFO_TEST_OPT ?= -O0
+FIFO_TEST_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+FIFO_TEST_RTL = $(wildcard rtl/*.sv)
+FIFO_TEST_FILES = $(FIFO_TEST_CELLS)/primitives.v $(FIFO_TEST_CELLS)/sky130_fd_sc_hd.v $(FIFO_TEST_RTL) \
     tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-    tb/aal5_tb_pkg.sv tb/utopia_rx_phys.sv tb/utopia_tx_phys.sv tb/packet_sink.sv tb/register_host.sv \
-    tests/rx_depth_tb.sv
+    tb/aal5_tb_pkg.sv tb/utopia_rx_phys.sv tb/utopia_tx_phys.sv tb/packet_source.sv tb/packet_sink.sv \
+    tb/register_host.sv tests/fifo_depth_tb.sv
 
-.PHONY: rx-depth
+.PHONY: fifo-depth
 
-rx-depth:
+fifo-depth:
 	@passed=0; failed=0; \
-	for depth in $(RX_DEPTHS); do \
-	  dir=$(RX_DEPTH_BUILD)/$$depth; \
+	for depth in $(FIFO_TEST_DEPTHS); do \
+	  dir=$(FIFO_TEST_BUILD)/$$depth; \
 	  mkdir -p $$dir; \
 	  rm -f $$dir/run.log; \
-	  if ! verilator --binary --timing -j $(RX_DEPTH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	      --timescale 1ns/1ps --top-module rx_depth_tb -GDEPTH=$$depth -Mdir $$dir/obj \
-	      -MAKEFLAGS "OPT_FAST=$(RX_DEPTH_OPT) OPT_SLOW=$(RX_DEPTH_OPT) OPT_GLOBAL=$(RX_DEPTH_OPT)" \
-	      -DFUNCTIONAL -DUNIT_DELAY= $(RX_DEPTH_FILES) > $$dir/build.log 2>&1; then \
+	  if ! verilator --binary --timing -j $(FIFO_TEST_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	      --timescale 1ns/1ps --top-module fifo_depth_tb -GDEPTH=$$depth -Mdir $$dir/obj \
+	      -MAKEFLAGS "OPT_FAST=$(FIFO_TEST_OPT) OPT_SLOW=$(FIFO_TEST_OPT) OPT_GLOBAL=$(FIFO_TEST_OPT)" \
+	      -DFUNCTIONAL -DUNIT_DELAY= $(FIFO_TEST_FILES) > $$dir/build.log 2>&1; then \
 	    tail -20 $$dir/build.log; \
 	    echo "depth $$depth: build failed ($$dir/build.log)"; \
 	    failed=$$((failed + 1)); \
 	    continue; \
 	  fi; \
-	  $$dir/obj/Vrx_depth_tb +period_ns=12.86 > $$dir/run.log 2>&1; \
-	  grep -h 'BENCH FAIL\|core cycles a receive cell' $$dir/run.log | head -20; \
+	  $$dir/obj/Vfifo_depth_tb +period_ns=12.86 > $$dir/run.log 2>&1; \
+	  grep '^FIFO_DEPTH' $$dir/run.log; \
+	  grep 'BENCH FAIL' $$dir/run.log | head -10; \
+	  sed -n "s/^FIGURE /depth $$depth: FIGURE /p" $$dir/run.log; \
 	  if [ "$$(grep -v '^- ' $$dir/run.log | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" ] && \
 	     ! grep -q 'BENCH FAIL' $$dir/run.log; then \
 	    echo "depth $$depth: pass"; \
@@ -87,4 +89,37 @@ eco-check:
 	  echo "eco-check: pass, the ECO failed on setup with its worst paths"; \
 	else \
 	  echo "eco-check: FAIL, the ECO failed without its setup paths ($(ECO_CHECK_LOG))"; exit 1; \
+	fi
+
+# held interface clock through a core reset; kept out of the sign-off bench
+# because it builds its own top
+HELD_CLOCK_BUILD := build/held_clock
+HELD_CLOCK_NETLIST ?=
+HELD_CLOCK_VERILATE ?= $(SIM_VERILATE)
+HELD_CLOCK_THREADS ?= 4
+HELD_CLOCK_OPT ?= -O0
+export HELD_CLOCK_VERILATE HELD_CLOCK_THREADS HELD_CLOCK_OPT
+
+.PHONY: held-clock held-clock-netlist
+
+held-clock:
+	@if tests/held_clock/run.sh pass,strict rtl $(HELD_CLOCK_BUILD)/rtl rtl/*.sv; then \
+	  echo "held-clock: pass, both runs pass and the strict first-edge checks fail as listed"; \
+	else \
+	  echo "held-clock: FAIL"; \
+	  exit 1; \
+	fi
+
+# a netlist, synthesized or routed, with the kit's cell models
+held-clock-netlist:
+	@if [ -z "$(HELD_CLOCK_NETLIST)" ]; then \
+	  echo "held-clock-netlist: FAIL, give the netlist as HELD_CLOCK_NETLIST=path"; \
+	  exit 1; \
+	fi
+	@if HELD_CLOCK_GATES=1 tests/held_clock/run.sh pass $(HELD_CLOCK_NETLIST) \
+	    $(HELD_CLOCK_BUILD)/$(subst /,_,$(basename $(HELD_CLOCK_NETLIST))) $(HELD_CLOCK_NETLIST); then \
+	  echo "held-clock-netlist: pass"; \
+	else \
+	  echo "held-clock-netlist: FAIL"; \
+	  exit 1; \
 	fi

@@ -7,21 +7,15 @@ name=$2
 build=$3
 shift 3
 
-: "${ECO_TEST_VERILATE:?the simulator build command is not set}"
-threads=${ECO_TEST_THREADS:-4}
-opt=${ECO_TEST_OPT:--O0}
-limit=${ECO_TEST_TIMEOUT:-300}
+: "${HELD_CLOCK_VERILATE:?the simulator build command is not set}"
+threads=${HELD_CLOCK_THREADS:-4}
+opt=${HELD_CLOCK_OPT:--O0}
+limit=${HELD_CLOCK_TIMEOUT:-300}
 
-# the line that each run prints on release 1.5's RTL
-declare -A symptom=(
-  [cell_clk]="the core took old words from the receive FIFO"
-  [pkt_clk]="the core took old words from the packet-in FIFO"
-)
-
-# Lines that the strict first-edge checks print on the patched RTL, one
-# pattern a line. They are the first-edge behaviour that the ECO record keeps
-# (Transmit and packet-out FIFOs) and the Interface (Held interface clock)
-# allows. Each must appear, and no other failure.
+# Lines that the strict first-edge checks print, one pattern a line. They are
+# the first-edge behaviour of the transmit and packet-out FIFOs that the
+# Interface (Resets, Held interface clock) allows. Each must appear, and no
+# other failure.
 declare -A listed=(
   [cell_clk]="round 2 (.*): transmit cell on VC [0-9]* started at edge 3, [0-9.]* ns after cell_clk resumed, is cell 1 of the [0-9]* left from before the core reset$"
   [pkt_clk]="round 1 (.*): pkt_out sent a word of the frame open before the core reset at edge 2 after pkt_clk resumed (last 0, error 0)$
@@ -35,12 +29,12 @@ bench="tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
        tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
        tb/aal5_tb_pkg.sv tb/utopia_rx_phys.sv tb/utopia_tx_phys.sv
        tb/packet_source.sv tb/packet_sink.sv tb/register_host.sv
-       eco/tests/held_clock_tb.sv"
+       tests/held_clock/held_clock_tb.sv"
 
 # a netlist starts from random register values
 build_options=()
 run_options=()
-if [ "${ECO_TEST_GATES:-0}" = 1 ]; then
+if [ "${HELD_CLOCK_GATES:-0}" = 1 ]; then
   build_options=(--x-initial unique --x-assign unique)
   run_options=(+verilator+rand+reset+2)
 fi
@@ -57,7 +51,7 @@ done
 rm -rf "$build"
 mkdir -p "$build"
 start=$(date +%s.%N)
-if ! $ECO_TEST_VERILATE --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+if ! $HELD_CLOCK_VERILATE --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
      --timescale 1ns/1ps --top-module held_clock_tb -Mdir "$build/obj" "${build_options[@]}" \
      -MAKEFLAGS "OPT_FAST=$opt OPT_SLOW=$opt OPT_GLOBAL=$opt" \
      -DFUNCTIONAL -DUNIT_DELAY= "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
@@ -70,7 +64,7 @@ if ! $ECO_TEST_VERILATE --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wn
 fi
 build_seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
 
-# fail, pass and strict, each run on the one build
+# pass and strict, each run on the one build
 status=0
 for outcome in ${outcomes//,/ }; do
   options=("${run_options[@]}")
@@ -119,18 +113,6 @@ for outcome in ${outcomes//,/ }; do
           status=1
         fi
         ;;
-      fail)
-        line=$(grep -m1 -F "${symptom[$clock]}" "$log" | sed 's/^BENCH FAIL //')
-        if [ "$last" != "BENCH PASS" ] && [ -n "$line" ]; then
-          echo "$clock on $name: fails as expected ($times): $line"
-        elif [ "$last" = "BENCH PASS" ]; then
-          echo "$clock on $name: FAIL, expected the fault's symptom, but the run passed ($log)"
-          status=1
-        else
-          echo "$clock on $name: FAIL, failed without the line \"${symptom[$clock]}\", the first: $first ($log)"
-          status=1
-        fi
-        ;;
       strict)
         lines=$(grep 'BENCH FAIL' "$log" | grep -v 'BENCH FAIL [0-9]* errors$' | sed 's/^BENCH FAIL [0-9.]* ns //')
         printf '%s\n' "${listed[$clock]}" > "$build/$clock.listed"
@@ -144,20 +126,20 @@ for outcome in ${outcomes//,/ }; do
         done <<< "${listed[$clock]}"
         count=$(printf '%s\n' "$lines" | grep -c -v '^$')
         if [ "$last" = "BENCH PASS" ]; then
-          echo "$clock strict first-edge check on patched RTL: FAIL, passed, so the first-edge behaviour listed in runs/eco_1.6.rst has changed ($log)"
+          echo "$clock strict first-edge check on $name: FAIL, passed, so the listed first-edge behaviour has changed ($log)"
           status=1
         elif [ -n "$unlisted" ]; then
-          echo "$clock strict first-edge check on patched RTL: FAIL, a failure that runs/eco_1.6.rst does not list: $unlisted ($log)"
+          echo "$clock strict first-edge check on $name: FAIL, a failure that is not listed: $unlisted ($log)"
           status=1
         elif [ -n "$missing" ]; then
-          echo "$clock strict first-edge check on patched RTL: FAIL, the listed line \"$missing\" is missing ($log)"
+          echo "$clock strict first-edge check on $name: FAIL, the listed line \"$missing\" is missing ($log)"
           status=1
         else
           more=
           if [ "$count" -gt 1 ]; then
             more="and $((count - 1)) more listed, "
           fi
-          echo "$clock strict first-edge check on patched RTL: fails as listed in runs/eco_1.6.rst: $first ($more$times)"
+          echo "$clock strict first-edge check on $name: fails as listed: $first ($more$times)"
         fi
         ;;
       *)
