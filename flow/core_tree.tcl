@@ -602,7 +602,8 @@ foreach leaf $leaves {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] > $core_leaf_sinks} {
+  set items [lmap load $loads {list $load [pin_location $load] 1}]
+  if {[llength $loads] > $core_leaf_sinks || [spread $items] > $core_leaf_span} {
     lappend built [$net getName]
   } elseif {[is_leaf_driver $leaf] && ![string match core_group_* [$leaf getName]]
             && [leaf_load $leaf $loads] <= $core_gate_load} {

@@ -29,8 +29,9 @@ set core_margin_y 10.88
 set table_order {ctxa ctxb link ctxt}
 # The gaps between banks carry the bank address to the west-edge pins and the
 # wires between the channel and the manager band; global routing overflowed
-# there at 60 um.
-set bank_spacing 80.0
+# there at 60 um, and at 80 um once the placement drew more of that traffic to
+# the gap between banks 3 and 4.
+set bank_spacing 100.0
 set edge_clearance 14.0
 set macro_halo 5.0
 set column_min_width 150.0
@@ -50,6 +51,14 @@ set fifo_region_density 0.4
 # leave, and the north band only what the register port's own registers and
 # the calendar need. The channel takes the rest.
 set north_band_height 80.0
+
+# The calendar's registers are held in the north half of the channel, at the
+# middle of the bank field, between the register port and the scheduler that
+# read it. Left free, the placer can pull them into the manager band, and the
+# wires of the calendar and the register port then overflow the gaps of the
+# south bank row.
+set channel_units {u_pacing_calendar}
+set channel_unit_density 0.4
 
 # Macro columns of this kit routed with their top edges 0.6 to 1.6 um above a
 # line of the 6.9 um global-routing grid, and overflowed at 2.5 um and more.
@@ -145,6 +154,10 @@ set core_gate_load 0.036
 set core_leaf_wire_cap 0.00018
 set core_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set core_leaf_sinks 24
+# A leaf whose registers spread wider than this gets its tree from the tree
+# builder, like a large one. One clkbuf_16 over 1,160 um, from the manager band
+# through a bank gap into the channel, gave 0.51 ns on a clock pin at ss.
+set core_leaf_span 600.0
 set core_coarse_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set core_coarse_pad_delay 0.9
 set core_pad_cell sky130_fd_sc_hd__clkbuf_2
