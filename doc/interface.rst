@@ -61,6 +61,8 @@ Packet streams (pkt_clk)
 
 A word moves at each rising edge at which both valid and ready are high.
 Packet bytes are in network order, the first byte of a word in bits 31:24.
+Once pkt_out_valid is high, it and the word stay until the word moves, except
+at a core or packet-domain reset (see Resets).
 
 ================ === ===== ==============================================
 port             dir width description
@@ -158,17 +160,17 @@ core. Until then the core sends that PHY nothing more, so at most one cell for
 each PHY is in the transmit FIFO and a stopped PHY never holds up the others.
 
 The transmit header is rebuilt from the VC number v (PHY p = v[7:6]): GFC 0,
-VPI = VPI[p], VCI = VCI_BASE[p] + v[5:0], PTI = 000 or 001 on the last cell of
-a packet, CLP 0.
+VPI = VPI[p], VCI = VCI_BASE[p] + v[5:0] modulo 65,536, PTI = 000 or 001 on
+the last cell of a packet, CLP 0.
 
 Receive VC lookup
 ~~~~~~~~~~~~~~~~~
 
 A cell from PHY p with VPI equal to VPI[p] and VCI in VCI_BASE[p] to
-VCI_BASE[p] + 63 belongs to VC {p, VCI - VCI_BASE[p]}. Any other cell is
-dropped and counted in RX_DROP_VC. A cell whose PTI has its most significant
-bit set (OAM and resource management cells) is dropped and counted in
-RX_DROP_VC. PTI bit 0 marks the last cell of a frame.
+VCI_BASE[p] + 63 modulo 65,536 belongs to VC {p, VCI - VCI_BASE[p]}. Any other
+cell is dropped and counted in RX_DROP_VC. A cell whose PTI has its most
+significant bit set (OAM and resource management cells) is dropped and counted
+in RX_DROP_VC. PTI bit 0 marks the last cell of a frame.
 
 Packet in
 ~~~~~~~~~
@@ -190,12 +192,15 @@ is dropped whole, and counted, in these cases:
 - a slot cannot be had within TX_QUOTA, the PHY's limit or the free list
   (TX_DROP_BUF)
 
+When more than one case applies, the first in this list counts.
+
 Each word that arrives while no packet is open, without pkt_in_first, is
-discarded and counted in TX_DROP_ORPHAN. A
-word with pkt_in_first while a packet is open closes the open packet as
-dropped (TX_DROP_ORPHAN) and starts the new one. After a drop the rest of the
-packet is discarded without a further count. After a packet or core reset,
-words are discarded without a count until one with pkt_in_first.
+discarded and counted in TX_DROP_ORPHAN. A word with pkt_in_first while a
+packet is open closes the open packet as dropped (TX_DROP_ORPHAN) and starts
+the new one. After a drop the rest of the packet is discarded without a further
+count. A dropped packet is no longer open, so a word with pkt_in_first ends its
+discard without a count. After a packet or core reset, words are discarded
+without a count until one with pkt_in_first.
 
 Packet out
 ~~~~~~~~~~
@@ -276,7 +281,7 @@ address name             counts
 0x048   RX_DROP_VC       cells dropped for an unknown VC or a non-user PTI
 0x049   RX_DROP_OFF      cells dropped while receive or the VC is disabled
 0x04A   RX_DROP_BUF      cells dropped for want of a slot (quota or free list)
-0x04B   RX_DROP_RESET    cells lost to a cell-domain or core reset in flight
+0x04B   RX_DROP_RESET    cells lost to a cell-domain reset in flight
 0x04C   TX_CELLS         cells sent to the transmit FIFO
 0x04D   TX_PACKETS       packets queued on a transmit chain
 0x04E   TX_DROP_OFF      packets dropped for a disabled VC
@@ -357,13 +362,15 @@ chain already holds 255 cells, last cell or not            RX_OVERSIZE
 RX_USED at RX_QUOTA, or the free list empty                RX_DROP_BUF
 ========================================================== ============
 
-A cell dropped by one of the last three checks also frees the chain that it
-would have joined, so no frame exceeds 255 cells and a slot is never held by a
-frame that cannot complete. The remaining cells of that frame start a new
-chain, which fails its trailer check. When a chain is closed or freed, the
+A cell dropped by the second check or one of the last three also frees the
+chain that it would have joined, so no frame exceeds 255 cells and a slot is
+never held by a frame that cannot complete. The remaining cells of that frame
+start a new chain, which fails its trailer check. When a chain is closed or freed, the
 head, tail and count fields of RX_CTX are cleared and the other fields kept.
 RX_CRC[v] keeps the CRC register after the last cell of a frame (0xC704DD7B
-for a good frame), and the next frame's first cell starts from all ones.
+for a good frame), and the next frame's first cell starts from all ones. A
+chain that is freed before its last cell leaves RX_CRC[v] at its last appended
+cell's value.
 
 Timeout. When TIMEOUT's limit is not zero, one VC is visited every cell time,
 so each VC once every 256 cell times, counted from the end of the
@@ -423,16 +430,28 @@ Resets
 ------
 
 Each domain's reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. In release 1.5 a reset pulse must be at least
-two cycles long in each clock of the FIFOs that it flushes (two core_clk cycles
-for cell_rst_n, for example). Release 1.6 keeps that rule for cell_rst_n and
-pkt_rst_n. Its core_rst_n needs two core_clk cycles only, and cell_clk and
-pkt_clk may run at any rate through it, or be held still from before its
-assertion until after its release (see Held interface clock below). No port
-accepts a transfer while the logic
-behind it, or the core, is in reset: utp_rx_enb_n stays high, pkt_in_ready and
-csr_ack stay low, utp_tx_enb_n stays high except to finish a cell already
-started, and pkt_out_valid stays low except for the closing beat below.
+synchronizer in its own domain. A cell_rst_n or pkt_rst_n pulse must be at
+least two cycles long in each clock of the FIFOs that it flushes (two core_clk
+cycles for cell_rst_n, for example). A core_rst_n pulse needs two core_clk
+cycles only, and cell_clk and pkt_clk may run at any rate through it, or be
+held still from before its assertion until after its release (see Held
+interface clock below).
+
+Each port sees the assertion of core_rst_n at its first clock edge after it.
+At that edge pkt_in can still accept a word, which is lost with its packet,
+the transmit side can start a cell that is whole in its FIFO, pkt_out can
+offer one more word before the closing beat, and a PHY whose address went out
+for selection before the assertion is enabled and its cell taken in full and
+discarded. No other PHY is selected while the core is in reset. After the
+assertion csr_ack rises only for an access that the core performs after the
+initialization pass.
+
+Apart from that first edge, no port accepts a transfer while the logic behind
+it, or the core, is in reset. utp_rx_enb_n stays high except for the cell
+above, pkt_in_ready stays low, and csr_ack does not rise (an acknowledge raised
+before the reset is held until csr_req falls). utp_tx_enb_n stays high except
+to finish a cell already started, and pkt_out_valid stays low except for the
+closing beat below.
 
 After core_rst_n is released, an initialization pass of 256 core cycles clears
 the three context RAMs and threads all 256 slots onto the free list. The core
@@ -450,7 +469,7 @@ core_rst_n       Everything in the core domain is cleared: registers, counters,
                  in full from the PHY and discarded. A packet being accepted on
                  pkt_in is lost, and later words are discarded until one with
                  pkt_in_first. A register access in flight is performed after the
-                 initialization pass.
+                 initialization pass and then acknowledged.
 cell_rst_n       The UTOPIA logic and the cell side of both cell FIFOs are cleared,
                  and the core side of both is flushed. The partial cell in the core
                  and every cell that the core already saw in the receive FIFO are
@@ -473,19 +492,22 @@ reg_rst_n        The register-side handshake is cleared and csr_ack goes low. An
 Held interface clock
 ~~~~~~~~~~~~~~~~~~~~
 
-In release 1.6 cell_clk or pkt_clk can be held still through a core reset and
-resume once core_rst_n has been released, during the initialization pass or
-after it. The logic on that clock sees the reset at its first edges after the
-clock resumes, and these edges behave as the first edges after the assertion
-of core_rst_n do with the clock running. The effects of core_rst_n in the table
+cell_clk or pkt_clk can be held still through a core reset and resume once
+core_rst_n has been released, during the initialization pass or after it. The
+logic on that clock sees the reset at its first edges after the clock resumes,
+and these edges behave as the first edges after the assertion of core_rst_n do
+with the clock running (see Resets). The effects of core_rst_n in the table
 then hold with these additions:
 
 * The receive FIFO and the packet-in FIFO are emptied when core_rst_n is
   asserted, without an edge of their interface clock. The core finds both empty
   when it leaves reset and reads only cells and packet words that enter them
   after the clock has resumed. The cell being received when cell_clk stopped is
-  still taken in full from the PHY and discarded. A word that pkt_in accepts at
-  the first pkt_clk edge is lost with its packet.
+  still taken in full from the PHY and discarded. A cell whose PHY address went
+  out for selection at the last edge before cell_clk stopped is enabled at the
+  first edge after it resumes, taken in full and discarded, and no other PHY
+  is selected while the core is in reset. A word that pkt_in accepts at the
+  first pkt_clk edge is lost with its packet.
 * The core writes to the transmit FIFO and the packet-out FIFO only after their
   far side has been flushed and the core has seen it, three edges of the
   resumed clock and two core_clk cycles later, or later while a transmit cell
@@ -504,8 +526,3 @@ A clock that resumes while core_rst_n is still low is outside this rule. Its
 port then finishes the transfer that it had begun or offered before the hold,
 a receive cell taken in full from the PHY or one word on pkt_in, although the
 core is in reset.
-
-With both clocks running, release 1.6 behaves as release 1.5. Release 1.5
-needs its rule above: with cell_clk held through a core reset, the core reads
-old words of the receive FIFO again after its initialization pass, and with
-pkt_clk held it does the same with the packet-in FIFO.

@@ -196,12 +196,18 @@ whole packets. A packet dropped part way is freed by one link write.
 The cell scheduler serves the calendar slot of the cell time. It reads the
 VC's transmit context, the head slot's link word and both rows, builds the
 27-word cell and pushes it into the transmit FIFO, then returns the slot to
-the free list. It does so only when the transmit FIFO has room for 27 words and
-the VC's PHY reported room and has no cell in the FIFO. The PHY then counts
-as busy until utopia_tx has sent the cell, polled the PHY again and flipped
-that PHY's done toggle, which crosses into the core through a synchronizer.
-The PHY's room bit is updated two cell_clk cycles before the toggle flips, so
-the core never sees the toggle ahead of the room bit.
+the free list. It takes the slot only when the VC's PHY reported room and has
+no cell in the FIFO, and every word of the previous cell has entered the FIFO.
+The PHY then counts as busy until utopia_tx has sent the cell, polled the PHY
+again and flipped that PHY's done toggle, which crosses into the core through a
+synchronizer. The PHY's room bit is updated two cell_clk cycles before the
+toggle flips, so the core never sees the toggle ahead of the room bit.
+
+Each word of a cell is offered to the transmit FIFO until the FIFO takes it,
+so the words enter as room appears and a cell is chosen while the one before
+it is still leaving on UTOPIA. utopia_tx starts a cell only when all its 27
+words are in the FIFO. The rate is one cell every 48 core cycles at every
+depth from 32 to 56 words.
 
 Frame reader
 ~~~~~~~~~~~~
@@ -258,7 +264,10 @@ core busy (core to reg)        synchronized level; the register side starts no r
                                is high
 domain resets                  reset synchronizer in each domain; each FIFO side also
                                synchronizes its peer's reset, and either reset flushes both
-core ready (core to others)    synchronized into the cell, packet and register domains
+core ready (core to others)    synchronized into the cell and packet domains, and into the
+                               register domain by the register port's status synchronizer
+                               (ready, busy, acknowledge); each copy is also cleared at once
+                               by core_rst_n, through a reset released in its own domain
 PHY room and done (cell to     one synchronizer per bit; room is stable two cycles before done
 core)                          flips
 ============================== ===============================================================
@@ -363,8 +372,19 @@ Engines give a one-cycle pulse for each event that a statistics counter of
 FIFO ports
 ~~~~~~~~~~
 
-``async_fifo`` has parameters WIDTH and DEPTH and these ports, with the write
-side on wr_clk and the read side on rd_clk.
+``async_fifo`` has these parameters.
+
+====================== ==================================================================
+parameter              meaning
+====================== ==================================================================
+WIDTH                  bits in a word
+DEPTH                  words, FIFO_DEPTH in every instance
+PEER_CLEARS_WRITE_CODE 1 clears the write side's Gray code at once on the peer reset, so
+                       the read side finds the FIFO empty when it leaves reset even with
+                       wr_clk held still (set on u_rx_fifo and u_pkt_in_fifo)
+====================== ==================================================================
+
+The ports are these, with the write side on wr_clk and the read side on rd_clk.
 
 ================== ======================================================================
 port               meaning

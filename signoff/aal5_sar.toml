@@ -116,4 +116,4 @@ reason = "register address, data and direction, held by the register side while 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_port.read_data"]
-reason = "register read data, held by the core while its acknowledge is high and taken by the register side when the synchronized acknowledge is seen"
+reason = "register read data, held by the core from before its acknowledge until the next access, and loaded by the register side at every edge of its wait step, the last load at the edge that takes the synchronized acknowledge"
