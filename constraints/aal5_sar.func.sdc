@@ -63,8 +63,9 @@ set_output_delay {*}$register -max 16.0 $register_outputs
 set_output_delay {*}$register -min 0.0 $register_outputs
 
 # the domain resets are asserted asynchronously and reach only the clear pins
-# of the reset synchronizers in their own domain and in the FIFO sides of the
-# peer domain. One core period bounds the wire to the farthest of them.
+# of reset synchronizers, in their own domain and in the peer domains: the FIFO
+# sides, and for core_rst_n also those that clear core ready's copies and the
+# register port's status. One core period bounds the wire to the farthest.
 set_max_delay -ignore_clock_latency 12.86 -from [get_ports {core_rst_n cell_rst_n pkt_rst_n reg_rst_n}]
 # assertion is asynchronous to every clock and has no hold relation
 set_false_path -hold -from [get_ports {core_rst_n cell_rst_n pkt_rst_n reg_rst_n}]

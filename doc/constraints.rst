@@ -101,9 +101,11 @@ pointer, request or acknowledge has passed two destination stages. The same
 bound therefore leaves such a word settled for at least one destination period
 before it is used, and these paths need no exception of their own.
 
-A reset is asserted asynchronously and reaches only the clear pins of the
-reset synchronizers, in its own domain and in the peer sides of the FIFOs. It
-has the same bound of 12.86 ns from its port and no hold check. Its release is
+A reset is asserted asynchronously and reaches only the clear pins of reset
+synchronizers, in its own domain and in the peer sides of the FIFOs.
+core_rst_n also reaches those that clear the copies of core ready in cell_clk
+and pkt_clk and the register port's status in reg_clk. A reset has the same
+bound of 12.86 ns from its port and no hold check. Its release is
 timed within each domain from the synchronizer's last stage.
 
 Shift mode
@@ -153,8 +155,8 @@ exception                                           reason                      
                                                     mode, which keeps the scan data pins of the chain
                                                     heads out of functional timing
 ``set_max_delay 12.86`` from the four resets        the resets are asserted asynchronously and reach only crossings check, reset scheme
-                                                    the clear pins of the reset synchronizers in their
-                                                    own domain and in the FIFO sides of the peer domain,
+                                                    the clear pins of reset synchronizers in their own
+                                                    domain and in the peer domains,
                                                     and one core period bounds the wire to the farthest
 ``set_false_path -hold`` from the four resets       assertion is asynchronous to every clock and has no   crossings check, reset scheme
                                                     hold relation
