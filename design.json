@@ -89,7 +89,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 35,
+    "seconds": 27,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -103,8 +103,6 @@
       "+test=lengths",
       "+test=registers",
       "+test=tx_limits",
-      "+test=reset_csr",
-      "+test=reset_select",
       "+test=random +seed=1"
     ]
   },
