@@ -45,10 +45,11 @@ function:
 early: $(CI_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF)
 
-ci: model-test function held-clock fifo-depth detailed_place flow-check equivalence early
+ci: model-test function held-clock core-reset fifo-depth detailed_place flow-check equivalence early
 
 # The whole sign-off: the layout and hand-off views from synthesis on, the
-# command with --record, and the project's own scripts on the final layout.
+# command with --record, the project's own scripts on the final layout and
+# the held-clock and core reset tests on its netlist.
 # Every step runs even when one before it fails, and the target fails if any
 # did.
 SIGNOFF_CHECKS = flow-check check-scan-shift check-reset-x check-clock-tree check-hold-account handoff-check \
@@ -68,4 +69,6 @@ signoff: final handoff
 	done; \
 	$(MAKE) --no-print-directory held-clock-netlist HELD_CLOCK_NETLIST=$(FLOW_BUILD)/final.v \
 	  || { status=1; echo "held-clock-netlist: failed"; }; \
+	$(MAKE) --no-print-directory core-reset-netlist CORE_RESET_NETLIST=$(FLOW_BUILD)/final.v \
+	  || { status=1; echo "core-reset-netlist: failed"; }; \
 	exit $$status

@@ -123,3 +123,36 @@ held-clock-netlist:
 	  echo "held-clock-netlist: FAIL"; \
 	  exit 1; \
 	fi
+
+# register access and receive selection through two-cycle core resets; kept
+# out of the sign-off bench, which holds twelve runs at most
+CORE_RESET_BUILD := build/core_reset
+CORE_RESET_NETLIST ?=
+CORE_RESET_VERILATE ?= $(SIM_VERILATE)
+CORE_RESET_THREADS ?= 4
+CORE_RESET_OPT ?= -O0
+export CORE_RESET_VERILATE CORE_RESET_THREADS CORE_RESET_OPT
+
+.PHONY: core-reset core-reset-netlist
+
+core-reset:
+	@if tests/core_reset/run.sh rtl $(CORE_RESET_BUILD)/rtl rtl/*.sv; then \
+	  echo "core-reset: pass, both runs pass"; \
+	else \
+	  echo "core-reset: FAIL"; \
+	  exit 1; \
+	fi
+
+# a netlist, synthesized or routed, with the kit's cell models
+core-reset-netlist:
+	@if [ -z "$(CORE_RESET_NETLIST)" ]; then \
+	  echo "core-reset-netlist: FAIL, give the netlist as CORE_RESET_NETLIST=path"; \
+	  exit 1; \
+	fi
+	@if CORE_RESET_GATES=1 tests/core_reset/run.sh $(CORE_RESET_NETLIST) \
+	    $(CORE_RESET_BUILD)/$(subst /,_,$(basename $(CORE_RESET_NETLIST))) $(CORE_RESET_NETLIST); then \
+	  echo "core-reset-netlist: pass"; \
+	else \
+	  echo "core-reset-netlist: FAIL"; \
+	  exit 1; \
+	fi
