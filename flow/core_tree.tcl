@@ -383,7 +383,7 @@ foreach iterm [$root_net getITerms] {
   }
   set span [spread $loads]
   set count [expr {min(max(int(ceil($span / $core_gate_span)), int(ceil([llength $loads] / double($core_gate_sinks)))),
-    [llength $loads] / 4, $core_gate_copies)}]
+    [llength $loads] / $core_gate_min_registers, $core_gate_copies)}]
   if {$count < 2} {
     continue
   }
@@ -602,8 +602,7 @@ foreach leaf $leaves {
       lappend loads $iterm
     }
   }
-  set items [lmap load $loads {list $load [pin_location $load] 1}]
-  if {[llength $loads] > $core_leaf_sinks || [spread $items] > $core_leaf_span} {
+  if {[llength $loads] > $core_leaf_sinks} {
     lappend built [$net getName]
   } elseif {[is_leaf_driver $leaf] && ![string match core_group_* [$leaf getName]]
             && [leaf_load $leaf $loads] <= $core_gate_load} {

@@ -286,23 +286,6 @@ def main():
         regions[f"fifo_{unit.removeprefix('u_').removesuffix('_fifo')}"] = {"box": x_box[:1] + y_box[:1] + x_box[1:] + y_box[1:],
                                                       "pattern": pattern, "type": "INCLUSIVE"}
 
-    # calendar in the channel
-    channel_units = settings["channel_units"]
-    if isinstance(channel_units, str):
-        channel_units = [channel_units]
-    for unit in channel_units:
-        pattern = "^" + unit + r"\W"
-        area = sum(masters[scan_twin(i["master"], masters)]["area"] for i in instances
-                   if re.match(pattern, i["name"].lstrip("\\")) and scan_twin(i["master"], masters) != i["master"])
-        if area == 0:
-            sys.exit(f"floorplan: no register of {unit} matches {pattern}")
-        width = on_grid(math.sqrt(area / settings["channel_unit_density"]), site_w)
-        height = up_to_grid(area / settings["channel_unit_density"] / width, row_h)
-        x0 = on_grid(field_x + field_w / 2 - width / 2, site_w)
-        y0 = on_grid(middle - core[1], row_h) + core[1]
-        regions[unit.removeprefix("u_")] = {"box": [x0, round(y0, 4), round(x0 + width, 4), round(y0 + height, 4)],
-                                            "pattern": pattern, "type": "INCLUSIVE"}
-
     print("regions")
     for name, region in regions.items():
         b = region["box"]

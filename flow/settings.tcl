@@ -29,9 +29,10 @@ set core_margin_y 10.88
 set table_order {ctxa ctxb link ctxt}
 # The gaps between banks carry the bank address to the west-edge pins and the
 # wires between the channel and the manager band; global routing overflowed
-# there at 60 um, and at 80 um once the placement drew more of that traffic to
-# the gap between banks 3 and 4.
-set bank_spacing 100.0
+# there at 60 um, and at 80 um once a placement drew the calendar and part of
+# the register port into the manager band (201 edges short of tracks in the
+# gap between banks 3 and 4).
+set bank_spacing 120.0
 set edge_clearance 14.0
 set macro_halo 5.0
 set column_min_width 150.0
@@ -52,13 +53,6 @@ set fifo_region_density 0.4
 # the calendar need. The channel takes the rest.
 set north_band_height 80.0
 
-# The calendar's registers are held in the north half of the channel, at the
-# middle of the bank field, between the register port and the scheduler that
-# read it. Left free, the placer can pull them into the manager band, and the
-# wires of the calendar and the register port then overflow the gaps of the
-# south bank row.
-set channel_units {u_pacing_calendar}
-set channel_unit_density 0.4
 
 # Macro columns of this kit routed with their top edges 0.6 to 1.6 um above a
 # line of the 6.9 um global-routing grid, and overflowed at 2.5 um and more.
@@ -145,6 +139,11 @@ set core_group_span 150.0
 set core_gate_span 200.0
 set core_gate_sinks 16
 set core_gate_copies 32
+# A copy takes at least this many registers. At four, the 19 registers of the
+# TIMEOUT register's gate, spread from the manager band through a bank gap
+# into the channel, kept a leaf 1,160 um wide that arrived 0.45 ns after the
+# others and missed clock-pin slew by 0.01 ns at ss.
+set core_gate_min_registers 2
 set core_gate_drive 4
 # A gate drives its registers itself while their pins and an estimated wire
 # load it with at most core_gate_load pF, up to about 126 ps of clock-pin slew
@@ -154,10 +153,6 @@ set core_gate_load 0.036
 set core_leaf_wire_cap 0.00018
 set core_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set core_leaf_sinks 24
-# A leaf whose registers spread wider than this gets its tree from the tree
-# builder, like a large one. One clkbuf_16 over 1,160 um, from the manager band
-# through a bank gap into the channel, gave 0.51 ns on a clock pin at ss.
-set core_leaf_span 600.0
 set core_coarse_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set core_coarse_pad_delay 0.9
 set core_pad_cell sky130_fd_sc_hd__clkbuf_2
