@@ -74,9 +74,11 @@ set_false_path -hold -from [get_ports {core_rst_n cell_rst_n pkt_rst_n reg_rst_n
 # the shorter period of every pair. That keeps the bits of a Gray pointer
 # within one source period of each other, and keeps every crossing well inside
 # the two destination cycles of its synchronizer. FIFO words, held register
-# requests and read data are launched by registers that are read only after a
-# synchronized pointer, request or acknowledge has passed two destination
-# stages, so the same bound leaves them at least one period settled.
+# requests and read data are launched by registers whose value is used only
+# after a synchronized pointer, request or acknowledge has passed two
+# destination stages, so the same bound leaves them at least one period
+# settled. The register side loads read data at every edge while it waits, and
+# keeps the load of the edge that takes the synchronized acknowledge.
 
 # UTOPIA to core carries the receive FIFO's write pointer and words, the
 # transmit FIFO's read pointer and flush handshake, and PHY room and done

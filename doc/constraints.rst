@@ -96,10 +96,13 @@ synchronizer, which are 25.7 ns in the core, 40 ns in the cell domain, 32 ns
 in the packet domain and 80 ns in the register domain.
 
 FIFO words and the register port's held address, write data and read data are
-launched by registers that the other domain reads only after a synchronized
-pointer, request or acknowledge has passed two destination stages. The same
-bound therefore leaves such a word settled for at least one destination period
-before it is used, and these paths need no exception of their own.
+launched by registers whose value the other domain uses only after a
+synchronized pointer, request or acknowledge has passed two destination
+stages. The register side loads read data at every reg_clk edge while it
+waits, and the value it keeps is the one loaded at the edge that takes the
+synchronized acknowledge. The same bound therefore leaves every used word
+settled for at least one destination period, and these paths need no exception
+of their own.
 
 A reset is asserted asynchronously and reaches only the clear pins of reset
 synchronizers, in its own domain and in the peer sides of the FIFOs.

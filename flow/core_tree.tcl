@@ -195,6 +195,24 @@ proc spread {items} {
   return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
+# estimated load of a group of {iterm location weight} items on one driver
+# at their centre, in pF
+proc group_load {items} {
+  if {[llength $items] == 0} {
+    return 0.0
+  }
+  set total 0.0
+  foreach item $items {
+    set load [lindex $item 0]
+    set master [[$load getInst] getMaster]
+    set pin [lindex [get_lib_pins -quiet */[$master getName]/[[$load getMTerm] getName]] 0]
+    if {$pin ne ""} {
+      set total [expr {$total + [get_property $pin capacitance]}]
+    }
+  }
+  return [expr {$total + [spread $items] * $::core_leaf_wire_cap}]
+}
+
 proc is_leaf_driver {inst} {
   return [expr {![is_flop $inst] && ![[$inst getMaster] isBlock]}]
 }
@@ -382,12 +400,24 @@ foreach iterm [$root_net getITerms] {
     }
   }
   set span [spread $loads]
+  set most [expr {min([llength $loads] / $core_gate_min_registers, $core_gate_copies)}]
   set count [expr {min(max(int(ceil($span / $core_gate_span)), int(ceil([llength $loads] / double($core_gate_sinks)))),
-    [llength $loads] / $core_gate_min_registers, $core_gate_copies)}]
+    $most)}]
+  set groups [list $loads]
+  set centres {}
+  while {1} {
+    if {$count >= 2} {
+      lassign [cluster $loads $count] groups centres
+    }
+    set heavy [lsearch -exact [lmap group $groups {expr {[group_load $group] > $core_leaf_max_load}}] 1]
+    if {$heavy < 0 || $count >= $most} {
+      break
+    }
+    set count [expr {max($count + 1, 2)}]
+  }
   if {$count < 2} {
     continue
   }
-  lassign [cluster $loads $count] groups centres
   foreach group [lrange $groups 1 end] centre [lrange $centres 1 end] {
     if {[llength $group] == 0} {
       continue

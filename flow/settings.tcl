@@ -153,6 +153,13 @@ set core_gate_load 0.036
 set core_leaf_wire_cap 0.00018
 set core_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set core_leaf_sinks 24
+# A gate gets more copies while one copy's registers would load its leaf
+# buffer above this estimate. One clkbuf_16 on an estimate of 0.097 pF (15
+# registers over 395 um, 661 um routed) gave 162 ps on a clock pin at tt
+# against sign-off's 150 ps. Splitting such a leaf among several buffers left
+# the gate driving wires to each and set the tree's balance 0.18 ns later, and
+# a limit of 0.08 pF added 85 gate copies and moved the balance 0.08 ns later.
+set core_leaf_max_load 0.09
 set core_coarse_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set core_coarse_pad_delay 0.9
 set core_pad_cell sky130_fd_sc_hd__clkbuf_2
