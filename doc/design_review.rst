@@ -711,3 +711,45 @@ W9   minor    The mask check allows every layer from li1   Fixed after the closi
                                                            and places, which agree with the router's      (100, 100) um (fails: ``li1.drawing
                                                            layers of the change list's nets.              differs away from mcon.drawing``).
 ==== ======== ============================================ ============================================== =====================================
+
+Release 1.7 RTL mends
+---------------------
+
+The mends of the transmit push, the register port's reset crossing and the
+receive selection were reviewed on the RTL by a reviewer who had no part in
+them and had the requirements, the Interface, the Specification, the RTL of
+both releases and the project's tests.
+
+==== ======== ============================================ ============================================== =====================================
+id   severity failing case                                 fix or reason for none                         covering test or run
+==== ======== ============================================ ============================================== =====================================
+X1   minor    All four PHYs hold cells, PHY 3 was served   Stated in the Interface (UTOPIA receive). The  A unit simulation of utopia_rx with a
+              last, and core_rst_n falls 9 ns before the   RTL keeps it: no cell is lost, and the change  core reset at the select edge: order
+              edge at which PHY 0 is selected. The select  would need another layout.                     PHY 0 last after the pass. No committed
+              step then falls back to polling, but PHY 0                                                  test checks the order.
+              already counts as served, so after the pass
+              PHY 0 comes after PHYs 1, 2 and 3.
+X2   minor    The assertion reaches the port logic through Stated in the Interface (Resets): an edge      ``reset_csr`` keeps each reset at
+              the reset synchronizers and the clears,      within the reset's bound of 12.86 ns after     least 1 ns from a reg_clk edge and
+              within the 12.86 ns that the constraints     the pin can act as before the assertion. The   accepts an acknowledge only when it
+              allow. An edge inside that delay still sees  outcomes listed there are unchanged.           rose before the assertion; no
+              the core ready and can raise csr_ack for an                                                 timing-annotated run was made.
+              access done before the reset.
+X3   minor    The constraints document and the SDC         Fixed: both say that the value used is the one The crossings check (qualified scheme
+              comment said that read data is read only     loaded at the edge that takes the              for ``u_csr_port.read_data``).
+              after the synchronized acknowledge, but the  synchronized acknowledge.
+              register side now loads it at every wait
+              edge.
+X4   minor    No run lands a reset on a stalled transmit   None in the RTL. Reviewer's runs of the bench  Listed as open in the README: no
+              push, so the rule that a flush never leaves  at depth 32 with cell and core resets placed   committed run resets a stalled push.
+              a runt is not covered.                       on stalled pushes (seeds 1, 4 and 5): no
+                                                           start on a word other than a first word and
+                                                           no PHY protocol error.
+X5   major    PHY 3 withdraws its room right after a cell  Stated in the Interface (UTOPIA transmit). The A run of the workload with PHY 3
+              is chosen for it. Its cell waits at the head behaviour is that of releases 1.5 and 1.6,     stopped at the choice of one of its
+              of the transmit FIFO, the scheduler's push   since utopia_tx sends the FIFO in order;       cells: 0 cells on PHYs 0 to 2 for
+              stalls behind it, and PHYs 0 to 2 get no     dropping a head cell after a bounded wait      20 us. tx_limits stops PHY 3 only
+              cell until PHY 3 reports room, although the  would be a new feature of the block.           with none of its cells in flight.
+              Interface said that a stopped PHY never
+              holds up the others.
+==== ======== ============================================ ============================================== =====================================

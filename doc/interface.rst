@@ -138,7 +138,9 @@ utp_rx_enb_n low. utp_rx_soc is high with word 0 alone.
 The block selects a PHY only when the PHY reported utp_rx_clav high at its
 latest poll, the receive FIFO has room for 27 words and the core is out of
 reset. It can select the next PHY in the edge that follows the 27th enable, so
-consecutive cells are 28 edges apart. PHYs are served round robin.
+consecutive cells are 28 edges apart. PHYs are served round robin. A
+selection that a core reset cuts before its enable still counts as that PHY's
+turn, so after the reset the PHY can wait up to three cells.
 
 Errors. A word with a parity error, a first word without utp_rx_soc or a
 later word with it marks the cell as errored. The cell is still transferred in
@@ -157,7 +159,10 @@ A cell is started only when all its 27 words are in the transmit FIFO and the
 PHY that the cell is for reported room at its latest poll. After sending a cell
 to a PHY, the block polls that PHY again and reports the new status to the
 core. Until then the core sends that PHY nothing more, so at most one cell for
-each PHY is in the transmit FIFO and a stopped PHY never holds up the others.
+each PHY is in the transmit FIFO, and a PHY that reports no room is not chosen
+and holds up no other. A PHY that withdraws its room after a cell has been
+chosen for it holds up the cells behind that cell in the FIFO until it reports
+room again.
 
 The transmit header is rebuilt from the VC number v (PHY p = v[7:6]): GFC 0,
 VPI = VPI[p], VCI = VCI_BASE[p] + v[5:0] modulo 65,536, PTI = 000 or 001 on
@@ -241,26 +246,26 @@ core reset (tables after the initialization pass).
 Control and status
 ~~~~~~~~~~~~~~~~~~
 
-======= ================ ==== ======= ===================================================
-address name             bits reset   description
-======= ================ ==== ======= ===================================================
-0x000   ID               31:0 0x5A55  read only, block identifier
-0x001   CONTROL          0    0       receive enable, cells are dropped and counted in RX_DROP_OFF while low
-                         1    0       transmit enable, the calendar sends nothing while low
-0x002   STATUS           8:0  256     read only, free slots
-                         16   1       read only, initialization pass done
-0x004   VPI[0..3]        7:0  0       VPI of PHY 0 to 3 (0x004 to 0x007)
-0x008   VCI_BASE[0..3]   15:0 0       first VCI of PHY 0 to 3 (0x008 to 0x00B)
-0x00C   RX_QUOTA         8:0  128     slots that receive may hold, up to 256
-0x00D   TX_QUOTA         8:0  128     slots that transmit may hold, up to 256
-0x00E   RX_USED          8:0  0       read only, slots held by receive
-0x00F   TX_USED          8:0  0       read only, slots held by transmit
-0x010   PHY_LIMIT[0..3]  8:0  32      transmit slots that each PHY may hold (0x010 to 0x013)
-0x014   PHY_USED[0..3]   8:0  0       read only, transmit slots held by each PHY (0x014 to 0x017)
-0x018   TIMEOUT          2:0  0       age limit in ticks, 0 disables the scanner, at most 6
-                         31:16 0      tick period in units of 256 cell times, minus one
-0x020   QUEUE_LEN[0..15] 8:0  0       read only, frames waiting in output queue 0 to 15 (0x020 to 0x02F)
-======= ================ ==== ======= ===================================================
+======= ================ ===== ======= ===================================================
+address name             bits  reset   description
+======= ================ ===== ======= ===================================================
+0x000   ID               31:0  0x5A55  read only, block identifier
+0x001   CONTROL          0     0       receive enable, cells are dropped and counted in RX_DROP_OFF while low
+                         1     0       transmit enable, the calendar sends nothing while low
+0x002   STATUS           8:0   256     read only, free slots
+                         16    1       read only, initialization pass done
+0x004   VPI[0..3]        7:0   0       VPI of PHY 0 to 3 (0x004 to 0x007)
+0x008   VCI_BASE[0..3]   15:0  0       first VCI of PHY 0 to 3 (0x008 to 0x00B)
+0x00C   RX_QUOTA         8:0   128     slots that receive may hold, up to 256
+0x00D   TX_QUOTA         8:0   128     slots that transmit may hold, up to 256
+0x00E   RX_USED          8:0   0       read only, slots held by receive
+0x00F   TX_USED          8:0   0       read only, slots held by transmit
+0x010   PHY_LIMIT[0..3]  8:0   32      transmit slots that each PHY may hold (0x010 to 0x013)
+0x014   PHY_USED[0..3]   8:0   0       read only, transmit slots held by each PHY (0x014 to 0x017)
+0x018   TIMEOUT          2:0   0       age limit in ticks, 0 disables the scanner, at most 6
+                         31:16 0       tick period in units of 256 cell times, minus one
+0x020   QUEUE_LEN[0..15] 8:0   0       read only, frames waiting in output queue 0 to 15 (0x020 to 0x02F)
+======= ================ ===== ======= ===================================================
 
 Statistics
 ~~~~~~~~~~
@@ -438,13 +443,15 @@ held still from before its assertion until after its release (see Held
 interface clock below).
 
 Each port sees the assertion of core_rst_n at its first clock edge after it.
-At that edge pkt_in can still accept a word, which is lost with its packet,
-the transmit side can start a cell that is whole in its FIFO, pkt_out can
-offer one more word before the closing beat, and a PHY whose address went out
-for selection before the assertion is enabled and its cell taken in full and
-discarded. No other PHY is selected while the core is in reset. After the
-assertion csr_ack rises only for an access that the core performs after the
-initialization pass.
+The assertion reaches the port's logic within 12.86 ns of the pin, the bound
+that the constraints give the reset's wires, and an edge inside that time can
+still act as an edge before the assertion. At the first edge pkt_in can still
+accept a word, which is lost with its packet, the transmit side can start a
+cell that is whole in its FIFO, pkt_out can offer one more word before the
+closing beat, and a PHY whose address went out for selection before the
+assertion is enabled and its cell taken in full and discarded. No other PHY is
+selected while the core is in reset. After the assertion csr_ack rises only
+for an access that the core performs after the initialization pass.
 
 Apart from that first edge, no port accepts a transfer while the logic behind
 it, or the core, is in reset. utp_rx_enb_n stays high except for the cell

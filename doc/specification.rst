@@ -38,8 +38,8 @@ aal5_sar            all                clock root muxes, reset synchronizers, un
 utopia_rx           cell_clk           receive master, polling, selection, parity and SOC check
 utopia_tx           cell_clk           transmit master, per-PHY room report, cell send
 async_fifo          two                Gray-pointer FIFO of FIFO_DEPTH words, four instances
-pkt_in_port         pkt_clk            pkt_in_ handshake into the packet-in FIFO
-pkt_out_port        pkt_clk            pkt_out_ handshake out of the packet-out FIFO, closing beat
+pkt_in_port         pkt_clk            ``pkt_in_*`` handshake into the packet-in FIFO
+pkt_out_port        pkt_clk            ``pkt_out_*`` handshake out of the packet-out FIFO, closing beat
 dma_pipe            pkt_clk            two 144-bit stages
 reassembly          core_clk           cell staging, VC lookup, partial CRC, receive window
 segmenter           core_clk           packet staging, pad, trailer and CRC, segmenter window
@@ -353,7 +353,8 @@ e_free_tx, e_free_phy[1:0]              scheduler 24, reader 31, scanner 39), pr
                                         releasing receive or transmit (and PHY)
                                         accounting
 rx_relink, rx_relink_queue[3:0],        receive only, append a frame to an output queue
-rx_relink_head[7:0], rx_relink_tail[7: 0] at pin cycle 6
+rx_relink_head[7:0],                    at pin cycle 6
+rx_relink_tail[7:0]
 fr_queue_pop, fr_queue_pop_queue[3:0],  reader only, at phase 31: remove the head frame
 fr_queue_pop_next[7:0]                  of the queue, next being its last slot's next
 ======================================= =================================================
