@@ -6,8 +6,8 @@ SRAM macros take the middle of the core: the six payload banks in two rows of
 three around a central channel, and the four 256x32 macros in a row on the
 south edge. Logic fills the channel, a column on each side of the macro field
 and a band above each bank row. The figures below come from the layout run
-described in `Layout results`_, whose netlist has 30,912 instances (10 of them
-macros) and 13,627 flip-flops. The floorplan script derives every size from
+described in `Layout results`_, whose netlist has 30,613 instances (10 of them
+macros) and 13,632 flip-flops. The floorplan script derives every size from
 the netlist, so the figures move with the netlist.
 
 Outline
@@ -20,12 +20,12 @@ outline aims at 45% and a width of 1.5 times the height.
 ======================================== ==================
 quantity                                 value
 ======================================== ==================
-standard cells after scan                495,612 um2
+standard cells after scan                495,928 um2
 macros (six 512x32, four 256x32)         2,470,081 um2
-core area at 45%                         6,590,428 um2
+core area at 45%                         6,594,520 um2
 core width, whole sites of 0.46 um       3,144.56 um
 core height, whole rows of 2.72 um       2,097.12 um (771 rows)
-utilization                              44.97%
+utilization                              44.98%
 margin from die to core                  10.12 um (x), 10.88 um (y)
 die                                      3,164.80 um by 2,118.88 um
 ======================================== ==================
@@ -36,45 +36,50 @@ the placement grid.
 Regions
 -------
 
-The macro field is 2,209.38 um wide: three banks of 683.10 um and two gaps of
-80.04 um, which is 80 um rounded up to whole sites. The width that the field
-leaves, 935.18 um, is shared between the two columns in proportion to the
-register area of the units that each column holds (67,246 um2 west, 177,573
+The macro field is 2,289.42 um wide: three banks of 683.10 um and two gaps of
+120.06 um, which is 120 um rounded up to whole sites. The width that the field
+leaves, 855.14 um, is shared between the two columns in proportion to the
+register area of the units that each column holds (67,281 um2 west, 177,580
 um2 east, the DMA stages counted east).
 
 The gaps are the only way between the manager band and the channel other than
 the columns, and carry the buffer manager's requests and capture registers,
 the bank address to the west-edge pins of banks 1 and 4 and the register
-port's read data. Global routing of the first placement, at 60 um, left 471
-vertical gcell edges over capacity in the gap between banks 3 and 4, and a
-trial at 80 um left one. After the clock trees, about 260 nets cross that gap
-at the middle of the bank row. At 80 um the gap has 174 met2 and 87 met4
-tracks, 248 with the reserve of `Routing`_, so it carries them only with the
-cell padding of that section, which moves part of the load to the gap between
-banks 4 and 5.
+port's read data. The placer puts the pacing calendar and about half of the
+register port in the manager band, under banks 3 and 4, and their wires to
+the channel, the scheduler and the register pins also pass the gap between
+those banks. At 80 um global routing left 201 gcell edges of that gap short
+of tracks, almost all of them vertical (run record Release 1.7 layout trials,
+section Global routing at 80 um gaps). At 120 um the gap has 261 met2 and 130
+met4 tracks, 371 with the reserve of `Routing`_, and the closing layout
+routes with no gcell edge short of tracks (`Layout results`_). Gaps of
+100 um also routed, but left ``core_clk`` 1.8 ns short before the clock
+tree's repair, against 0.47 ns at 120 um (same record, section Trials).
+Holding the calendar in the channel with a region made it worse, because the
+placer then split the buffer manager's logic across the south bank row.
 
 ============== ===================== ===================== ============================================
 region         x (um)                y (um)                contents
 ============== ===================== ===================== ============================================
-west column    10.12 to 266.80       whole height          UTOPIA receive and transmit, the two cell
+west column    10.12 to 245.18       whole height          UTOPIA receive and transmit, the two cell
                                                            FIFOs, the front end of reassembly
-east column    2,476.18 to 3,154.68  whole height          packet ports and FIFOs, both DMA stages
-table row      266.80 to 2,476.18    10.88 to 408.38       four 256x32 macros
-manager band   macro field           408.38 to 647.16      buffer manager
+east column    2,534.60 to 3,154.68  whole height          packet ports and FIFOs, both DMA stages
+table row      245.18 to 2,534.60    10.88 to 408.38       four 256x32 macros
+manager band   macro field           408.38 to 647.16      buffer manager, pacing calendar, part of the
+                                                           register port
 south banks    macro field           647.16 to 1,063.66    banks 3, 4 and 5
 channel        macro field           1,063.66 to 1,613.16  address, write and capture registers of the
-                                                           bank bus, the engines, register file and
-                                                           calendar
+                                                           bank bus, the engines, the rest of the
+                                                           register port
 north banks    macro field           1,613.16 to 2,029.66  banks 0, 1 and 2
 north band     macro field           2,029.66 to 2,107.96  register port's own registers, under its pins
 ============== ===================== ===================== ============================================
 
 The manager band takes half of the height that the table row, the two bank
 rows and the smallest channel leave (see `Channel`_). The north band keeps
-80 um, since the placer draws the register file and the calendar to the
-engines in the channel and leaves the band with little more than the
-register port's own 88 registers. The channel takes the rest. The rule on
-macro top edges below moves each bank row by up to a gcell.
+80 um, since the placer leaves it little more than the register port's own
+88 registers. The channel takes the rest. The rule on macro top edges below
+moves each bank row by up to a gcell.
 
 Macros
 ------
@@ -86,16 +91,16 @@ down to 160-32j of a row.
 ====== ============================================ ====== ========== ==========
 role   instance                                     orient x (um)     y (um)
 ====== ============================================ ====== ========== ==========
-bank 0 ``u_payload_buffer.g_bank[0].u_bank.macro``  R0     266.80     1,613.16
-bank 1 ``u_payload_buffer.g_bank[1].u_bank.macro``  R0     1,029.94   1,613.16
-bank 2 ``u_payload_buffer.g_bank[2].u_bank.macro``  R0     1,793.08   1,613.16
-bank 3 ``u_payload_buffer.g_bank[3].u_bank.macro``  MX     266.80     647.16
-bank 4 ``u_payload_buffer.g_bank[4].u_bank.macro``  MX     1,029.94   647.16
-bank 5 ``u_payload_buffer.g_bank[5].u_bank.macro``  MX     1,793.08   647.16
-ctx A  ``u_buffer_manager.g_ram[1].u_ram.macro``    MX     266.80     10.88
-ctx B  ``u_buffer_manager.g_ram[2].u_ram.macro``    MX     843.18     10.88
-links  ``u_buffer_manager.g_ram[0].u_ram.macro``    MX     1,419.56   10.88
-tx ctx ``u_buffer_manager.g_ram[3].u_ram.macro``    MX     1,995.94   10.88
+bank 0 ``u_payload_buffer.g_bank[0].u_bank.macro``  R0     245.18     1,613.16
+bank 1 ``u_payload_buffer.g_bank[1].u_bank.macro``  R0     1,048.34   1,613.16
+bank 2 ``u_payload_buffer.g_bank[2].u_bank.macro``  R0     1,851.50   1,613.16
+bank 3 ``u_payload_buffer.g_bank[3].u_bank.macro``  MX     245.18     647.16
+bank 4 ``u_payload_buffer.g_bank[4].u_bank.macro``  MX     1,048.34   647.16
+bank 5 ``u_payload_buffer.g_bank[5].u_bank.macro``  MX     1,851.50   647.16
+ctx A  ``u_buffer_manager.g_ram[1].u_ram.macro``    MX     245.18     10.88
+ctx B  ``u_buffer_manager.g_ram[2].u_ram.macro``    MX     848.24     10.88
+links  ``u_buffer_manager.g_ram[0].u_ram.macro``    MX     1,451.30   10.88
+tx ctx ``u_buffer_manager.g_ram[3].u_ram.macro``    MX     2,054.36   10.88
 ====== ============================================ ====== ========== ==========
 
 In both macro LEFs the data pins of port 0 (``din0``, ``dout0``, ``wmask0``
@@ -105,7 +110,7 @@ channel, and MX turns port 0 of the south row up onto it. The orientations of
 the architecture are kept. The rest of port 0 (``addr0[8:2]``, ``csb0``,
 ``web0`` and ``clk0`` of a bank) lies on the west edge, 40 to 185 um from the
 port-0 edge, which the orientations also keep next to the channel. These pins
-face the 80 um gap to the west of the bank, or the west column for banks 0
+face the 120 um gap to the west of the bank, or the west column for banks 0
 and 3. The table macros in MX turn port 0 north, onto the manager band. No
 orientation puts the west-edge pins on the channel, since the edge that holds
 them is perpendicular to it.
@@ -147,25 +152,20 @@ their connection to a macro pin.
 ============ ========= ============================================= ===================================================
 region       kind      box (um)                                      registers
 ============ ========= ============================================= ===================================================
-dma_north    exclusive 2,616.48 2,080.80 to 3,013.92 2,108.00        ``u_dma_pipe.north_stage`` (144), under its pins
-dma_south    exclusive 2,616.48 10.88 to 3,013.92 38.08              ``u_dma_pipe.south_stage`` (144), over its pins
+dma_north    exclusive 2,645.92 2,080.80 to 3,043.36 2,108.00        ``u_dma_pipe.north_stage`` (144), under its pins
+dma_south    exclusive 2,645.92 10.88 to 3,043.36 38.08              ``u_dma_pipe.south_stage`` (144), over its pins
 capture_j    inclusive ``dout0`` span of bank j, 21.76 um deep,      the 32 bits of ``u_payload_buffer.bank_q`` whose D
                        5 um off the channel edge of the bank         is on a ``dout0`` pin of bank j
-fifo_tx      inclusive 10.12 1,039.04 to 253.00 1,338.24             storage of ``u_tx_fifo`` (1,064)
-fifo_rx      inclusive 10.12 1,338.24 to 253.00 1,653.76             storage of ``u_rx_fifo`` (1,120)
-fifo_pkt_in  inclusive 2,714.46 897.60 to 3,154.68 1,338.24          storage of ``u_pkt_in_fifo`` (2,912)
-fifo_pkt_out inclusive 2,697.90 1,338.24 to 3,154.68 1,795.20        storage of ``u_pkt_out_fifo`` (3,136)
 ============ ========= ============================================= ===================================================
 
 The DMA regions are 10 rows deep and as wide as the DMA pins, which keeps the
-two stages at opposite edges and the bus in the east column.
+two stages at opposite edges and the bus in the east column. The capture
+regions of banks 0 to 2 lie from y = 1,586.40 to 1,608.16 um and those of
+banks 3 to 5 from 1,068.70 to 1,090.46 um, each 388.70 um wide.
 
-The storage of each FIFO (its ``gen_entry`` registers) is held at the outer
-edge of its column, north or south of the channel's middle as its pins lie.
-Each region is sized for the storage's scan-twin area at a density of 0.4 and
-is at most as wide as the column less 14 um. Left free, the placer spread the
-56 registers of a ``u_pkt_out_fifo`` entry along the read bits, up to 1.6 mm
-from their gate. In the region they lie within about 0.85 mm.
+The FIFO storage is left to the placer. ``fifo_regions`` in
+``flow/settings.tcl`` can hold a FIFO's ``gen_entry`` registers at the outer
+edge of its column, but it names no FIFO.
 
 Pins
 ----
@@ -192,15 +192,16 @@ south ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, 2.76 um   gap bet
 south ``dma_out_data[143:0]``                                  2.76 um   east column              144
 ===== ======================================================== ========= ======================== =====
 
-``core_clk`` enters on the north edge at x = 1,418.87 um, between the read
-and write data of the register port. From there the farthest core clock pin
-is 2.93 mm away on a way round the macros, against 3.65 mm from the middle of
-the south edge and at least 3.61 mm from anywhere on the south, west or east
-edge (see `Core clock tree`_). ``scan_clk`` stands alone on the north edge
-at x = 2,300 um, 650 um from the nearest register-port pin and 317 um from the
-first DMA input pin, where its branches to the core and packet roots come out
-nearly equal (see `Scan clock`_). The other scan pins of the south edge fit
-between the two middle table macros. The placed order of every pin, with
+``core_clk`` enters on the north edge at x = 1,437.27 um, between the read
+and write data of the register port. On the layout of the study in
+`Core clock tree`_, the farthest core clock pin lay 2.93 mm from the north
+edge round the macros, against 3.65 mm from the middle of the south edge and
+at least 3.61 mm from anywhere on the south, west or east edge.
+``scan_clk`` stands alone on the north edge at x = 2,300.23 um, 632 um from
+the nearest register-port pin and 347 um from the first DMA input pin, where
+its branches to the core and packet roots come out nearly equal (see
+`Scan clock`_). The other scan pins of the south edge fit between the two
+middle table macros. The placed order of every pin, with
 its layer and position, is written to ``build/flow/aal5_sar.pins`` for the
 hand-off.
 
@@ -269,17 +270,18 @@ that ``test_mode`` opens, so the output stays low in functional operation.
 ===== ====== ============== ===============
 chain domain scan_in, out   flip-flops
 ===== ====== ============== ===============
-0     core   bit 0          2,219
-1     core   bit 1          2,191
-2     core   bit 2          2,177
-3     core   bit 3          2,189
-4     pkt    bit 4          1,737
+0     core   bit 0          2,197
+1     core   bit 1          2,188
+2     core   bit 2          2,207
+3     core   bit 3          2,184
+4     pkt    bit 4          1,739
 5     pkt    bit 5          1,716
-6     cell   bit 6          1,310
+6     cell   bit 6          1,313
 7     reg    bit 7          88
 ===== ====== ============== ===============
 
-The lengths are those of the closing layout, whose placement sets the cuts.
+The lengths are those of the closing layout (run ``signoff-10``), whose
+placement sets the cuts.
 The order of every chain is written to ``build/flow/scan_chains.txt`` for the
 shift simulation.
 
@@ -299,9 +301,9 @@ The trees are balanced to a skew of 0.4 ns, which leaves 0.2 ns of the
 0.6 ns limit for routing. Clock nets that reach no register or macro pin are
 routed on met3 and met4, and the trunk of the core tree carries the rule
 ``core_trunk``: twice the width and twice the spacing on met3 and met4. The
-farthest core sink lies 2.93 mm from the ``core_clk`` pin round the macros,
-and the core tree is the only one whose insertion comes near its limit (see
-`Core clock tree`_).
+farthest taps of the core tree lie 3.16 mm from its hub at the ``core_clk``
+pin round the macros, and the core tree is the only one whose insertion
+comes near its limit (see `Core clock tree`_).
 
 In shift, ``scan_clk`` drives every tree through the A1 input of its root
 multiplexer, from a branch of its own to each root (see `Scan clock`_). Every
@@ -329,7 +331,8 @@ The RTL's clock multiplexer, a ``mux2_2``, is replaced under its own name by
 the inverting ``mux2i_4``, which passes the rising edge of ``core_clk`` as a
 falling edge in 0.15 ns. A ``clkinv_8`` hub beside it drives three
 ``clkinv_8`` sub-hubs, and each sub-hub drives the repeated paths of one
-sector round the hub, eight or nine of the 25. The hub's input is kept small
+sector round the hub, a third of them (10 of the 30 in run ``signoff-10``).
+The hub's input is kept small
 because the multiplexer's rising output into a ``clkinv_16`` took 0.57 ns,
 over the 0.5 ns slew limit. A path's first cell, beside the hub, is a
 ``clkbuf_16``, whose input is a fifth of an inverter's. In release 1.2 the
@@ -340,19 +343,24 @@ trunk within 0.15 ns. The other path cells are ``clkinv_16``, one every
 stands at the branch point. The root net and the nets of the trunk cells carry
 the rule ``core_trunk``.
 
-The leaves are the clock gates and the group cells. A gate whose registers
-spread over more than 200 um, or that has more than 16, is first copied, one
-copy for each k-means group of its registers and at most 32. Every gate is
-then sized to ``sdlclkp_4`` and moved to the centre of its registers. A gate
-whose registers' pins and estimated wire (0.18 fF per um of the group's half
-perimeter) come to at most 36 fF drives them itself, which gives them up to
-126 ps of slew at tt. A heavier gate drives them through one ``clkbuf_16``
-beside it, since the gate itself takes 0.54 ns into 0.06 pF. A gate left with
-more than 24 registers gets its tree from the tree builder instead. Registers and macro clock pins that no gate
-drives are split into groups of at most 16 within 150 um, each driven by a
-``clkbuf_16`` group cell. These sizes keep the clock pins within sign-off's
-slew of 0.15 ns at the typical corner: a ``clkbuf_16`` that drove 32
-registers over 300 um gave them 0.21 ns.
+The leaves are the clock gates and the group cells. The registers of a gate
+are split into k-means groups, and the gate is copied once for each group
+after the first. A gate gets a group for every 200 um of spread or every 16
+registers, whichever gives more, and then one more group at a time while any
+group's estimated load is over 0.09 pF. The estimate is the registers' clock
+pins and 0.18 fF per um of the group's half perimeter. A gate has at most 32
+groups, and at most one for every two of its registers. Every gate is then
+sized to ``sdlclkp_4`` and moved to the centre of its registers. A gate whose
+estimate comes to at most 36 fF drives its registers itself, which gives them
+up to 126 ps of slew at tt. A heavier gate drives them through one
+``clkbuf_16`` beside it, since the gate itself takes 0.54 ns into 0.06 pF. A
+gate left with more than 24 registers gets its tree from the tree builder
+instead. Registers and macro clock pins that no gate drives are split into
+groups of at most 16 within 150 um, each driven by a ``clkbuf_16`` group cell.
+These sizes keep the clock pins within sign-off's slew of 0.15 ns at the
+typical corner. A ``clkbuf_16`` that drove 32 registers over 300 um gave them
+0.21 ns, and one that drove 15 registers with an estimate of 0.097 pF gave
+0.162 ns, which set the limit of 0.09 pF.
 
 The leaves are split into taps of at most 16 leaves within 400 um, and the
 taps into branch groups of at most 6 taps within 800 um. A tap cell stands at
@@ -430,7 +438,8 @@ release 1.2 it reached 3.061 ns, and in release 1.1 3.071 ns.
 .. figure:: images/clock_tree.png
    :width: 100%
 
-   Core trunk of the closing layout of release 1.3 as routed: the trunk nets
+   Core trunk of the closing layout of release 1.7 (run ``signoff-10``) as
+   routed: the trunk nets
    from the root multiplexer at the ``core_clk`` pin (north) to the branch
    points in red, the tap nets in blue and the trunk and tap cells in black.
    Drawn by ``make clock-image`` from the final DEF.
@@ -1303,10 +1312,11 @@ with a pin over 0.4 ns of slew are sized up within their family, earliest
 arrival first, to the smallest size that brings the net under 0.4 ns without
 pushing the net ahead of it over. Clock gates, latches and the
 synchronizers' stages keep their cells. The setup repair changes only the
-cells that the worst paths need. These steps brought the placement and repair
-buffers from 26,109 in release 1.3 to about 10,100 (``runs/area_1.4.rst``),
-against a floor of 6,179 on release 1.3's placement
-(``runs/buffer_floor.rst``).
+cells that the worst paths need. On release 1.3's netlist these steps brought
+the placement and repair buffers from 26,109 to about 10,100
+(``runs/area_1.4.rst``), against a floor of 6,179 on its placement
+(``runs/buffer_floor.rst``). The closing layout of run ``signoff-10`` has
+11,089.
 
 Signals and clocks are routed on met1 to met4. Every layer keeps 5% of its
 tracks in reserve for detailed routing. At the kit's usual 20% the channel's
@@ -1443,35 +1453,13 @@ fails when a listed spare cell is missing or has another master, when an
 input is off its group's tie net or an output is on a net, and when a cell
 lies more than 50 um from where the spare stage put it. ``make
 power-classes`` gives their power as a class. The 86 groups take 6,456 um2,
-under 1% of the cell area, and 2.8 nW of leakage (``runs/spare_cells.rst``).
+under 1% of the cell area, and 2.8 nW of leakage in run ``signoff-10``.
 
 A spare flip-flop would need a clock. Held with ``dont_touch`` on a clock
 net, it stops the tree builder, which has to move its clock pin to a leaf
 buffer (ODB-0370). Left free, it is a scan flip-flop off every chain, which
 the floorplan check fails, or a plain flip-flop, which breaks full scan. A
 fix that needs a new register therefore needs a new placement.
-
-Metal ECO of release 1.6
-^^^^^^^^^^^^^^^^^^^^^^^^
-
-Release 1.6 uses 16 of the spare gates to clear the write code of the
-receive and packet-in FIFOs at the peer reset (``runs/eco_1.6.rst``). The
-change is made on release 1.5's final database by ``make eco-layout``, which
-keeps every cell, its place and orientation, the fill, the clock trees, the
-pins and the outline, and routes only the nets whose pins changed. The spare
-groups of ``u_rx_fifo`` carry the receive FIFO's clear from the peer reset
-synchronizer to the write code registers 500 um to the west, through the
-groups of regions r4c1 and r4c2. The packet-in FIFO has no groups of its own,
-and its clear goes from a ``u_segmenter`` group beside the synchronizer to
-the registers 650 um to the east through the groups of r4c8, r4c9, r3c9 and
-r3c10. Each long wire is split by a pair of spare inverters, so that no new
-net comes near the slew limit, and every other spare is left tied. The
-change's masks are mcon and met1 to met4 with their vias, and ``make
-mask-changes`` lists their differences from release 1.5's GDS.
-
-``make cell-count`` checks a taken spare against the ECO's change list
-(``build/eco/layout/change_list.tsv``): each of its pins must lie on the net
-that the list gives, or on its group's tie net, and an open input fails.
 
 Flow
 ----
@@ -1607,35 +1595,35 @@ chains      eight chains from ``scan_in[i]`` to ``scan_out[i]``, each on one dom
 Layout results
 --------------
 
-These figures come from the closing run of release 1.5, ``make signoff`` from
-a clean checkout of commit 144dd9c (run ``signoff-7``), and from the stage
-reports of its layout flow.
+These figures come from the closing run of release 1.7, ``make signoff`` from
+a clean checkout of commit 966f411 at eight threads (run ``signoff-10``), and
+from the stage databases and logs of its layout flow.
 
 .. figure:: images/routed.png
    :width: 100%
 
-   Routed layout of that run (``make layout-image``), with the cells and the
-   grid hidden: the channel, the two gaps of each bank row and the east
-   column with the DMA bus carry most of the wire.
+   Routed layout of run ``signoff-10``, with the cells and the grid hidden.
 
 ================= =========== ============= ================================
 stage             cells       area (um2)    note
 ================= =========== ============= ================================
-synthesis         30,902      410,304       before the scan swap
-detailed place    40,812      605,638       spare cells, fanout trees,
+synthesis         30,603      410,588       before the scan swap
+detailed place    40,996      609,657       spare cells, fanout trees,
                                             sizing, repair
-clock tree        46,069      677,257       port buffers, the four trees,
+clock tree        46,677      687,548       port buffers, the four trees,
                                             scan branches, repair
-global route      46,882      688,304       after repair on the routes
-final             47,941      691,685       after the balance stage and the
+global route      48,113      706,080       after repair on the routes
+final             48,786      708,446       after the balance stage and the
                                             ECO, without taps and fill
 ================= =========== ============= ================================
 
-The final utilization with taps is 49%. Global routing ends with two gcell
-edges over the adjusted capacity and none short of tracks, detailed routing
-with no violation of the router's checker, and no net breaks an antenna
-rule. Hold cells and delay cells outside the trees take 4,680 um2,
-0.68% of the cell area (``make check-hold-account``).
+The cells are standard cells without macros, taps and fill. The final
+utilization with taps is 49%. Global routing ends with 12 gcell edges over
+the adjusted capacity and none short of tracks, detailed routing with no
+violation of the router's checker, and no net breaks an antenna rule. Hold
+cells and delay cells outside the trees take 4,380 um2, 0.62% of the cell
+area (``make check-hold-account``). The final area is 8,446 um2 over the
+limit of 700,000 um2 of `Spare cells`_, which ``make cell-count`` fails.
 
 Timing is from the wires extracted with each corner's rules, one corner a
 session, with the constraints' 5% derate and propagated clocks. The flow's
@@ -1644,33 +1632,36 @@ final report gives these figures.
 ======== ====== =========== ================= ================= =================
 clock    mode   period (ns) setup WNS ss (ns) hold WNS tt (ns)  hold WNS ff (ns)
 ======== ====== =========== ================= ================= =================
-core_clk func   12.86       +0.298            +0.216            +0.133
-cell_clk func   20.0        +6.003            +0.277            +0.135
-pkt_clk  func   16.0        +2.441            +0.295            +0.163
-reg_clk  func   40.0        +17.929           +0.313            +0.172
-scan_clk shift  50.0        +21.652           +0.216            +0.133
+core_clk func   12.86       +0.381            +0.245            +0.128
+cell_clk func   20.0        +5.726            +0.297            +0.160
+pkt_clk  func   16.0        +2.064            +0.280            +0.144
+reg_clk  func   40.0        +19.055           +0.340            +0.190
+scan_clk shift  50.0        +21.074           +0.226            +0.115
 ======== ====== =========== ================= ================= =================
 
-Removal is +0.094 ns at ff in the flow's report.
+Removal is +0.077 ns at ff in the flow's report.
+
+The tree figures below are those of the project's clock check
+(``make check-clock-tree``) on the extracted final layout, without derates.
 
 ======== =============== =============== =============== ===================
 tree     skew ss (ns)    insertion ss    insertion tt    shift window, ss
                          (ns)            (ns)            (ns)
 ======== =============== =============== =============== ===================
-core     0.319           2.722           1.523           0.188
-cell     0.055           1.719           0.954           0.035
-pkt      0.123           2.354           1.312           0.125
-reg      0.041           2.242           1.238           0.032
-scan_clk 0.319           3.239           1.827           --
+core     0.328           2.784           1.582           0.172
+cell     0.047           1.537           0.857           0.072
+pkt      0.119           2.384           1.334           0.063
+reg      0.058           2.127           1.154           0.089
+scan_clk 0.328           3.292           1.881           --
 ======== =============== =============== =============== ===================
 
-The reg tree's skew is back under 0.15 ns, since the balance stage sizes the
-other trees' cells on the extracted routes instead of taking out chain
-buffers (``runs/reg_tree.rst``). The shift window is now the core tree's own
-latest registers, 0.188 ns after its mean.
+The shift window is set by the core tree's own earliest registers,
+0.172 ns before its mean. Every tree meets its skew and insertion limits at
+every corner in both modes, macro clock pins included.
 
-Every tree meets its skew and insertion limits at every corner in both modes,
-macro clock pins included, and every register's ``scan_clk`` arrival lies
-within 0.188 ns of the core tree's mean. The sign-off command passes every
-check on this layout (``runs/release_1.5.rst``). Every figure that rests on
-the macros' typical-only views is an estimate.
+Every register clock pin meets the slew limit of 150 ps at tt. The worst, in
+storage entry 2 of ``u_pkt_out_fifo``, sees 149.8 ps in the clock check and
+149.7 ps in sign-off's clocks check. Sign-off passes every check on this
+layout. ``make cell-count`` fails on the project's area aim above and ``make
+power-classes`` on its power aim (`Integration`, section Caveats). Every
+figure that rests on the macros' typical-only views is an estimate.

@@ -3,47 +3,40 @@ Integration
 
 ``aal5_sar`` is delivered as one hard block of 3,164.80 um by 2,118.88 um in
 sky130hd, with five clocks, four resets, eight scan chains and one supply
-pair. Release 1.6 is release 1.5's layout with a change in metal alone
-(``runs/release_1.6.rst``): ``make signoff`` rebuilds release 1.5's layout,
-carries the change onto it and writes the hand-off views of the result to
-``build/eco/handoff`` (GDS, LEF, netlist, Liberty and SPEF per corner, the
-constraints of both modes and the pin order), as ``make handoff`` writes
-release 1.5's to ``build/handoff``. Release 1.6 is built from commit
-2d328da and signed off in its closing run ``signoff-8``. Its pins, pin
-order, outline, clock trees and constraints are release 1.5's, and its
-LEF differs only in the obstructions on met2, met3 and met4. The hand-off
-constraints of shift name ``u_tx_fifo.gen_entry[46].word[0]`` as the
-reference register of the ``scan_clk`` port budgets, where release 1.5's
-name ``word[4]`` of the same entry. Both lie within 1 ps of the mean
-arrival at every corner. The only
-change at the ports is the rule for a held ``cell_clk`` or ``pkt_clk`` (see
-`Resets`). The tables below give release 1.5's figures from ``signoff-7``.
-Those of ``signoff-8`` equal them but for 1 to 2 ps in the shift recovery
-and removal group and 2 ps on the packet tree's first arrival at ff.
+pair. Release 1.7 is built from synthesis on RTL that mends three faults of
+release 1.6 and holds release 1.6's metal change (run record Release 1.7).
+``make signoff`` builds its layout from a clean checkout, and ``make handoff``
+writes its views to ``build/handoff``: GDS, LEF, netlist, Liberty and SPEF
+per corner, the constraints of both modes and the pin order.
 
-Release 1.5 differs from release 1.4 in the balancing of the clock trees,
-the ECO stage and 86 groups of spare gates (`Floorplan`, sections Balancing
-on the routed layout and Spare cells, and ``runs/release_1.5.rst``). The
-RTL, the pin places, the constraints and the scan chains' ports, domains and
-lengths are those of release 1.4. The spare cells have their inputs tied
-low and their outputs open, and appear in the netlist and the LEF's
-obstructions like any cell. The reference registers that the hand-off
-constraints name were picked again on the new layout (see `Hand-off
-constraints`).
+The outline, the supply pins, the ports and their order along each edge are
+those of release 1.6. The layout is new, with gaps of 120 um between the
+banks, so the pins that are centred on the macro field or that sit at its
+east end lie further east: the register-port group, ``core_clk`` and the test
+group of the south edge by 18.40 um, and both DMA groups by 29.44 um. The
+UTOPIA and packet pins, ``scan_clk`` and the supply pins keep their places.
+The netlist, the LEF's obstructions, the timing models, the parasitics and
+the reference registers of the hand-off constraints all come from the new
+layout. The netlist holds 86 groups of spare gates with their inputs tied
+low and their outputs open (`Floorplan`, section Spare cells).
 
-Figures that depend on the layout come from the closing run of release 1.5,
+Sign-off passes every check in the closing run and in the release run, so
+the block is signed off. Two of the project's own aims are missed, the cell
+area and the workload power, which the cell count and the power classes
+report (see `Caveats`).
+
+Figures that depend on the layout come from the closing run of release 1.7,
 named as in ``runs/runs.csv``:
 
-========== ===============================================================
+========== ================================================================
 run        what it is
-========== ===============================================================
-signoff-7  the closing run, ``make signoff`` from a clean checkout of
-           commit 144dd9c at eight threads, with one whole sign-off run and
+========== ================================================================
+signoff-10 the closing run, ``make signoff`` from a clean checkout of
+           commit 966f411 at eight threads, with one whole sign-off run and
            the project's own checks
-========== ===============================================================
+========== ================================================================
 
-The run column of each table names ``signoff-7``. The pin places are those
-of release 1.4, whose pin file ``signoff-7`` rebuilt byte for byte.
+The run column of each table names ``signoff-10``.
 
 Pins
 ----
@@ -53,27 +46,27 @@ met2 on the north and south edges. Within a group the ports are in order of
 name and bit, and a bus runs from south to north or from west to east. The
 offsets are measured along the edge from the die's south-west corner.
 
-===== ========================================= ===== ================== ======= ==== =========
+===== ========================================= ===== ================== ======= ==== ==========
 edge  group, in order                           layer offset (um)        pitch   pins run
                                                                          (um)
-===== ========================================= ===== ================== ======= ==== =========
-west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-7
-west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-7
-west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-7
-east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-7
-east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-7
-east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-7
-north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,092.73-1,405.53  6.80    47   signoff-7
+===== ========================================= ===== ================== ======= ==== ==========
+west  ``utp_tx_*``                              met3  1,165.18-1,328.38  6.80    25   signoff-10
+west  ``cell_clk``, ``cell_rst_n``              met3  1,335.18-1,341.98  6.80    2    signoff-10
+west  ``utp_rx_*``                              met3  1,348.78-1,511.98  6.80    25   signoff-10
+east  ``pkt_in_*``                              met3  950.98-1,311.38    6.80    54   signoff-10
+east  ``pkt_clk``, ``pkt_rst_n``                met3  1,318.18-1,324.98  6.80    2    signoff-10
+east  ``pkt_out_*``                             met3  1,331.78-1,726.18  6.80    59   signoff-10
+north ``reg_clk``, ``reg_rst_n``, ``csr_ack``,  met2  1,111.13-1,423.93  6.80    47   signoff-10
       ``csr_addr``, ``csr_rdata``, ``csr_req``
-north ``core_clk``                              met2  1,418.87                   1    signoff-7
-north ``csr_wdata``, ``csr_write``              met2  1,432.67-1,650.25  6.80    33   signoff-7
-north ``scan_clk``                              met2  2,300.23                   1    signoff-7
-north ``dma_in_data[0]`` to ``[143]``           met2  2,617.63-3,012.31  2.76    144  signoff-7
-south ``core_rst_n``, ``test_mode``,            met2  1,346.19-1,395.87  2.76    19   signoff-7
+north ``core_clk``                              met2  1,437.27                   1    signoff-10
+north ``csr_wdata``, ``csr_write``              met2  1,451.07-1,668.65  6.80    33   signoff-10
+north ``scan_clk``                              met2  2,300.23                   1    signoff-10
+north ``dma_in_data[0]`` to ``[143]``           met2  2,647.07-3,041.75  2.76    144  signoff-10
+south ``core_rst_n``, ``test_mode``,            met2  1,364.59-1,414.27  2.76    19   signoff-10
       ``scan_en``, ``scan_in[7:0]``,
       ``scan_out[7:0]``
-south ``dma_out_data[0]`` to ``[143]``          met2  2,617.63-3,012.31  2.76    144  signoff-7
-===== ========================================= ===== ================== ======= ==== =========
+south ``dma_out_data[0]`` to ``[143]``          met2  2,647.07-3,041.75  2.76    144  signoff-10
+===== ========================================= ===== ================== ======= ==== ==========
 
 The pitch is the mean step, rounded to the routing tracks. Single steps of
 the north register group are 6.44 or 6.90 um, and those of the two DMA
@@ -101,12 +94,12 @@ DMA bus                     The host's bus enters north and leaves south at the 
                             edges, and each stage sits under or over its own pins.
 port clocks and resets      ``cell_clk``, ``pkt_clk`` and ``reg_clk`` and their resets sit inside
                             their own interface group, next to the root of their tree.
-core clock                  ``core_clk`` enters on the north edge at x = 1,418.87 um, where the
-                            farthest core clock pin is 2.93 mm away round the macros, against
-                            3.65 mm from the middle of the south edge (`Floorplan`, section
-                            Core clock tree).
-scan clock                  ``scan_clk`` enters alone on the north edge at x = 2,300.23 um, 650 um
-                            east of the register group and 317 um west of the first DMA input.
+core clock                  ``core_clk`` enters on the north edge at x = 1,437.27 um, near the
+                            middle of the macro field. The study of `Floorplan`, section Root,
+                            found the farthest core clock pin about 0.7 mm nearer from the
+                            middle of the north edge than from any place on the other edges.
+scan clock                  ``scan_clk`` enters alone on the north edge at x = 2,300.23 um, 632 um
+                            east of the register group and 347 um west of the first DMA input.
                             There its branches to the core and packet roots come out nearly
                             equal (`Floorplan`, section Scan clock).
 resets and test             The other test pins and ``core_rst_n`` lie on the south edge in the
@@ -134,10 +127,10 @@ clock    pin   period (ns) clock pins of its tree
 ======== ===== =========== ==============================================
 core_clk north 12.86       8,776 registers and the ``clk0`` pins of the 10
                            macros
-cell_clk west  20.0        1,310 registers
-pkt_clk  east  16.0        3,453 registers, both DMA stages included
+cell_clk west  20.0        1,313 registers
+pkt_clk  east  16.0        3,455 registers, both DMA stages included
 reg_clk  north 40.0        88 registers
-scan_clk north 50.0        all 13,627 registers and the ``clk0`` pins of
+scan_clk north 50.0        all 13,632 registers and the ``clk0`` pins of
                            the 10 macros, through the four trees, in
                            shift only
 ======== ===== =========== ==============================================
@@ -151,58 +144,57 @@ under the 5% late derate of the constraints is given beside it for
 comparison. The chip should balance each clock pin as one sink whose
 insertion delay is the mean below.
 
-======== ====== ======== ========= ======== ========= ========= =========== ========
+======== ====== ======== ========= ======== ========= ========= =========== ==========
 clock    corner first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
-======== ====== ======== ========= ======== ========= ========= =========== ========
-core_clk ss     2.403    2.534     2.722    0.319     2.858     2.428-2.626 signoff-7
-core_clk tt     1.333    1.405     1.523    0.190     1.599     1.342-1.495 signoff-7
-core_clk ff     0.886    0.950     1.030    0.144     1.082     0.896-1.018 signoff-7
-cell_clk ss     1.664    1.689     1.719    0.055     1.805                 signoff-7
-cell_clk tt     0.906    0.928     0.954    0.048     1.002                 signoff-7
-cell_clk ff     0.599    0.627     0.650    0.051     0.683                 signoff-7
-pkt_clk  ss     2.231    2.291     2.354    0.123     2.471                 signoff-7
-pkt_clk  tt     1.241    1.275     1.312    0.071     1.378                 signoff-7
-pkt_clk  ff     0.821    0.855     0.881    0.059     0.925                 signoff-7
-reg_clk  ss     2.201    2.218     2.242    0.041     2.354                 signoff-7
-reg_clk  tt     1.206    1.219     1.238    0.031     1.300                 signoff-7
-reg_clk  ff     0.795    0.805     0.815    0.020     0.856                 signoff-7
-======== ====== ======== ========= ======== ========= ========= =========== ========
+======== ====== ======== ========= ======== ========= ========= =========== ==========
+core_clk ss     2.456    2.628     2.784    0.328     2.924     2.543-2.704 signoff-10
+core_clk tt     1.366    1.457     1.582    0.216     1.661     1.418-1.534 signoff-10
+core_clk ff     0.911    0.984     1.074    0.162     1.127     0.956-1.032 signoff-10
+cell_clk ss     1.490    1.512     1.537    0.047     1.614                 signoff-10
+cell_clk tt     0.815    0.833     0.857    0.042     0.900                 signoff-10
+cell_clk ff     0.546    0.559     0.580    0.034     0.609                 signoff-10
+pkt_clk  ss     2.265    2.311     2.384    0.119     2.503                 signoff-10
+pkt_clk  tt     1.250    1.288     1.334    0.084     1.401                 signoff-10
+pkt_clk  ff     0.843    0.869     0.902    0.059     0.947                 signoff-10
+reg_clk  ss     2.069    2.093     2.127    0.058     2.233                 signoff-10
+reg_clk  tt     1.124    1.135     1.154    0.030     1.212                 signoff-10
+reg_clk  ff     0.741    0.752     0.762    0.021     0.800                 signoff-10
+======== ====== ======== ========= ======== ========= ========= =========== ==========
 
 Every functional tree meets the skew limit of 0.6 ns, macro clock pins
 included, and the insertion limit of 3.5 ns at every corner. The
-``core_clk`` tree's latest arrival is 2.722 ns at ss (2.741 ns in release
-1.4). No port is timed against ``core_clk`` in the functional mode, so its
-latency moves no port budget. The reg tree's skew is 0.041 ns at ss (0.403 ns
-in release 1.4), since the balance stage sizes the tree builder's cells on
-the extracted routes (``runs/reg_tree.rst``). The packet tree arrives later
-than in release 1.4 (2.354 against 2.277 ns at ss). The SRAM views are
-typical only, so the arrivals at the macro clock pins are estimates.
+``core_clk`` tree's latest arrival is 2.784 ns at ss. No port is timed
+against ``core_clk`` in the functional mode, so its latency moves no port
+budget. The SRAM views are typical only, so the arrivals at the macro clock
+pins are estimates.
 
 The Liberty views of the hand-off hold the latency of each tree as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin.
 For a rising edge at zero input slew they read as follows:
 
-======== ============= ============= ============= =========
+======== ============= ============= ============= ==========
 clock    ss (ns)       tt (ns)       ff (ns)       run
-======== ============= ============= ============= =========
-core_clk 2.355-2.674   1.306-1.497   0.868-1.013   signoff-7
-cell_clk 1.626-1.681   0.885-0.933   0.585-0.637   signoff-7
-pkt_clk  2.192-2.315   1.220-1.291   0.807-0.867   signoff-7
-reg_clk  2.173-2.214   1.192-1.223   0.786-0.806   signoff-7
-======== ============= ============= ============= =========
+======== ============= ============= ============= ==========
+core_clk 2.411-2.739   1.341-1.557   0.895-1.057   signoff-10
+cell_clk 1.453-1.500   0.795-0.837   0.533-0.567   signoff-10
+pkt_clk  2.225-2.344   1.228-1.313   0.828-0.888   signoff-10
+reg_clk  2.042-2.100   1.110-1.140   0.732-0.753   signoff-10
+======== ============= ============= ============= ==========
 
 The models are written from constraints without the ``buf_8`` drivers that
 the clock check assumes at the clock pins. Each arc lies under the check's
 first or last arrival by an amount that depends only on the clock and the
-corner, 0.009 to 0.048 ns. The chip's timer adds its own driver and slew.
+corner, 0.009 to 0.045 ns. The chip's timer adds its own driver and slew.
 
-Sign-off's clocks check of ``signoff-7`` passes. The mean arrivals in its
-report (the ``clock_arrival`` figures, which `Port timing` uses) agree with
-the means above within 1 ps for ``cell_clk``, ``pkt_clk`` and ``reg_clk``.
-Its worst clock slew is 139.6 ps at tt, against its limit of 150 ps, at a
-register of the packet-out FIFO in the core tree.
+The mean arrivals in sign-off's clocks report (the ``clock_arrival`` figures,
+which `Port timing` uses) agree with the means above within 2 ps for
+``cell_clk``, ``pkt_clk`` and ``reg_clk``. The check passes. Its worst
+clock-pin slew at tt is 149.7 ps, against its limit of 150 ps, at
+``u_pkt_out_fifo.gen_entry[2].word[15]``, a storage register of the
+packet-out FIFO in the core tree. The project's clock check reads 149.8 ps at
+the same pin, and in shift the pin sees the same slew.
 
 Scan clock
 ~~~~~~~~~~
@@ -225,54 +217,51 @@ registers (the shift window). The figures below are from the same clock
 check, without derates, and the window columns give each tree's earliest and
 latest register from that mean.
 
-====== ======== ======== ========= ======== ========= ========= =========== =========
+====== ======== ======== ========= ======== ========= ========= =========== ==========
 corner sinks    first    mean (ns) last     skew (ns) last,     macros,     run
                 (ns)               (ns)               derated   first-last
                                                       (ns)      (ns)
-====== ======== ======== ========= ======== ========= ========= =========== =========
-ss     13,637   2.920    3.065     3.239    0.319     3.401     2.945-3.143 signoff-7
-tt     13,637   1.636    1.717     1.827    0.190     1.918     1.646-1.799 signoff-7
-ff     13,637   1.093    1.161     1.237    0.144     1.299     1.104-1.225 signoff-7
-====== ======== ======== ========= ======== ========= ========= =========== =========
+====== ======== ======== ========= ======== ========= ========= =========== ==========
+ss     13,642   2.964    3.137     3.292    0.328     3.457     3.051-3.212 signoff-10
+tt     13,642   1.666    1.756     1.881    0.216     1.975     1.718-1.833 signoff-10
+ff     13,642   1.117    1.188     1.279    0.162     1.343     1.161-1.238 signoff-10
+====== ======== ======== ========= ======== ========= ========= =========== ==========
 
-====== ====== ========== ============ ============ ========
+====== ====== ========== ============ ============ ==========
 tree   corner registers  window,      window,      run
                          least (ns)   most (ns)
-====== ====== ========== ============ ============ ========
-core   ss     8,776      -0.131       +0.188       signoff-7
-cell   ss     1,310      -0.035       +0.020       signoff-7
-pkt    ss     3,453      +0.002       +0.125       signoff-7
-reg    ss     88         -0.032       +0.009       signoff-7
-core   tt     8,776      -0.072       +0.118       signoff-7
-cell   tt     1,310      -0.013       +0.035       signoff-7
-pkt    tt     3,453      -0.002       +0.068       signoff-7
-reg    tt     88         -0.034       -0.003       signoff-7
-core   ff     8,776      -0.064       +0.080       signoff-7
-cell   ff     1,310      -0.019       +0.032       signoff-7
-pkt    ff     3,453      -0.022       +0.037       signoff-7
-reg    ff     88         -0.045       -0.024       signoff-7
-====== ====== ========== ============ ============ ========
+====== ====== ========== ============ ============ ==========
+core   ss     8,776      -0.172       +0.156       signoff-10
+cell   ss     1,313      +0.025       +0.072       signoff-10
+pkt    ss     3,455      -0.063       +0.056       signoff-10
+reg    ss     88         +0.031       +0.089       signoff-10
+core   tt     8,776      -0.091       +0.125       signoff-10
+cell   tt     1,313      +0.016       +0.058       signoff-10
+pkt    tt     3,455      -0.050       +0.035       signoff-10
+reg    tt     88         -0.015       +0.015       signoff-10
+core   ff     8,776      -0.073       +0.090       signoff-10
+cell   ff     1,313      +0.008       +0.043       signoff-10
+pkt    ff     3,455      -0.040       +0.020       signoff-10
+reg    ff     88         -0.032       -0.010       signoff-10
+====== ====== ========== ============ ============ ==========
 
-At ss the insertion is 3.239 ns, within the specification's limit of 3.5 ns
-by 0.261 ns, and at tt (1.827 ns) and ff (1.237 ns) it meets the limit too.
-The skew (0.319 ns at most) and the window (0.188 ns at most) meet their
-limits at every corner, and the project's clock check passes on
-``signoff-7``. The core tree's own latest registers set the insertion and the
-window. In release 1.4 the insertion was 3.240 ns at ss with 0.569 ns of skew
-and a window of 0.385 ns, set by the reg tree's ungated registers
-(``signoff-6``), in release 1.3 3.321 ns (``signoff-5``), in release 1.2
-3.564 ns (``signoff-4``), and in release 1.1, with the pin on the south edge,
-7.786 ns (``signoff-3``). The floors of the structures that were tried are
+At ss the insertion is 3.292 ns, within the specification's limit of 3.5 ns
+by 0.208 ns, and at tt (1.881 ns) and ff (1.279 ns) it meets the limit too.
+The skew (0.328 ns at most) and the window (0.172 ns at most) meet their
+limits at every corner. The core tree's own registers set both, its latest
+the insertion and its earliest the window. The clock check passes on
+``signoff-10``. The floors of the structures that were tried are
 given in `Floorplan`, sections Floor of the shift insertion and Calibrated
-floors, and the trials of release 1.3 in ``runs/clock_tree_1.3.rst``.
+floors.
 
-In ``signoff-7`` sign-off puts the mean ``scan_clk`` arrival over the 13,627
-registers at 3.062 ns (ss), 1.714 ns (tt) and 1.157 ns (ff), within 3 ps of
+In ``signoff-10`` sign-off puts the mean ``scan_clk`` arrival over the 13,632
+registers at 3.133 ns (ss), 1.753 ns (tt) and 1.185 ns (ff), within 4 ps of
 the clock check's mean over registers and macros, and the register farthest
-from that mean 0.173 ns after it at ss (a capture register of
-``u_buffer_manager.g_ram[2]`` in the core tree). The chip should balance the
-``scan_clk`` pin as one sink with this mean. The clock check's latest arrival
-under the late derate is 3.401 ns at ss in ``signoff-7``.
+from that mean 0.173 ns before it at ss (a storage register of the
+packet-out FIFO, ``u_pkt_out_fifo.gen_entry[12].word[34]``, in the core
+tree). The chip should balance the ``scan_clk`` pin as one sink with this
+mean. The clock check's latest arrival under the late derate is 3.457 ns at
+ss.
 
 Port timing
 -----------
@@ -288,16 +277,16 @@ and each output to drive 20 fF, which stands for about 100 um of wire and the
 neighbour's input buffer. A longer chip-level wire must be repeated at the top
 and counted in the budget.
 
-============================ ========= ========== =========== ============== ===================== ========
+============================ ========= ========== =========== ============== ===================== ==========
 ports                        clock     input (ns) output (ns) left in block  mean arrival (ns),    run
                                                               in, out (ns)   ss, tt, ff
-============================ ========= ========== =========== ============== ===================== ========
-``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.688, 0.927, 0.627   signoff-7
-``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.290, 1.275, 0.855   signoff-7
-``dma_in_data``              pkt_clk   7.0                    8.52           2.290, 1.275, 0.855   signoff-7
-``dma_out_data``             pkt_clk              7.0         8.52           2.290, 1.275, 0.855   signoff-7
-``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.217, 1.219, 0.805   signoff-7
-============================ ========= ========== =========== ============== ===================== ========
+============================ ========= ========== =========== ============== ===================== ==========
+``utp_*``                    cell_clk  9.0        10.0        10.4, 9.4      1.510, 0.832, 0.559   signoff-10
+``pkt_in_*``, ``pkt_out_*``  pkt_clk   6.5        7.0         9.02, 8.52     2.309, 1.287, 0.870   signoff-10
+``dma_in_data``              pkt_clk   7.0                    8.52           2.309, 1.287, 0.870   signoff-10
+``dma_out_data``             pkt_clk              7.0         8.52           2.309, 1.287, 0.870   signoff-10
+``csr_*``                    reg_clk   16.0       16.0        22.8, 22.8     2.093, 1.135, 0.752   signoff-10
+============================ ========= ========== =========== ============== ===================== ==========
 
 The time left in the block is the period less the budget and the setup
 uncertainty. The mean arrivals are sign-off's. In shift every port,
@@ -309,37 +298,37 @@ worst slack of each group in the functional mode follows. Setup is worst at
 ss and hold at ff, and an input's slack is that of the register behind the
 pin.
 
-============================ ============ ============ ============ ============ ========
+============================ ============ ============ ============ ============ ==========
 ports                        input setup  input hold   output setup output hold  run
                              (ns)         (ns)         (ns)         (ns)
-============================ ============ ============ ============ ============ ========
-``utp_*``                    +8.286       +0.247       +7.415       +0.273       signoff-7
-``pkt_in_*``, ``pkt_out_*``  +3.935       +0.212       +5.661       +0.305       signoff-7
-``dma_in_data``              +6.050       +0.216                                 signoff-7
-``dma_out_data``                                       +7.122       +0.298       signoff-7
-``csr_*``                    +17.927      +0.172       +20.522      +0.314       signoff-7
-============================ ============ ============ ============ ============ ========
+============================ ============ ============ ============ ============ ==========
+``utp_*``                    +8.601       +0.302       +6.977       +0.273       signoff-10
+``pkt_in_*``, ``pkt_out_*``  +5.304       +0.144       +5.633       +0.365       signoff-10
+``dma_in_data``              +6.266       +0.164                                 signoff-10
+``dma_out_data``                                       +6.879       +0.245       signoff-10
+``csr_*``                    +19.053      +0.220       +20.418      +0.459       signoff-10
+============================ ============ ============ ============ ============ ==========
 
 The worst input setup of the packet group that sign-off reports is at
-``pkt_in_valid``, and its worst output setup at ``pkt_in_ready``. At ss the
-registers of ``u_pkt_out_port.out_word``, behind ``pkt_out_ready``, have worse
-paths from inside the block (from the pointer synchronizer of the packet-out
-FIFO), and sign-off's endpoint reports do not show the input's own paths to
-them. The read-back's flat timing of the hand-off netlist and constraints
-puts the worst input setup of the block at ss at +3.93 ns in ``signoff-7``.
+``pkt_out_ready`` (into ``u_pkt_out_port.out_error``), and its worst output
+setup at ``pkt_in_ready``. Sign-off reports the worst path of each endpoint
+only, so an input's own path to a register whose worst path starts inside
+the block does not appear. The read-back's flat timing of the hand-off
+netlist and constraints puts the worst input setup of the block at ss at
++4.51 ns in ``signoff-10``, below every input figure of the table.
 
 The clock arrivals at the port registers stay close to the mean, as
 sign-off's clocks check measures them (the largest distance of a port
 register's clock arrival from the mean, at ss):
 
-========= ================ ========== ========
+========= ================ ========== ==========
 clock     port registers   skew (ns)  run
-========= ================ ========== ========
-cell_clk  56               0.021      signoff-7
-pkt_clk   472              0.049      signoff-7
-reg_clk   80               0.024      signoff-7
-scan_clk  13,627 (shift)   0.173      signoff-7
-========= ================ ========== ========
+========= ================ ========== ==========
+cell_clk  56               0.020      signoff-10
+pkt_clk   472              0.060      signoff-10
+reg_clk   78               0.033      signoff-10
+scan_clk  13,632 (shift)   0.173      signoff-10
+========= ================ ========== ==========
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -357,25 +346,25 @@ moves with the corner and with the latency that the chip adds ahead of the
 block's clock pin, as the mean arrival does, while a number would hold at one
 corner only.
 
-======== ============================================================== =================== =========
+======== ============================================================== =================== ==========
 clock    reference pin                                                  from the mean (ps), run
                                                                         ss, tt, ff
-======== ============================================================== =================== =========
-cell_clk ``u_tx_fifo.rd_peer_flush_done$_DFF_PP0_/CLK``                 +1, +1, 0           signoff-7
-pkt_clk  ``u_pkt_in_fifo.gen_entry[53].word[42]$_DFF_P_/CLK``           +1, +1, 0           signoff-7
-reg_clk  ``u_csr_port.csr_rdata[31]$_DFF_P_/CLK``                       0, +1, +5           signoff-7
-scan_clk ``u_tx_fifo.gen_entry[46].word[4]$_DFF_P_/CLK``                -1, 0, +1           signoff-7
-======== ============================================================== =================== =========
+======== ============================================================== =================== ==========
+cell_clk ``u_rx_fifo.gen_entry[1].word[13]$_DFF_P_/CLK``                0, -1, 0            signoff-10
+pkt_clk  ``u_pkt_in_fifo.gen_entry[8].word[28]$_DFF_P_/CLK``            -1, 0, +1           signoff-10
+reg_clk  ``u_csr_port.hold_wdata[15]$_DFF_P_/CLK``                      -3, -3, -2          signoff-10
+scan_clk ``u_pkt_out_fifo.gen_entry[26].word[14]$_DFF_P_/CLK``          +1, -1, +1          signoff-10
+======== ============================================================== =================== ==========
 
-The pins were picked on the final layout of ``signoff-7`` (release 1.5), and
-the header of each file lists them again with these distances. Sign-off
-picks its register at each corner on its own, so it may name another one. On
-the netlist with the hand-off SPEF, the flat timing of the read-back under the
-hand-off constraints (`Sign-off checks`, section Hand-off read-back) puts the
-worst input setup at ss at +3.93 ns, the +3.935 ns of sign-off's
-``pkt_in_valid`` path above; the read-back's Liberty views read 0.16 ns more
-at ss, 0.09 ns at tt and 0.07 ns at ff, and their output slacks lie within
-0.03 ns of the flat timing's (``build/handoff/readback.txt``).
+The pins were picked on the final layout of ``signoff-10``, and the header
+of each file lists them again with these distances. Sign-off picks its
+register at each corner on its own, so it may name another one (in
+``signoff-10`` it took ``u_csr_port.hold_wdata[10]`` for ``reg_clk`` at ss).
+On the netlist with the hand-off SPEF, the flat timing of the read-back under
+the hand-off constraints (`Sign-off checks`, section Hand-off read-back) puts
+the worst input setup at ss at +4.51 ns. The read-back's Liberty views read
+0.15 ns more at ss, 0.09 ns at tt and 0.07 ns at ff, and their output slacks
+lie within 0.08 ns of the flat timing's (``build/handoff/readback.txt``).
 
 Flow and sign-off timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,43 +376,47 @@ sessions read the wires before the constraints, as sign-off does, and each
 port budget takes the reference register that sign-off takes. The worst
 setup and hold of each mode and corner compare as follows:
 
-===== ====== ============ ============ ============ ============ =========
+===== ====== ============ ============ ============ ============ ==========
 mode  corner setup, flow  setup,       hold, flow   hold,        run
              (ns)         sign-off     (ns)         sign-off
                           (ns)                      (ns)
-===== ====== ============ ============ ============ ============ =========
-func  ss     +0.298       +0.299       +0.320       +0.322       signoff-7
-func  tt     +4.763       +4.773       +0.171       +0.169       signoff-7
-func  ff     +5.057       +5.068       +0.094       +0.091       signoff-7
-shift ss     +21.652      +21.649      +0.465       +0.465       signoff-7
-shift tt     +22.276      +22.272      +0.216       +0.216       signoff-7
-shift ff     +22.551      +22.548      +0.133       +0.133       signoff-7
-===== ====== ============ ============ ============ ============ =========
+===== ====== ============ ============ ============ ============ ==========
+func  ss     +0.381       +0.381       +0.308       +0.306       signoff-10
+func  tt     +4.480       +4.491       +0.150       +0.148       signoff-10
+func  ff     +4.890       +4.901       +0.077       +0.073       signoff-10
+shift ss     +21.074      +21.070      +0.524       +0.515       signoff-10
+shift tt     +21.992      +21.989      +0.226       +0.239       signoff-10
+shift ff     +22.385      +22.383      +0.115       +0.115       signoff-10
+===== ====== ============ ============ ============ ============ ==========
 
-The two differ by more than 3 ps only in functional setup at tt and ff
-(10 and 11 ps). In ``signoff-7`` the worst functional setup at tt and ff is
-the read of payload bank 1 (``u_payload_buffer.g_bank[1]``) into
-``u_payload_buffer.bank_q[140]``. It is launched on the falling edge at the
-macro's ``clk0`` and captured on the next rising edge, and the flow's timer
-credits 0.01 to 0.02 ns of clock reconvergence pessimism on the part of the
-core tree that launch and capture share. At ss the worst setup path runs
-from ``u_timeout_scanner.tick_count[0]`` through two adder chains to
-``u_buffer_manager.free_count[8]``, launched and captured on rising edges.
-In the functional mode at ss the worst hold is the removal check at
-``u_csr_port.host_state[0]``, and at ff the removal check at the clear pin of
-``u_rx_fifo.rd_peer_flush_done``.
+The two differ by more than 4 ps only in functional setup at tt and ff
+(11 ps each) and in shift hold at ss and tt (9 and 13 ps). In ``signoff-10``
+the worst functional setup at tt and ff is the read of the link RAM
+(``u_buffer_manager.g_ram[0]``) into ``u_buffer_manager.g_ram[0].capture[29]``
+(``capture[30]`` in the flow's report). It is launched on the falling edge at
+the macro's ``clk0`` and captured on the next rising edge. On the part of the
+core tree that launch and capture share, sign-off credits 0.040 ns of clock
+reconvergence pessimism at tt and 0.031 ns at ff, about 0.01 ns more than the
+flow's timer. At ss the worst setup path runs from
+``u_buffer_manager.phase[4]`` to ``u_buffer_manager.g_queue[6].frames[8]``.
+In the functional mode the worst hold at ss is the removal check at the clear
+pin of ``u_core_ready_pkt_sync.second_stage``, and at tt and ff the removal
+check at the clear pin of ``u_pkt_in_fifo.rd_peer_flush_done``. In shift both
+timers put the worst hold at ss on the removal check at the clear pin of
+``u_reg_reset.second_stage`` from ``reg_rst_n``. At tt and ff sign-off's worst
+hold runs from ``pkt_in_data[11]`` into ``u_pkt_in_port.stage_word[11]``, and
+the flow's is the output hold of ``dma_out_data[1]``.
 
-Output ports are also read differently, though none sets a figure of the
-table. On an output delay with ``-reference_pin``, the flow's timer takes the
-reference register's clock latency from the capture side of the check (late
-for hold, early for setup) and gives common-path credit, while sign-off takes
-it from the other side without credit. The final report lists no output
-path, and a session of the flow's timer on the same final layout, parasitics
-and constraints read in ``signoff-5`` at ss hold +0.787 ns at
-``dma_out_data[50]``, where sign-off read +0.934 ns, and setup +7.367 ns at
-``utp_tx_data[11]``, where sign-off read +7.495 ns. The flow's figures were
-the lower ones, and a port that meets its budget in the flow meets it at
-sign-off. This comparison was not repeated on ``signoff-6`` or ``signoff-7``.
+Output ports are read differently. On an output delay with
+``-reference_pin``, the flow's timer takes the reference register's clock
+latency from the capture side of the check (late for hold, early for setup)
+and gives common-path credit, while sign-off takes it from the other side
+without credit. In ``signoff-10`` the flow reads the shift hold of
+``dma_out_data[1]`` at +0.226 ns at tt and +0.115 ns at ff, where sign-off
+reads +0.408 ns and +0.242 ns, and the functional setup of ``csr_rdata[22]``
+at ss at +20.29 ns, where sign-off reads +20.418 ns. The flow's figures are
+the lower ones, so a port that meets its budget in the flow meets it at
+sign-off.
 
 DMA pass-through
 ~~~~~~~~~~~~~~~~
@@ -434,12 +427,12 @@ so the bus keeps running through every reset, and ``dma_out_data`` is
 undefined until two edges have passed after power-up. The first stage
 (``u_dma_pipe.north_stage``) sits in a region 27.2 um deep under the north
 pins, and the second (``u_dma_pipe.south_stage``) in a region of the same
-depth over the south pins, both from x = 2,616.48 um to 3,013.92 um. The
+depth over the south pins, both from x = 2,645.92 um to 3,043.36 um. The
 path between them crosses about 2.04 mm of the die within one ``pkt_clk``
-cycle and has no timing exception. Its worst setup slack is +9.220 ns at ss
-and its worst hold slack +0.610 ns at ff in ``signoff-7``. One ``pkt_clk``
+cycle and has no timing exception. Its worst setup slack is +9.789 ns at ss
+and its worst hold slack +0.624 ns at ff in ``signoff-10``. One ``pkt_clk``
 tree from the east edge reaches both stages, and their registers are among
-the 472 port registers within 0.049 ns of the mean above.
+the 472 port registers within 0.060 ns of the mean above.
 
 Resets
 ------
@@ -453,7 +446,7 @@ behaviour is given in `Interface`, section Resets.
 ============== ======== ============== ======================================================
 reset          domain   minimum width  effect when asserted alone
 ============== ======== ============== ======================================================
-``core_rst_n`` core_clk 40 ns          Clears the core, its queues, chains and calendar. A
+``core_rst_n`` core_clk 25.72 ns       Clears the core, its queues, chains and calendar. A
                                        frame on ``pkt_out`` is closed by one beat with
                                        ``pkt_out_last`` and ``pkt_out_error``. An initialization
                                        pass of 256 core cycles follows the release.
@@ -468,22 +461,18 @@ reset          domain   minimum width  effect when asserted alone
                                        acknowledged.
 ============== ======== ============== ======================================================
 
-In release 1.5 a pulse must last at least two cycles of each clock of the
-FIFOs that it flushes, which gives the widths above (two ``cell_clk`` cycles
-for ``core_rst_n`` and ``cell_rst_n``, two ``pkt_clk`` cycles for
-``pkt_rst_n``). ``reg_rst_n`` flushes no FIFO, and the testbench holds it low
-for three ``reg_clk`` edges.
-
-Release 1.6 keeps that rule for ``cell_rst_n`` and ``pkt_rst_n``. Its
-``core_rst_n`` needs two ``core_clk`` cycles (25.7 ns), and ``cell_clk`` and
-``pkt_clk`` may run through it or be held still from before its assertion
-until after its release, as a UTOPIA PHY does whose line is down. A held
-clock must resume only once ``core_rst_n`` is high again, during the
-initialization pass or after it. The receive and packet-in FIFOs are then
+A ``cell_rst_n`` or ``pkt_rst_n`` pulse must last at least two cycles of each
+clock of the FIFOs that it flushes, which gives the widths above (two
+``cell_clk`` cycles for ``cell_rst_n``, two ``pkt_clk`` cycles for
+``pkt_rst_n``). A ``core_rst_n`` pulse needs two ``core_clk`` cycles, and
+``cell_clk`` and ``pkt_clk`` may run through it or be held still from before
+its assertion until after its release, as a UTOPIA PHY does whose line is
+down. A held clock must resume only once ``core_rst_n`` is high again, during
+the initialization pass or after it. The receive and packet-in FIFOs are then
 empty when the core leaves reset, and the first edges of the resumed clock
 behave as those after a core reset with the clock running (`Interface`,
-section Held interface clock). Release 1.6 is release 1.5's layout with this
-change made in metal on 16 of its spare gates (``runs/eco_1.6.rst``).
+section Held interface clock). ``reg_rst_n`` flushes no FIFO, and the
+testbench holds it low for three ``reg_clk`` edges.
 
 At power-up the four resets should be asserted together with every clock
 running and held for at least three ``reg_clk`` cycles (120 ns). The block
@@ -515,29 +504,30 @@ pin           dir use
 Every flip-flop is a scan flip-flop, and each chain stays inside one domain.
 In shift every chain is clocked by ``scan_clk`` through its domain's tree.
 
-===== ================ ================= ====== ========== ============================== ========
+===== ================ ================= ====== ========== ============================== ==========
 chain scan_in          scan_out          domain flip-flops clock in shift                 run
-===== ================ ================= ====== ========== ============================== ========
-0     ``scan_in[0]``   ``scan_out[0]``   core   2,185      ``scan_clk`` through core tree signoff-7
-1     ``scan_in[1]``   ``scan_out[1]``   core   2,189      ``scan_clk`` through core tree signoff-7
-2     ``scan_in[2]``   ``scan_out[2]``   core   2,184      ``scan_clk`` through core tree signoff-7
-3     ``scan_in[3]``   ``scan_out[3]``   core   2,218      ``scan_clk`` through core tree signoff-7
-4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,737      ``scan_clk`` through pkt tree  signoff-7
-5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-7
-6     ``scan_in[6]``   ``scan_out[6]``   cell   1,310      ``scan_clk`` through cell tree signoff-7
-7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-7
-===== ================ ================= ====== ========== ============================== ========
+===== ================ ================= ====== ========== ============================== ==========
+0     ``scan_in[0]``   ``scan_out[0]``   core   2,197      ``scan_clk`` through core tree signoff-10
+1     ``scan_in[1]``   ``scan_out[1]``   core   2,188      ``scan_clk`` through core tree signoff-10
+2     ``scan_in[2]``   ``scan_out[2]``   core   2,207      ``scan_clk`` through core tree signoff-10
+3     ``scan_in[3]``   ``scan_out[3]``   core   2,184      ``scan_clk`` through core tree signoff-10
+4     ``scan_in[4]``   ``scan_out[4]``   pkt    1,739      ``scan_clk`` through pkt tree  signoff-10
+5     ``scan_in[5]``   ``scan_out[5]``   pkt    1,716      ``scan_clk`` through pkt tree  signoff-10
+6     ``scan_in[6]``   ``scan_out[6]``   cell   1,313      ``scan_clk`` through cell tree signoff-10
+7     ``scan_in[7]``   ``scan_out[7]``   reg    88         ``scan_clk`` through reg tree  signoff-10
+===== ================ ================= ====== ========== ============================== ==========
 
-The chains hold 13,627 flip-flops. The order of each chain is
+The chains hold 13,632 flip-flops. The order of each chain is
 ``scan_chains.txt`` in the layout's build folder. The chains are stitched
 by place after the first global placement, so the split of the core domain's
-8,776 flip-flops over chains 0 to 3 follows the placement (2,203, 2,181,
-2,166 and 2,226 in release 1.3). The longest chain needs 2,218 shift cycles,
-111 us at 50 ns. The worst hold in sign-off's shift
-timing of ``signoff-7`` is +0.465 ns at ss, +0.216 ns at tt and +0.133 ns at
-ff, and the flow's own final report reads it within 1 ps (`Flow and
-sign-off timing`). At tt and ff that path runs into the ``din0`` pins of
-``u_buffer_manager.g_ram[2]``.
+8,776 flip-flops over chains 0 to 3 follows the placement. The longest chain
+needs 2,207 shift cycles, 110 us at 50 ns. The worst hold in sign-off's shift
+timing of ``signoff-10`` is +0.515 ns at ss, +0.239 ns at tt and +0.115 ns at
+ff, each on a path from an input pin (`Flow and sign-off timing`). Inside the
+block it is +0.551 ns at ss, into the address pins of context RAM B
+(``u_buffer_manager.g_ram[2]``), and +0.245 ns at tt and +0.128 ns at ff, on
+the chain from ``u_buffer_manager.g_ram[2].pin_wdata[13]`` to the scan input
+of ``pin_wdata[8]``.
 
 The macros are deselected while ``test_mode`` is high, so shift never writes
 a RAM, although ``scan_clk`` reaches their ``clk0`` pins. They are outside the
@@ -565,26 +555,26 @@ Each pin is 3.20 um wide, and k runs from 0 to 20. The supply pins are the
 ================================ =============== ========== ==========
 result                           value           limit      run
 ================================ =============== ========== ==========
-static IR drop, ``VDD``          0.54% (9.8 mV)  3%         signoff-7
-static IR drop, ``VSS``          0.52% (9.4 mV)  3%         signoff-7
-total power, tt                  102.4 mW                   signoff-7
-of which the macros              71.0 mW                    signoff-7
-of which the clock network       16.8 mW                    signoff-7
+static IR drop, ``VDD``          0.54% (9.8 mV)  3%         signoff-10
+static IR drop, ``VSS``          0.55% (9.8 mV)  3%         signoff-10
+total power, tt                  103.6 mW                   signoff-10
+of which the macros              71.0 mW                    signoff-10
+of which the clock network       18.2 mW                    signoff-10
 ================================ =============== ========== ==========
 
-The power is that of the testbench run ``workload`` from 90,791 ns to
-130,791 ns. In that window four PHYs offer cells without pause and packets are
+The power is that of the testbench run ``workload`` from 92,111 ns to
+132,111 ns. In that window four PHYs offer cells without pause and packets are
 offered back to back on eight VCs with all 64 calendar slots enabled, so the
 block carries one cell each way per 48 core cycles, and the DMA bus takes a
 new random word at every ``pkt_clk`` edge. The activity comes from a
 simulation without cell delays, so glitch power is not counted. By class of
-cell (``make power-classes``), logic takes 7.15 mW, the placement and repair
-buffers 6.59 mW (6.60 mW in release 1.4, ``signoff-6``), the clock trees
-with their gates 16.74 mW (16.68 mW), the port, hold, delay and antenna
-cells 0.94 mW, the spare cells 2.8 nW, and leakage 0.14 mW, almost all of it
-in the macros. The drop was computed with the grid fed at all 42 strap ends of each
-net. The chip's own drop to those strap ends adds to it, and both levels
-share the limit of 3%.
+cell (``make power-classes``), logic takes 7.29 mW, the placement and repair
+buffers 6.37 mW, the clock trees with their gates 18.16 mW, the port, hold,
+delay and antenna cells 0.72 mW, the spare cells 2.8 nW, and leakage
+0.14 mW, almost all of it in the macros. The total is 0.56 mW over the
+103 mW that ``make power-classes`` allows, so that script fails. The drop was
+computed with the grid fed at all 42 strap ends of each net. The chip's own
+drop to those strap ends adds to it, and both levels share the limit of 3%.
 
 Physical
 --------
@@ -601,12 +591,15 @@ macros                     six ``sky130_sram_2kbyte_1rw1r_32x512_8`` and four
                            ``sky130_sram_1kbyte_1rw1r_32x256_8``, all inside the core
 macro keep-outs (inside)   a 5 um hard placement blockage round every macro and a soft
                            one in each of the seven gaps between macros of a row
-LEF obstruction            nwell, pwell, li1 and met1 to met5 over the whole die
+LEF obstruction            li1 and met1 to met5, the merged shapes of each layer with the
+                           grid's straps cut out
 ========================== ===============================================================
 
-The top level may route nothing over the block. Its LEF obstructs every
-layer up to met5 over the whole die, since the block's own grid uses met5
-across it. Routes to the pins end at the die edge on the pin's layer. The
+The top level may route nothing over the block, whose own grid uses met5
+across it. The LEF's obstructions follow the block's shapes and leave gaps
+between them, so the chip must keep its routes off the block with a routing
+blockage of its own. Routes to the pins end at the die edge on the pin's
+layer. The
 keep-outs round the macros are inside the block and need nothing from the
 top, and the abstract sets no halo of its own, so the chip's rules for
 spacing at a block's edge apply.
@@ -624,9 +617,9 @@ The following checks are open, were not run, or must be repeated at the chip:
 
 * Hold at the macro inputs rests on the typical view's hold times, which the
   10% derate does not scale. The worst at ff in the hold-fix account is
-  +0.133 ns at the inputs of ``u_buffer_manager.g_ram[2]`` in ``signoff-7``
-  (+0.150 ns at payload bank 5 in ``signoff-6``). The chip must check hold at
-  every macro pin again with a fast view of the macros.
+  +0.162 ns at the inputs of context RAM B (``u_buffer_manager.g_ram[2]``)
+  in ``signoff-10``. The chip must check hold at every macro pin again with a
+  fast view of the macros.
 * The Liberty views of the hand-off are written from the functional
   constraints only, so they hold no model of the shift mode. Shift timing at
   the chip needs the netlist and SPEF of the hand-off with
@@ -636,29 +629,36 @@ The following checks are open, were not run, or must be repeated at the chip:
   times the block by its Liberty models must give the port budgets against
   the clock alone, with ideal clocks, since the models' arcs already hold
   the block's clock latency. The read-back times the models that way, and
-  their port slack lies within 0.20 ns of the flat timing.
-* ``signoff-7`` gave ``SIGNOFF PASS`` with 29 checks, the lock check, drc,
-  lvs, bench, coverage and mutants among them, and the project's floorplan
-  check, scan shift simulation, reset check, clock check, hold-fix account
-  (0.68% of the cell area, 958 cells), read-back of every hand-off view, cell
-  count, trunk-layer check and power classes pass on it. The release run on
-  the same build passed with the release bars (``runs/release_1.5.rst``).
-  Sign-off's drc and lvs read the labelled GDS of the hand-off
-  (``signoff/aal5_sar.toml``), the file that goes to the chip.
-* The worst clock-pin slew at tt is 140 ps, within sign-off's 150 ps by 10 ps,
-  and a clock gate's clock pin (``u_csr_port.read_data_gate``) sees 188 ps.
-  A chip that loads the block's clock pins more heavily than the constraints'
-  ``buf_8`` drivers assume should check it again.
+  their port slack lies within 0.21 ns of the flat timing.
+* ``signoff-10`` gave ``SIGNOFF PASS`` with 29 checks, the lock check, drc,
+  lvs, bench, coverage and mutants among them. Of the project's scripts, the
+  floorplan check, scan shift simulation, reset check, clock check, hold-fix
+  account (0.62% of the cell area, 835 cells), read-back of every hand-off
+  view, trunk-layer check and the held-clock and core-reset tests on the
+  final netlist pass. Two fail on the project's own aims, which are not
+  limits of the requirements: the cell count on the cell area (708,446 um2
+  against 700,000 um2) and the power classes on the workload power
+  (103.56 mW against 103 mW). Sign-off's drc and lvs read the labelled GDS of the
+  hand-off (``signoff/aal5_sar.toml``), the file that goes to the chip.
+* The worst clock-pin slew at tt is 149.7 ps, at a register of the
+  packet-out FIFO's storage, 0.3 ps under sign-off's limit of 150 ps
+  (`Clocks`). The limit covers register and macro clock pins only, and the
+  clock pin of the gate ``u_pkt_in_fifo.gen_entry[53].entry_gate`` in the
+  packet tree sees 164.7 ps. A chip that loads the block's clock pins more
+  heavily than the constraints' ``buf_8`` drivers assume makes these slews
+  worse, and must check them again.
 * DRC and LVS take the macros as black boxes, and the density rules were not
   checked. The router's checker skips some ``LEF58_ENCLOSURE`` rules and holds
   nets with a non-default rule to the LEF's spacing.
 * The macro views limit the slew at the address and mask pins to 0.04 ns,
   which no cell meets. The layout and the constraints hold these pins to
   0.5 ns instead, as `Constraints`, section Derates and limits, explains.
-  Sign-off holds these macro pins to that limit, and the worst is 0.419 ns
-  at ss in ``signoff-7``.
+  Sign-off holds these macro pins to that limit, and the worst is 0.393 ns
+  at ss in ``signoff-10``.
 * The equivalence checks compare with ``scan_en`` low and leave out the
   eight ``scan_out`` pins, which the scan shift simulation covers. Against
-  the RTL, 14 of 41,729 compare points rest on 64 random runs of
-  20,000 cycles rather than a proof in ``signoff-7``. Three mutants survive
-  the testbench with no visible effect (``tb/README.rst``).
+  the RTL, 13 of 41,744 compare points rest on 64 random runs of
+  20,000 cycles rather than a proof in ``signoff-10``. One of the 30 mutants
+  survives the testbench, ``frame_open`` stuck at 1 in
+  ``rtl/pkt_out_port.sv`` line 51, which changes no port under the inputs
+  that the Interface allows (``tb/README.rst``).

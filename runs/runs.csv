@@ -102,3 +102,24 @@ eco-trial-1,2026-12-22,b1a2d14,eco,,,,,,,,first ECO stage on release 1.5's layou
 eco-trial-2,2026-12-22,19e21c3,eco,,,,,,,,stage after review: 16 spares; 35 nets of which one moved by the router; passed at its first attempt; flow's final-slack none negative; runs/eco_1.6.rst
 signoff-8,2026-12-22,2d328da,signoff,+0.299,0.00,+0.091,2,0,691685,47941,make signoff from a clean checkout where the locked limits could be read; release 1.5's final DEF equal to signoff-7's; SIGNOFF PASS aal5_sar_eco 30 checks with the frozen check (0 cells added removed resized moved; 35 nets rerouted) and the lock check; own scripts pass; mask changes mcon met1-met4 and vias; 102.44 mW; runs/release_1.6.rst
 release-1.6,2026-12-22,2d328da,signoff,+0.299,0.00,+0.091,2,0,691685,47941,signoff run signoff/aal5_sar_eco.toml --release on the build of signoff-8; SIGNOFF PASS 31 checks; lock passed; record 22 of 22 within 2%; runs/release_1.6.rst
+flow-17a,2026-12-22,9fee41b,global_route,,,,201 short,,,,release 1.7 RTL on release 1.5's floorplan (80 um gaps): 1124 gcell edges over the adjusted capacity and 201 short of tracks in the gap between banks 3 and 4; calendar and half the register port placed in the manager band; runs/release_1.7_trials.rst
+exp-A,2026-12-22,9fee41b,global_route,-0.836,,,13,,,,release 1.6 RTL on the 80 um floorplan; worst slack before the clock tree's repair; runs/release_1.7_trials.rst
+exp-B,2026-12-22,9fee41b,global_route,-1.788,,,1,,,,release 1.6 RTL with the new scheduler; runs/release_1.7_trials.rst
+exp-C,2026-12-22,9fee41b,global_route,-2.979,,,17,,,,release 1.7 RTL with the old scheduler; runs/release_1.7_trials.rst
+exp-D,2026-12-22,9fee41b,global_route,-0.851,,,201 short,,,,release 1.7 RTL at four threads: the same overflow as flow-17a edge for edge; runs/release_1.7_trials.rst
+flow-17c,2026-12-22,9fee41b,global_route,,,,31 short,,,,80 um gaps and the calendar region in the channel: 295 over the adjusted capacity and 31 short in the same gap; runs/release_1.7_trials.rst
+trial-P,2026-12-22,9fee41b,eco_shift,-4.916,,,5,,,,100 um gaps and the calendar region: worst before repair on the timeout scanner to rx_used path across the south bank row; the shift ECO stopped on one clock pin at 0.51 ns of slew (TIMEOUT gate's leaf over 1158 um); runs/release_1.7_trials.rst
+flow-17d,2026-12-22,856ffd7,final,+0.526,0.00,,8,0,725027,,100 um gaps; calendar region; wide leaves built by the tree builder (balanced to 3.422 ns); scan_clk shift insertion 3.951 ns derated at ss; 12624 placement and repair buffers; runs/release_1.7_trials.rst
+trial-K3,2026-12-22,856ffd7,final,,,,8,,717514,,100 um gaps; calendar region; gate copies of two registers; worst before repair -4.868 ns; runs/release_1.7_trials.rst
+trial-K2,2026-12-22,856ffd7,global_route,-1.816,,,6,,,,100 um gaps; no region; copies of two; stopped; runs/release_1.7_trials.rst
+trial-K4,2026-12-22,856ffd7,global_route,-1.545,,,3,,,,120 um gaps; calendar region; copies of two; stopped; runs/release_1.7_trials.rst
+trial-K5,2026-12-22,856ffd7,final,+0.367,0.00,,5,0,707210,,120 um gaps; no region; copies of two; worst before repair -0.470 ns; the settings of commit 1d12b10; runs/release_1.7_trials.rst
+trial-L1,2026-12-22,856ffd7,final,+0.384,0.00,,2,0,706835,,as K5 with copies of four; scan_clk shift insertion 3.495 ns derated at ss; runs/release_1.7_trials.rst
+trial-L2,2026-12-22,856ffd7,global_route,+0.229,,,1 short,,,,gaps 120 and 80 um; copies of two; runs/release_1.7_trials.rst
+trial-L3,2026-12-22,856ffd7,final,+0.250,0.00,,60,0,707151,,gaps 120 and 80 um; copies of four; tree balanced to 3.037 ns; runs/release_1.7_trials.rst
+signoff-9,2026-12-22,1d12b10,signoff,+0.368,0.00,,5,0,707210,,make signoff from a clean checkout: SIGNOFF FAIL aal5_sar 28 passed failed clocks (41 register clock pins of the packet-out FIFO at 162.2 ps at tt against 150 ps); own clock_tree cell_count (707210 um2) and power_classes (103.49 mW) fail; runs/release_1.7.rst
+trial-T1,2026-12-22,1d12b10,cts,,,,,,,,leaf split among buffers above 0.09 pF: the tree balanced to 3.118 ns; stopped; runs/release_1.7_trials.rst
+trial-T2,2026-12-22,1d12b10,final,+0.381,0.00,+0.073,12,0,708446,,gate copies while a group's estimate is over 0.09 pF (682 copies): sign-off --only clocks slack electrical pass; worst clock pin 149.68 ps at tt; the settings of commit 966f411; runs/release_1.7_trials.rst
+trial-T3,2026-12-22,1d12b10,eco_shift,,,,,,,,as T2 at 0.08 pF: 734 copies; tree balanced to 3.015 ns; the shift ECO stopped on two data nets over their slew limit; runs/release_1.7_trials.rst
+signoff-10,2026-12-23,966f411,signoff,+0.381,0.00,+0.073,12,0,708446,48786,make signoff from a clean checkout where the locked limits could be read; layout equal to trial T2's; SIGNOFF PASS aal5_sar 29 checks; worst clock pin 149.68 ps at tt; own scripts pass but cell_count (708446 um2 over the 700000 aim) and power_classes (103.56 mW over 103.0); held-clock and core reset tests pass on the final netlist; runs/release_1.7.rst
+release-1.7,2026-12-23,966f411,signoff,+0.381,0.00,+0.073,12,0,708446,48786,signoff run signoff/aal5_sar.toml --release on the build of signoff-10; SIGNOFF PASS 30 checks; lock passed; record 22 of 22 within 2%; runs/release_1.7.rst

@@ -8,73 +8,67 @@ passes through it in two register stages. The block is built flat in sky130hd
 at 77.76 MHz, with six 512x32 and four 256x32 SRAM macros, four functional
 clocks, a scan clock and the modes `func` and `shift`.
 
-**Status: signed off (release 1.6).** The closing run `signoff-8` (`make
-signoff` from a clean checkout of commit 2d328da, where the locked limits
-could be read) rebuilt release 1.5's layout, found its final DEF equal to
-that of release 1.5's closing run `signoff-7` byte for byte, carried the
-release 1.6 change onto it in metal alone and gave `SIGNOFF PASS
-aal5_sar_eco: 30 passed` on `signoff/aal5_sar_eco.toml`, its frozen check
-(`cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
-nets_rerouted=35`) and lock check included. Every own script passed on the
-ECO's layout: scan shift, four-state reset, clock trees, hold-fix account,
-hand-off read-back, cell count, trunk layers, power classes, the directed
-held-clock tests on the final netlist and the mask change list. The release
-run on the same build gave `SIGNOFF PASS aal5_sar_eco: 31 passed` with the
-release bars, the locked limits compared and the record within 2%.
-`signoff/pending` is empty.
+**Status: signed off (release 1.7), with two of the project's own aims
+missed.** The closing run `signoff-10` (`make signoff` from a clean checkout
+of commit 966f411 at eight threads, where the locked limits could be read)
+built the layout from synthesis and gave `SIGNOFF PASS aal5_sar: 29 passed`
+on `signoff/aal5_sar.toml`, lock check included. The release run on the same
+build gave `SIGNOFF PASS aal5_sar: 30 passed` with the release bars, the
+locked limits compared and the record 22 of 22 within 2%. `signoff/pending` is empty. Of the project's own
+scripts, scan shift, four-state reset, clock trees, hold-fix account,
+hand-off read-back, trunk layers, the floorplan check and the held-clock and
+core reset tests on the final netlist pass; the cell count fails on its area
+aim (708,446 um2 without taps against 700,000) and the power classes on
+theirs (103.56 mW against 103.0). Both aims were set for release 1.4's and
+1.5's layouts and are not in the requirements; what moved them is in
+`runs/release_1.7_trials.rst`, section Area, and under What is open below.
 
-Release 1.6 is release 1.5's layout with one functional change
-(`runs/eco_1.6.rst`, `runs/release_1.6.rst`). With `cell_clk` or `pkt_clk`
-held still through a core reset, release 1.5's receive and packet-in FIFOs
-kept their write pointer, so the core read old words again after its
-initialization pass; the Interface's reset rule excluded that case. In
-release 1.6 the peer reset clears the write code of both FIFOs at once, so a
-held interface clock may resume once `core_rst_n` is released (Interface,
-section Held interface clock). The RTL of release 1.6 is `rtl/` with the
-patch in `eco/`: `rtl/` stays release 1.5's RTL, the source of the frozen
-layout, and `make` applies `eco/fifo_reset.patch` to a copy in
-`build/eco/rtl` and synthesizes it with release 1.5's script into the ECO's
-reference netlist. The ECO stage (`eco/metal_eco.py`, `make eco-layout`)
-finds the register pins whose function differs, builds the two new clears
-from 16 spare gates and routes 35 nets again; the masks that change are mcon
-and met1 to met4 with their vias. Every other figure of sign-off is release
-1.5's or within 0.4% of it (`runs/release_1.6.rst`).
+Release 1.7 mends three faults of release 1.6 in the RTL (`runs/release_1.7.rst`):
 
-Release 1.5 is commit 144dd9c (tag `release-1.5`, `runs/release_1.5.rst`),
-signed off with its spare cells unused. `signoff/aal5_sar.toml` stays its
-configuration, and `make signoff-base` runs that sign-off on the layout that
-the ECO starts from (not run for release 1.6, for which the byte-for-byte
-rebuild of `signoff-7`'s database stands). Release 1.4 is commit 1cfaf27 (tag `release-1.4`,
-`runs/release_1.4.rst`), signed off with 10,097 placement and repair buffers
-and 102.4 mW. Release 1.3 is commit 275c34d (tag `release-1.3`,
-`runs/release_1.3.rst`), signed off with `scan_clk`'s shift insertion at
-3.321 ns. Release 1.2 is commit e1e6979 (tag `release-1.2`), which passes
-the same sign-off but misses the shift insertion at ss (3.564 ns). Release
-1.1 is commit 0c13859 (tag `release-1.1`), with `scan_clk` on the south
-edge, and release 1.0 is commit bed3aa2 (tag `release-1.0`), whose core
-insertion at ss is 4.52 ns. Each is rebuilt by `git clone` of this
-repository, `git checkout` of its commit (or tag) and `make signoff` in that
-clean checkout, which builds every result from the committed files; at tag
-`release-1.5` or earlier that is the release's own sign-off, and from
-release 1.6 on it is release 1.5's layout followed by the ECO.
+- With `FIFO_DEPTH` 32 the transmit side carried one cell every two cell
+  times. The cell scheduler now offers each word to the transmit FIFO until
+  the FIFO takes it, instead of waiting for room for a whole cell, so a cell
+  is chosen while the one before it is still on UTOPIA. `make fifo-depth`
+  measures both directions at depths 32 and 56.
+- A register write in flight at a core reset could be acknowledged inside
+  the reset and lost. The register port's status synchronizer is now also
+  cleared at once by `core_rst_n`, and the host side steps one flop at a
+  time, so an access in flight is performed and acknowledged after the
+  initialization pass.
+- The receive port could select a PHY up to two `cell_clk` edges after
+  `core_rst_n` fell. Core ready's copies in `cell_clk` and `pkt_clk` are now
+  also cleared at once by `core_rst_n`, and no PHY is enabled for a selection
+  made after the assertion.
 
-<img src="doc/images/routed_1.6.png" alt="routed layout" width="600">
+Release 1.6's metal change (the write code of the receive and packet-in
+FIFOs cleared at the peer reset) is now in `rtl/`, so the layout is built
+anew from synthesis. The scripts and the patch of that ECO (`eco/`,
+`checks/mask_changes.py`, `checks/lef_changes.py`) stay in the tree outside
+the build and CI, and run at commit 8ec4d13. With the new netlist the flow
+of release 1.5 overflowed the gap between banks 3 and 4, so the bank gaps
+are 120 um instead of 80, and the core tree gives a clock gate more copies
+while one copy's registers would load its leaf buffer above 0.09 pF
+(`runs/release_1.7_trials.rst`).
 
-<img src="doc/images/eco_1.6.png" alt="the metal change" width="600">
+Earlier releases: 1.6 is commit 2d328da (tag `release-1.6`,
+`runs/release_1.6.rst`), release 1.5's layout with the metal ECO; 1.5 is
+commit 144dd9c (tag `release-1.5`); 1.4 is 1cfaf27; 1.3 is 275c34d; 1.2 is
+e1e6979; 1.1 is 0c13859; 1.0 is bed3aa2, each with its record in `runs/`.
+Each is rebuilt by `git clone` of this repository, `git checkout` of its tag
+and `make signoff` in that clean checkout, which builds every result from the
+committed files.
 
-The first picture is the routed layout of the closing run `signoff-8`
-(macros pink, signal routes on met1 to met4). The second shows the change
-alone on the same die: the new nets in red, the existing nets that gained
-or lost a pin or were routed again in blue, and the 16 spare gates taken in
-black, the receive FIFO's clear on the west and the packet-in FIFO's on the
-east. `doc/floorplan.rst` has the placed design, the core clock tree and the
-spare cells.
+<img src="doc/images/routed.png" alt="routed layout" width="600">
+
+The routed layout of `signoff-10` (macros pink, signal routes on met1 to
+met4). `doc/floorplan.rst` has the placed design (`doc/images/placed.png`),
+the core clock tree (`doc/images/clock_tree.png`) and the spare cells.
 
 ## Targets and results
 
-Every figure comes from the closing run `signoff-8`: `make signoff` from a
-clean checkout of commit 2d328da at eight threads, with `--record`
-(`runs/release_1.6.rst`, rows `signoff-8` and `release-1.6` of
+Every figure comes from the closing run `signoff-10`: `make signoff` from a
+clean checkout of commit 966f411 at eight threads, with `--record`
+(`runs/release_1.7.rst`, rows `signoff-10` and `release-1.7` of
 `runs/runs.csv`), unless the row names another run. The SRAM views are
 typical only, so every timing, power and IR figure that involves a macro is
 an estimate.
@@ -84,105 +78,85 @@ an estimate.
 | receive throughput | 48 core cycles a cell | 48.00 | met (bench `workload`) |
 | transmit throughput | 48 core cycles a cell | 48.00 | met (bench `workload`) |
 | line rate, four STM-1 PHYs | 353,208 cells/s a PHY each way | no PHY buffer overflow or underrun; 1.42 M rx, 1.40 M tx cells/s counted in 17,000 steps | met (bench `line_rate`) |
-| receive rate at FIFO depth 32 and 56 | 48 cycles a cell | 47.99 at both | met (`make rx-depth`, CI at 0c13859) |
-| held cell_clk or pkt_clk through a core reset | no old word read, every cell and packet after it whole | both directed tests pass on the patched RTL, its netlist and the ECO's final netlist, and fail on release 1.5's RTL and netlists | met (`make eco-tests`, `make eco-tests-netlist`) |
-| metal-only change on release 1.5's layout | no cell added, removed, resized or moved; ports, trees, base layers, pins, pin order and outline kept | 0, 0, 0, 0; 35 nets routed again of the 35 that the change list gives | met (sign-off's frozen check and goals) |
-| setup at ss 1.60 V 100 C, OCV 5%, both modes | no negative slack | +0.299 ns (func, core_clk), as release 1.5 | met |
-| hold at ss, tt, ff, both modes | no negative slack | +0.091 ns (sign-off's worst); +0.133 ns (shift, ff, flow's report) | met |
-| recovery and removal of the new clears | no negative slack | timed on cell_clk and pkt_clk in the flow's and sign-off's timing; worst removal of the shift async group +0.253 ns at ff (+0.254 in release 1.5) | met |
+| receive and transmit rate at FIFO depth 32 and 56 | 48 core cycles a cell each way | receive 47.99, transmit 48.00 at both; no transmit line dry at the STM-1 rate | met (`make fifo-depth`; release 1.6: transmit 96.00 at depth 32) |
+| register access through a core reset | no `csr_ack` from the assertion until the pass ends; the access done after it | 82 accesses swept across the reset, each as required | met (`make core-reset`, run `reset_csr`, on the RTL and the final netlist) |
+| receive selection through a core reset | no PHY enabled for a selection after the assertion | 175 resets: none | met (`make core-reset`, run `reset_select`) |
+| held cell_clk or pkt_clk through a core reset | no old word read, every cell and packet after it whole | both directed tests pass on the RTL and the final netlist | met (`make held-clock`, `make held-clock-netlist`) |
+| setup at ss 1.60 V 100 C, OCV 5%, both modes | no negative slack | +0.381 ns (func, core_clk) | met |
+| hold at ss, tt, ff, both modes | no negative slack | +0.073 ns (sign-off's worst) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over, at every corner and in both modes | met |
-| skew per domain, SRAM clock pins included, functional mode | 0.6 ns | 0.32 ns (core, ss), 0.12 pkt, 0.06 cell, 0.04 reg | met (own check) |
-| reg tree skew at ss | release 1.5's aim: 0.15 ns | 0.041 ns (0.403 in release 1.4) | met (own check) |
-| insertion delay, without the derate, functional mode | 3.5 ns | core 2.722 ns at ss (2.858 derated), 1.523 tt, 1.030 ff; other trees at most 2.36 ns | met (own check) |
-| skew of `scan_clk` in shift, every register and macro clock pin | 0.6 ns; release 1.5's aim 0.35 ns | 0.319 ns (ss), 0.190 tt, 0.144 ff | met (own check) |
-| insertion delay of `scan_clk` in shift, without the derate | 3.5 ns | 3.239 ns at ss (3.401 derated), 1.827 tt, 1.237 ff | met (own check) |
-| shift arrivals against the core mean | 0.4 ns; release 1.5's aim 0.20 ns | 0.188 ns | met (own check) |
-| clock-pin slew at tt (sign-off's clocks check) | 150 ps | 140 ps (own check: registers 139.8 ps, clock gates 188.4 ps) | met |
-| hold buffers and delay cells | 8% of cell area | 0.68% (crossings 0.06%, macro pins 0.00%, scan segments 0.03%, other 0.59%) | met (own check) |
-| placement and repair buffers | at most 13,000 | 10,062 | met (own check) |
-| standard-cell area without taps, spare cells included | at most 700,000 um2 | 691,685 um2, 6,456 of them spare cells | met (own check) |
-| spare cells | about 1% of the cell area or less | 946 cells in 86 groups, 0.93%; 16 gates taken by the change, 844 gates left | met (own check) |
-| power, workload window | below 103.0 mW | 102.44 mW (1.2 uW over release 1.5): logic 7.15, placement and repair buffers 6.59, clock network 16.74, SRAMs' stated power 71.0, leakage 0.14 | met (own check; an estimate) |
-| clock trunk and branch nets on met1 and met2 beyond their pins | 10 um a net, 50 um in all | 2.7 um, worst net 0.9 um | met (own check) |
-| static IR drop per rail | 3% | 0.54% (9.8 mV) | met |
-| DRC, LVS, antennas, routing | clean | clean on the ECO's hand-off GDS; 0 router violations | met |
-| scan shift through every chain | every chain shifts its length | 8 chains, 13,627 flip-flops | met (own check) |
+| skew per domain, SRAM clock pins included, functional mode | 0.6 ns | 0.33 ns (core, ss), 0.12 pkt, 0.06 reg, 0.05 cell | met (own check) |
+| insertion delay, without the derate, functional mode | 3.5 ns | core 2.784 ns at ss (2.924 derated), 1.582 tt, 1.074 ff; other trees at most 2.38 ns | met (own check) |
+| skew of `scan_clk` in shift, every register and macro clock pin | 0.6 ns | 0.328 ns (ss), 0.216 tt, 0.162 ff | met (own check) |
+| insertion delay of `scan_clk` in shift, without the derate | 3.5 ns | 3.292 ns at ss (3.457 derated), 1.881 tt, 1.279 ff | met (own check) |
+| shift arrivals against the core mean | 0.4 ns | 0.172 ns | met (own check) |
+| clock-pin slew at tt (sign-off's clocks check) | 150 ps | 149.68 ps at sign-off (own check 149.8 ps; clock gates 164.7 ps) | met, 0.3 ps in hand |
+| hold buffers and delay cells | 8% of cell area | 0.62% (crossings 0.06%, macro pins 0.02%, scan segments 0.11%, other 0.42%) | met (own check) |
+| placement and repair buffers | at most 13,000 | 11,089 | met (own check) |
+| standard-cell area without taps, spare cells included | at most 700,000 um2 (release 1.4's aim) | 708,446 um2, 6,456 of them spare cells | **not met** (own check fails) |
+| spare cells | about 1% of the cell area or less | 946 cells in 86 groups, 0.91%, all unused | met (own check) |
+| power, workload window | below 103.0 mW (release 1.5's aim) | 103.56 mW: logic 7.29, placement and repair buffers 6.37, clock network 18.16, SRAMs' stated power 71.0, leakage 0.14 | **not met** (own check fails; an estimate) |
+| clock trunk and branch nets on met1 and met2 beyond their pins | 10 um a net, 50 um in all | 29.9 um, worst net 2.4 um | met (own check) |
+| static IR drop per rail | 3% | 0.54% VDD (9.79 mV), 0.55% VSS (9.81 mV) | met |
+| DRC, LVS, antennas, routing | clean | clean on the hand-off GDS; 0 router violations | met |
+| scan shift through every chain | every chain shifts its length | 8 chains, 13,632 flip-flops | met (own check) |
 | no control output unknown after reset | none | 27 of 27 known, RTL and final netlist | met (own check) |
 | die area | 6,706,000 um2 | 6,705,831 um2 (3,164.80 by 2,118.88 um) | met |
-| cells at synthesis, FIFO_DEPTH 56 | about 31,000 planned | 30,902 (release 1.5's RTL, the layout's source); 30,875 for the patched copy, the ECO's reference | met |
+| cells at synthesis, FIFO_DEPTH 56 | about 31,000 planned | 30,603 | met |
 
 ## What is open
 
-`signoff/pending` is empty. What rests on estimates or must be repeated at the
-chip: the SRAM views are typical only, so the macro arrivals and the hold at
-the macros' inputs are estimates that the chip must check with a fast view.
-The hand-off Liberty views model the functional mode only.
+`signoff/pending` is empty. Two of the project's own aims are missed, as
+their checks report: the standard-cell area is 708,446 um2 against 700,000
+(release 1.5: 691,685) and the power 103.56 mW against 103.0 (release 1.5:
+102.44). Every layout of the new netlist that was tried ended between 706,800
+and 725,000 um2 (`runs/release_1.7_trials.rst`). At detailed placement the
+layout is 4,000 um2 above release 1.5's; the rest comes from a core tree
+balanced later (more delay cells, clock network 18.16 mW against 16.74),
+more repair on the routed nets and the gate copies that keep clock-pin slew
+under 150 ps. The clock-pin slew itself has 0.3 ps in hand at sign-off.
 
-Release 1.6's rule lets a held `cell_clk` or `pkt_clk` resume only once
-`core_rst_n` has been released. A clock that resumes during the reset lets
-its port finish the transfer that it had begun or offered before the hold, a
-receive cell or one `pkt_in` word, while the core is in reset, and that case
-is not run (`doc/design_review.rst`, W1). At the first edges after a resume
-the transmit side can still send one whole cell that was waiting in its FIFO
-and `pkt_out` can offer one more word, as the Interface states; the directed
-tests' strict option, which allows neither, fails on these as listed. The
-transmit FIFO and the packet-out FIFO are left as they are, because the far
-side sees a reset only at its clock's edges and a status change without an
-edge would be a hazard in normal operation (`runs/eco_1.6.rst`).
+What rests on estimates or must be repeated at the chip: the SRAM views are
+typical only, so the macro arrivals and the hold at the macros' inputs are
+estimates that the chip must check with a fast view. The hand-off Liberty
+views model the functional mode only.
 
-The ECO stage finds the changed logic by comparing the netlists on 512
-random vectors, which can miss a difference seen on few values; the proof of
-the result is sign-off's equiv against the reference netlist, and the
-project's own equivalence job on the final netlist ended inconclusive. The
-mask change list allows any change on mcon to met4, and li1 only within
-0.2 um of a change of mcon; that li1 rule was added after the closing run
-and run on its GDS files. The stage's slew estimate is coarse:
-trials took a stacked gate for a long wire (1.24 ns of slew) until it rated
-such gates at a third of an inverter's reach, and the timing sessions after
-routing are what hold each new net under 98% of the limit.
-
-Carried from release 1.5: with the spare cells in, the tree builder drew the
-packet tree later (2.354 ns at ss against release 1.4's 2.277) and the cell
-tree wider (0.055 ns against 0.043). A core gate copy that drives its
-registers itself reaches 139.8 ps at a register clock pin at tt, against the
-limit of 150 ps, and the clock gate `u_csr_port.read_data_gate` sees 188.4 ps
-at tt on a 958 um net. The worst removal slack at ff is +0.094 ns in the
-flow's report and sign-off's worst hold or removal +0.091 ns. The timing
-ECO's failure check (`make eco-check`) exercises a setup failure of the
-functional pass only, and the timing ECO is not run on release 1.6, whose
-stage may only take other spares or wires. Three mutants of the testbench's
-draw survive, each with its argument in `tb/README.rst`. Mutant 21 (the
-transmit FIFO's read-side peer reset one `cell_clk` edge early) rested on
-release 1.5's rule against a held `cell_clk`; it also survives the directed
-held-clock tests, and with a held clock it can lose a cell only if its one
-early cycle covers the scheduler's slot check, which no run has hit. RTL freeze is at
-commit 472c425.
+From the review of the RTL mends (`doc/design_review.rst`, X1 to X5): a PHY
+that withdraws its room after a cell has been chosen for it holds up the
+transmit cells behind it until it reports room again, as in earlier releases
+(X5, stated in the Interface, not changed); after a core reset the receive
+round robin can pass over the PHY whose selection the reset cut (X1, stated
+in the Interface); no committed run resets the block during a stalled
+transmit push (X4; the reviewer's runs did, with no runt). A held clock that
+resumes while `core_rst_n` is still low is outside the Interface's rule and
+not run (W1). The held-clock tests' strict option, which allows no old
+transmit cell or `pkt_out` word at the first edges after a resume, fails as
+listed in `tests/held_clock/README.rst`, as the Interface allows. One mutant
+of sign-off's draw survives, with its argument in `tb/README.rst`. RTL
+freeze is at commit 1cf62ec.
 
 ## Cells
 
-Synthesis of release 1.5's RTL gives 30,902 cells. The ECO's layout holds
-release 1.5's 47,941 standard cells and 691,685 um2 without its 53,868 well
-taps, cell for cell (`make cell-count` on the ECO's layout; the method is in
-`runs/cell_count.rst`):
+Synthesis gives 30,603 cells. The final layout holds 48,786 standard cells
+and 708,446 um2 without its 53,553 well taps (`make cell-count`; the method
+is in `runs/cell_count.rst`):
 
-| class | cells | area um2 | in release 1.6 |
-|---|---|---|---|
-| logic, scan flip-flops included | 30,900 | 516,757 | the same cells |
-| scan output gates | 8 | 55 | the same cells |
-| tie cells | 159 | 597 | the same cells |
-| placement and repair buffers | 10,062 | 99,706 | the same cells |
-| clock trees | 3,951 | 59,179 | the same cells, held by the frozen check |
-| hold cells | 847 | 3,583 | the same cells |
-| delay cells | 111 | 1,096 | the same cells |
-| port buffers | 424 | 2,255 | the same cells |
-| antenna buffers and diodes | 533 | 2,001 | the same cells |
-| spare cells (86 groups of ten gates and a tie cell) | 946 | 6,456 | 16 gates taken (one `mux2_2`, one `o21ai_2`, two `and2_2`, 12 `inv_2`), 844 gates left tied |
+| class | cells | area um2 |
+|---|---|---|
+| logic, scan flip-flops included | 30,601 | 519,119 |
+| scan output gates | 8 | 51 |
+| tie cells | 161 | 604 |
+| placement and repair buffers | 11,089 | 109,877 |
+| clock trees | 4,352 | 64,049 |
+| hold cells | 687 | 2,907 |
+| delay cells | 148 | 1,474 |
+| port buffers | 372 | 1,894 |
+| antenna buffers and diodes | 422 | 2,015 |
+| spare cells (86 groups of ten gates and a tie cell) | 946 | 6,456 |
 
-Of the placement and repair buffers, 854 are the buffer trees that placement
-builds for `scan_en` and the core reset, and 9,208 come from design repair
-(9,029 `load_slew` and 178 `max_cap` cells, and one on a long wire). The
-spare cells stand in a class of their own, inside the area limit and outside
-the buffer count; a taken spare is checked against the ECO's change list.
+Of the placement and repair buffers, 860 are the buffer trees that placement
+builds for `scan_en` and the core reset, and the rest come from design repair
+(10,041 `load_slew` and 188 `max_cap` cells).
 
 ## Building
 
@@ -193,8 +167,11 @@ why the routed stages are extracted and timed as they are).
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing: model tests, bench and mutants, the patched copy and the directed tests on both RTLs, the flow to detailed placement, the floorplan check, equivalence and early sign-off (`.ci/run`, about 15 minutes) |
+| `make ci` | the checks of every landing: model tests, bench, coverage and mutants, the held-clock and core reset tests, the rates at FIFO depths 32 and 56, the flow to detailed placement, the floorplan check, equivalence and early sign-off (`.ci/run`) |
 | `make bench` | all twelve runs of the testbench (`tb/README.rst`) |
+| `make fifo-depth` | receive and transmit rate at `FIFO_DEPTH` 32 and 56 (`tb/README.rst`) |
+| `make held-clock`, `make held-clock-netlist HELD_CLOCK_NETLIST=FILE` | the directed tests with `cell_clk` or `pkt_clk` held through a core reset, on the RTL or a netlist (`tests/held_clock/README.rst`) |
+| `make core-reset`, `make core-reset-netlist CORE_RESET_NETLIST=FILE` | register accesses and receive selection swept across core resets, on the RTL or a netlist (`tests/core_reset/README.rst`) |
 | `make model` | the slot-ownership model check (`doc/slot_protocol.rst`), outside CI |
 | `make flow` | synthesis to detailed placement |
 | `make final` | the layout to the final DEF, GDS and timing reports, failing on a negative slack in either mode |
@@ -206,15 +183,7 @@ why the routed stages are extracted and timed as they are).
 | `make trunk-layers` | the clock trunk and branch nets' length on met1 and met2 beyond their pins, which fails over 10 um on a net or 50 um in all |
 | `make buffer-floor BUFFER_FLOOR_LAYOUT=DIR` | the placement and repair buffers of a routed layout classed by what needs them, and the floor (`runs/buffer_floor.rst`) |
 | `make eco-check` | the functional ECO on a built layout with `core_clk` at 10 ns, which must fail with its worst paths |
-| `make eco-rtl`, `make eco-synth` | the patched copy of `rtl/` in `build/eco/rtl`, failing if the patch does not apply exactly, and its synthesis with release 1.5's script, the ECO's reference |
-| `make eco-tests`, `make eco-tests-netlist ECO_TEST_NETLIST=FILE` | the directed held-clock tests, which must fail on `rtl/` and pass on the patched copy, and the same tests on a netlist (`eco/tests/README.rst`) |
-| `make eco-diff`, `make eco-layout`, `make eco-handoff` | the points where the reference differs from release 1.5's layout, the metal ECO on that layout with its GDS and timing report, and its hand-off views (`runs/eco_1.6.rst`) |
-| `make eco-stage-faults` | the ECO stage on three bad inputs, on each of which it must fail |
-| `make eco-images` | the pictures of the ECO's layout and of the change alone |
-| `make start-check` | release 1.5's rebuilt final DEF against the checksum of its closing run |
-| `make mask-changes`, `make lef-changes` | the mask change list of two hand-off GDS files, failing where a base layer or a frozen metal layer differs, and the changes of the abstract |
-| `make signoff` | release 1.5's layout and hand-off views from synthesis, the ECO and its hand-off views, then `signoff run signoff/aal5_sar_eco.toml --record` and every own script on the ECO's layout (37 minutes in the closing run of release 1.6, on this 15-core machine) |
-| `make signoff-base` | release 1.5's sign-off (`signoff/aal5_sar.toml`) and own scripts on the layout that the ECO starts from |
+| `make signoff` | the layout and hand-off views from synthesis, `signoff run signoff/aal5_sar.toml --record`, every own script on the final layout and the held-clock and core reset tests on its netlist (36 minutes in the closing run of release 1.7, on this 15-core machine) |
 
 The documents are in `doc/`: the specification, the interface, the
 floorplan, the constraints, the integration notes, the design review and the
