@@ -14,8 +14,9 @@ of commit 966f411 at eight threads, where the locked limits could be read)
 built the layout from synthesis and gave `SIGNOFF PASS aal5_sar: 29 passed`
 on `signoff/aal5_sar.toml`, lock check included. The release run on the same
 build gave `SIGNOFF PASS aal5_sar: 30 passed` with the release bars, the
-locked limits compared and the record 22 of 22 within 2%. `signoff/pending` is empty. Of the project's own
-scripts, scan shift, four-state reset, clock trees, hold-fix account,
+locked limits compared and the record 22 of 22 within 2%. Release 1.7 is
+commit 966f411 (tag `release-1.7`). `signoff/pending` is empty. Of the
+project's own scripts, scan shift, four-state reset, clock trees, hold-fix account,
 hand-off read-back, trunk layers, the floorplan check and the held-clock and
 core reset tests on the final netlist pass; the cell count fails on its area
 aim (708,446 um2 without taps against 700,000) and the power classes on
